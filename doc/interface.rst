@@ -194,8 +194,8 @@ Framing errors are recorded in a taken frame only, as sticky flags in ERROR:
      - a beat in column 1,280 or beyond
      - the beat is ignored; the line ends at its end of line
    * - ROW_OVERFLOW
-     - a beat in row 960 or beyond
-     - the beat is ignored
+     - a beat in row 960 or beyond, up to the next start of frame, also while the block fits
+     - the beat is ignored; such a beat sets no other flag
    * - SHORT_LINE
      - an end of line in a column below 1,279, in rows 0 to 959
      - none; the next beat starts the next row
@@ -234,7 +234,8 @@ last word has been taken.
    * - 3
      - U sum: the sum of all U bins at the end of counting
    * - 4
-     - road line: [4:0] slope index, [13:8] intercept bin, [31:16] votes; other bits 0
+     - road line: [4:0] slope index, [13:8] intercept bin, [31:16] votes; other bits 0. The
+       best line is given also when NO_LINE is set
    * - 5 to 34
      - profile: word 5 + i, byte j holds the profile state (disparity bin, 0 to 63) of row
        group 4 i + j

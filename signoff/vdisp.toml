@@ -1,0 +1,28 @@
+# vdisp sign-off configuration: one flat level, modes func and shift.
+include = "signoff/vdisp.limits.toml"
+design = "design.json"
+
+# axil_clk is divided outside the block from the source of clk, edge aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/synth/vdisp.v"
+def = "build/layout/final.def"
+gds = "build/layout/vdisp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdisp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdisp_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are swapped in and stitched by the layout flow"
