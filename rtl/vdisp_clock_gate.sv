@@ -1,0 +1,16 @@
+// Clock gate built from the kit's scan-enabled gate cell.
+module vdisp_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gclk
+);
+
+    sky130_fd_sc_hd__sdlclkp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
