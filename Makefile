@@ -1,0 +1,90 @@
+# vdisp: technology set-up, synthesis and layout
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all tech synth flow-sdc model-test ci FORCE
+
+PYTHON := python3
+
+# Kit and platform
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
+CELL_LIB_SS := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FF := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_LIB_TT := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# RTL, in the order design.json gives
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Content stamps
+# A stage depends on a file that holds the hashes of its inputs and its settings. The file is
+# rewritten only when that content changes, so stages rerun on content and never on dates.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)' && sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+all: synth
+
+# Technology set-up
+TECH_DIR := build/tech
+TECH_DONE := $(TECH_DIR)/tech.mk
+TECH_LISTS := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/hold_fix.txt $(TECH_DIR)/clock_cells.txt
+TECH_SRAM_LIB := $(TECH_DIR)/$(SRAM)_TT_1p8V_25C.lib
+TECH_SRAM_LEF := $(TECH_DIR)/$(SRAM).lef
+TECH_INPUTS := flow/setup_tech.py $(CELL_LIB_SS) $(CELL_LIB_FF) $(CELL_LIB_TT) \
+    $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl \
+    $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+
+# Cell names from the lists, read when a recipe uses them
+tech_cells = $(shell awk '!/^#/ {print $$1}' $(TECH_DIR)/$(1))
+TECH_DONT_USE = $(call tech_cells,dont_use.txt)
+TECH_HOLD_CELLS = $(call tech_cells,hold_fix.txt)
+TECH_CLOCK_CELLS = $(call tech_cells,clock_cells.txt)
+
+$(TECH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(TECH_INPUTS),$(shell $(PYTHON) --version))
+
+$(TECH_DONE): $(TECH_DIR)/inputs.sha256
+	$(PYTHON) flow/setup_tech.py --out $(TECH_DIR)
+
+$(TECH_LISTS) $(TECH_SRAM_LIB) $(TECH_SRAM_LEF): $(TECH_DONE)
+
+tech: $(TECH_DONE)
+
+# Layout constraints
+# The functional SDC without its scan_en case analysis, so that the layout repairs hold on shift
+# paths too. Sign-off reads the committed SDCs.
+FLOW_SDC := build/constraints/vdisp_flow.sdc
+SCAN_CASE := set_case_analysis 0 \[get_ports scan_en\]
+
+build/constraints/inputs.sha256: FORCE
+	$(call content_stamp,$@,constraints/vdisp_func.sdc)
+
+$(FLOW_SDC): build/constraints/inputs.sha256
+	test "$$(grep -cx '$(SCAN_CASE)' constraints/vdisp_func.sdc)" = 1
+	grep -vx -e '$(SCAN_CASE)' -e '# Scan enable held low' -e '# Functional timing only.*' \
+	    constraints/vdisp_func.sdc > $@
+
+flow-sdc: $(FLOW_SDC)
+
+# Synthesis
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+# Layout
+-include flow/layout.mk
+
+# Checks
+model-test:
+	$(PYTHON) -m unittest model.test_model
+
+ci: model-test tech flow-sdc
+
+FORCE:
