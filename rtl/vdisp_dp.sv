@@ -95,15 +95,14 @@ module vdisp_dp (
       busy <= 1'b1;
     end else begin
       case (state)
-        IDLE: state <= IDLE;
         SETUP: state <= READ;
         READ: if (v_rd_addr == 9'd479) state <= DRAIN;
         DRAIN: if (!pipe_busy) state <= SCAN;
         SCAN: if (scan_index == 6'd63) state <= SCAN_END;
         SCAN_END: if (first_issue) state <= TRACE;
         TRACE: if (step_issue && trace_row == 7'd1) state <= FINISH;
-        FINISH: begin
-          // the output register holds the last profile write this cycle
+        IDLE, FINISH: begin
+          // In FINISH the output register holds the last profile write this cycle.
           if (!write_enable) begin
             state <= IDLE;
             busy <= 1'b0;
@@ -217,7 +216,6 @@ module vdisp_dp (
   logic [17:0]  cost [STATES];
   logic [17:0]  moved [STATES];
   logic [10:0]  data_cost [STATES];
-  logic [STATES-1:0] took_below;
   logic [2*STATES-1:0] backpointer;
 
   always_ff @(posedge clk) begin
@@ -231,24 +229,48 @@ module vdisp_dp (
   for (genvar s = 0; s < STATES; s++) begin : g_state
     logic        take_below;
     logic        take_above;
+    logic        pointer_below;
+    logic        pointer_above;
     logic [17:0] below_cost;
     logic [17:0] above_cost;
 
+    // Edge states keep no flags for the neighbour they lack.
     if (s == 0) begin : g_bottom
       assign take_below = 1'b0;
       assign below_cost = '0;
+      assign pointer_below = 1'b0;
     end else begin : g_below
+      logic took_below;
+
       assign take_below = moved[s - 1] < cost[s];
       assign below_cost = moved[s - 1];
+
+      always_ff @(posedge clk) begin
+        if (step[1]) begin
+          took_below <= take_below;
+        end
+        if (step[2]) begin
+          pointer_below <= took_below && !take_above;
+        end
+      end
     end
 
     if (s == STATES - 1) begin : g_top
       assign take_above = 1'b0;
       assign above_cost = '0;
+      assign pointer_above = 1'b0;
     end else begin : g_above
       assign take_above = moved[s + 1] < cost[s];
       assign above_cost = moved[s + 1];
+
+      always_ff @(posedge clk) begin
+        if (step[2]) begin
+          pointer_above <= take_above;
+        end
+      end
     end
+
+    assign backpointer[2 * s +: 2] = {pointer_above, pointer_below};
 
     // Cleared costs make row 0 stay everywhere, so it needs no case of its own.
     always_ff @(posedge clk) begin
@@ -266,12 +288,6 @@ module vdisp_dp (
     always_ff @(posedge clk) begin
       if (step[0]) begin
         moved[s] <= cost[s] + 18'(move_cost);
-      end
-      if (step[1]) begin
-        took_below[s] <= take_below;
-      end
-      if (step[2]) begin
-        backpointer[2 * s +: 2] <= {take_above, took_below[s] & !take_above};
       end
       if (stage_valid[4] && stage_group[4] == 2'(s / LANES)) begin
         data_cost[s] <= lane_cost[s % LANES];
