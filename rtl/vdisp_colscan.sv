@@ -58,6 +58,7 @@ module vdisp_colscan (
   logic [3:0]  flag_top;
   logic        nearest_found;
   logic [5:0]  nearest_bin;
+  logic [6:0]  boundary;
   logic [15:0] column_half;
 
   assign launch = state == IDLE && start;
@@ -153,14 +154,18 @@ module vdisp_colscan (
     for (int bin = 0; bin < 64; bin++) begin
       if (!rst_n || launch) begin
         road_rows[bin] <= 3'd0;
-        reach_row[bin] <= LAST_ROW;
-      end else if (profile_valid) begin
-        if (profile_bin == 6'(bin) && road_rows[bin] != 3'd4) begin
-          road_rows[bin] <= road_rows[bin] + 3'd1;
-        end
-        if (7'(bin) >= reached && 6'(bin) <= profile_bin) begin
-          reach_row[bin] <= profile_row;
-        end
+      end else if (profile_valid && profile_bin == 6'(bin) && road_rows[bin] != 3'd4) begin
+        road_rows[bin] <= road_rows[bin] + 3'd1;
+      end
+    end
+  end
+
+  // Only bins below reached are written in a run, and only those are read back, so the table
+  // needs no clear.
+  always_ff @(posedge clk) begin
+    for (int bin = 0; bin < 64; bin++) begin
+      if (profile_valid && 7'(bin) >= reached && 6'(bin) <= profile_bin) begin
+        reach_row[bin] <= profile_row;
       end
     end
   end
@@ -229,7 +234,8 @@ module vdisp_colscan (
     end
   end
 
-  assign column_half = nearest_found ? {2'd0, nearest_bin, 1'b0, reach_row[nearest_bin]} : 16'hFFFF;
+  assign boundary = ({1'b0, nearest_bin} < reached) ? reach_row[nearest_bin] : LAST_ROW;
+  assign column_half = nearest_found ? {2'd0, nearest_bin, 1'b0, boundary} : 16'hFFFF;
 
   // Staging writes: mask words on the odd words of a column group, the column word two cycles
   // after its last mask word, so the two never meet.
