@@ -19,3 +19,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	test -s $(SYNTH_DIR)/cells_by_unit.txt
 	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# Place and route with laypnr, on 4 threads
+PNR := laypnr -no_init -no_splash -threads 4 -exit
