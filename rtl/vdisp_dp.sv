@@ -139,7 +139,7 @@ module vdisp_dp (
     end
   end
 
-  // The clear follows its read by one cycle, as the contract asks.
+  // V clear, one cycle behind the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v_clr_en <= 1'b0;
@@ -151,7 +151,7 @@ module vdisp_dp (
   end
 
   // Read pipeline tags
-  // Stage n holds the request made n cycles earlier; its V word arrives in stage 4.
+  // Stage n holds the request made n cycles earlier. Its V word is registered in stage 4.
   logic [4:1]   stage_valid;
   logic [1:0]   stage_group [4:1];
 
@@ -336,7 +336,8 @@ module vdisp_dp (
     scan_state <= scan_index;
   end
 
-  // The first cost always wins against the all-ones start, so ties keep the lowest state.
+  // Every cost is below the all-ones start and only a strictly lower one replaces the
+  // best, so a tie keeps the lowest state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_cost <= '1;
