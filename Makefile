@@ -85,6 +85,6 @@ synth: $(SYNTH_NETLIST)
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-ci: model-test tech flow-sdc
+ci: model-test tech flow-sdc synth
 
 FORCE:
