@@ -37,6 +37,8 @@ module vdisp_hist (
     logic [1:0] b_byte;
     logic       b_match_older;
     logic       match_newer;
+    logic       match_older;
+    logic [5:0] source_next;
 
     // Update and write stage
     logic       c_pix;
@@ -44,10 +46,9 @@ module vdisp_hist (
     logic [3:0] c_mask;
     logic [8:0] c_word;
     logic [1:0] c_bank;
-    logic [1:0] c_byte;
     logic       c_clear;
-    logic       c_match_newer;
-    logic       c_match_older;
+    logic [5:0]  c_source;
+    logic [23:0] c_byte_source;
 
     // Word images of the last two writes
     logic [31:0] image_newer;
@@ -55,10 +56,11 @@ module vdisp_hist (
     logic        image_newer_valid;
 
     logic [31:0] bank_data [4];
-    logic [31:0] read_word;
+    logic [31:0] source_word [6];
     logic [31:0] current_word;
     logic [7:0]  old_count;
     logic        full;
+    logic [7:0]  carry;
     logic [7:0]  new_count;
     logic [31:0] byte_lanes;
     logic [31:0] merged_word;
@@ -105,6 +107,16 @@ module vdisp_hist (
     end
 
     assign match_newer = b_pix & c_pix & ~clear_start & (b_bank == c_bank) & (b_word == c_word);
+    assign match_older = b_match_older & image_newer_valid & ~match_newer;
+
+    // Word sources, one-hot: newer image, older image, banks 0 to 3
+    always_comb begin
+        source_next[0] = match_newer;
+        source_next[1] = match_older;
+        for (int bank = 0; bank < 4; bank++) begin
+            source_next[2 + bank] = ~match_newer & ~match_older & (b_bank == 2'(bank));
+        end
+    end
 
     // Clears write zero to all four banks and never form an image
     always_ff @(posedge clk) begin
@@ -114,15 +126,17 @@ module vdisp_hist (
             c_mask <= 4'b0;
             c_word <= 9'd0;
             c_bank <= 2'd0;
-            c_byte <= 2'd0;
             c_clear <= 1'b0;
-            c_match_newer <= 1'b0;
-            c_match_older <= 1'b0;
+            c_source <= 6'd0;
+            c_byte_source <= 24'd0;
         end else begin
             c_bank <= b_bank;
-            c_byte <= b_byte;
-            c_match_newer <= match_newer;
-            c_match_older <= b_match_older & image_newer_valid;
+            c_source <= source_next;
+            for (int source = 0; source < 6; source++) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    c_byte_source[4 * source + lane] <= source_next[source] & (b_byte == 2'(lane));
+                end
+            end
             if (clr_en) begin
                 c_pix <= 1'b0;
                 c_write <= 4'b1111;
@@ -140,21 +154,33 @@ module vdisp_hist (
     end
 
     // Increment loop
-    assign read_word = bank_data[c_bank];
+    // Sources and bytes are picked with one-hot selects registered a cycle early, so the loop
+    // from the read-data registers to din0 is two AND-OR levels ahead of the increment.
+    assign source_word[0] = image_newer;
+    assign source_word[1] = image_older;
+    assign source_word[2] = bank_data[0];
+    assign source_word[3] = bank_data[1];
+    assign source_word[4] = bank_data[2];
+    assign source_word[5] = bank_data[3];
 
     always_comb begin
-        if (c_match_newer) begin
-            current_word = image_newer;
-        end else if (c_match_older) begin
-            current_word = image_older;
-        end else begin
-            current_word = read_word;
+        current_word = 32'd0;
+        old_count = 8'd0;
+        for (int source = 0; source < 6; source++) begin
+            current_word = current_word | (source_word[source] & {32{c_source[source]}});
+            for (int lane = 0; lane < 4; lane++) begin
+                old_count = old_count
+                          | (source_word[source][8 * lane +: 8] & {8{c_byte_source[4 * source + lane]}});
+            end
         end
     end
 
-    assign old_count = current_word[8 * c_byte +: 8];
     assign full = &old_count;
-    assign new_count = full ? old_count : old_count + 8'd1;
+
+    assign carry = {&old_count[6:0], &old_count[5:0], &old_count[4:0], &old_count[3:0],
+                    &old_count[2:0], &old_count[1:0], old_count[0], 1'b1};
+
+    assign new_count = (old_count ^ carry) | {8{full}};
 
     assign byte_lanes = {{8{c_mask[3]}}, {8{c_mask[2]}}, {8{c_mask[1]}}, {8{c_mask[0]}}};
     assign merged_word = (current_word & ~byte_lanes) | ({4{new_count}} & byte_lanes);

@@ -65,11 +65,14 @@ module vdisp_packer (
     logic [31:0] header_word;
     logic [WORD_BITS-1:0] arriving;
 
-    // Queue behind the output register
+    // Queue behind the output register, filled from entry 0 (thermometer count)
     logic [WORD_BITS-1:0] queue [3];
-    logic [1:0]  queued;
-    logic [1:0]  queued_next;
+    logic [2:0]  filled;
+    logic [2:0]  append_here;
+    logic [1:0]  refill_here;
     logic        load_output;
+    logic        push;
+    logic        shift;
 
     assign pop = m_res_tvalid & m_res_tready;
     assign fetch = busy & (section != DONE) & (issued != 3'd4 || pop);
@@ -188,17 +191,13 @@ module vdisp_packer (
     assign arriving = {f3_first, f3_last, f3_header ? header_word : bp_rd_data};
 
     // Output register and queue
+    // Where the arriving word goes is decoded ahead of TREADY, which then only picks between
+    // the case with a shift and the case without.
     assign load_output = ~m_res_tvalid | pop;
-
-    always_comb begin
-        queued_next = queued;
-        if (load_output && queued != 2'd0) begin
-            queued_next = queued - 2'd1;
-        end
-        if (f3_valid && !(load_output && queued == 2'd0)) begin
-            queued_next = queued_next + 2'd1;
-        end
-    end
+    assign shift = load_output & filled[0];
+    assign push = f3_valid & ~(load_output & ~filled[0]);
+    assign append_here = {filled[1] & ~filled[2], filled[0] & ~filled[1], ~filled[0]} & {3{f3_valid}};
+    assign refill_here = {filled[1] & ~filled[2], filled[0] & ~filled[1]} & {2{f3_valid}};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -206,11 +205,10 @@ module vdisp_packer (
             m_res_tdata <= 32'd0;
             m_res_tuser <= 1'b0;
             m_res_tlast <= 1'b0;
-            queued <= 2'd0;
+            filled <= 3'd0;
         end else begin
-            queued <= queued_next;
             if (load_output) begin
-                if (queued != 2'd0) begin
+                if (filled[0]) begin
                     m_res_tvalid <= 1'b1;
                     {m_res_tuser, m_res_tlast, m_res_tdata} <= queue[0];
                 end else if (f3_valid) begin
@@ -222,17 +220,25 @@ module vdisp_packer (
                     m_res_tlast <= 1'b0;
                 end
             end
+            if (push && !shift) begin
+                filled <= {filled[1:0], 1'b1};
+            end else if (shift && !push) begin
+                filled <= {1'b0, filled[2:1]};
+            end
         end
     end
 
-    // Queue entries shift toward the output register
     always_ff @(posedge clk) begin
-        if (load_output && queued != 2'd0) begin
-            queue[0] <= queue[1];
-            queue[1] <= queue[2];
-        end
-        if (f3_valid && !(load_output && queued == 2'd0)) begin
-            queue[queued_next - 2'd1] <= arriving;
+        if (shift) begin
+            queue[0] <= refill_here[0] ? arriving : queue[1];
+            queue[1] <= refill_here[1] ? arriving : queue[2];
+            queue[2] <= arriving;
+        end else begin
+            for (int entry = 0; entry < 3; entry++) begin
+                if (append_here[entry]) begin
+                    queue[entry] <= arriving;
+                end
+            end
         end
     end
 
