@@ -1,4 +1,4 @@
-// One disparity histogram: four banks of 8-bit saturating counts and their
+// One disparity histogram, with four banks of 8-bit saturating counts and their
 // read-modify-write pipeline. A counted beat reads its word on port 1, adds one to its byte
 // in the cycle after the read data is registered, and writes the byte back on port 0. Port 1
 // still holds the old word for the two beats that follow a write, so the pipeline keeps
@@ -87,7 +87,7 @@ module vdisp_hist (
         end
     end
 
-    // Same word as the write two cycles ahead: its image is taken instead of this read
+    // A read of the word written two cycles ahead is replaced by that write's image
     assign a_forwarded = a_pix & c_pix & (a_bank == c_bank) & (a_word == c_word);
 
     always_ff @(posedge clk) begin

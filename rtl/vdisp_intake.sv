@@ -1,7 +1,7 @@
-// Pixel intake: registers the disparity stream, tracks row and column, qualifies and bins
-// each beat of a taken frame and reports the framing events. Row and column are kept as
-// group and remainder counters (8 rows, 10 columns a group), so no divider is needed; both
-// group counters stop one past the last group, which marks the overflow.
+// The intake registers the disparity stream, tracks row and column, qualifies and bins each
+// beat of a taken frame and reports the framing events. We keep row and column as group and
+// remainder counters (8 rows, 10 columns a group), so no divider is needed. Both group
+// counters stop one past the last group, which marks the overflow.
 module vdisp_intake (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,4 +1,4 @@
-// Result packer: sends the 355-word packet on m_res. Words are fetched in packet order, the
+// The packer sends the 355-word packet on m_res. Words are fetched in packet order, the
 // header from its inputs and the rest from BP, through a three-stage fetch pipeline that
 // matches BP's read latency, into a queue of four words whose head is the output register.
 // A fetch is issued only while fewer than four words are issued and not yet taken, so the

@@ -1,4 +1,4 @@
-// Frame sequencer: takes frames, runs the fit units in turn and owns the core's counters,
+// The sequencer takes frames, runs the fit units in turn and owns the core's counters, the
 // sticky error flags and the configuration copy of the frame. After a core reset and after a
 // short frame it clears all eight histogram banks, one word address a cycle.
 module vdisp_seq (

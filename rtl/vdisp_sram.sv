@@ -38,8 +38,8 @@ module vdisp_sram (
     );
 
     // Read-data register
-    // dout1 can drive only 27.6 fF, so this register is its only load. It is not reset
-    // because a reset gate would become a second load; every user qualifies it with a read.
+    // dout1 can drive only 27.6 fF, so this register is its only load. It has no reset,
+    // because a reset gate would be a second load, and every user qualifies it with a read.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
