@@ -18,8 +18,9 @@ foreach lib [$db getLibs] {
 set site_w [microns [$site getWidth]]
 set row_h [microns [$site getHeight]]
 
-# Cell area after the scan swap
+# Cell area after the scan swap, in all and for the units with rows of their own
 set cell_area 0.0
+array set unit_area {voter 0.0 dp 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -27,7 +28,13 @@ foreach inst [$block getInsts] {
   if {$twin ne "NULL" && $twin ne $master} {
     set master $twin
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match u_hough.* [$inst getName]]} {
+    set unit_area(voter) [expr {$unit_area(voter) + $area}]
+  } elseif {[string match u_dp.* [$inst getName]]} {
+    set unit_area(dp) [expr {$unit_area(dp) + $area}]
+  }
 }
 
 # Geometry in microns
@@ -48,8 +55,10 @@ proc gcell_top {top} {
   return [expr {$k * $::gcell + $::gcell_offset}]
 }
 
-proc snap_site {x} {
-  return [expr {$::core_margin + $::site_w * round(($x - $::core_margin) / $::site_w)}]
+proc snap_site {x {way ceil}} {
+  set sites [expr {($x - $::core_margin) / $::site_w}]
+  set sites [expr {$way eq "ceil" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+  return [expr {$::core_margin + $::site_w * $sites}]
 }
 
 proc union_area {rects} {
@@ -90,8 +99,9 @@ set south_top [gcell_top [expr {$channel + $macro_h}]]
 set south_y [expr {$south_top - $macro_h}]
 set band_step [expr {$gcell - fmod($macro_h, $gcell)}]
 
-# Grow the band until the cells fill the target. The middle column widens the die to 3:1,
-# but never below a cluster gap, so a small netlist gets a longer outline.
+# Grow the band until the cells fill no more than the target, and the voter and the DP fit
+# their stretches of the band at the placement density. The middle column widens the die to
+# 3:1, but never below a cluster gap, so a small netlist gets a longer outline.
 for {set n 0} {$n < 200} {incr n} {
   set band [expr {$band_step + $gcell * (10 + $n)}]
   set north_y [expr {$south_top + $band}]
@@ -105,8 +115,8 @@ for {set n 0} {$n < 200} {incr n} {
   set bp_x [snap_site $channel]
   set v_west [snap_site [expr {$bp_x + $macro_h + $read_gap}]]
   set v_east [snap_site [expr {$v_west + $macro_w + $cluster_gap}]]
-  set u_east [snap_site [expr {$die_w - $east_margin - $macro_w}]]
-  set u_west [snap_site [expr {$u_east - $cluster_gap - $macro_w}]]
+  set u_east [snap_site [expr {$die_w - $east_margin - $macro_w}] floor]
+  set u_west [snap_site [expr {$u_east - $cluster_gap - $macro_w}] floor]
   set middle [expr {$u_west - $v_east - $macro_w}]
   set bp_y [expr {[gcell_top [expr {($south_top + $north_y + $macro_w) / 2.0}]] - $macro_w}]
 
@@ -142,11 +152,19 @@ for {set n 0} {$n < 200} {incr n} {
   set core_area [expr {($die_w - 2 * $core_margin) * ($die_h - 2 * $core_margin)}]
   set placeable [expr {$core_area - [union_area $keepouts]}]
   set utilisation [expr {$cell_area / $placeable}]
-  if {$utilisation <= $target} break
+  set rows_h [expr {$band - 2 * $halo_y}]
+  set voter_density [expr {$unit_area(voter) / ($macro_w * $rows_h)}]
+  set dp_density [expr {$unit_area(dp) / (($u_west + $macro_w - $v_east) * $rows_h)}]
+  if {$utilisation <= $target && max($voter_density, $dp_density) <= $::env(PLACE_DENSITY)} break
+}
+if {$n == 200} {
+  error "no band up to [format %.0f $band] um holds the cells"
 }
 
 puts [format "floorplan: cells %.0f um2, placeable %.0f um2, utilisation %.1f%%" \
         $cell_area $placeable [expr {100 * $utilisation}]]
+puts [format "floorplan: voter %.0f um2 at %.2f, DP %.0f um2 at %.2f in their rows" \
+        $unit_area(voter) $voter_density $unit_area(dp) $dp_density]
 puts [format "floorplan: die %.2f x %.2f um (%.2f:1), band %.2f um, middle column %.2f um" \
         $die_w $die_h [expr {$die_w / $die_h}] $band $middle]
 

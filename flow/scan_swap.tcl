@@ -84,4 +84,4 @@ foreach net [lsort -unique $ties] {
 global_connect
 
 puts "scan: $flops flops swapped, $gates clock gates on scan_en"
-save_stage 4_scan
+save_stage 4_scan 1
