@@ -3,7 +3,8 @@
 # Each stage reads the database of the one before and writes its own to $(LAYOUT_DIR). A stage
 # reruns when the hash of its scripts, its settings or the database before it changes.
 
-.PHONY: layout layout-floorplan layout-place layout-picture layout-check layout-check-fails
+.PHONY: layout layout-floorplan layout-place layout-picture layout-timing layout-check \
+    layout-check-fails
 
 LAYOUT_DIR := build/layout
 LAYOUT_OPENROAD ?= openroad
@@ -29,6 +30,7 @@ LAYOUT_SETTINGS = \
     TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
     SCAN_CHAINS=8 \
     PLACE_DENSITY=0.60 \
+    BAND_DENSITY_MAX=0.80 \
     SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4
 
 LAYOUT_FILES = \
@@ -69,7 +71,7 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
 layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
 layout-place: $(LAYOUT_DIR)/7_repair.odb
-layout: layout-place layout-picture layout-check
+layout: layout-place layout-picture layout-timing layout-check
 
 # Picture of the repaired placement
 LAYOUT_PICTURE := $(LAYOUT_DIR)/vdisp_placed.png
@@ -82,17 +84,29 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/7_repair.odb flow/picture.tcl
 
 layout-picture: $(LAYOUT_PICTURE)
 
+# Slow-corner timing of the repaired placement, by the committed functional constraints
+LAYOUT_TIMING := $(LAYOUT_DIR)/timing_func.rpt
+
+$(LAYOUT_TIMING): $(LAYOUT_DIR)/7_repair.odb flow/report_timing.tcl constraints/vdisp_func.sdc
+	@echo "layout: timing, report in $@"
+	@env $(LAYOUT_ENV) REPORT_SDC=constraints/vdisp_func.sdc $(PNR) flow/report_timing.tcl > $@ 2>&1 \
+	    || { tail -n 30 $@; exit 1; }
+	@grep -E '^(worst slack|tns)' $@
+
+layout-timing: $(LAYOUT_TIMING)
+
 # Floorplan and scan check, on the stitched placement and on the repaired one
 layout_check = env $(LAYOUT_SETTINGS) $(LAYOUT_FILES) CHECK_DEF=$(1) CHECK_STAGE=$(2) \
     $(LAYOUT_OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
-layout-check: $(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_DIR)/7_repair.odb
+layout-check: $(LAYOUT_DIR)/4_scan.odb $(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_DIR)/7_repair.odb
+	$(call layout_check,$(LAYOUT_DIR)/4_scan.def,floorplan)
 	$(call layout_check,$(LAYOUT_DIR)/6_stitch.def,placed)
 	$(call layout_check,$(LAYOUT_DIR)/7_repair.def,repaired)
 
 # The check must fail on a layout that breaks the floorplan: BP turned the other way
 layout-check-fails: $(LAYOUT_DIR)/6_stitch.odb
-	sed -E '/u_bp\.u_macro .*PLACED/s/\) E ;/) W ;/' $(LAYOUT_DIR)/6_stitch.def \
-	    > $(LAYOUT_DIR)/check_bad.def
-	! grep -q 'u_bp\.u_macro .*) E ;' $(LAYOUT_DIR)/check_bad.def
-	! $(call layout_check,$(LAYOUT_DIR)/check_bad.def,placed)
+	sed -E '/^ *- u_bp\.u_macro /s/\) E ;/) W ;/' $(LAYOUT_DIR)/6_stitch.def > $(LAYOUT_DIR)/check_bad.def
+	grep -q 'u_bp\.u_macro .*) W ;' $(LAYOUT_DIR)/check_bad.def
+	! $(call layout_check,$(LAYOUT_DIR)/check_bad.def,placed) > $(LAYOUT_DIR)/check_bad.log 2>&1
+	grep FAIL $(LAYOUT_DIR)/check_bad.log
