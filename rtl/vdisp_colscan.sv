@@ -51,6 +51,7 @@ module vdisp_colscan (
   logic        tag_valid [2:5];
   logic [8:0]  tag_word [2:5];
 
+  logic [2:0]  lane_rows [16];
   logic [15:0] flags;
   logic [15:0] flag_word;
   logic [15:0] low_half;
@@ -192,12 +193,17 @@ module vdisp_colscan (
     end
   end
 
-  // Obstacle test. A count of 4 or more, or a threshold of 255 or more, never flags.
+  // The counts of the word's bins are picked a cycle early to keep the select off the compare path.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_rows[lane] <= road_rows[{tag_word[2][1:0], 4'(lane)}];
+    end
+  end
+
+  // A count of 4 or more, or a threshold of 255 or more, never flags.
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      logic [2:0] rows;
-      rows = road_rows[{tag_word[3][1:0], 4'(lane)}];
-      flags[lane] = !rows[2] && {1'b0, u_rd_data[8 * lane +: 8]} > limit[rows[1:0]];
+      flags[lane] = !lane_rows[lane][2] && {1'b0, u_rd_data[8 * lane +: 8]} > limit[lane_rows[lane][1:0]];
     end
   end
 
@@ -237,8 +243,8 @@ module vdisp_colscan (
   assign boundary = ({1'b0, nearest_bin} < reached) ? reach_row[nearest_bin] : LAST_ROW;
   assign column_half = nearest_found ? {2'd0, nearest_bin, 1'b0, boundary} : 16'hFFFF;
 
-  // Staging writes: mask words on the odd words of a column group, the column word two cycles
-  // after its last mask word, so the two never meet.
+  // Mask words go out after the odd words of a column group and the column word one cycle after
+  // the second mask word, so the two kinds of write never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bp_wr_en <= 1'b0;

@@ -1,11 +1,10 @@
 // Hough voter for the road line.
-// We vote each slope's row groups from the bottom (r = 119) up, so the intercept offset starts at 0
-// and only grows, and the lane rotation (offset mod VOTE_LANES) follows it with a small wrap-around
-// add. Each cycle the lanes take VOTE_LANES consecutive bins, the rotation lines them up with the
-// 64 counters and a window mask picks the counters that their intercepts hit. A counter adds its low
-// byte in one cycle and the carry into its high byte in the next. After the slope a 64-cycle scan
-// reads the counters through a mux, keeps the first strictly greater count over all slopes and
-// clears them.
+// We vote each slope's row groups from the bottom up, so the intercept offset starts at 0 and only
+// grows, and the lane rotation (offset mod VOTE_LANES) follows it with a wrap-around add. Each cycle
+// the rotation lines the lanes up with the 64 counters, a window mask picks the counters that their
+// intercepts hit, and a counter adds its low byte in one cycle and the carry into its high byte in
+// the next. After the slope a 64-cycle scan reads the counters through a mux, keeps the first
+// strictly greater count over all slopes and clears them.
 module vdisp_hough #(
   parameter int VOTE_LANES = 8
 ) (
@@ -29,8 +28,8 @@ module vdisp_hough #(
   localparam int LAST_ROW = 119;
   localparam int LAST_SLOPE = 23;
 
-  // Word k of a row is read so that it lands in the queue on the cycle whose lanes start inside it,
-  // at the queue slot where its first bin then sits.
+  // Word k of a row lands in the queue on the first cycle whose lanes reach into it, at the slot
+  // where its first bin sits on that cycle.
   function automatic int word_cycle(input int word);
     return (16 * word) / LANES;
   endfunction
@@ -221,8 +220,8 @@ module vdisp_hough #(
     end
   end
 
-  // Bin queue: shifts by one lane group a cycle. The read data is valid for one cycle only as far
-  // as we rely on it, so each word is copied in on the cycle it arrives.
+  // The bin queue shifts by one lane group a cycle. Each word is copied in on the cycle that its
+  // data arrives, so we never rely on the read data being held.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_BYTES; slot++) begin
       if (slot + LANES < QUEUE_BYTES) begin
@@ -296,8 +295,8 @@ module vdisp_hough #(
     end
   end
 
-  // Rotation and window. Counter b takes rotated[b mod LANES], which is lane (b - offset) mod
-  // LANES, and only while b lies in [base, base + LANES).
+  // Counter b takes rotated[b mod LANES], which is lane (b - offset) mod LANES, and only while b
+  // lies in [base, base + LANES).
   always_comb begin
     for (int bin = 0; bin < 64; bin++) begin
       reach[bin] = lane_base <= 8'(bin);
