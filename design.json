@@ -27,7 +27,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=phase",
+      "+test=tready",
+      "+test=framing",
+      "+test=regs",
+      "+test=road",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vdisp_model.py",
