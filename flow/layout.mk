@@ -52,6 +52,7 @@ $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
 	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
+	@test -n "$$(PNR)" || { echo "layout: PNR, the place-and-route command, is not set"; exit 1; }
 	@echo "layout: $(3), log in $(LAYOUT_DIR)/$(3).log"
 	@env $$(LAYOUT_ENV) $$(PNR) flow/$(3).tcl > $(LAYOUT_DIR)/$(3).log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/$(3).log; exit 1; }
