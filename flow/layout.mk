@@ -1,7 +1,4 @@
-# Layout: floorplan, taps, power grid, scan, placement and repair
-#
-# Each stage reads the database of the one before and writes its own to $(LAYOUT_DIR). A stage
-# reruns when the hash of its scripts, its settings or the database before it changes.
+# Layout stages, from the synthesized netlist to a repaired placement
 
 .PHONY: layout layout-floorplan layout-place layout-picture layout-timing layout-check \
     layout-check-fails
@@ -46,7 +43,8 @@ LAYOUT_FILES = \
 
 LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)"
 
-# stage name, its inputs; the stage's script is flow/NAME.tcl
+# Stage: database name, inputs, script. A stage reruns when the hash of its scripts, its
+# settings or its inputs changes, and a database that comes out the same stops the rerun there.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
 	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV))
