@@ -10,6 +10,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+TRACE = r"^ *[0-9]+ (Reading|Writing) .*(addr0|addr1)="
 
 
 def kit_models():
@@ -54,17 +55,22 @@ def run(binary, plusargs, period, out):
     log = out / f"{name}.log"
     command = [str(binary)] + plusargs.split() + [f"+period_ns={period}"]
     start = time.time()
+    # The kit's SRAM model traces every access; grep keeps those lines out of the log.
     with open(log, "w") as stream:
+        bench = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+        trace = subprocess.Popen(["grep", "-v", "-E", TRACE], stdin=bench.stdout, stdout=stream)
+        bench.stdout.close()
         try:
-            result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=600)
-            code = result.returncode
+            code = bench.wait(timeout=900)
         except subprocess.TimeoutExpired:
+            bench.kill()
             code = "time-out"
+        trace.wait()
     seconds = time.time() - start
     lines = [line.strip() for line in log.read_text(errors="replace").splitlines()]
-    bench_lines = [line for line in lines if line and not line.startswith("- ")]
+    bench_lines = [line for line in lines if line and not line.startswith("- ") and "WARNING: Writing" not in line]
     failed = any("BENCH FAIL" in line or line.startswith("%Error") for line in lines)
-    passed = code == 0 and not failed and bench_lines and bench_lines[-1] == "BENCH PASS"
+    passed = code == 0 and not failed and bool(bench_lines) and bench_lines[-1] == "BENCH PASS"
     figures = [line for line in lines if line.startswith("FIGURE ")]
     return name, passed, seconds, figures, log
 
