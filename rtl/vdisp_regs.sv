@@ -71,7 +71,12 @@ module vdisp_regs #(
     logic        write_now;
     logic        address_held_next;
     logic        data_held_next;
-    logic        write_response_next;
+    logic        response_taken;
+    logic        head_free;
+    logic        response_next;
+    logic        second_response;
+    logic        second_error;
+    logic        second_response_next;
     logic [7:2]  write_address;
     logic [15:0] write_data;
     logic [1:0]  write_strobe;
@@ -94,7 +99,16 @@ module vdisp_regs #(
     assign write_now = (address_held | address_taken) & (data_held | data_taken);
     assign address_held_next = (address_held | address_taken) & ~write_now;
     assign data_held_next = (data_held | data_taken) & ~write_now;
-    assign write_response_next = write_now | (s_axil_bvalid & ~s_axil_bready);
+
+    // Write responses
+    // A second response can wait behind the one shown, so that a master that holds BREADY
+    // high gets a write accepted on every edge. The address and data channels accept only
+    // while at most one response is owed and BREADY was high.
+    assign response_taken = s_axil_bvalid & s_axil_bready;
+    assign head_free = ~s_axil_bvalid | response_taken;
+    assign response_next = head_free ? (second_response | write_now) : 1'b1;
+    assign second_response_next = head_free ? (second_response & write_now)
+                                            : (second_response | write_now);
 
     assign write_address = address_held ? held_address : s_axil_awaddr[7:2];
     assign write_data = data_held ? held_data : s_axil_wdata[15:0];
@@ -108,15 +122,20 @@ module vdisp_regs #(
             s_axil_wready <= 1'b0;
             s_axil_bvalid <= 1'b0;
             s_axil_bresp <= OKAY;
+            second_response <= 1'b0;
+            second_error <= 1'b0;
             address_held <= 1'b0;
             held_address <= 6'd0;
             data_held <= 1'b0;
             held_data <= 16'd0;
             held_strobe <= 2'd0;
         end else begin
-            s_axil_awready <= ~address_held_next & ~write_response_next;
-            s_axil_wready <= ~data_held_next & ~write_response_next;
-            s_axil_bvalid <= write_response_next;
+            s_axil_awready <= ~address_held_next & ~second_response_next
+                            & (~response_next | s_axil_bready);
+            s_axil_wready <= ~data_held_next & ~second_response_next
+                           & (~response_next | s_axil_bready);
+            s_axil_bvalid <= response_next;
+            second_response <= second_response_next;
             address_held <= address_held_next;
             data_held <= data_held_next;
             if (address_taken) begin
@@ -126,8 +145,13 @@ module vdisp_regs #(
                 held_data <= s_axil_wdata[15:0];
                 held_strobe <= s_axil_wstrb[1:0];
             end
-            if (write_now) begin
+            if (head_free && second_response) begin
+                s_axil_bresp <= second_error ? SLVERR : OKAY;
+            end else if (head_free && write_now) begin
                 s_axil_bresp <= write_error ? SLVERR : OKAY;
+            end
+            if (write_now) begin
+                second_error <= write_error;
             end
         end
     end
