@@ -20,5 +20,5 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	test -s $(SYNTH_DIR)/cells_by_unit.txt
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
-# Place and route with laypnr, on 4 threads
-PNR := laypnr -no_init -no_splash -threads 4 -exit
+# Place and route with laypnr, on 8 threads
+PNR := laypnr -no_init -no_splash -threads 8 -exit
