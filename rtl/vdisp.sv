@@ -1,6 +1,6 @@
 // V-disparity road-profile extractor.
 module vdisp #(
-    parameter int VOTE_LANES = 8
+    parameter int VOTE_LANES = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

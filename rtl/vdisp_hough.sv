@@ -6,7 +6,7 @@
 // the next. After the slope a 64-cycle scan reads the counters through a mux, keeps the first
 // strictly greater count over all slopes and clears them.
 module vdisp_hough #(
-  parameter int VOTE_LANES = 8
+  parameter int VOTE_LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

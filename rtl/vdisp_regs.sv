@@ -2,7 +2,7 @@
 // as levels straight from the clk domain, whose edges coincide with ours, and a write to
 // ERROR goes to the core as a toggle with its clear mask held beside it.
 module vdisp_regs #(
-    parameter int VOTE_LANES = 8
+    parameter int VOTE_LANES = 6
 ) (
     input  logic        axil_clk,
     input  logic        axil_rst_n,
