@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Four-state reset check of the RTL or a netlist, from an all-X start."""
+
+import argparse
+import re
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import simcheck  # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+TAG = "RESET-X"
+SUMMARY = re.compile(r"^RESET-X checked (\d+) cycles after (\d+) reset cycles: (\d+) unknown samples$")
+WATCH_CYCLES = 1200
+
+# Bad input for the own-fails target: the packer's TVALID register without its reset.
+# A clock gate enable without its reset term is no bad input for the RTL, because the
+# simulator takes the gate's 0-to-X output as a rising edge and the reset then acts.
+BAD_INPUTS = {
+    "packer_reset": ("rtl/vdisp_packer.sv", [(
+        "            m_res_tvalid <= 1'b0;\n            m_res_tdata <= 32'd0;\n",
+        "            m_res_tdata <= 32'd0;\n", 1)]),
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", help="a gate-level netlist instead of the RTL")
+    parser.add_argument("--bad", choices=sorted(BAD_INPUTS), help="run a patched copy of the RTL")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+    start = time.time()
+    out = Path(args.out)
+
+    try:
+        bench = simcheck.need_file(HERE / "reset_x_tb.sv")
+        if args.netlist:
+            design = [simcheck.need_file(args.netlist)]
+            models = simcheck.kit_models()
+            defines = simcheck.NETLIST_DEFINES
+            what = f"netlist {args.netlist}"
+        else:
+            design = simcheck.rtl_files()
+            models = simcheck.kit_models()
+            defines = simcheck.RTL_DEFINES
+            what = "RTL"
+        if args.bad:
+            name, edits = BAD_INPUTS[args.bad]
+            patched = simcheck.patch_copy(simcheck.ROOT / name, out / "bad" / Path(name).name, edits)
+            design = [patched if path.name == patched.name else path for path in design]
+            what = f"RTL with bad input {args.bad} ({patched})"
+        print(f"reset_x: {what}, both resets low for 8 clk cycles, then {WATCH_CYCLES} cycles watched")
+
+        code, lines = simcheck.simulate("reset_x_tb", models + design + [bench], defines, out)
+    except simcheck.CheckError as error:
+        return simcheck.report("reset_x", False, str(error), start)
+
+    for line in lines:
+        if line.startswith(TAG):
+            print(line)
+    summaries = [SUMMARY.match(line.strip()) for line in lines if line.startswith(f"{TAG} checked")]
+    passed, detail = simcheck.bench_result(code, lines, TAG)
+    if len(summaries) != 1 or summaries[0] is None:
+        passed, detail = False, "no readable summary line"
+    elif int(summaries[0].group(1)) != WATCH_CYCLES:
+        passed, detail = False, f"only {summaries[0].group(1)} cycles watched"
+    elif passed:
+        detail = f"{what}: no unknown control output in {WATCH_CYCLES} cycles"
+    return simcheck.report("reset_x", passed, detail, start)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
