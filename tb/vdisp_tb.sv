@@ -956,19 +956,22 @@ module vdisp_tb;
     reg_expect(A_DROPPED, 1);
   endtask
 
-  // Two writes to ERROR, the second presented in the cycle after the first is taken,
-  // with BREADY held high. The slave may keep AWREADY low while the first response is
-  // out, so the spacing is printed rather than checked.
-  task automatic error_clear_pair(input logic [31:0] first, input logic [31:0] second);
-    int  accept_edge [2];
-    int  responses;
-    bit  aw_done, w_done, aw_fire, w_fire;
+  // Two writes presented back to back, the second in the cycle after the first is
+  // taken. BREADY is high throughout, or is dropped for four cycles once the first is
+  // taken. The responses seen are collected in order.
+  logic [1:0] responses_seen [$];
+
+  task automatic write_pair(input logic [7:0] first_address, input logic [31:0] first_data,
+                            input logic [7:0] second_address, input logic [31:0] second_data,
+                            input bit drop_bready, output int first_edge, output int second_edge);
+    bit aw_done, w_done, aw_fire, w_fire;
+    int accept_edge [2];
     axil_sync();
+    responses_seen.delete();
     s_axil_bready = 1'b1;
-    responses = 0;
     for (int k = 0; k < 2; k++) begin
-      s_axil_awaddr = A_ERROR;
-      s_axil_wdata = k == 0 ? first : second;
+      s_axil_awaddr = k == 0 ? first_address : second_address;
+      s_axil_wdata = k == 0 ? first_data : second_data;
       s_axil_wstrb = 4'hF;
       s_axil_awvalid = 1'b1;
       s_axil_wvalid = 1'b1;
@@ -977,10 +980,7 @@ module vdisp_tb;
       accept_edge[k] = -1;
       for (int n = 0; n < 32 && !(aw_done && w_done); n++) begin
         #(axil_sample_delay);
-        if (s_axil_bvalid === 1'b1) begin
-          responses++;
-          if (s_axil_bresp !== OKAY) fail("ERROR write answered with an error");
-        end
+        if (s_axil_bvalid === 1'b1 && s_axil_bready) responses_seen.push_back(s_axil_bresp);
         aw_fire = s_axil_awvalid && s_axil_awready === 1'b1;
         w_fire = s_axil_wvalid && s_axil_wready === 1'b1;
         axil_next();
@@ -992,25 +992,29 @@ module vdisp_tb;
           s_axil_wvalid = 1'b0;
           w_done = 1;
         end
-        if (aw_done && w_done) accept_edge[k] = cycle;
+        if (aw_done && w_done) begin
+          accept_edge[k] = cycle;
+          if (drop_bready) s_axil_bready = 1'b0;
+        end
       end
     end
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 12; n++) begin
+      if (n == 4) s_axil_bready = 1'b1;
       #(axil_sample_delay);
-      if (s_axil_bvalid === 1'b1) responses++;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) responses_seen.push_back(s_axil_bresp);
       axil_next();
     end
     s_axil_bready = 1'b0;
-    if (responses != 2) fail($sformatf("%0d write responses for two ERROR writes", responses));
-    if (accept_edge[0] < 0 || accept_edge[1] < 0) fail("ERROR writes not accepted");
-    else $display("the two clears were accepted on edges %0d and %0d, %0d axil_clk cycles apart", accept_edge[0],
-                  accept_edge[1], (accept_edge[1] - accept_edge[0]) / 2);
+    first_edge = accept_edge[0];
+    second_edge = accept_edge[1];
+    if (first_edge < 0 || second_edge < 0) fail("back-to-back writes not accepted");
   endtask
 
   task automatic run_phase();
     logic [31:0] flags;
+    int          first_edge, second_edge;
     start("phase", 1, 0);
 
     // taken frame with its start on an axil_clk edge, status read while counting
@@ -1058,7 +1062,12 @@ module vdisp_tb;
     reg_read(A_ERROR, flags);
     if ((flags & (E_COL_OVERFLOW | E_SHORT_LINE)) != (E_COL_OVERFLOW | E_SHORT_LINE))
       fail($sformatf("ERROR reads %08h, COL_OVERFLOW and SHORT_LINE expected", flags));
-    error_clear_pair(E_COL_OVERFLOW, E_SHORT_LINE);
+    write_pair(A_ERROR, E_COL_OVERFLOW, A_ERROR, E_SHORT_LINE, 0, first_edge, second_edge);
+    if (second_edge != first_edge + 2)
+      fail($sformatf("ERROR clears accepted on edges %0d and %0d, not on consecutive axil_clk edges",
+                     first_edge, second_edge));
+    if (responses_seen.size() != 2 || responses_seen[0] !== OKAY || responses_seen[1] !== OKAY)
+      fail($sformatf("%0d responses to two ERROR clears", responses_seen.size()));
     reg_expect(A_ERROR, flags & ~(E_COL_OVERFLOW | E_SHORT_LINE));
   endtask
 
@@ -1275,6 +1284,14 @@ module vdisp_tb;
     reg_expect(A_MOVE_COST, 32'h23);
     axil_read_timed(A_MOVE_COST, 5, data, resp, read_edge);
     if (data !== 32'h23 || resp !== OKAY) fail($sformatf("read with a late RREADY gives %02b and %08h", resp, data));
+
+    // a second write taken while BREADY is low: both responses, in order
+    write_pair(A_MOVE_COST, 32'h31, 8'h30, 32'h55, 1, write_edge, read_edge);
+    $display("back-to-back writes accepted on edges %0d and %0d with BREADY dropped", write_edge, read_edge);
+    if (responses_seen.size() != 2 || responses_seen[0] !== OKAY || responses_seen[1] !== SLVERR)
+      fail($sformatf("responses to an OKAY write and an SLVERR write: %0d seen, first %02b", responses_seen.size(),
+                     responses_seen.size() > 0 ? responses_seen[0] : 2'bxx));
+    reg_expect(A_MOVE_COST, 32'h31);
 
     // read and write of one register on the same edge
     fork
