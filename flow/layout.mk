@@ -8,6 +8,7 @@ LAYOUT_OPENROAD ?= openroad
 SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_SS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 FLOW_SDC ?= build/constraints/vdisp_flow.sdc
 SYNTH_NETLIST ?= build/synth/vdisp.v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -36,18 +37,20 @@ LAYOUT_FILES = \
     SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
     ADDITIONAL_LEFS=$(TECH_SRAM_LEF) \
     LIB_FILES=$(CELL_LIB_SS) \
+    FAST_LIB_FILES=$(CELL_LIB_FF) \
     ADDITIONAL_LIBS=$(TECH_SRAM_LIB) \
     SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
     SDC_FILE=$(FLOW_SDC) \
     RESULTS_DIR=$(LAYOUT_DIR)
 
-LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)"
+LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)" \
+    HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)"
 
 # Stage: database name, inputs, script. A stage reruns when the hash of its scripts, its
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
-	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV))
+	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/layer_rc.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -n "$$(PNR)" || { echo "layout: PNR, the place-and-route command, is not set"; exit 1; }
@@ -65,6 +68,7 @@ $(eval $(call layout_stage,4_scan,$(LAYOUT_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,5_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_SDC),global_place))
 $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
+$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC),place_timing))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 

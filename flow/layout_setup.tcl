@@ -1,10 +1,24 @@
 # Libraries and settings shared by the layout stages
 
+set flow_dir [file dirname [info script]]
+
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
+
+# Liberty by corner: the slow one, unless the stage names its corners before sourcing this file.
+# The SRAM has a typical view only, which serves every corner under the SDC's derate.
+if {![info exists lib_corners]} {
+  set lib_corners ss_100C_1v60
+}
+set corner_libs [dict create \
+  ss_100C_1v60 [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  ff_n40C_1v95 [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+define_corners {*}$lib_corners
+foreach corner $lib_corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 set results $::env(RESULTS_DIR)
@@ -33,8 +47,16 @@ proc save_stage {name {with_def 0}} {
 
 proc load_timing {} {
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join $::flow_dir layer_rc.tcl]
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# conb_1 next to some cells breaks npc.2, so it gets a site of room on each side at every
+# legalisation
+proc legalize {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement
 }
 
 # Macros by master and instance name, in the order of the patterns

@@ -46,9 +46,7 @@ puts "repair: $pin_buffers SRAM pin buffers"
 repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement
+legalize
 
 estimate_parasitics -placement
 report_design_area
