@@ -138,7 +138,7 @@ module vdisp_tb;
     end
   end
 
-  // Inputs change at a drive point, 0.2 period after an edge; outputs are read at
+  // Inputs change at a drive point, 0.2 period after an edge, and outputs are read at
   // the sample point, 0.1 period before the next edge. Every task below starts and
   // ends at a clk drive point.
   task automatic clk_next();
@@ -283,8 +283,8 @@ module vdisp_tb;
     if (((cycle + 1) & 1) != parity) idle(1);
   endtask
 
-  // Stimulus entry: [15:0] tdata, [16] tlast, [17] tuser, [18] valid, [19] pause,
-  // [31:20] idle cycles after the entry.
+  // Stimulus entry bits are [15:0] tdata, [16] tlast, [17] tuser, [18] valid,
+  // [19] pause and [31:20] idle cycles after the entry.
   //
   // Every task call is inlined by Verilator, so the player, like the AXI4-Lite
   // master, runs once as a process and play() only posts a request to it.
@@ -334,7 +334,7 @@ module vdisp_tb;
     return {r[31:24], 1'b0, disparity};
   endfunction
 
-  // The last frame stops after its active lines: its packet ends the run
+  // The last frame stops after its active lines, because its packet ends the run
   task automatic scene_frame(input int frame, input int lines);
     logic [31:0] r;
     r = 32'h2545_F491 ^ (32'(frame) * 32'h9E37_79B9);
@@ -501,7 +501,7 @@ module vdisp_tb;
     return address[7:2] > 6'h0B ? SLVERR : OKAY;
   endfunction
 
-  // The slave holds one write and one read: the address and data channels of the
+  // The slave holds one write and one read, so the address and data channels of the
   // direction whose response waits must not accept
   task automatic check_ready_low_while_waiting(input bit write);
     if (write && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1))
@@ -1285,7 +1285,7 @@ module vdisp_tb;
     axil_read_timed(A_MOVE_COST, 5, data, resp, read_edge);
     if (data !== 32'h23 || resp !== OKAY) fail($sformatf("read with a late RREADY gives %02b and %08h", resp, data));
 
-    // a second write taken while BREADY is low: both responses, in order
+    // second write taken while BREADY is low
     write_pair(A_MOVE_COST, 32'h31, 8'h30, 32'h55, 1, write_edge, read_edge);
     $display("back-to-back writes accepted on edges %0d and %0d with BREADY dropped", write_edge, read_edge);
     if (responses_seen.size() != 2 || responses_seen[0] !== OKAY || responses_seen[1] !== SLVERR)
@@ -1310,7 +1310,7 @@ module vdisp_tb;
     reg_write(A_OBST_MIN, 32'h20);
     reg_write(A_CTRL, 32'h1);
 
-    // the write lands on the edge that samples the start of frame: it applies
+    // write on the start-of-frame edge, which applies
     expect_packet(0);
     target = cycle + 24 + cycle % 2;
     fork
@@ -1322,7 +1322,7 @@ module vdisp_tb;
     wait_packets(1);
     wait_status(ST_IDLE);
 
-    // start of frame between axil_clk edges, write on the next edge: the frame keeps the old value
+    // start between axil_clk edges and write on the next edge, so the frame keeps the old value
     expect_packet(1);
     target = cycle + 25 + cycle % 2;
     fork
@@ -1332,7 +1332,7 @@ module vdisp_tb;
     wait_packets(2);
     wait_status(ST_IDLE);
 
-    // start of frame on an axil_clk edge, write one axil_clk cycle later: the frame keeps the old value
+    // start on an axil_clk edge and write one axil_clk cycle later
     expect_packet(2);
     target = cycle + 24 + cycle % 2;
     fork
