@@ -321,7 +321,6 @@ module vdisp #(
         .wr_mask      (dp_bp_wr_mask | colscan_bp_wr_mask),
         .rd_en        (dp_bp_rd_en | colscan_bp_rd_en | packer_bp_rd_en),
         .rd_addr      (dp_bp_rd_addr | colscan_bp_rd_addr | packer_bp_rd_addr),
-        .rd_forwarded (1'b0),
         .rd_data      (bp_rd_data)
     );
 

@@ -29,6 +29,7 @@ module vdisp_hist (
     logic [1:0] a_bank;
     logic [1:0] a_byte;
     logic       a_forwarded;
+    logic [3:0] a_select;
 
     // Read capture stage
     logic       b_pix;
@@ -88,7 +89,9 @@ module vdisp_hist (
     end
 
     // A read of the word written two cycles ahead is replaced by that write's image
+    // The macro would return an undefined word for it, so the read is not issued at all.
     assign a_forwarded = a_pix & c_pix & (a_bank == c_bank) & (a_word == c_word);
+    assign a_select = a_read & ~{4{a_forwarded}};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -216,9 +219,8 @@ module vdisp_hist (
         .wr_addr      (c_word),
         .wr_data      (write_data),
         .wr_mask      (c_mask),
-        .rd_en        (a_read[0]),
+        .rd_en        (a_select[0]),
         .rd_addr      (a_word),
-        .rd_forwarded (a_forwarded),
         .rd_data      (bank_data[0])
     );
 
@@ -230,9 +232,8 @@ module vdisp_hist (
         .wr_addr      (c_word),
         .wr_data      (write_data),
         .wr_mask      (c_mask),
-        .rd_en        (a_read[1]),
+        .rd_en        (a_select[1]),
         .rd_addr      (a_word),
-        .rd_forwarded (a_forwarded),
         .rd_data      (bank_data[1])
     );
 
@@ -244,9 +245,8 @@ module vdisp_hist (
         .wr_addr      (c_word),
         .wr_data      (write_data),
         .wr_mask      (c_mask),
-        .rd_en        (a_read[2]),
+        .rd_en        (a_select[2]),
         .rd_addr      (a_word),
-        .rd_forwarded (a_forwarded),
         .rd_data      (bank_data[2])
     );
 
@@ -258,9 +258,8 @@ module vdisp_hist (
         .wr_addr      (c_word),
         .wr_data      (write_data),
         .wr_mask      (c_mask),
-        .rd_en        (a_read[3]),
+        .rd_en        (a_select[3]),
         .rd_addr      (a_word),
-        .rd_forwarded (a_forwarded),
         .rd_data      (bank_data[3])
     );
 

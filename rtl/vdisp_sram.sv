@@ -9,7 +9,6 @@ module vdisp_sram (
     input  logic [3:0]  wr_mask,
     input  logic        rd_en,
     input  logic [8:0]  rd_addr,
-    input  logic        rd_forwarded,
     output logic [31:0] rd_data
 );
 
@@ -56,11 +55,12 @@ module vdisp_sram (
 
     // Same-word read and write
     // The macro returns an undefined word when port 1 reads the word that port 0 writes on
-    // the same edge. Its model does not show this, so only this check catches a missing forward.
+    // the same edge. The kit's model does not show this, so this check catches a read that
+    // the owner should have replaced by a forward and left unissued.
     always_ff @(posedge clk) begin
-        if (!read_select_n && !write_select_n && rd_addr == wr_addr) begin
-            assert (rd_forwarded)
-            else $error("port 1 read of word %0d meets a port 0 write without a forward", rd_addr);
+        if (!read_select_n && !write_select_n) begin
+            assert (rd_addr != wr_addr)
+            else $error("port 1 read of word %0d meets a port 0 write of that word", rd_addr);
         end
     end
 
