@@ -22,8 +22,9 @@ reading of the plan against the requirements. A test name is a run of the top-le
        read is captured on the edge that captures the first write, so the macro returns an
        undefined word, and forwarding on a full bin match alone wrote bin 21 from it.
      - serious
-     - Forward whole word images of the last two writes on a bank and word match; the SRAM
-       wrapper asserts that no unforwarded read meets a write to its word.
+     - Forward whole word images of the last two writes on a bank and word match. The read
+       that meets a write to its word is not issued, and the SRAM wrapper asserts that no read
+       meets a write to its word.
      - forward, the wrapper assertion in every run
    * - R2
      - Every start of frame falls on one axil_clk phase, because a frame and a line are an even

@@ -92,9 +92,11 @@ the 3:1 word forward mux, the byte select, the 8-bit saturating increment and th
 and the word-image register. It is placed at the middle of its bank cluster, and the read-data
 register sits at the macro's dout1 pins, because dout1 may drive only 27.6 fF.
 
-The SRAM wrapper asserts, in simulation, that port 1 never reads the word that port 0 writes in
-the same cycle unless the pipeline has marked the read as forwarded. The kit's model does not
-corrupt such a read, so only this assertion shows a missing forward.
+A read that meets the write of its word on the same edge is not issued at all (csb1 stays
+high), since the older image replaces its data anyway. The SRAM wrapper asserts, in simulation,
+that port 1 never reads the word that port 0 writes in the same cycle. The kit's model does not
+corrupt such a read, so only this assertion, and the project's own SRAM model, which returns an
+unknown word for it, show a missing forward.
 
 Fit during blanking
 ===================
