@@ -336,3 +336,71 @@ Units
      - u_cg_intake, u_cg_hough, u_cg_dp, u_cg_colscan, u_cg_packer
 
 Each wrapper's macro is its instance u_macro.
+
+Floorplan
+=========
+
+The outline is 3:1, with the long edges north and south, between the stereo matcher on the
+south edge (disparity in) and the vision fabric on the north edge (results and AXI4-Lite).
+The eight histogram macros (683.1 x 416.54 um each) stand in two rows of four, landscape: the V
+banks as a 2 x 2 cluster west of the middle and the U banks as a 2 x 2 cluster east of it.
+South-row macros are R0 and north-row macros MX, so every read port (dout1) faces the central
+band of logic, and every write port faces a routing channel of 40 um at the die edge, which
+reaches the band through the 60 um gaps inside each cluster. Each read-modify-write pipeline sits
+at the middle of its own cluster. BP stands at the west end in R270, with its read port facing
+east across 40 um of placeable rows that hold its read-data registers, and its write port facing
+a routing channel at the west edge.
+
+Sizes
+-----
+
+The die width is set by the macro row: 40 um of channel, BP's 416.54 um, the 40 um read gap, four
+macros of 683.1 um, two cluster gaps of 60 um, the middle column and a 40 um east margin. The
+middle column is at least one cluster gap wide, so the row needs at least 3,450 um, and a 3:1
+outline is then at least 1,150 um high. Of that height the two macro rows and their channels take
+913 um; the rest is the central band. The floorplan script sizes the band in 6.9 um steps (the
+global-route tile, so that every macro's top edge sits 0.8 um above a tile line) until the cells
+after the scan swap fill at most 45% of the placeable rows and the voter and the DP each fit
+their stretch of the band at the placement density of 0.6, and then widens the middle column
+to keep 3:1.
+
+Utilisation here is standard-cell area over the placeable core, which is the core less the
+macros, their 5 um halos and the routing-only channels. The plan started from 0.5 mm2 of cells
+at 45%. The first synthesis gives about 0.39 mm2 (35,000 cells), and the DP alone, 0.22 mm2,
+needs about 380 um of band width per 100 um of length at 0.6. With the 3:1 outline fixed by the
+macro row, the band comes out at about 260 um and the utilisation at about 34%, below the 45%
+start. Holding 45% instead needs a band of about 204 um, which stretches the outline to about
+3.15:1 and packs the DP to 0.77 of its rows. The outline is the chip's slot, so it is kept, and
+the lower utilisation is listed as an open item. The sign-off report's utilisation counts the
+macros too, and reads about 70%.
+
+Regions
+-------
+
+The DP and the voter hold three quarters of the cells and are the congestion risks, so cells are
+budgeted by region. The voter sits over the west V column, the DP spreads along the middle of
+the band from the east V column to the west U column with its V read bus and BP writes
+registered once more on the way, and the scanner and packer sit over the east U column. The
+intake sits at the middle of the south edge by its pins, and the register file at the middle of
+the north edge by its pins. The floorplan check holds the band's density in 50 um windows after
+global placement to at most 0.8.
+
+Power, layers and corners
+=========================
+
+Signals use met1 to met4. The grid is met1 rails, met4 vertical straps over the logic (the
+SRAMs block met1 to met4) and met5 horizontal straps over everything, which meet each SRAM's
+vccd1 and vssd1 met4 ring by via4. Rotated, BP's ring bars run parallel to the met5 straps, so
+BP gets met5 straps centred on its four bars, found from its pin shapes. The block's supply pins
+are its met5 straps, fed at their west and east ends for the IR figure.
+
+Static drop is at most 3% on each rail at the workload's power, with 5 mW assumed for each SRAM
+on top of the SRAM Liberty's own power, whose clock-pin energy alone is about 4.4 mW at 80 MHz.
+The figure is therefore pessimistic, and it is an estimate because the SRAM has only a typical
+model. The SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets, so each
+gets a buffer beside it, and they are held to the constraints' own 0.5 ns limit instead.
+
+Timing is signed off at ss_100C_1v60 with maximum RC and at ff_n40C_1v95 with minimum RC
+(hold), with 5% on-chip variation on cells and nets and 10% on the typical-only SRAM.
+Uncertainty is 375 ps for setup and 50 ps for hold, and 100 ps more on every path between clk
+and axil_clk for the skew between the two clock ports that the integration notes allow.
