@@ -18,8 +18,11 @@ sdc = ["constraints/vdisp_func.sdc"]
 name = "shift"
 sdc = ["constraints/vdisp_shift.sdc"]
 
+# The project's own model: cycle accurate, silent, without delays, and an unknown word
+# on a port-1 read of the word that port 0 writes on the same edge
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,22 +10,18 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TRACE = r"^ *[0-9]+ (Reading|Writing) .*(addr0|addr1)="
+SRAM_MODEL = ROOT / "tb" / "models" / "sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 
-def kit_models():
+def models():
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         raise SystemExit("PDK_ROOT is not set")
-    libs = Path(pdk) / "sky130A" / "libs.ref"
-    models = [
-        libs / "sky130_sram_macros" / "verilog" / "sky130_sram_2kbyte_1rw1r_32x512_8.v",
-        libs / "sky130_fd_sc_hd" / "verilog" / "primitives.v",
-        libs / "sky130_fd_sc_hd" / "verilog" / "sky130_fd_sc_hd.v",
-    ]
+    cells = Path(pdk) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd" / "verilog"
+    models = [SRAM_MODEL, cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
     for model in models:
         if not model.is_file():
-            raise SystemExit(f"missing kit model {model}")
+            raise SystemExit(f"missing model {model}")
     return [str(model) for model in models]
 
 
@@ -39,7 +35,7 @@ def build(design, out, threads):
     ]
     for folder in design.get("inc", []) + bench.get("inc", []):
         command.append(f"-I{ROOT / folder}")
-    command += kit_models() + sources
+    command += models() + sources
     log = out / "build.log"
     start = time.time()
     with open(log, "w") as stream:
@@ -55,20 +51,17 @@ def run(binary, plusargs, period, out):
     log = out / f"{name}.log"
     command = [str(binary)] + plusargs.split() + [f"+period_ns={period}"]
     start = time.time()
-    # The kit's SRAM model traces every access; grep keeps those lines out of the log.
     with open(log, "w") as stream:
-        bench = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
-        trace = subprocess.Popen(["grep", "-v", "-E", TRACE], stdin=bench.stdout, stdout=stream)
-        bench.stdout.close()
+        bench = subprocess.Popen(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
         try:
             code = bench.wait(timeout=900)
         except subprocess.TimeoutExpired:
             bench.kill()
+            bench.wait()
             code = "time-out"
-        trace.wait()
     seconds = time.time() - start
     lines = [line.strip() for line in log.read_text(errors="replace").splitlines()]
-    bench_lines = [line for line in lines if line and not line.startswith("- ") and "WARNING: Writing" not in line]
+    bench_lines = [line for line in lines if line and not line.startswith("- ")]
     failed = any("BENCH FAIL" in line or line.startswith("%Error") for line in lines)
     passed = code == 0 and not failed and bool(bench_lines) and bench_lines[-1] == "BENCH PASS"
     figures = [line for line in lines if line.startswith("FIGURE ")]
@@ -77,7 +70,7 @@ def run(binary, plusargs, period, out):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=str(ROOT / "build" / "tb" / "verilator"))
+    parser.add_argument("--out", default=str(ROOT / "build" / "tb2" / "verilator"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("runs", nargs="*", help="plusargs of the runs to do (default: design.json's)")
