@@ -29,7 +29,10 @@ LAYOUT_SETTINGS = \
     SCAN_CHAINS=8 \
     PLACE_DENSITY=0.60 \
     BAND_DENSITY_MAX=0.80 \
-    SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4
+    SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4 \
+    CTS_MAX_SKEW=0.25 \
+    CLOCK_BALANCE_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
+    HOLD_MARGIN=0.05
 
 LAYOUT_FILES = \
     PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -69,6 +72,7 @@ $(eval $(call layout_stage,5_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_SDC),global_p
 $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
 $(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC),place_timing))
+$(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC),clock_tree))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 

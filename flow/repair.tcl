@@ -7,6 +7,49 @@ load_timing
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The unit regions only steer global placement. Left in place, they bar every later cell that is
+# no member, so repair buffers, clock gates and the clock tree's buffers were legalized up to
+# 800 um away from their nets.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Clock gates beside their registers
+# The placer leaves clock nets out, so gates landed up to 1.5 mm from what they clock, and the
+# tree builder then moved them there and pushed 3,000 cells aside. Each gate goes to the middle
+# of its loads. Gates that clock other gates follow them, so three passes settle two levels.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} continue
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {$loads == 0} continue
+    set master [$gate getMaster]
+    $gate setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] \
+      [expr {$sum_y / $loads - [$master getHeight] / 2}]
+  }
+}
+puts "repair: [llength $gates] clock gates moved to their loads"
 estimate_parasitics -placement
 
 # No cell meets the SRAMs' 0.04 ns limit on these pins, so each gets a strong buffer right

@@ -21,3 +21,27 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
   | 8_place_timing | +1.57 ns | 0 | +0.34 ns | 0 | 3.096 mm2 (76%) |
 
 - Run time: stages 1 to 8 in 59 s. The floorplan and scan checks pass (273, 291, 293 checks).
+
+## Clock tree, first tries (Dec 20)
+
+- First tree (`clock_tree_synthesis -max_skew 0.25 -apply_ndr none`, clock cells of
+  build/tech/clock_cells.txt): clk latency 3.16 to 4.27 ns at ss, the timer's register spread
+  1.5 to 2.0 ns; axil_clk at 1.17 ns, so the crossing was 2.3 ns out. Before repair WNS -7.0 ns,
+  hold -1.7 ns, and hold repair took 1,213 buffers.
+- Cause: the tree builder moved clock gates by up to 1.5 mm to their registers and the
+  legalizer pushed 3,189 cells more than 20 um, up to 860 um (read by comparing every cell's
+  place before and after the tree). Two causes in the placement:
+  - the unit regions of global placement stayed in the database, and the legalizer keeps every
+    non-member (repair buffers, clock gates, tree buffers) out of them;
+  - the placer leaves clock nets out, so gates sat far from their registers.
+- Fix in repair.tcl: drop the regions once global placement is done, and move each clock gate
+  to the middle of its loads before legalizing. After: 17 cells move over 20 um during the tree
+  (the big gates themselves), clk skew 0.19 ns (latency 3.25 to 3.44 ns), setup +1.60 ns right
+  after the tree.
+- Upsizing all 835 gates to sdlclkp_4 cut clk latency to 3.06 ns but changed nothing else that
+  matters (setup +1.58, skew 0.22): not kept.
+- Trees balanced by clock buffers at the axil_clk root (clkbuf_4, one at a time until the mean
+  register arrivals are within half a buffer): 8 buffers, means 3.344 / 3.257 ns at ss and
+  1.258 / 1.159 ns at ff.
+- 9_cts: setup +1.39 ns, hold +0.05 ns (the margin), 93 hold buffers, no slew or capacitance
+  violation; design area 3.076 mm2 (75%). Stage time 59 s from 7_repair.
