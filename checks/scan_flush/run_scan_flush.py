@@ -2,7 +2,6 @@
 """Scan shift flush of the stitched layout netlist, on all eight chains."""
 
 import argparse
-import os
 import re
 import subprocess
 import sys
@@ -16,20 +15,6 @@ HERE = Path(__file__).resolve().parent
 TAG = "SCAN-FLUSH"
 CHAINS = 8
 RESULT = re.compile(r"^SCAN-FLUSH chain (\d+) length (\d+) compared (\d+) errors (\d+)$")
-
-
-def write_netlist(def_file, lefs, netlist, out):
-    environment = dict(os.environ, CHECK_LEFS=" ".join(lefs), CHECK_DEF=str(def_file),
-                       CHECK_NETLIST=str(netlist))
-    command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
-               str(HERE / "write_netlist.tcl")]
-    print(f"run: {' '.join(command)} (DEF {def_file})")
-    log = out / "write_netlist.log"
-    with open(log, "w") as stream:
-        code = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
-                              timeout=600).returncode
-    if code != 0 or not netlist.is_file() or netlist.stat().st_size == 0:
-        raise simcheck.CheckError(f"no netlist written from {def_file}, see {log}")
 
 
 def trace(netlist, include, listing):
@@ -63,8 +48,7 @@ def cut_copy(netlist, listing, chain, copy):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="stitched layout DEF")
-    parser.add_argument("--lefs", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--netlist", required=True, help="netlist of the stitched layout")
     parser.add_argument("--cut", type=int, metavar="CHAIN", help="cut one scan connection of a chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
@@ -74,15 +58,12 @@ def main(argv=None):
 
     try:
         bench = simcheck.need_file(HERE / "scan_flush_tb.sv")
-        def_file = simcheck.need_file(args.def_file)
-        lefs = [str(simcheck.need_file(lef)) for lef in args.lefs.split()]
-        netlist = out / "layout.v"
-        write_netlist(def_file, lefs, netlist, out)
+        netlist = simcheck.need_file(args.netlist)
         include = out / "chains.svh"
         listing = out / "chains.tsv"
         traced = trace(netlist, include, listing)
         if not traced:
-            return simcheck.report("scan_flush", False, f"chains of {def_file} do not trace", start)
+            return simcheck.report("scan_flush", False, f"chains of {netlist} do not trace", start)
         if args.cut is not None:
             # The cut copy must fail its own trace; it is then flushed with the lengths of the
             # intact netlist, so that the simulation shows the break as well
@@ -101,7 +82,7 @@ def main(argv=None):
         code, lines = simcheck.simulate(
             "scan_flush_tb", simcheck.kit_models() + [netlist, bench],
             simcheck.NETLIST_DEFINES + [f"+incdir+{out}"], out)
-    except (simcheck.CheckError, subprocess.TimeoutExpired) as error:
+    except simcheck.CheckError as error:
         return simcheck.report("scan_flush", False, str(error), start)
 
     for line in lines:
