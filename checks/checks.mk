@@ -6,15 +6,15 @@
 CHECK_DIR := build/checks
 CHECK_OPENROAD ?= openroad
 
-# Layout netlist, from the last placed stage that the flow writes
-CHECK_LAYOUT_STAGE ?= 7_repair
-CHECK_LAYOUT_NETLIST := $(CHECK_DIR)/layout/vdisp.v
+# Layout netlist, from the last stage that the flow writes
+CHECK_LAYOUT_STAGE ?= 9_cts
+CHECK_LAYOUT_NETLIST = $(CHECK_DIR)/layout/$(CHECK_LAYOUT_STAGE).v
 
 $(CHECK_LAYOUT_NETLIST): $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).odb checks/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	env CHECK_LEFS="$(PLATFORM_LEFS) $(TECH_SRAM_LEF)" CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).def \
 	    CHECK_NETLIST=$@ $(CHECK_OPENROAD) -no_init -no_splash -threads 4 -exit checks/write_netlist.tcl \
-	    > $(CHECK_DIR)/layout/write_netlist.log 2>&1 || { tail -n 20 $(CHECK_DIR)/layout/write_netlist.log; exit 1; }
+	    > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
 	test -s $@
 
 # Reset from an all-X start, on the RTL and on the synthesized netlist
