@@ -79,11 +79,15 @@ module latency_tb;
   int edge_count = 0;
   always @(posedge clk) edge_count++;
 
-  // Write strobes of port 0, probed at the macros
-  wire [3:0] v_write_n = {dut.u_vhist.u_bank3.u_macro.csb0, dut.u_vhist.u_bank2.u_macro.csb0,
-                          dut.u_vhist.u_bank1.u_macro.csb0, dut.u_vhist.u_bank0.u_macro.csb0};
-  wire [3:0] u_write_n = {dut.u_uhist.u_bank3.u_macro.csb0, dut.u_uhist.u_bank2.u_macro.csb0,
-                          dut.u_uhist.u_bank1.u_macro.csb0, dut.u_uhist.u_bank0.u_macro.csb0};
+  // Write strobes of port 0, probed at the macros: a write is csb0 and web0 both low
+  wire [3:0] v_write_n = {dut.u_vhist.u_bank3.u_macro.csb0 | dut.u_vhist.u_bank3.u_macro.web0,
+                          dut.u_vhist.u_bank2.u_macro.csb0 | dut.u_vhist.u_bank2.u_macro.web0,
+                          dut.u_vhist.u_bank1.u_macro.csb0 | dut.u_vhist.u_bank1.u_macro.web0,
+                          dut.u_vhist.u_bank0.u_macro.csb0 | dut.u_vhist.u_bank0.u_macro.web0};
+  wire [3:0] u_write_n = {dut.u_uhist.u_bank3.u_macro.csb0 | dut.u_uhist.u_bank3.u_macro.web0,
+                          dut.u_uhist.u_bank2.u_macro.csb0 | dut.u_uhist.u_bank2.u_macro.web0,
+                          dut.u_uhist.u_bank1.u_macro.csb0 | dut.u_uhist.u_bank1.u_macro.web0,
+                          dut.u_uhist.u_bank0.u_macro.csb0 | dut.u_uhist.u_bank0.u_macro.web0};
   wire [8:0] v_address [4] = '{dut.u_vhist.u_bank0.u_macro.addr0, dut.u_vhist.u_bank1.u_macro.addr0,
                                dut.u_vhist.u_bank2.u_macro.addr0, dut.u_vhist.u_bank3.u_macro.addr0};
   wire [8:0] u_address [4] = '{dut.u_uhist.u_bank0.u_macro.addr0, dut.u_uhist.u_bank1.u_macro.addr0,
