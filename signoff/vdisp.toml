@@ -29,3 +29,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched by the layout flow"
+
+# The voter and the scanner get a clock edge only while start or busy is high, or in reset,
+# and both leave busy low exactly when they return to idle. An idle edge therefore always
+# has start high, and the else arm of the idle state's start test is never reached.
+[[coverage.exclude]]
+module = "vdisp_hough"
+text = ["if (start) begin"]
+reason = "the unit's clock gate opens in idle only when start is high, so the idle state never sees start low"
+
+[[coverage.exclude]]
+module = "vdisp_colscan"
+text = ["if (start) begin"]
+reason = "the unit's clock gate opens in idle only when start is high, so the idle state never sees start low"

@@ -1156,6 +1156,8 @@ module vdisp_tb;
     wait_packets(1);
     wait_status(ST_IDLE);
     reg_expect(A_ERROR, packet_status(0) | E_ROW_OVERFLOW);
+    reg_write(A_ERROR, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(A_ERROR, packet_status(0) | E_ROW_OVERFLOW);
     reg_write(A_ERROR, E_COL_OVERFLOW | E_ROW_OVERFLOW);
     reg_expect(A_ERROR, packet_status(0) & ~E_COL_OVERFLOW);
     reg_write(A_ERROR, 32'hFFFF_FFFF);
@@ -1271,6 +1273,16 @@ module vdisp_tb;
     reg_expect(A_LINE_MIN, 32'hA55A);
     reg_write(A_OBST_MIN, 32'hFFFF_FF00, 4'b1110);
     reg_expect(A_OBST_MIN, 32'h3C);
+    reg_write(A_CTRL, 32'hFFFF_FFFF, 4'b1110);
+    reg_write(A_CONF_MIN, 32'hFFFF_FFFF, 4'b1110);
+    reg_write(A_VOTE_MIN, 32'hFFFF_FFFF, 4'b1110);
+    reg_write(A_MOVE_COST, 32'hFFFF_FFFF, 4'b1110);
+    reg_write(A_PRIOR_WEIGHT, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(A_CTRL, 0);
+    reg_expect(A_CONF_MIN, 0);
+    reg_expect(A_VOTE_MIN, 32'h03);
+    reg_expect(A_MOVE_COST, 32'hC3);
+    reg_expect(A_PRIOR_WEIGHT, 32'h5);
 
     // address bits [1:0] are ignored
     reg_write(A_VOTE_MIN | 8'h3, 32'h0000_0029);
@@ -1324,6 +1336,11 @@ module vdisp_tb;
       fail($sformatf("responses to an OKAY write and an SLVERR write: %0d seen, first %02b", responses_seen.size(),
                      responses_seen.size() > 0 ? responses_seen[0] : 2'bxx));
     reg_expect(A_MOVE_COST, 32'h31);
+    write_pair(8'h30, 32'h55, A_MOVE_COST, 32'h33, 1, write_edge, read_edge);
+    if (responses_seen.size() != 2 || responses_seen[0] !== SLVERR || responses_seen[1] !== OKAY)
+      fail($sformatf("responses to an SLVERR write and an OKAY write: %0d seen, second %02b", responses_seen.size(),
+                     responses_seen.size() > 1 ? responses_seen[1] : 2'bxx));
+    reg_expect(A_MOVE_COST, 32'h33);
 
     // read and write of one register on the same edge
     fork

@@ -339,9 +339,10 @@ def framing():
     s.line([pixel(33)] * 1285)
     s.pause()
 
-    # A line of 1,290 beats, short lines, and four rows past 959
-    lines = [[pixel(44)] * 1290] + short_lines(959, road_pixel, start=1)
-    lines += [[pixel(50)] * 3 for _ in range(4)]
+    # A line of 1,300 beats, short lines, and ten rows past 959, so that both the column and
+    # the row group counters hold one past their last group
+    lines = [[pixel(44)] * 1300] + short_lines(959, road_pixel, start=1)
+    lines += [[pixel(50)] * 3 for _ in range(10)]
     frame_lines(s, lines)
     s.pause()
 
