@@ -81,10 +81,32 @@ synth: $(SYNTH_NETLIST)
 # Layout
 -include flow/layout.mk
 
-# Checks
+# Own checks
+include checks/checks.mk
+
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-ci: model-test tech flow-sdc synth
+# Sign-off, in parts while working; each part writes to its own folder
+SIGNOFF := signoff run signoff/vdisp.toml
+SIGNOFF_THREADS := 8
+PLACED_DEF := $(LAYOUT_DIR)/7_repair.def
+
+.PHONY: signoff-function signoff-early signoff
+
+signoff-function:
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(LAYOUT_DIR)/7_repair.odb
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+
+# Continuous integration: function, the flow through placement, its proof and its checks
+.PHONY: ci ci-steps
+
+ci:
+	$(MAKE) CHECK_LAYOUT_STAGE=7_repair ci-steps
+
+ci-steps: model-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails \
+    signoff-early check-reset check-latency check-scan check-equiv check-own-fails
 
 FORCE:
