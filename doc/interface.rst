@@ -150,7 +150,10 @@ edge of its clock and every output changes only after that edge.
      - 8
      - clk, axil_clk
      - south
-     - scan chain outputs, low in the RTL until the chains are stitched
+     - scan chain outputs, low in the RTL until the chains are stitched. Once stitched, each
+       shows the last flop of its chain, which in functional mode may be a datapath flop
+       without reset and so is undefined until that flop is loaded; it is not a control
+       output
 
 Port budgets, counted from the mean clock arrival at the registers: s_disp inputs 5.0 ns,
 m_res inputs and outputs 6.25 ns, AXI4-Lite inputs and outputs 11.25 ns, scan ports 10 ns in
