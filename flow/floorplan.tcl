@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 set core_margin 5.0
 set channel 40.0
 set cluster_gap 60.0
-set read_gap 40.0
+set read_gap 60.0
 set east_margin 40.0
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set gcell 6.9

@@ -1,7 +1,8 @@
 # Layout stages, from the synthesized netlist to a repaired placement
 
 .PHONY: layout layout-floorplan layout-place layout-picture layout-timing layout-check \
-    layout-check-fails
+    layout-check-fails layout-route layout-gds layout-extract layout-views layout-slack \
+    layout-routed-picture layout-eco layout-route-gate-fails layout-final
 
 LAYOUT_DIR := build/layout
 LAYOUT_OPENROAD ?= openroad
@@ -9,6 +10,7 @@ SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_SS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LIB_FF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_LIB_TT ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FLOW_SDC ?= build/constraints/vdisp_flow.sdc
 SYNTH_NETLIST ?= build/synth/vdisp.v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -27,12 +29,17 @@ LAYOUT_SETTINGS = \
     MIN_CLK_ROUTING_LAYER=met3 \
     TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
     SCAN_CHAINS=8 \
-    PLACE_DENSITY=0.60 \
+    PLACE_DENSITY=0.45 \
     BAND_DENSITY_MAX=0.80 \
     SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4 \
     CTS_MAX_SKEW=0.25 \
     CLOCK_BALANCE_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
-    HOLD_MARGIN=0.05
+    HOLD_MARGIN=0.05 \
+    GRT_LAYER_ADJUSTMENTS="met1 0.3 met2 0.25 met3 0.15 met4 0.15" \
+    DIODE_CELL=sky130_fd_sc_hd__diode_2 \
+    DRT_SLACK_FLOOR=-0.1 \
+    FILL_CELLS="sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1"
 
 LAYOUT_FILES = \
     PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -41,6 +48,7 @@ LAYOUT_FILES = \
     ADDITIONAL_LEFS=$(TECH_SRAM_LEF) \
     LIB_FILES=$(CELL_LIB_SS) \
     FAST_LIB_FILES=$(CELL_LIB_FF) \
+    TYPICAL_LIB_FILES=$(CELL_LIB_TT) \
     ADDITIONAL_LIBS=$(TECH_SRAM_LIB) \
     SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
     SDC_FILE=$(FLOW_SDC) \
@@ -73,18 +81,22 @@ $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
 $(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC),place_timing))
 $(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC),clock_tree))
+$(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC),global_route))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC),detail_route))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
 layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
 layout-place: $(LAYOUT_DIR)/7_repair.odb
+layout-route: $(LAYOUT_DIR)/final.odb
 layout: layout-place layout-picture layout-timing layout-check
 
 # Picture of the repaired placement
 LAYOUT_PICTURE := $(LAYOUT_DIR)/vdisp_placed.png
 
 $(LAYOUT_PICTURE): $(LAYOUT_DIR)/7_repair.odb flow/picture.tcl
-	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/7_repair.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/7_repair.def PICTURE=$@ PICTURE_LAYERS=met5 \
+	    PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
 	test -s $@
@@ -117,3 +129,4 @@ layout-check-fails: $(LAYOUT_DIR)/6_stitch.odb
 	grep -q 'u_bp\.u_macro .*) W ;' $(LAYOUT_DIR)/check_bad.def
 	! $(call layout_check,$(LAYOUT_DIR)/check_bad.def,placed) > $(LAYOUT_DIR)/check_bad.log 2>&1
 	grep FAIL $(LAYOUT_DIR)/check_bad.log
+

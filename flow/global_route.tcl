@@ -1,0 +1,58 @@
+# Global route on met1 to met4, timing repair on the routes' parasitics, antenna repair
+
+set lib_corners {ss_100C_1v60 ff_n40C_1v95}
+source [file join [file dirname [info script]] layout_setup.tcl]
+open_stage 9_cts
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports [file join $results reports]
+file mkdir $reports
+
+# A non-default rule on a clock net broke global routing during repair (GRT-0183), so no net
+# keeps one
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $reports congestion_grt.rpt] -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Timing repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+legalize
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
+
+# Antennas, with the SRAM's run-time LEF that gives its inputs a gate area
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+check_antennas -report_file [file join $reports antenna_grt.rpt]
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}
+report_checks -path_delay min -group_path_count 3
+
+save_stage 10_grt 1

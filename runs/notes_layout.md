@@ -45,3 +45,40 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
   1.258 / 1.159 ns at ff.
 - 9_cts: setup +1.39 ns, hold +0.05 ns (the margin), 93 hold buffers, no slew or capacitance
   violation; design area 3.076 mm2 (75%). Stage time 59 s from 7_repair.
+
+## Global route, first try, and the floorplan change (Dec 20)
+
+- 10_grt with the notes' adjustments (met1 0.45, met2 0.35, met3 0.1, met4 0.1) on the
+  original floorplan (3522 x 1174 um, band 260 um, PLACE_DENSITY 0.60, read gap 40 um) failed
+  with GRT-0116: 52,727 gcell overflow (met1 32,075), "13% of the die asks for more than
+  detailed routing can fill, up to 243% near (496.8, 414.0)".
+- Congestion map (binned from the router's report at 50 um): the DP stretch of the band,
+  x 1400 to 2600, mostly horizontal, 20 to 30% over on most edges; and the read gap between BP
+  and V0/V2 (x 457 to 497), vertical, 20 to 50% over. With uniform 0.15 adjustments the same
+  layout still had 12% of the die over capacity, so the settings could not cure it.
+- Cause in the floorplan: every east-west net runs through the one band, and the DP fills its
+  stretch at 0.6. Fix: PLACE_DENSITY 0.45 (the floorplan loop grows the band until the DP fits
+  at that density) and a 60 um read gap. Result: die 3685.86 x 1228.56 um, band 314.86 um,
+  middle column 275.54 um, DP at 0.44 in its rows, core utilisation 25.7%.
+- On the new floorplan, global route with adjustments, counted as overflow against the
+  adjusted capacity (no edge over its real capacity in any case):
+
+  | met1/met2/met3/met4 | edges over adjusted capacity | tracks |
+  | --- | --- | --- |
+  | 0.45/0.35/0.1/0.1 | 10,468 | 16,544 |
+  | 0.3/0.25/0.15/0.15 | 6,851 | 9,259 |
+  | 0.15/0.15/0.15/0.15 | 2,989 | 3,748 |
+
+  Kept 0.3/0.25/0.15/0.15: met1 stays the most reserved for pin access, and the DP's
+  horizontal demand still fits.
+- 10_grt: setup +1.38 ns at ss, hold +0.05 ns, 212 hold buffers, antennas 0 after
+  repair_antennas (46 repeaters, 6 load gates in place of diodes).
+
+## Detailed route and fill (Dec 20)
+
+- detailed_route met1 to met4, 8 threads: 11,132 violations after the first pass, 0 after the
+  7th, 55 s. Antenna cure inside the router: 593 jumpers, 53 diodes, 6 repeaters; check_antennas
+  0 after. 39% of the wire lies off the tracks (the router's DRT-9921).
+- Wire: 3,213,179 um (met1 1.11 mm, met2 0.81, met3 0.94, met4 0.35), 447,420 vias.
+- 127,428 filler and decap cells. Whole flow from the floorplan to final.def: 3 min 2 s.
+- GDS merge 48 s, 98.6 MB, 180 masters from the two kit libraries.
