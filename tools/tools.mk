@@ -22,3 +22,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # Place and route with laypnr, on 8 threads
 PNR := laypnr -no_init -no_splash -threads 8 -exit
+
+# laypnr's own options for the clock tree stage
+LAYOUT_CTS_HOOK := tools/cts_options.tcl
