@@ -37,6 +37,7 @@
       "+test=framing",
       "+test=regs",
       "+test=road",
+      "+test=fit",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -893,6 +893,25 @@ module vdisp_tb;
     reg_expect(A_FRAME_COUNT, 1);
     reg_expect(A_DROPPED, 0);
     reg_expect(A_ERROR, packet_status(1));
+    wait_status(ST_IDLE);
+
+    // reset of one cycle in mid-packet, which leaves no time for anything in flight to drain
+    expect_packet(2);
+    play();
+    while (word_index < 40 && packets_received == 1) clk_next();
+    if (packets_received != 1) fail("packet ended before the one-cycle core reset could cut it");
+    rst_n = 1'b0;
+    clk_next();
+    rst_n = 1'b1;
+    idle(2);
+    sink_cut();
+    wait_status(ST_IDLE);
+    reg_expect(A_FRAME_COUNT, 0);
+
+    expect_packet(3);
+    play();
+    wait_packets(2);
+    reg_expect(A_FRAME_COUNT, 1);
   endtask
 
   // Presents a write to ERROR and a read together with the AXI4-Lite reset, so that
@@ -1435,12 +1454,10 @@ module vdisp_tb;
     check_road(5, 8'd30, 8'd119);
   endtask
 
-  task automatic run_random(input int seed);
+  // Frames checked one after another against the model, with a new configuration set each
+  task automatic run_frames(input string name);
     logic [31:0] flags;
-    start($sformatf("random_%0d", seed), 1, 0);
-    ready_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
-    if (ready_state == 0) ready_state = 32'h1;
-    ready_mode = READY_RANDOM;
+    start(name, 1, 0);
     flags = '0;
     for (int frame = 0; frame < expected_count; frame++) begin
       if (frame > 0) begin
@@ -1455,6 +1472,13 @@ module vdisp_tb;
     reg_expect(A_FRAME_COUNT, expected_count);
     reg_expect(A_DROPPED, 0);
     reg_expect(A_ERROR, flags);
+  endtask
+
+  task automatic run_random(input int seed);
+    ready_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    if (ready_state == 0) ready_state = 32'h1;
+    ready_mode = READY_RANDOM;
+    run_frames($sformatf("random_%0d", seed));
   endtask
 
   // Run selection and end of run
@@ -1483,7 +1507,7 @@ module vdisp_tb;
     @(posedge clk);
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"workload", "forward", "core_reset", "axil_reset", "phase", "tready", "framing",
-                            "regs", "road", "random"})) begin
+                            "regs", "road", "fit", "random"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -1569,6 +1593,15 @@ module vdisp_tb;
     wait (selected);
     if (test_name == "road") begin
       run_road();
+      idle(8);
+      finish_run();
+    end
+  end
+
+  initial begin : fit_run
+    wait (selected);
+    if (test_name == "fit") begin
+      run_frames("fit");
       idle(8);
       finish_run();
     end

@@ -9,7 +9,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent.parent / "model"))
 
-from vdisp_model import Config, process_frame  # noqa: E402
+from vdisp_model import Config, offset, process_frame  # noqa: E402
 
 PACKET_WORDS = 355
 WORKLOAD_FRAMES = 2
@@ -268,8 +268,15 @@ def core_reset():
     # Frame after the second reset
     frame_lines(s, [[pixel(50)] * 30] + short_lines(959, lambda row: road_pixel(row, 0x40 + row % 64), start=1))
     s.pause()
+    # Frame cut in mid-packet by a reset of one cycle, and the frame after it
+    frame_lines(s, [[pixel(56)] * 10] + short_lines(959, lambda row: road_pixel(row + 30), start=1))
+    s.pause()
+    frame_lines(s, [[pixel(36)] * 16] + short_lines(959, lambda row: road_pixel(row + 90), start=1))
+    s.pause()
     case.expect(2, cfg, 1)
     case.expect(3, cfg, 1)
+    case.expect(4, cfg, 2)
+    case.expect(5, cfg, 1)
     case.write(case.packets())
 
 
@@ -430,6 +437,67 @@ def check_road(packet, obstacle_group):
             assert packet[99 + 2 * group + h] == mask, f"mask of column group {group}"
 
 
+def histogram_lines(row_group_bins):
+    """A frame whose row group r holds the (bin, count) pairs of row_group_bins(r), each count
+    spread over the group's eight rows; an empty row group gets one invalid beat a row."""
+    lines = []
+    for row in range(960):
+        row_group, sub_row = divmod(row, 8)
+        line = []
+        for disparity_bin, count in row_group_bins(row_group):
+            beats = count // 8 + (1 if sub_row < count % 8 else 0)
+            line += [pixel(2 * disparity_bin)] * beats
+        lines.append(line or [pixel(0, invalid=True)])
+    return lines
+
+
+def fit():
+    case = Case("fit")
+    cfg = Config()
+    s = case.stream
+
+    # Top of the state range: the profile stays on bin 59, then follows the line on bin 61
+    frame_lines(s, histogram_lines(lambda row_group: [(59, 200)] if row_group < 60 else [(61, 255)]))
+    s.pause()
+
+    # Steepest line from bin 63, whose distance to bins 12 and 13 is clamped to 63 in row
+    # groups 0 to 39, where bin 13 leads bin 12 by one count
+    def steep(row_group):
+        pairs = []
+        line = 63 - offset(23, row_group)
+        if line >= 0:
+            pairs.append((line, 255))
+        if row_group < 40:
+            pairs += [(12, 100), (13, 101)]
+        return pairs
+
+    frame_lines(s, histogram_lines(steep))
+    s.pause()
+
+    # A road that holds each of bins 0 to 6 for eight row groups
+    lines = []
+    for row in range(960):
+        row_group = row // 8
+        if row_group < 60:
+            lines.append([pixel(0, invalid=True)])
+        else:
+            lines.append([pixel(2 * ((row_group - 60) // 8) + (column & 1)) for column in range(20)])
+    frame_lines(s, lines)
+    s.pause()
+
+    for frame in range(3):
+        case.expect(frame, case.config(cfg), frame + 1)
+    packets = case.packets()
+    assert (packets[0][4] >> 8) & 0x3F == 61 and profile_of(packets[0]).count(59) >= 2
+    assert packets[1][4] & 0x1F == 23 and profile_of(packets[1])[0] == 13
+    assert profile_of(packets[2]).count(3) == 8
+    case.write(packets)
+
+
+def profile_of(packet):
+    return [(packet[5 + row_group // 4] >> (8 * (row_group % 4))) & 0xFF for row_group in range(120)]
+
+
 def random_case(seed):
     case = Case(f"random_{seed}")
     rng = random.Random(seed)
@@ -488,6 +556,7 @@ CASES = {
     "framing": framing,
     "regs": regs,
     "road": road,
+    "fit": fit,
     "random_1": lambda: random_case(1),
     "random_2": lambda: random_case(2),
 }
