@@ -1,0 +1,135 @@
+# Wire RC fitted to the block's extraction, its correlation after global route, and the setup
+# and hold margin of each stage. Included after flow/layout.mk.
+
+.PHONY: rc-fit rc-correlate stage-margins stage-margins-check rc-checks-fail
+
+RC_DIR := $(LAYOUT_DIR)/rc
+RC_GRT_DB := $(LAYOUT_DIR)/10_grt.odb
+RC_ROUTED_DB := $(LAYOUT_DIR)/final.odb
+RC_FITTED := flow/layer_rc_fitted.tcl
+RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
+
+# The commit that a table or report records, marked when the flow's files differ from it
+RC_RUN = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo '+changes')
+
+# One helper session: script, log, variables
+rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
+    || { tail -n 30 $(2); exit 1; }
+
+# Endpoints that any stage report lists
+RC_ENDPOINTS := $(RC_DIR)/endpoints.txt
+RC_STAGES := place cts grt drt final
+RC_STAGE_SLACKS = $(foreach stage,$(RC_STAGES),$(LAYOUT_DIR)/slack_$(stage).tsv)
+
+$(RC_ENDPOINTS): $(RC_STAGE_SLACKS)
+	@mkdir -p $(RC_DIR)
+	awk -F'\t' 'FNR > 1 {print $$3}' $^ | sort -u > $@
+	test -s $@
+
+# Net delays of one database at one corner: name, corner, database, parasitics, other inputs,
+# other variables
+define rc_timing
+$(RC_DIR)/nets_$(1)_$(2).tsv: $(3) flow/rc_timing.tcl flow/layer_rc.tcl $(5)
+	@mkdir -p $(RC_DIR)
+	@echo "rc: $(1) net delays at $(2), log in $(RC_DIR)/timing_$(1)_$(2).log"
+	@$$(call rc_session,flow/rc_timing.tcl,$(RC_DIR)/timing_$(1)_$(2).log,RC_DB=$(3) RC_CORNER=$(2) \
+	    RC_PARASITICS=$(4) RC_NETS=$$@ $(6))
+endef
+
+# Estimated after global route, and extracted after routing with the slack of every listed
+# endpoint
+$(foreach corner,$(RC_CORNERS),\
+    $(eval $(call rc_timing,grt,$(corner),$(RC_GRT_DB),global_routing))\
+    $(eval $(call rc_timing,routed,$(corner),$(RC_ROUTED_DB),spef:$(SPEF_DIR)/$(corner).spef,\
+        $(SPEF_DIR)/extract.done $(RC_ENDPOINTS),RC_ENDPOINTS=$(RC_ENDPOINTS) RC_SLACKS=$(RC_DIR)/slacks_$(corner).tsv)))
+
+$(RC_DIR)/slacks_%.tsv: $(RC_DIR)/nets_routed_%.tsv ;
+
+# Fit: wire length by layer from probes of the estimate, capacitance fitted to the extracted
+# nets, then one resistance factor per corner from the net delays of a trial table, once with
+# its wire resistance and once nearly without. The run being fitted used the table that
+# layer_rc.tcl holds or sources.
+RC_PROBES := $(RC_DIR)/probes/probes.tsv
+RC_TRIAL := $(RC_DIR)/trial.tcl
+RC_BASIS = $(if $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl),flow/layer_rc.tcl,$(RC_FITTED))
+
+$(RC_PROBES): $(RC_GRT_DB) flow/dump_net_layers.tcl
+	@mkdir -p $(RC_DIR)
+	@echo "rc: probes of the estimate, log in $(RC_DIR)/dump_net_layers.log"
+	@$(call rc_session,flow/dump_net_layers.tcl,$(RC_DIR)/dump_net_layers.log,RC_DB=$(RC_GRT_DB) \
+	    RC_PROBE_DIR=$(RC_DIR)/probes)
+	@test -s $@
+
+$(RC_TRIAL): $(RC_PROBES) $(SPEF_DIR)/extract.done flow/rc_fit.py flow/layer_rc.tcl
+	$(PYTHON) flow/rc_fit.py capacitance --probes $(RC_PROBES) \
+	    $(foreach corner,$(RC_CORNERS),--spef $(corner)=$(SPEF_DIR)/$(corner).spef) \
+	    --basis $(RC_BASIS) --trial $@ --fits $(RC_DIR)/fits.json
+
+$(foreach corner,$(RC_CORNERS),\
+    $(eval $(call rc_timing,trial,$(corner),$(RC_GRT_DB),global_routing,$(RC_TRIAL),\
+        RC_TABLE=$(RC_TRIAL) RC_R_SCALE=1))\
+    $(eval $(call rc_timing,trial_vias,$(corner),$(RC_GRT_DB),global_routing,$(RC_TRIAL),\
+        RC_TABLE=$(RC_TRIAL) RC_R_SCALE=1e-6)))
+
+rc_fit_delays = $(RC_DIR)/nets_trial_$(1).tsv,$(RC_DIR)/nets_trial_vias_$(1).tsv,$(RC_DIR)/nets_routed_$(1).tsv
+
+rc-fit: $(RC_TRIAL) $(foreach corner,$(RC_CORNERS),$(RC_DIR)/nets_trial_$(corner).tsv \
+    $(RC_DIR)/nets_trial_vias_$(corner).tsv $(RC_DIR)/nets_routed_$(corner).tsv)
+	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_DIR)/fits.json \
+	    $(foreach corner,$(RC_CORNERS),--delays $(corner)=$(call rc_fit_delays,$(corner))) \
+	    --run '$(RC_RUN)' --tcl $(RC_FITTED) --csv runs/rc_table.csv --rst runs/rc_table.rst
+
+# Correlation after global route, at the setup and the hold corner
+RC_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+RC_CORRELATE_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/nets_grt_$(corner).tsv \
+    $(RC_DIR)/nets_routed_$(corner).tsv) $(LAYOUT_DIR)/slack_grt.tsv $(LAYOUT_DIR)/slack_final.tsv
+RC_CORRELATE = $(PYTHON) flow/rc_correlate.py \
+    $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv) \
+    --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv --slack-extracted $(LAYOUT_DIR)/slack_final.tsv
+
+rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py
+	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(corner)=$(RC_DIR)/nets_routed_$(corner).tsv) \
+	    --run '$(RC_RUN)' --csv runs/rc_correlation.csv --rst runs/rc_correlation.rst
+
+# Stage margins from the drift of each stage's slack to the extracted slack of the same endpoints
+RC_MARGIN_INPUTS = $(RC_STAGE_SLACKS) $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/slacks_$(corner).tsv)
+RC_MARGINS = $(PYTHON) flow/stage_margins.py $(foreach stage,$(RC_STAGES),--stage $(stage)=$(LAYOUT_DIR)/slack_$(stage).tsv) \
+    $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(RC_DIR)/slacks_$(corner).tsv)
+
+stage-margins: $(RC_MARGIN_INPUTS) flow/stage_margins.py
+	$(RC_MARGINS) --run '$(RC_RUN)' --csv runs/stage_margins.csv --rst runs/stage_margins.rst
+
+stage-margins-check: $(RC_MARGIN_INPUTS) flow/stage_margins.py
+	$(RC_MARGINS) --check runs/stage_margins.csv
+
+# Each check must fail on a bad input, for the reason that it was made to show: extracted
+# capacitance raised by 30% and a missing file for the correlation, and for the margin table
+# the largest margin cut to zero and a stage left out
+RC_BAD := $(RC_DIR)/bad
+
+rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
+	@mkdir -p $(RC_BAD)
+	awk '/^\*D_NET/ {$$3 *= 1.3} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} \
+	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(SPEF_DIR)/ss_100C_1v60.spef > $(RC_BAD)/ss_100C_1v60.spef
+	$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTED_DB) RC_CORNER=ss_100C_1v60 \
+	    RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef RC_NETS=$(RC_BAD)/nets_routed_ss_100C_1v60.tsv \
+	    RC_ENDPOINTS=$(RC_ENDPOINTS) RC_SLACKS=$(RC_BAD)/slacks_ss_100C_1v60.tsv)
+	{ cat $(RC_BAD)/slacks_ss_100C_1v60.tsv; tail -n +2 $(RC_DIR)/slacks_ff_n40C_1v95.tsv; } > $(RC_BAD)/slack_final.tsv
+	! $(PYTHON) flow/rc_correlate.py \
+	    $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv) \
+	    --extracted ss_100C_1v60=$(RC_BAD)/nets_routed_ss_100C_1v60.tsv \
+	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_routed_ff_n40C_1v95.tsv \
+	    --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv --slack-extracted $(RC_BAD)/slack_final.tsv \
+	    > $(RC_BAD)/correlate_scaled.log 2>&1
+	grep 'FAIL ss_100C_1v60 worst setup slack' $(RC_BAD)/correlate_scaled.log
+	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/missing.tsv \
+	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_routed_ff_n40C_1v95.tsv > $(RC_BAD)/correlate_missing.log 2>&1
+	grep 'FAIL .*missing.tsv: missing' $(RC_BAD)/correlate_missing.log
+	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; row = FNR}; next} \
+	    FNR == row {$$NF = "0.000"} {print}' runs/stage_margins.csv runs/stage_margins.csv > $(RC_BAD)/stage_margins_cut.csv
+	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_cut.csv > $(RC_BAD)/margins_cut.log 2>&1
+	grep 'FAIL .* above its margin of 0.000 ns' $(RC_BAD)/margins_cut.log
+	grep -v '^[^,]*,cts,' runs/stage_margins.csv > $(RC_BAD)/stage_margins_short.csv
+	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_short.csv > $(RC_BAD)/margins_short.log 2>&1
+	grep 'FAIL no margin for cts' $(RC_BAD)/margins_short.log

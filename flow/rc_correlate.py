@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Compares the global-route estimate with extraction, net by net and on the worst path."""
+
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+WORST_NETS = 500
+DELAY_TOLERANCE = 0.10
+SHARE_TARGET = 0.95
+SLACK_TOLERANCE_NS = 0.150
+CHECKS = {"ss_100C_1v60": "setup", "ff_n40C_1v95": "hold"}
+
+
+class InputError(Exception):
+    pass
+
+
+def read_tsv(path, columns):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"{path}: missing")
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames is None or not set(columns) <= set(reader.fieldnames):
+            raise InputError(f"{path}: expected the columns {' '.join(columns)}")
+        rows = list(reader)
+    if not rows:
+        raise InputError(f"{path}: no rows")
+    for number, row in enumerate(rows, 2):
+        if None in row or None in row.values():
+            raise InputError(f"{path}:{number}: wrong number of fields")
+    return rows
+
+
+def read_delays(path):
+    delays = {}
+    for number, row in enumerate(read_tsv(path, ["net", "wire_delay_ns"]), 2):
+        try:
+            delays[row["net"]] = float(row["wire_delay_ns"])
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed delay '{row['wire_delay_ns']}'") from None
+    return delays
+
+
+def worst_slack(path, check, corner):
+    slacks = []
+    for number, row in enumerate(read_tsv(path, ["check", "corner", "endpoint", "slack_ns"]), 2):
+        if row["check"] == check and row["corner"] == corner:
+            try:
+                slacks.append(float(row["slack_ns"]))
+            except ValueError:
+                raise InputError(f"{path}:{number}: unparsed slack '{row['slack_ns']}'") from None
+    if not slacks:
+        raise InputError(f"{path}: no {check} slack at {corner}")
+    return min(slacks)
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
+def correlate(corner, estimated, extracted):
+    worst = sorted(estimated, key=lambda net: -estimated[net])[:WORST_NETS]
+    if len(worst) < WORST_NETS:
+        raise InputError(f"{corner}: only {len(worst)} estimated nets")
+    missing = [net for net in worst if net not in extracted or extracted[net] <= 0]
+    ratios = [estimated[net] / extracted[net] for net in worst if net not in missing]
+    within = sum(abs(ratio - 1) <= DELAY_TOLERANCE for ratio in ratios)
+    return {
+        "nets": len(worst),
+        "missing": len(missing),
+        "within_10": within / len(worst),
+        "within_20": sum(abs(ratio - 1) <= 0.2 for ratio in ratios) / len(worst),
+        "median": percentile(ratios, 0.5),
+        "p05": percentile(ratios, 0.05),
+        "p95": percentile(ratios, 0.95),
+        "range": (min(estimated[net] for net in worst), max(estimated[net] for net in worst)),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--estimated", action="append", required=True, help="CORNER=FILE, after global route")
+    parser.add_argument("--extracted", action="append", required=True, help="CORNER=FILE, routed and extracted")
+    parser.add_argument("--slack-estimated", required=True, help="stage report of global route")
+    parser.add_argument("--slack-extracted", required=True, help="stage report of the extracted layout")
+    parser.add_argument("--run", default="")
+    parser.add_argument("--csv")
+    parser.add_argument("--rst")
+    args = parser.parse_args()
+
+    results, slacks = {}, {}
+    try:
+        files = {}
+        for kind, items in (("estimated", args.estimated), ("extracted", args.extracted)):
+            for item in items:
+                corner, _, path = item.partition("=")
+                if corner not in CHECKS:
+                    raise InputError(f"unknown corner {corner}")
+                files.setdefault(corner, {})[kind] = path
+        for corner in CHECKS:
+            if set(files.get(corner, {})) != {"estimated", "extracted"}:
+                raise InputError(f"no estimated or no extracted net delays at {corner}")
+            results[corner] = correlate(corner, read_delays(files[corner]["estimated"]),
+                                        read_delays(files[corner]["extracted"]))
+        for corner, check in CHECKS.items():
+            slacks[corner] = (worst_slack(args.slack_estimated, check, corner),
+                              worst_slack(args.slack_extracted, check, corner))
+    except (InputError, OSError) as error:
+        print(f"rc_correlate: FAIL {error}")
+        return 1
+
+    failed = False
+    lines = []
+    for corner, result in results.items():
+        verdict = "PASS" if result["within_10"] >= SHARE_TARGET else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"{verdict} {corner} share within 10%: {result['within_10'] * 100:.1f}% of the "
+                     f"{result['nets']} worst nets, target {SHARE_TARGET * 100:.0f}% (estimate/extraction "
+                     f"median {result['median']:.3f}, 5% {result['p05']:.3f}, 95% {result['p95']:.3f}, "
+                     f"{result['missing']} not extracted)")
+    for corner, (estimate, extraction) in slacks.items():
+        difference = estimate - extraction
+        verdict = "PASS" if abs(difference) <= SLACK_TOLERANCE_NS else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"{verdict} {corner} worst {CHECKS[corner]} slack: {estimate:.3f} ns estimated, "
+                     f"{extraction:.3f} ns extracted, difference {difference * 1e3:+.0f} ps, "
+                     f"limit {SLACK_TOLERANCE_NS * 1e3:.0f} ps")
+    print("\n".join(f"rc_correlate: {line}" for line in lines))
+
+    if args.csv:
+        with open(args.csv, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["run", "corner", "measure", "value", "target"])
+            for corner, result in results.items():
+                for measure in ("within_10", "within_20", "median", "p05", "p95"):
+                    target = f">= {SHARE_TARGET}" if measure == "within_10" else ""
+                    writer.writerow([args.run, corner, f"delay_{measure}", f"{result[measure]:.3f}", target])
+            for corner, (estimate, extraction) in slacks.items():
+                check = CHECKS[corner]
+                writer.writerow([args.run, corner, f"{check}_slack_estimated_ns", f"{estimate:.3f}", ""])
+                writer.writerow([args.run, corner, f"{check}_slack_extracted_ns", f"{extraction:.3f}", ""])
+                writer.writerow([args.run, corner, f"{check}_slack_difference_ns", f"{estimate - extraction:.3f}",
+                                 f"<= {SLACK_TOLERANCE_NS}"])
+    if args.rst:
+        write_rst(args.rst, args.run, results, slacks)
+    return 1 if failed else 0
+
+
+def write_rst(path, run, results, slacks):
+    rows = []
+    for corner, result in results.items():
+        rows.append([corner, f"{result['range'][0] * 1e3:.0f} to {result['range'][1] * 1e3:.0f} ps",
+                     f"{result['within_10'] * 100:.1f}%", f"{result['within_20'] * 100:.1f}%",
+                     f"{result['median']:.3f}", f"{result['p05']:.3f} to {result['p95']:.3f}"])
+    slack_rows = []
+    for corner, (estimate, extraction) in slacks.items():
+        slack_rows.append([corner, CHECKS[corner], f"{estimate:.3f}", f"{extraction:.3f}",
+                           f"{(estimate - extraction) * 1e3:+.0f}"])
+    lines = ["=====================================", "RC correlation after global route",
+             "=====================================", "",
+             f"Generated by flow/rc_correlate.py from run {run}.", "",
+             f"The {WORST_NETS} nets of largest estimated wire delay after global route are timed again on",
+             "the routed block with its extracted SPEF. The target is an estimate within 10% of",
+             f"extraction on {SHARE_TARGET * 100:.0f}% of them, and a worst-path slack within "
+             f"{SLACK_TOLERANCE_NS * 1e3:.0f} ps.", "",
+             ".. list-table::", "   :header-rows: 1", ""]
+    for row in [["corner", "estimated delay", "within 10%", "within 20%", "median ratio", "5% to 95%"]] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    lines += ["", ".. list-table::", "   :header-rows: 1", ""]
+    for row in [["corner", "check", "estimated (ns)", "extracted (ns)", "difference (ps)"]] + slack_rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
