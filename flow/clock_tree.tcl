@@ -10,12 +10,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 estimate_parasitics -placement
 
 # Trees
-# Without a bound the tree builder spends skew on timing. No non-default rules on the tree's
-# nets, since repair after the tree stopped on them (ODB-0445) and global routing underflowed on
-# one (GRT-0183).
+# No non-default rules on the tree's nets, since repair after the tree stopped on them (ODB-0445)
+# and global routing underflowed on one (GRT-0183). The hook adds the tree builder's own
+# options, among them the bound on skew, without which it spends skew on timing.
+set cts_options {}
+if {$::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
 unset_dont_use $::env(CLOCK_CELLS)
 clock_tree_synthesis -buf_list $::env(CLOCK_CELLS) -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+  -apply_ndr none {*}$cts_options
 legalize
 
 # Port budgets now count from the trees' mean arrival

@@ -1,4 +1,4 @@
-# Detailed route on met1 to met4, then filler and decap cells in the gaps of the rows
+# Detailed route on met1 to met4
 
 set lib_corners {ss_100C_1v60 ff_n40C_1v95}
 source [file join [file dirname [info script]] layout_setup.tcl]
@@ -25,10 +25,5 @@ detailed_route -output_drc [file join $reports drc_route.rpt] \
   -verbose 1
 check_antennas -report_file [file join $reports antenna_route.rpt]
 
-# Rows filled with decap cells where they fit
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
 report_design_area
-save_stage final 1
+save_stage 11_route 1

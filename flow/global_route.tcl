@@ -33,7 +33,7 @@ report_tns
 
 # Timing repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -43,6 +43,13 @@ global_route -end_incremental -congestion_report_file [file join $reports conges
 
 # Antennas, with the SRAM's run-time LEF that gives its inputs a gate area
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+
+# Diodes and rerouted nets add load, so limits are repaired once more
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+legalize
+global_route -end_incremental
 check_antennas -report_file [file join $reports antenna_grt.rpt]
 
 estimate_parasitics -global_routing

@@ -15,6 +15,10 @@ FLOW_SDC ?= build/constraints/vdisp_flow.sdc
 SYNTH_NETLIST ?= build/synth/vdisp.v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 
+# Extraction rules of the kit, min, nom and max, as sign-off uses them
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_RULES := $(foreach rules,min nom max,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre)
+
 # Settings, by stage of the flow
 LAYOUT_SETTINGS = \
     DESIGN_NAME=vdisp \
@@ -36,8 +40,11 @@ LAYOUT_SETTINGS = \
     CLOCK_BALANCE_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
     HOLD_MARGIN=0.05 \
     GRT_LAYER_ADJUSTMENTS="met1 0.3 met2 0.25 met3 0.15 met4 0.15" \
+    SLEW_MARGIN=25 \
+    CAP_MARGIN=15 \
     DIODE_CELL=sky130_fd_sc_hd__diode_2 \
     DRT_SLACK_FLOOR=-0.1 \
+    ECO_ROUNDS=3 \
     FILL_CELLS="sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
         sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1"
 
@@ -52,10 +59,11 @@ LAYOUT_FILES = \
     ADDITIONAL_LIBS=$(TECH_SRAM_LIB) \
     SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
     SDC_FILE=$(FLOW_SDC) \
+    RCX_RULES_DIR=$(RCX_RULES_DIR) \
     RESULTS_DIR=$(LAYOUT_DIR)
 
 LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)" \
-    HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)"
+    HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)" CTS_HOOK=$(LAYOUT_CTS_HOOK)
 
 # Stage: database name, inputs, script. A stage reruns when the hash of its scripts, its
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.
@@ -72,6 +80,13 @@ endef
 
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
 
+# Parasitics of the routed stage at the slow and fast corners, by OpenRCX as sign-off extracts
+# them, for the repair that makes the final database
+ROUTE_SPEF_DIR := $(LAYOUT_DIR)/parasitics_route
+ROUTE_SPEFS := $(ROUTE_SPEF_DIR)/ss_100C_1v60.spef $(ROUTE_SPEF_DIR)/ff_n40C_1v95.spef
+layout_extract = env $(LAYOUT_FILES) EXTRACT_DEF=$(1) SPEF_DIR=$(2) EXTRACT_CORNERS="$(3)" \
+    $(LAYOUT_OPENROAD) -no_init -threads 8 -exit flow/extract.tcl > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+
 $(eval $(call layout_stage,1_floorplan,$(LAYOUT_INPUTS),floorplan))
 $(eval $(call layout_stage,2_taps,$(LAYOUT_DIR)/1_floorplan.odb,taps))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_taps.odb,pdn))
@@ -80,11 +95,16 @@ $(eval $(call layout_stage,5_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_SDC),global_p
 $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
 $(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC),place_timing))
-$(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC),clock_tree))
+$(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK),clock_tree))
 $(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC),global_route))
-$(eval $(call layout_stage,final,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC),detail_route))
+$(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC),detail_route))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS),eco))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
+$(ROUTE_SPEFS) &: $(LAYOUT_DIR)/11_route.odb flow/extract.tcl $(RCX_RULES)
+	@echo "layout: extraction of the routed stage, log in $(LAYOUT_DIR)/extract_route.log"
+	@$(call layout_extract,$(LAYOUT_DIR)/11_route.def,$(ROUTE_SPEF_DIR),ss_100C_1v60 ff_n40C_1v95,$(LAYOUT_DIR)/extract_route.log)
 
 layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
 layout-place: $(LAYOUT_DIR)/7_repair.odb
@@ -130,3 +150,152 @@ layout-check-fails: $(LAYOUT_DIR)/6_stitch.odb
 	! $(call layout_check,$(LAYOUT_DIR)/check_bad.def,placed) > $(LAYOUT_DIR)/check_bad.log 2>&1
 	grep FAIL $(LAYOUT_DIR)/check_bad.log
 
+# Steps after routing rerun on the content of their inputs, as the stages do
+define layout_step_stamp
+$(1).sha256: $(2) FORCE
+	$$(call content_stamp,$$@,$(2),$(3))
+endef
+
+# GDS: the kit's cell and SRAM layouts in place of their LEF views, read where the kit keeps them
+KIT_DIR := $(PDK_ROOT)/sky130A
+KIT_GDS := $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+    $(KIT_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+KIT_LAYER_MAP := $(KIT_DIR)/libs.tech/klayout/tech/sky130A.map
+LAYOUT_GDS := $(LAYOUT_DIR)/vdisp.gds
+GDS_INPUTS = flow/merge_gds.py $(LAYOUT_DIR)/final.def $(KIT_GDS) $(KIT_LAYER_MAP) $(TECH_SRAM_LEF)
+
+$(eval $(call layout_step_stamp,$(LAYOUT_GDS),$(GDS_INPUTS),gds))
+
+$(LAYOUT_GDS): $(LAYOUT_GDS).sha256
+	@echo "layout: GDS, log in $(LAYOUT_DIR)/merge_gds.log"
+	@$(PYTHON) flow/merge_gds.py --def $(LAYOUT_DIR)/final.def \
+	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	        $(TECH_SRAM_LEF),--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS),--gds $(gds)) --map $(KIT_LAYER_MAP) --top vdisp --out $@ \
+	    > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/merge_gds.log; exit 1; }
+	@grep '^merge_gds:' $(LAYOUT_DIR)/merge_gds.log
+
+layout-gds: $(LAYOUT_GDS)
+
+# Picture of the routed layout
+LAYOUT_ROUTED_PICTURE := $(LAYOUT_DIR)/vdisp_routed.png
+
+$(LAYOUT_ROUTED_PICTURE): $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
+	    PICTURE_LAYERS="met1 met2 met3 met4" PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/picture_routed.log; exit 1; }
+	test -s $@
+
+layout-routed-picture: $(LAYOUT_ROUTED_PICTURE)
+
+# Extraction by OpenRCX with the kit's min, nom and max rules
+SPEF_DIR := $(LAYOUT_DIR)/parasitics
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LAYOUT_SPEFS := $(foreach corner,$(CORNERS),$(SPEF_DIR)/$(corner).spef)
+EXTRACT_INPUTS = flow/extract.tcl $(LAYOUT_DIR)/final.def $(TECH_SRAM_LEF) $(RCX_RULES)
+
+$(eval $(call layout_step_stamp,$(SPEF_DIR)/extract,$(EXTRACT_INPUTS),extract))
+
+$(SPEF_DIR)/extract.done: $(SPEF_DIR)/extract.sha256
+	@echo "layout: extraction, log in $(LAYOUT_DIR)/extract.log"
+	@$(call layout_extract,$(LAYOUT_DIR)/final.def,$(SPEF_DIR),$(CORNERS),$(LAYOUT_DIR)/extract.log)
+	@for spef in $(LAYOUT_SPEFS); do test -s $$spef || { echo "layout: $$spef is missing"; exit 1; }; done
+	@touch $@
+
+$(LAYOUT_SPEFS): $(SPEF_DIR)/extract.done
+
+layout-extract: $(SPEF_DIR)/extract.done
+
+# Slack by stage: setup at the slow corner and hold at the fast one, each in a session of its own
+# with one corner loaded, by the functional constraints. Format in flow/report_stage.tcl.
+REPORT_SDC := constraints/vdisp_func.sdc
+REPORT_INPUTS = flow/report_stage.tcl flow/layout_setup.tcl flow/layer_rc.tcl $(REPORT_SDC)
+layout_report = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) REPORT_DB=$(1) \
+    REPORT_STAGE=$(2) REPORT_CORNER=$(3) REPORT_PARASITICS=$(4) REPORT_NETS=$(5) \
+    $(PNR) flow/report_stage.tcl > $(LAYOUT_DIR)/reports/$(2)_$(3).log 2>&1 \
+    || { tail -n 30 $(LAYOUT_DIR)/reports/$(2)_$(3).log; exit 1; }
+
+# Stage name, database, parasitics at the slow and at the fast corner, other inputs
+define slack_report
+$(LAYOUT_DIR)/slack_$(1).tsv: $(2) $(5) $$(REPORT_INPUTS)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@$$(call layout_report,$(2),$(1),ss_100C_1v60,$(3),$(if $(filter grt,$(1)),1,0))
+	@$$(call layout_report,$(2),$(1),ff_n40C_1v95,$(4),0)
+	@{ cat $(LAYOUT_DIR)/reports/slack_$(1)_ss_100C_1v60.tsv; \
+	   tail -n +2 $(LAYOUT_DIR)/reports/slack_$(1)_ff_n40C_1v95.tsv; } > $$@
+	@grep -h "worst" $(LAYOUT_DIR)/reports/$(1)_*.log
+endef
+
+$(eval $(call slack_report,place,$(LAYOUT_DIR)/8_place_timing.odb,placement,placement))
+$(eval $(call slack_report,cts,$(LAYOUT_DIR)/9_cts.odb,placement,placement))
+$(eval $(call slack_report,grt,$(LAYOUT_DIR)/10_grt.odb,global_routing,global_routing))
+$(eval $(call slack_report,drt,$(LAYOUT_DIR)/11_route.odb,extraction,extraction))
+SLOW_SPEF := spef:$(SPEF_DIR)/ss_100C_1v60.spef
+FAST_SPEF := spef:$(SPEF_DIR)/ff_n40C_1v95.spef
+$(eval $(call slack_report,final,$(LAYOUT_DIR)/final.odb,$(SLOW_SPEF),$(FAST_SPEF),$(SPEF_DIR)/extract.done))
+
+$(LAYOUT_DIR)/nets_grt.tsv: $(LAYOUT_DIR)/slack_grt.tsv
+
+LAYOUT_SLACKS := $(foreach stage,place cts grt drt final,$(LAYOUT_DIR)/slack_$(stage).tsv)
+layout-slack: $(LAYOUT_SLACKS) $(LAYOUT_DIR)/nets_grt.tsv
+
+# Hand-off views: abstract, netlists, a timing model for each corner and the constraints of each
+# mode. The models come from an SDC without the set_driving_cell lines, which would count the
+# clock port's driver into every arc.
+VIEWS_DIR := build/views
+VIEW_SDC := $(VIEWS_DIR)/vdisp_func_model.sdc
+PHYSICAL_CELLS := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1
+VIEW_INPUTS = flow/views.tcl flow/layout_setup.tcl $(LAYOUT_DIR)/final.odb
+layout_view = env $(LAYOUT_ENV) VIEW=$(1) VIEW_SDC=$(2) VIEWS_DIR=$(VIEWS_DIR) SPEF_DIR=$(SPEF_DIR) \
+    PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(subst :,_,$(1)).log 2>&1 \
+    || { tail -n 30 $(VIEWS_DIR)/$(subst :,_,$(1)).log; exit 1; }
+
+$(VIEW_SDC): constraints/vdisp_func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	test "$$(grep -c '^set_driving_cell' $<)" -gt 0
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/vdisp.lef $(VIEWS_DIR)/vdisp.v $(VIEWS_DIR)/vdisp_pg.v &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	@$(call layout_view,abstract,)
+
+$(VIEWS_DIR)/vdisp_%.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(SPEF_DIR)/%.spef
+	@$(call layout_view,liberty:$*,$(VIEW_SDC))
+
+$(VIEWS_DIR)/vdisp_%.sdc: $(VIEW_INPUTS) constraints/vdisp_%.sdc $(SPEF_DIR)/ss_100C_1v60.spef
+	@mkdir -p $(VIEWS_DIR)
+	@$(call layout_view,sdc:$*,constraints/vdisp_$*.sdc)
+
+$(VIEWS_DIR)/%.spef: $(SPEF_DIR)/%.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+LAYOUT_VIEWS := $(VIEWS_DIR)/vdisp.lef $(VIEWS_DIR)/vdisp.v $(VIEWS_DIR)/vdisp_pg.v \
+    $(foreach corner,$(CORNERS),$(VIEWS_DIR)/vdisp_$(corner).lib $(VIEWS_DIR)/$(corner).spef) \
+    $(VIEWS_DIR)/vdisp_func.sdc $(VIEWS_DIR)/vdisp_shift.sdc
+
+layout-views: $(LAYOUT_VIEWS)
+
+layout-final: layout-route layout-gds layout-routed-picture layout-extract layout-slack layout-views
+
+# ECO on the routed block, on sign-off's parasitics where a sign-off run has left them. Its result
+# is eco.odb and eco.def beside final; the GDS and views stay on final until [files] moves.
+SIGNOFF_SPEF_DIR := build/signoff/vdisp/parasitics
+
+ECO_SPEF_DIR = $(if $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef),$(SIGNOFF_SPEF_DIR),$(SPEF_DIR))
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl flow/layout_setup.tcl $(SPEF_DIR)/extract.done FORCE
+	@echo "layout: eco, log in $(LAYOUT_DIR)/eco_signoff.log"
+	@env $(LAYOUT_ENV) ECO_FROM=final ECO_TO=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(PNR) flow/eco.tcl \
+	    > $(LAYOUT_DIR)/eco_signoff.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/eco_signoff.log; exit 1; }
+	@grep '^eco:' $(LAYOUT_DIR)/eco_signoff.log
+
+layout-eco: $(LAYOUT_DIR)/eco.odb
+
+# The detailed route must refuse a layout whose global routes miss timing: the floor raised
+# above any slack stops it before routing
+layout-route-gate-fails: $(LAYOUT_DIR)/10_grt.odb
+	! env $(LAYOUT_ENV) DRT_SLACK_FLOOR=100 $(PNR) flow/detail_route.tcl \
+	    > $(LAYOUT_DIR)/route_gate_bad.log 2>&1
+	grep 'below 100 ns' $(LAYOUT_DIR)/route_gate_bad.log

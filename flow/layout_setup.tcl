@@ -13,6 +13,7 @@ if {![info exists lib_corners]} {
 }
 set corner_libs [dict create \
   ss_100C_1v60 [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  tt_025C_1v80 [concat $::env(TYPICAL_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
   ff_n40C_1v95 [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 define_corners {*}$lib_corners
 foreach corner $lib_corners {

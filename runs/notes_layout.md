@@ -50,8 +50,8 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
 
 - 10_grt with the notes' adjustments (met1 0.45, met2 0.35, met3 0.1, met4 0.1) on the
   original floorplan (3522 x 1174 um, band 260 um, PLACE_DENSITY 0.60, read gap 40 um) failed
-  with GRT-0116: 52,727 gcell overflow (met1 32,075), "13% of the die asks for more than
-  detailed routing can fill, up to 243% near (496.8, 414.0)".
+  with GRT-0116: 52,727 gcell overflow (met1 32,075); 13% of the die was over capacity, worst
+  at 243% near (496.8, 414.0) um.
 - Congestion map (binned from the router's report at 50 um): the DP stretch of the band,
   x 1400 to 2600, mostly horizontal, 20 to 30% over on most edges; and the read gap between BP
   and V0/V2 (x 457 to 497), vertical, 20 to 50% over. With uniform 0.15 adjustments the same
@@ -78,7 +78,46 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
 
 - detailed_route met1 to met4, 8 threads: 11,132 violations after the first pass, 0 after the
   7th, 55 s. Antenna cure inside the router: 593 jumpers, 53 diodes, 6 repeaters; check_antennas
-  0 after. 39% of the wire lies off the tracks (the router's DRT-9921).
+  0 after. The router reports 39% of the wire off the tracks.
 - Wire: 3,213,179 um (met1 1.11 mm, met2 0.81, met3 0.94, met4 0.35), 447,420 vias.
 - 127,428 filler and decap cells. Whole flow from the floorplan to final.def: 3 min 2 s.
 - GDS merge 48 s, 98.6 MB, 180 masters from the two kit libraries.
+
+## Slew at extraction, and the repair rounds after routing (Dec 20)
+
+- First routed layout, OpenRCX at ss_100C_1v60 with the kit's max rules: 20 slew violations on
+  the 0.5 ns limit (worst 0.64 ns), none at the global-route estimate. The 500 nets of largest
+  wire delay carry a median 16% more capacitance extracted than estimated (p90 29%), so
+  flow/layer_rc.tcl reads low; a fit to this block's extraction should replace it.
+- Tried:
+  - repair_design with 25% slew and 15% capacitance margin at global route, and a second pass
+    after the antenna repair (diodes and reroutes add load): 9 then 12 violations remain at
+    extraction, on nets that the router detoured (one 95 um connection carries 0.10 pF).
+  - one repair on laypnr's own extraction after detailed route: 24 found, 11 left under OpenRCX.
+  - one repair on OpenRCX's SPEF of the routed stage, margins 0: 11 left; with the 25/15
+    margins: 5 left, 0.77 ns worst on a net that the ECO made and the router then gave diodes.
+- Kept: the final stage (flow/eco.tcl) starts from OpenRCX's SPEF of 11_route and runs up to
+  three rounds of repair, incremental global and detailed route, each judged on a new
+  extraction of its own wires. Rounds: 24 violations, then 8, 2, 0. 369, 187 and 42 nets routed
+  again; each incremental route ends with no router violation.
+- Tie cells: fill_1 goes into the free site on each side of every conb_1 before the rows are
+  filled, since decap cells carry npc (checked in the kit's GDS); check_placement then runs with
+  the padding off.
+- Figures, functional constraints, one corner per session (setup at ss_100C_1v60, hold at
+  ff_n40C_1v95):
+
+  | stage | parasitics | WNS setup | WNS hold | slew violations (ss) |
+  | --- | --- | --- | --- | --- |
+  | place | placement estimate | +1.895 ns | +0.071 ns | 0 |
+  | cts | placement estimate | +1.771 ns | +0.057 ns | 0 |
+  | grt | global-route estimate | +1.680 ns | +0.054 ns | 6 |
+  | drt | extraction of 11_route | +1.508 ns | +0.042 ns | 24 |
+  | final | OpenRCX SPEF | +0.859 ns | +0.052 ns | 0 |
+
+  TNS is 0 at every stage. The final worst setup path is the clock-gating check at
+  u_vhist.clockgate$_3/GATE.
+- Whole chain, floorplan to views (make layout-final): 9 min 43 s. Detailed route about 1 min,
+  each OpenRCX extraction about 45 s a corner, GDS 48 s.
+- The route gate (make layout-route-gate-fails) stops the detailed route when the floor is
+  raised to 100 ns: seen to fail as it should.
+- Floorplan and scan checks on the new floorplan: 273, 291, 293 checks, none failed.
