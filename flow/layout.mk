@@ -116,7 +116,7 @@ LAYOUT_PICTURE := $(LAYOUT_DIR)/vdisp_placed.png
 
 $(LAYOUT_PICTURE): $(LAYOUT_DIR)/7_repair.odb flow/picture.tcl
 	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/7_repair.def PICTURE=$@ PICTURE_LAYERS=met5 \
-	    PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_SUPPLIES=1 PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
 	test -s $@
@@ -182,7 +182,7 @@ LAYOUT_ROUTED_PICTURE := $(LAYOUT_DIR)/vdisp_routed.png
 
 $(LAYOUT_ROUTED_PICTURE): $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
-	    PICTURE_LAYERS="met1 met2 met3 met4" PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_LAYERS="met1 met2 met3 met4" PICTURE_SUPPLIES=0 PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/picture_routed.log; exit 1; }
 	test -s $@
