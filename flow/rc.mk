@@ -5,32 +5,46 @@
 
 RC_DIR := $(LAYOUT_DIR)/rc
 RC_GRT_DB := $(LAYOUT_DIR)/10_grt.odb
+RC_ROUTE_DB := $(LAYOUT_DIR)/11_route.odb
 RC_ROUTED_DB := $(LAYOUT_DIR)/final.odb
 RC_FITTED := flow/layer_rc_fitted.tcl
 RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
 
-# The commit that a table or report records, marked when the flow's files differ from it
-RC_RUN = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo '+changes')
+# What a table or report records: the layout by the hash of its files, and the commit that
+# measured it, marked when the flow's files differ from that commit
+RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id), measured at \
+    $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo '+changes')
 
 # One helper session: script, log, variables
 rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
     || { tail -n 30 $(2); exit 1; }
 
-# Endpoints that any stage report lists
-RC_ENDPOINTS := $(RC_DIR)/endpoints.txt
+# The layout being measured. These steps rerun when its content changes, and never build it,
+# because a layout run takes minutes and may be under way in another session.
 RC_STAGES := place cts grt drt final
 RC_STAGE_SLACKS = $(foreach stage,$(RC_STAGES),$(LAYOUT_DIR)/slack_$(stage).tsv)
+RC_LAYOUT = $(RC_GRT_DB) $(RC_ROUTE_DB) $(RC_ROUTED_DB) $(foreach corner,$(RC_CORNERS),$(SPEF_DIR)/$(corner).spef) \
+    $(ROUTE_SPEFS) $(RC_STAGE_SLACKS)
+RC_LAYOUT_STAMP := $(RC_DIR)/layout.sha256
 
-$(RC_ENDPOINTS): $(RC_STAGE_SLACKS)
-	@mkdir -p $(RC_DIR)
-	awk -F'\t' 'FNR > 1 {print $$3}' $^ | sort -u > $@
+$(RC_LAYOUT_STAMP): FORCE
+	@for file in $(RC_LAYOUT); do \
+	    test -s $$file || { echo "rc: $$file is missing: run make layout-final first"; exit 1; }; done
+	$(call content_stamp,$@,$(RC_LAYOUT))
+	@sha256sum < $@ > $@.id
+
+# Endpoints that any stage report lists
+RC_ENDPOINTS := $(RC_DIR)/endpoints.txt
+
+$(RC_ENDPOINTS): $(RC_LAYOUT_STAMP)
+	awk -F'\t' 'FNR > 1 {print $$3}' $(RC_STAGE_SLACKS) | sort -u > $@
 	test -s $@
 
 # Net delays of one database at one corner: name, corner, database, parasitics, other inputs,
 # other variables
 define rc_timing
-$(RC_DIR)/nets_$(1)_$(2).tsv: $(3) flow/rc_timing.tcl flow/layer_rc.tcl $(5)
+$(RC_DIR)/nets_$(1)_$(2).tsv: $(RC_LAYOUT_STAMP) flow/rc_timing.tcl flow/layer_rc.tcl $(5)
 	@mkdir -p $(RC_DIR)
 	@echo "rc: $(1) net delays at $(2), log in $(RC_DIR)/timing_$(1)_$(2).log"
 	@$$(call rc_session,flow/rc_timing.tcl,$(RC_DIR)/timing_$(1)_$(2).log,RC_DB=$(3) RC_CORNER=$(2) \
@@ -42,9 +56,19 @@ endef
 $(foreach corner,$(RC_CORNERS),\
     $(eval $(call rc_timing,grt,$(corner),$(RC_GRT_DB),global_routing))\
     $(eval $(call rc_timing,routed,$(corner),$(RC_ROUTED_DB),spef:$(SPEF_DIR)/$(corner).spef,\
-        $(SPEF_DIR)/extract.done $(RC_ENDPOINTS),RC_ENDPOINTS=$(RC_ENDPOINTS) RC_SLACKS=$(RC_DIR)/slacks_$(corner).tsv)))
+        $(RC_ENDPOINTS),RC_ENDPOINTS=$(RC_ENDPOINTS) RC_SLACKS=$(RC_DIR)/slacks_$(corner).tsv)))
 
 $(RC_DIR)/slacks_%.tsv: $(RC_DIR)/nets_routed_%.tsv ;
+
+# The routed layout before the ECO, with its own extraction: the same netlist as global route
+# but for antenna diodes, so the reference for the estimate's worst path
+RC_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+$(foreach corner,$(RC_CHECK_CORNERS),\
+    $(eval $(call rc_timing,route,$(corner),$(RC_ROUTE_DB),spef:$(ROUTE_SPEF_DIR)/$(corner).spef,,\
+        RC_WORST=$(RC_DIR)/worst_route_$(corner).tsv)))
+
+$(RC_DIR)/worst_route_%.tsv: $(RC_DIR)/nets_route_%.tsv ;
 
 # Fit: wire length by layer from probes of the estimate, capacitance fitted to the extracted
 # nets, then one resistance factor per corner from the net delays of a trial table, once with
@@ -54,14 +78,14 @@ RC_PROBES := $(RC_DIR)/probes/probes.tsv
 RC_TRIAL := $(RC_DIR)/trial.tcl
 RC_BASIS = $(if $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl),flow/layer_rc.tcl,$(RC_FITTED))
 
-$(RC_PROBES): $(RC_GRT_DB) flow/dump_net_layers.tcl
+$(RC_PROBES): $(RC_LAYOUT_STAMP) flow/dump_net_layers.tcl
 	@mkdir -p $(RC_DIR)
 	@echo "rc: probes of the estimate, log in $(RC_DIR)/dump_net_layers.log"
 	@$(call rc_session,flow/dump_net_layers.tcl,$(RC_DIR)/dump_net_layers.log,RC_DB=$(RC_GRT_DB) \
 	    RC_PROBE_DIR=$(RC_DIR)/probes)
 	@test -s $@
 
-$(RC_TRIAL): $(RC_PROBES) $(SPEF_DIR)/extract.done flow/rc_fit.py flow/layer_rc.tcl
+$(RC_TRIAL): $(RC_PROBES) flow/rc_fit.py flow/layer_rc.tcl
 	$(PYTHON) flow/rc_fit.py capacitance --probes $(RC_PROBES) \
 	    $(foreach corner,$(RC_CORNERS),--spef $(corner)=$(SPEF_DIR)/$(corner).spef) \
 	    --basis $(RC_BASIS) --trial $@ --fits $(RC_DIR)/fits.json
@@ -80,20 +104,20 @@ rc-fit: $(RC_TRIAL) $(foreach corner,$(RC_CORNERS),$(RC_DIR)/nets_trial_$(corner
 	    $(foreach corner,$(RC_CORNERS),--delays $(corner)=$(call rc_fit_delays,$(corner))) \
 	    --run '$(RC_RUN)' --tcl $(RC_FITTED) --csv runs/rc_table.csv --rst runs/rc_table.rst
 
-# Correlation after global route, at the setup and the hold corner
-RC_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# Correlation after global route with the routed layout before the ECO, at the setup and the
+# hold corner
 RC_CORRELATE_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/nets_grt_$(corner).tsv \
-    $(RC_DIR)/nets_routed_$(corner).tsv) $(LAYOUT_DIR)/slack_grt.tsv $(LAYOUT_DIR)/slack_final.tsv
-RC_CORRELATE = $(PYTHON) flow/rc_correlate.py \
-    $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv) \
-    --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv --slack-extracted $(LAYOUT_DIR)/slack_final.tsv
+    $(RC_DIR)/nets_route_$(corner).tsv $(RC_DIR)/worst_route_$(corner).tsv)
+RC_CORRELATE = $(PYTHON) flow/rc_correlate.py --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv \
+    $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv)
 
 rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py
-	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(corner)=$(RC_DIR)/nets_routed_$(corner).tsv) \
+	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(corner)=$(RC_DIR)/nets_route_$(corner).tsv \
+	    --slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
 	    --run '$(RC_RUN)' --csv runs/rc_correlation.csv --rst runs/rc_correlation.rst
 
 # Stage margins from the drift of each stage's slack to the extracted slack of the same endpoints
-RC_MARGIN_INPUTS = $(RC_STAGE_SLACKS) $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/slacks_$(corner).tsv)
+RC_MARGIN_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/slacks_$(corner).tsv)
 RC_MARGINS = $(PYTHON) flow/stage_margins.py $(foreach stage,$(RC_STAGES),--stage $(stage)=$(LAYOUT_DIR)/slack_$(stage).tsv) \
     $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(RC_DIR)/slacks_$(corner).tsv)
 
@@ -111,20 +135,21 @@ RC_BAD := $(RC_DIR)/bad
 rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
 	@mkdir -p $(RC_BAD)
 	awk '/^\*D_NET/ {$$3 *= 1.3} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} \
-	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(SPEF_DIR)/ss_100C_1v60.spef > $(RC_BAD)/ss_100C_1v60.spef
-	$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTED_DB) RC_CORNER=ss_100C_1v60 \
-	    RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef RC_NETS=$(RC_BAD)/nets_routed_ss_100C_1v60.tsv \
-	    RC_ENDPOINTS=$(RC_ENDPOINTS) RC_SLACKS=$(RC_BAD)/slacks_ss_100C_1v60.tsv)
-	{ cat $(RC_BAD)/slacks_ss_100C_1v60.tsv; tail -n +2 $(RC_DIR)/slacks_ff_n40C_1v95.tsv; } > $(RC_BAD)/slack_final.tsv
-	! $(PYTHON) flow/rc_correlate.py \
-	    $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv) \
-	    --extracted ss_100C_1v60=$(RC_BAD)/nets_routed_ss_100C_1v60.tsv \
-	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_routed_ff_n40C_1v95.tsv \
-	    --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv --slack-extracted $(RC_BAD)/slack_final.tsv \
-	    > $(RC_BAD)/correlate_scaled.log 2>&1
+	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(ROUTE_SPEF_DIR)/ss_100C_1v60.spef \
+	    > $(RC_BAD)/ss_100C_1v60.spef
+	$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTE_DB) RC_CORNER=ss_100C_1v60 \
+	    RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef RC_NETS=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
+	    RC_WORST=$(RC_BAD)/worst_route_ss_100C_1v60.tsv)
+	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
+	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_route_ff_n40C_1v95.tsv \
+	    --slack-extracted $(RC_BAD)/worst_route_ss_100C_1v60.tsv \
+	    --slack-extracted $(RC_DIR)/worst_route_ff_n40C_1v95.tsv > $(RC_BAD)/correlate_scaled.log 2>&1
+	cat $(RC_BAD)/correlate_scaled.log
 	grep 'FAIL ss_100C_1v60 worst setup slack' $(RC_BAD)/correlate_scaled.log
 	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/missing.tsv \
-	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_routed_ff_n40C_1v95.tsv > $(RC_BAD)/correlate_missing.log 2>&1
+	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_route_ff_n40C_1v95.tsv \
+	    $(foreach corner,$(RC_CHECK_CORNERS),--slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
+	    > $(RC_BAD)/correlate_missing.log 2>&1
 	grep 'FAIL .*missing.tsv: missing' $(RC_BAD)/correlate_missing.log
 	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; row = FNR}; next} \
 	    FNR == row {$$NF = "0.000"} {print}' runs/stage_margins.csv runs/stage_margins.csv > $(RC_BAD)/stage_margins_cut.csv

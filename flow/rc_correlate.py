@@ -35,25 +35,29 @@ def read_tsv(path, columns):
 
 
 def read_delays(path):
+    """Net -> (wire delay in ns, its pins). Antenna diodes are no part of the pins, since the
+    router adds them to nets that are otherwise unchanged."""
     delays = {}
-    for number, row in enumerate(read_tsv(path, ["net", "wire_delay_ns"]), 2):
+    for number, row in enumerate(read_tsv(path, ["net", "wire_delay_ns", "driver", "loads"]), 2):
         try:
-            delays[row["net"]] = float(row["wire_delay_ns"])
+            pins = (row["driver"], frozenset(pin for pin in row["loads"].split() if not pin.endswith("/DIODE")))
+            delays[row["net"]] = (float(row["wire_delay_ns"]), pins)
         except ValueError:
             raise InputError(f"{path}:{number}: unparsed delay '{row['wire_delay_ns']}'") from None
     return delays
 
 
-def worst_slack(path, check, corner):
+def worst_slack(paths, check, corner):
     slacks = []
-    for number, row in enumerate(read_tsv(path, ["check", "corner", "endpoint", "slack_ns"]), 2):
-        if row["check"] == check and row["corner"] == corner:
-            try:
-                slacks.append(float(row["slack_ns"]))
-            except ValueError:
-                raise InputError(f"{path}:{number}: unparsed slack '{row['slack_ns']}'") from None
+    for path in paths:
+        for number, row in enumerate(read_tsv(path, ["check", "corner", "endpoint", "slack_ns"]), 2):
+            if row["check"] == check and row["corner"] == corner:
+                try:
+                    slacks.append(float(row["slack_ns"]))
+                except ValueError:
+                    raise InputError(f"{path}:{number}: unparsed slack '{row['slack_ns']}'") from None
     if not slacks:
-        raise InputError(f"{path}: no {check} slack at {corner}")
+        raise InputError(f"no {check} slack at {corner} in {' '.join(paths)}")
     return min(slacks)
 
 
@@ -63,21 +67,31 @@ def percentile(values, share):
 
 
 def correlate(corner, estimated, extracted):
-    worst = sorted(estimated, key=lambda net: -estimated[net])[:WORST_NETS]
+    """The worst estimated nets that reach the routed layout with the same pins."""
+    ranked = sorted(estimated, key=lambda net: -estimated[net][0])
+    worst, changed = [], 0
+    for net in ranked:
+        if len(worst) == WORST_NETS:
+            break
+        if net in extracted and extracted[net][1] == estimated[net][1]:
+            worst.append(net)
+        else:
+            changed += 1
     if len(worst) < WORST_NETS:
-        raise InputError(f"{corner}: only {len(worst)} estimated nets")
-    missing = [net for net in worst if net not in extracted or extracted[net] <= 0]
-    ratios = [estimated[net] / extracted[net] for net in worst if net not in missing]
+        raise InputError(f"{corner}: only {len(worst)} estimated nets reach the routed layout unchanged")
+    missing = [net for net in worst if extracted[net][0] <= 0]
+    ratios = [estimated[net][0] / extracted[net][0] for net in worst if net not in missing]
     within = sum(abs(ratio - 1) <= DELAY_TOLERANCE for ratio in ratios)
     return {
         "nets": len(worst),
+        "changed": changed,
         "missing": len(missing),
         "within_10": within / len(worst),
         "within_20": sum(abs(ratio - 1) <= 0.2 for ratio in ratios) / len(worst),
         "median": percentile(ratios, 0.5),
         "p05": percentile(ratios, 0.05),
         "p95": percentile(ratios, 0.95),
-        "range": (min(estimated[net] for net in worst), max(estimated[net] for net in worst)),
+        "range": (estimated[worst[-1]][0], estimated[worst[0]][0]),
     }
 
 
@@ -85,8 +99,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--estimated", action="append", required=True, help="CORNER=FILE, after global route")
     parser.add_argument("--extracted", action="append", required=True, help="CORNER=FILE, routed and extracted")
-    parser.add_argument("--slack-estimated", required=True, help="stage report of global route")
-    parser.add_argument("--slack-extracted", required=True, help="stage report of the extracted layout")
+    parser.add_argument("--slack-estimated", action="append", required=True, help="slack report after global route")
+    parser.add_argument("--slack-extracted", action="append", required=True, help="slack report, extracted")
     parser.add_argument("--run", default="")
     parser.add_argument("--csv")
     parser.add_argument("--rst")
@@ -120,8 +134,9 @@ def main():
         failed |= verdict == "FAIL"
         lines.append(f"{verdict} {corner} share within 10%: {result['within_10'] * 100:.1f}% of the "
                      f"{result['nets']} worst nets, target {SHARE_TARGET * 100:.0f}% (estimate/extraction "
-                     f"median {result['median']:.3f}, 5% {result['p05']:.3f}, 95% {result['p95']:.3f}, "
-                     f"{result['missing']} not extracted)")
+                     f"median {result['median']:.3f}, 5% {result['p05']:.3f}, 95% {result['p95']:.3f}; "
+                     f"{result['changed']} nets changed by later steps passed over, {result['missing']} "
+                     f"without extracted delay)")
     for corner, (estimate, extraction) in slacks.items():
         difference = estimate - extraction
         verdict = "PASS" if abs(difference) <= SLACK_TOLERANCE_NS else "FAIL"
@@ -153,7 +168,7 @@ def main():
 def write_rst(path, run, results, slacks):
     rows = []
     for corner, result in results.items():
-        rows.append([corner, f"{result['range'][0] * 1e3:.0f} to {result['range'][1] * 1e3:.0f} ps",
+        rows.append([corner, f"{result['range'][0] * 1e3:.0f} to {result['range'][1] * 1e3:.0f} ps", str(result["changed"]),
                      f"{result['within_10'] * 100:.1f}%", f"{result['within_20'] * 100:.1f}%",
                      f"{result['median']:.3f}", f"{result['p05']:.3f} to {result['p95']:.3f}"])
     slack_rows = []
@@ -162,13 +177,16 @@ def write_rst(path, run, results, slacks):
                            f"{(estimate - extraction) * 1e3:+.0f}"])
     lines = ["=====================================", "RC correlation after global route",
              "=====================================", "",
-             f"Generated by flow/rc_correlate.py from run {run}.", "",
+             f"Generated by flow/rc_correlate.py for {run}.", "",
              f"The {WORST_NETS} nets of largest estimated wire delay after global route are timed again on",
-             "the routed block with its extracted SPEF. The target is an estimate within 10% of",
+             "the routed block with its extracted SPEF. Nets whose driver or loads later steps changed",
+             "(buffers of the ECO, repeaters) are passed over, and antenna diodes are not counted as",
+             "a change. The ratio is estimate over extraction. The target is an estimate within 10% of",
              f"extraction on {SHARE_TARGET * 100:.0f}% of them, and a worst-path slack within "
              f"{SLACK_TOLERANCE_NS * 1e3:.0f} ps.", "",
              ".. list-table::", "   :header-rows: 1", ""]
-    for row in [["corner", "estimated delay", "within 10%", "within 20%", "median ratio", "5% to 95%"]] + rows:
+    for row in [["corner", "estimated delay", "passed over", "within 10%", "within 20%", "median ratio",
+                 "5% to 95%"]] + rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
     lines += ["", ".. list-table::", "   :header-rows: 1", ""]

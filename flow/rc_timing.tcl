@@ -39,9 +39,10 @@ set check [expr {[string match ff* $corner] ? "hold" : "setup"}]
 set delay [expr {$check eq "hold" ? "min" : "max"}]
 puts "rc_timing: $corner, $parasitics, $check worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]] ns"
 
-# Nets with one driver: the largest wire delay from the driver to a load, and the wire capacitance
+# Nets with one driver: the largest wire delay from the driver to a load, the wire capacitance
+# and the pins, by which later steps' changes are told
 set out [open $::env(RC_NETS) w]
-puts $out "net\tdriver\tloads\twire_delay_ns\twire_cap_pf"
+puts $out "net\twire_delay_ns\twire_cap_pf\tdriver\tloads"
 set written 0
 foreach net [get_nets *] {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -55,12 +56,23 @@ foreach net [get_nets *] {
       set worst [expr {max($worst, [get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
     }
   }
-  puts $out [format "%s\t%s\t%d\t%.5f\t%.6f" [get_full_name $net] [get_full_name $driver] \
-    [llength $loads] $worst [get_property $net wire_capacitance]]
+  set names [lsort [lmap load $loads {get_full_name $load}]]
+  puts $out [format "%s\t%.5f\t%.6f\t%s\t%s" [get_full_name $net] $worst \
+    [get_property $net wire_capacitance] [get_full_name $driver] [join $names " "]]
   incr written
 }
 close $out
 puts "rc_timing: $written nets in $::env(RC_NETS)"
+
+# Worst path
+if {[info exists ::env(RC_WORST)] && $::env(RC_WORST) ne ""} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  set out [open $::env(RC_WORST) w]
+  puts $out "check\tcorner\tendpoint\tslack_ns"
+  puts $out [format "%s\t%s\t%s\t%.4f" $check $corner [get_full_name [[$path_end vertex] pin]] \
+    [sta::time_sta_ui [$path_end slack]]]
+  close $out
+}
 
 # Slack of each listed endpoint, the worst over its paths
 if {[info exists ::env(RC_ENDPOINTS)] && $::env(RC_ENDPOINTS) ne ""} {
