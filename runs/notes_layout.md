@@ -121,3 +121,20 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
 - The route gate (make layout-route-gate-fails) stops the detailed route when the floor is
   raised to 100 ns: seen to fail as it should.
 - Floorplan and scan checks on the new floorplan: 273, 291, 293 checks, none failed.
+
+## Estimates fitted to the block's extraction (Dec 20)
+
+- flow/layer_rc.tcl now sources its per-layer table from flow/layer_rc_fitted.tcl in place of
+  the inline probe-wire table; that one line is the whole change, and the via values and the
+  set_wire_rc lines stay as they were. `make rc-fit` (flow/rc.mk) rewrites the file from a routed
+  run: capacitance per layer fitted to every net's extracted capacitance, resistance with the
+  old ratio between layers and one factor per corner from the wire delay of the 500 slowest
+  extracted nets.
+- The fit was made on a copy of the flow at 09b32ac built in build/layout_rc (the same slack
+  figures as the table above). Against the old table, capacitance at max rises 5 to 12% by
+  layer and resistance falls 2.4% (runs/rc_table.rst).
+- The stage stamps hash flow/layer_rc.tcl but not flow/layer_rc_fitted.tcl, so a refit alone
+  reruns nothing. flow/layer_rc_fitted.tcl belongs beside layer_rc.tcl in layout_stage's stamp
+  and in REPORT_INPUTS.
+- Trap: set_layer_rc with -corner and a value of 0 keeps the value set before, so probes of the
+  estimate set every corner at once.
