@@ -5,10 +5,15 @@ design = "design.json"
 # axil_clk is divided outside the block from the source of clk, edge aligned
 related_clocks = [["clk", "axil_clk"]]
 
-[files]
+# Where the built design lies; a copy of a finished run can be judged with -D
+[vars]
 synth = "build/synth/vdisp.v"
-def = "build/layout/final.def"
-gds = "build/layout/vdisp.gds"
+layout = "build/layout"
+
+[files]
+synth = "$synth"
+def = "$layout/final.def"
+gds = "$layout/vdisp.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +28,21 @@ sdc = ["constraints/vdisp_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The layout's run-time copy, which gives every input an antenna gate area
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM's 0.04 ns limit on these pins is the end of its tables; the SDC's 0.5 ns holds them
+[[timing.macro_pin]]
+name = ["u_vhist.u_bank*.u_macro/addr0*", "u_vhist.u_bank*.u_macro/addr1*", "u_vhist.u_bank*.u_macro/wmask0*",
+        "u_uhist.u_bank*.u_macro/addr0*", "u_uhist.u_bank*.u_macro/addr1*", "u_uhist.u_bank*.u_macro/wmask0*",
+        "u_bp.u_macro/addr0*", "u_bp.u_macro/addr1*", "u_bp.u_macro/wmask0*"]
+reason = "the macro's 0.04 ns slew limit on its address and mask pins is the end of its tables, below what any driver meets"
+
+# Fed over the block's met5 strap ends at the west and east edges; the workload run gives the
+# activity
+[power]
+mode = "func"
+workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }
