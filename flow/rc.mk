@@ -8,13 +8,14 @@ RC_GRT_DB := $(LAYOUT_DIR)/10_grt.odb
 RC_ROUTE_DB := $(LAYOUT_DIR)/11_route.odb
 RC_ROUTED_DB := $(LAYOUT_DIR)/final.odb
 RC_FITTED := flow/layer_rc_fitted.tcl
+RC_REPORTS := runs
 RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
 
 # What a table or report records: the layout by the hash of its files, and the commit that
 # measured it, marked when the flow's files differ from that commit
-RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id), measured at \
-    $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo '+changes')
+RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id) (measured at \
+    $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo '+changes'))
 
 # One helper session: script, log, variables
 rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
@@ -102,7 +103,7 @@ rc-fit: $(RC_TRIAL) $(foreach corner,$(RC_CORNERS),$(RC_DIR)/nets_trial_$(corner
     $(RC_DIR)/nets_trial_vias_$(corner).tsv $(RC_DIR)/nets_routed_$(corner).tsv)
 	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_DIR)/fits.json \
 	    $(foreach corner,$(RC_CORNERS),--delays $(corner)=$(call rc_fit_delays,$(corner))) \
-	    --run '$(RC_RUN)' --tcl $(RC_FITTED) --csv runs/rc_table.csv --rst runs/rc_table.rst
+	    --run '$(RC_RUN)' --tcl $(RC_FITTED) --csv $(RC_REPORTS)/rc_table.csv --rst $(RC_REPORTS)/rc_table.rst
 
 # Correlation after global route with the routed layout before the ECO, at the setup and the
 # hold corner
@@ -114,7 +115,7 @@ RC_CORRELATE = $(PYTHON) flow/rc_correlate.py --slack-estimated $(LAYOUT_DIR)/sl
 rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py
 	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(corner)=$(RC_DIR)/nets_route_$(corner).tsv \
 	    --slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
-	    --run '$(RC_RUN)' --csv runs/rc_correlation.csv --rst runs/rc_correlation.rst
+	    --run '$(RC_RUN)' --csv $(RC_REPORTS)/rc_correlation.csv --rst $(RC_REPORTS)/rc_correlation.rst
 
 # Stage margins from the drift of each stage's slack to the extracted slack of the same endpoints
 RC_MARGIN_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/slacks_$(corner).tsv)
@@ -122,10 +123,10 @@ RC_MARGINS = $(PYTHON) flow/stage_margins.py $(foreach stage,$(RC_STAGES),--stag
     $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(RC_DIR)/slacks_$(corner).tsv)
 
 stage-margins: $(RC_MARGIN_INPUTS) flow/stage_margins.py
-	$(RC_MARGINS) --run '$(RC_RUN)' --csv runs/stage_margins.csv --rst runs/stage_margins.rst
+	$(RC_MARGINS) --run '$(RC_RUN)' --csv $(RC_REPORTS)/stage_margins.csv --rst $(RC_REPORTS)/stage_margins.rst
 
 stage-margins-check: $(RC_MARGIN_INPUTS) flow/stage_margins.py
-	$(RC_MARGINS) --check runs/stage_margins.csv
+	$(RC_MARGINS) --check $(RC_REPORTS)/stage_margins.csv
 
 # Each check must fail on a bad input, for the reason that it was made to show: extracted
 # capacitance raised by 30% and a missing file for the correlation, and for the margin table
@@ -152,9 +153,10 @@ rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
 	    > $(RC_BAD)/correlate_missing.log 2>&1
 	grep 'FAIL .*missing.tsv: missing' $(RC_BAD)/correlate_missing.log
 	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; row = FNR}; next} \
-	    FNR == row {$$NF = "0.000"} {print}' runs/stage_margins.csv runs/stage_margins.csv > $(RC_BAD)/stage_margins_cut.csv
+	    FNR == row {$$NF = "0.000"} {print}' $(RC_REPORTS)/stage_margins.csv $(RC_REPORTS)/stage_margins.csv \
+	    > $(RC_BAD)/stage_margins_cut.csv
 	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_cut.csv > $(RC_BAD)/margins_cut.log 2>&1
 	grep 'FAIL .* above its margin of 0.000 ns' $(RC_BAD)/margins_cut.log
-	grep -v '^[^,]*,cts,' runs/stage_margins.csv > $(RC_BAD)/stage_margins_short.csv
+	grep -v '^[^,]*,cts,' $(RC_REPORTS)/stage_margins.csv > $(RC_BAD)/stage_margins_short.csv
 	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_short.csv > $(RC_BAD)/margins_short.log 2>&1
 	grep 'FAIL no margin for cts' $(RC_BAD)/margins_short.log

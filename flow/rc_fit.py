@@ -282,7 +282,8 @@ def write_reports(csv_path, rst_path, fits, basis, table, run):
         skipped = ", ".join(f"{count} {reason}" for reason, count in fit["skipped"].items() if count)
         lines += [f"The capacitance fit used {fit['nets']:,} nets ({skipped or 'none'} left out). On the "
                   f"{fit['long_nets']:,} nets of 100 um or more the fitted capacitance is within 10% of "
-                  f"extraction for {fit['cap_within_10'] * 100:.1f}% (RMS error {fit['cap_rms'] * 100:.1f}%). "
+                  f"extraction for {fit['cap_within_10'] * 100:.1f}% "
+                  f"(RMS error {fit['cap_rms'] * 100:.1f}%). "
                   f"The resistance factor is {fit['factor']:.3f}. A placement estimate fitted the same way "
                   f"to Steiner length would take {fit['placement_c'] * 1e3:.4f} fF/um.", ""]
     Path(rst_path).write_text("\n".join(lines))
