@@ -138,7 +138,8 @@ rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
 	awk '/^\*D_NET/ {$$3 *= 1.3} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} \
 	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(ROUTE_SPEF_DIR)/ss_100C_1v60.spef \
 	    > $(RC_BAD)/ss_100C_1v60.spef
-	$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTE_DB) RC_CORNER=ss_100C_1v60 \
+	@echo "rc: routed layout timed with the scaled SPEF, log in $(RC_BAD)/timing.log"
+	@$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTE_DB) RC_CORNER=ss_100C_1v60 \
 	    RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef RC_NETS=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
 	    RC_WORST=$(RC_BAD)/worst_route_ss_100C_1v60.tsv)
 	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
