@@ -77,7 +77,7 @@ $(RC_DIR)/worst_route_%.tsv: $(RC_DIR)/nets_route_%.tsv ;
 # layer_rc.tcl holds or sources.
 RC_PROBES := $(RC_DIR)/probes/probes.tsv
 RC_TRIAL := $(RC_DIR)/trial.tcl
-RC_BASIS = $(if $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl),flow/layer_rc.tcl,$(RC_FITTED))
+RC_BASIS = $(if $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl),flow/layer_rc.tcl,flow/layer_rc_fitted.tcl)
 
 $(RC_PROBES): $(RC_LAYOUT_STAMP) flow/dump_net_layers.tcl
 	@mkdir -p $(RC_DIR)
