@@ -10,12 +10,14 @@ RC_ROUTED_DB := $(LAYOUT_DIR)/final.odb
 RC_FITTED := flow/layer_rc_fitted.tcl
 RC_REPORTS := runs
 RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Helper sessions on 4 threads
 RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
 
 # What a table or report records: the layout by the hash of its files, and the commit that
 # measured it, marked when the flow's files differ from that commit
-RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id) (measured at \
-    $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo '+changes'))
+RC_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo +changes)
+RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id) (measured at $(RC_COMMIT))
 
 # One helper session: script, log, variables
 rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
@@ -25,8 +27,8 @@ rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) 
 # because a layout run takes minutes and may be under way in another session.
 RC_STAGES := place cts grt drt final
 RC_STAGE_SLACKS = $(foreach stage,$(RC_STAGES),$(LAYOUT_DIR)/slack_$(stage).tsv)
-RC_LAYOUT = $(RC_GRT_DB) $(RC_ROUTE_DB) $(RC_ROUTED_DB) $(foreach corner,$(RC_CORNERS),$(SPEF_DIR)/$(corner).spef) \
-    $(ROUTE_SPEFS) $(RC_STAGE_SLACKS)
+RC_LAYOUT = $(RC_GRT_DB) $(RC_ROUTE_DB) $(RC_ROUTED_DB) $(ROUTE_SPEFS) $(RC_STAGE_SLACKS) \
+    $(foreach corner,$(RC_CORNERS),$(SPEF_DIR)/$(corner).spef)
 RC_LAYOUT_STAMP := $(RC_DIR)/layout.sha256
 
 $(RC_LAYOUT_STAMP): FORCE
@@ -73,11 +75,12 @@ $(RC_DIR)/worst_route_%.tsv: $(RC_DIR)/nets_route_%.tsv ;
 
 # Fit: wire length by layer from probes of the estimate, capacitance fitted to the extracted
 # nets, then one resistance factor per corner from the net delays of a trial table, once with
-# its wire resistance and once nearly without. The run being fitted used the table that
-# layer_rc.tcl holds or sources.
+# its wire resistance and once with a millionth of it, since a value of 0 would leave the
+# earlier one in place. The run being fitted used the table that layer_rc.tcl holds or sources.
 RC_PROBES := $(RC_DIR)/probes/probes.tsv
 RC_TRIAL := $(RC_DIR)/trial.tcl
-RC_BASIS = $(if $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl),flow/layer_rc.tcl,flow/layer_rc_fitted.tcl)
+RC_INLINE_TABLE = $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl)
+RC_BASIS = $(if $(RC_INLINE_TABLE),flow/layer_rc.tcl,flow/layer_rc_fitted.tcl)
 
 $(RC_PROBES): $(RC_LAYOUT_STAMP) flow/dump_net_layers.tcl
 	@mkdir -p $(RC_DIR)
@@ -103,7 +106,8 @@ rc-fit: $(RC_TRIAL) $(foreach corner,$(RC_CORNERS),$(RC_DIR)/nets_trial_$(corner
     $(RC_DIR)/nets_trial_vias_$(corner).tsv $(RC_DIR)/nets_routed_$(corner).tsv)
 	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_DIR)/fits.json \
 	    $(foreach corner,$(RC_CORNERS),--delays $(corner)=$(call rc_fit_delays,$(corner))) \
-	    --run '$(RC_RUN)' --tcl $(RC_FITTED) --csv $(RC_REPORTS)/rc_table.csv --rst $(RC_REPORTS)/rc_table.rst
+	    --run '$(RC_RUN)' --tcl $(RC_FITTED) \
+	    --csv $(RC_REPORTS)/rc_table.csv --rst $(RC_REPORTS)/rc_table.rst
 
 # Correlation after global route with the routed layout before the ECO, at the setup and the
 # hold corner
@@ -113,17 +117,20 @@ RC_CORRELATE = $(PYTHON) flow/rc_correlate.py --slack-estimated $(LAYOUT_DIR)/sl
     $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv)
 
 rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py
-	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(corner)=$(RC_DIR)/nets_route_$(corner).tsv \
+	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),\
+	    --extracted $(corner)=$(RC_DIR)/nets_route_$(corner).tsv \
 	    --slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
 	    --run '$(RC_RUN)' --csv $(RC_REPORTS)/rc_correlation.csv --rst $(RC_REPORTS)/rc_correlation.rst
 
 # Stage margins from the drift of each stage's slack to the extracted slack of the same endpoints
 RC_MARGIN_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/slacks_$(corner).tsv)
-RC_MARGINS = $(PYTHON) flow/stage_margins.py $(foreach stage,$(RC_STAGES),--stage $(stage)=$(LAYOUT_DIR)/slack_$(stage).tsv) \
+RC_MARGINS = $(PYTHON) flow/stage_margins.py \
+    $(foreach stage,$(RC_STAGES),--stage $(stage)=$(LAYOUT_DIR)/slack_$(stage).tsv) \
     $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(RC_DIR)/slacks_$(corner).tsv)
 
 stage-margins: $(RC_MARGIN_INPUTS) flow/stage_margins.py
-	$(RC_MARGINS) --run '$(RC_RUN)' --csv $(RC_REPORTS)/stage_margins.csv --rst $(RC_REPORTS)/stage_margins.rst
+	$(RC_MARGINS) --run '$(RC_RUN)' \
+	    --csv $(RC_REPORTS)/stage_margins.csv --rst $(RC_REPORTS)/stage_margins.rst
 
 stage-margins-check: $(RC_MARGIN_INPUTS) flow/stage_margins.py
 	$(RC_MARGINS) --check $(RC_REPORTS)/stage_margins.csv
@@ -139,9 +146,9 @@ rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
 	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(ROUTE_SPEF_DIR)/ss_100C_1v60.spef \
 	    > $(RC_BAD)/ss_100C_1v60.spef
 	@echo "rc: routed layout timed with the scaled SPEF, log in $(RC_BAD)/timing.log"
-	@$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTE_DB) RC_CORNER=ss_100C_1v60 \
-	    RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef RC_NETS=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
-	    RC_WORST=$(RC_BAD)/worst_route_ss_100C_1v60.tsv)
+	@$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTE_DB) \
+	    RC_CORNER=ss_100C_1v60 RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef \
+	    RC_NETS=$(RC_BAD)/nets_route_ss_100C_1v60.tsv RC_WORST=$(RC_BAD)/worst_route_ss_100C_1v60.tsv)
 	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
 	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_route_ff_n40C_1v95.tsv \
 	    --slack-extracted $(RC_BAD)/worst_route_ss_100C_1v60.tsv \
@@ -154,8 +161,8 @@ rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
 	    > $(RC_BAD)/correlate_missing.log 2>&1
 	grep 'FAIL .*missing.tsv: missing' $(RC_BAD)/correlate_missing.log
 	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; row = FNR}; next} \
-	    FNR == row {$$NF = "0.000"} {print}' $(RC_REPORTS)/stage_margins.csv $(RC_REPORTS)/stage_margins.csv \
-	    > $(RC_BAD)/stage_margins_cut.csv
+	    FNR == row {$$NF = "0.000"} {print}' $(RC_REPORTS)/stage_margins.csv \
+	    $(RC_REPORTS)/stage_margins.csv > $(RC_BAD)/stage_margins_cut.csv
 	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_cut.csv > $(RC_BAD)/margins_cut.log 2>&1
 	grep 'FAIL .* above its margin of 0.000 ns' $(RC_BAD)/margins_cut.log
 	grep -v '^[^,]*,cts,' $(RC_REPORTS)/stage_margins.csv > $(RC_BAD)/stage_margins_short.csv

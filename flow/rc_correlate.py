@@ -69,6 +69,9 @@ def percentile(values, share):
 
 def correlate(corner, estimated, extracted):
     """The worst estimated nets that reach the routed layout with the same pins."""
+    absent = sum(net not in extracted for net in estimated)
+    if absent > 0.01 * len(estimated):
+        raise InputError(f"{corner}: {absent} of {len(estimated)} estimated nets have no extracted delay")
     ranked = sorted(estimated, key=lambda net: -estimated[net][0])
     worst, changed = [], 0
     for net in ranked:

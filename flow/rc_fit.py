@@ -174,6 +174,9 @@ def fit_capacitance(corner, spef_path, layers, length, steiner, pins):
             used.append(net)
     if len(used) < 1000:
         raise FitError(f"{corner}: only {len(used)} nets are alike in estimate and extraction")
+    if skipped["not extracted"] > 0.01 * len(pins):
+        raise FitError(f"{spef_path}: {skipped['not extracted']} of {len(pins)} estimated nets "
+                       "are not in it")
 
     lengths = np.array([[length[net].get(layer, 0.0) for layer in layers] for net in used])
     cap = np.array([extracted[net][0] for net in used])
@@ -199,6 +202,11 @@ def fit_capacitance(corner, spef_path, layers, length, steiner, pins):
     }
 
 
+def net_pins(row):
+    """Driver and loads of a net, without the antenna diodes that the router adds."""
+    return row["driver"], frozenset(pin for pin in row["loads"].split() if not pin.endswith("/DIODE"))
+
+
 def fit_resistance(corner, with_wire, without_wire, extracted):
     """One factor on the layers' resistance, from the wire delay of the slowest extracted nets.
 
@@ -209,9 +217,11 @@ def fit_resistance(corner, with_wire, without_wire, extracted):
     for path in (with_wire, without_wire, extracted):
         rows = read_tsv(path, ["net", "wire_delay_ns", "driver", "loads"])
         delays.append({row["net"]: float(row["wire_delay_ns"]) for row in rows})
-        pins.append({row["net"]: (row["driver"], frozenset(pin for pin in row["loads"].split()
-                                                           if not pin.endswith("/DIODE"))) for row in rows})
+        pins.append({row["net"]: net_pins(row) for row in rows})
     trial, base, routed = delays
+    absent = sum(net not in routed for net in trial)
+    if absent > 0.01 * len(trial):
+        raise FitError(f"{extracted}: {absent} of {len(trial)} estimated nets are not in it")
     nets = [net for net in routed if net in trial and net in base and routed[net] > 0
             and pins[0][net] == pins[2][net]]
     if len(nets) < DELAY_NETS:
