@@ -119,6 +119,50 @@ before layout the ECO had pulled the final worst setup slack down to +0.859 ns, 
 route's setup margin came out at 1.12 ns. ``make stage-margins-check`` passes all eight rows on
 the after layout.
 
+Later layout
+============
+
+The layout notes' next run (layout d64b6a00, the fitted table with the repair and ECO changes
+then in the working tree, not yet committed) was measured with ``RC_DIR`` in build/layout_rc
+so that nothing was written beside it. The correlation comes out much the same, 34.0% within
+10% at the slow corner and 35.0% at the fast one, with medians of 0.992 and 1.026, but the
+worst setup slack is now estimated 165 ps low (0.689 against 0.854 ns, both at
+u_vhist.clockgate$_2/GATE). The margin table of the after layout does not hold there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup drift (ns)
+     - setup margin (ns)
+     - hold drift (ns)
+     - hold margin (ns)
+   * - placement
+     - 0.821, FAIL
+     - 0.730
+     - 0.115
+     - 0.130
+   * - clock tree
+     - 1.350, FAIL
+     - 0.590
+     - 0.050, FAIL
+     - 0.030
+   * - global route
+     - 0.071
+     - 0.360
+     - 0.028, FAIL
+     - 0.020
+   * - detailed route
+     - 0.100
+     - 0.290
+     - 0.037, FAIL
+     - 0.030
+
+The clock tree's 1.35 ns is the clock-gating check at u_vhist.clockgate$_2/GATE, which the
+tree stage times with placement estimates on the clock nets. The margins follow the flow, so
+the table has to be made again on the run that goes to sign-off (``make stage-margins``) and
+confirmed on it (``make stage-margins-check``).
+
 Bad inputs
 ==========
 
@@ -149,6 +193,8 @@ Open
   0.174 fF/um horizontal at the slow corner with the fitted table. A fit of extracted capacitance to the placement's Steiner
   length gives 0.22 fF/um, so the placement estimate reads about a quarter low. The set_wire_rc lines
   are the layout flow's to change.
+* The margin table is that of layout 4fd1be25, and the later layout exceeds five of its eight
+  margins. It has to be remade on the sign-off run.
 * The typical corner is fitted but not correlated, since the routed layout before the ECO is
   extracted at ss_100C_1v60 and ff_n40C_1v95 only.
 * Sign-off was not run on either layout here.
