@@ -80,6 +80,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout
 -include flow/layout.mk
+include flow/rc.mk
 
 # Own checks
 include checks/checks.mk
