@@ -62,3 +62,23 @@ reason = "the unit's clock gate opens in idle only when start is high, so the id
 module = "vdisp_colscan"
 text = ["if (start) begin"]
 reason = "the unit's clock gate opens in idle only when start is high, so the idle state never sees start low"
+
+# Inputs that the specification leaves unused: byte-address bits of the word-aligned
+# registers, data and strobe bits above the widest (16-bit) register field, and disparity
+# bit 0, which binning by two drops
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_disp_tdata[0]"]
+reason = "address bits [1:0] are ignored, no register field lies above bit 15, and a disparity bin is the disparity divided by two"
+
+# The register-by-register comparison finds these next states different, while the own
+# equivalence check (check-equiv) proves the whole netlist equal to the RTL from reset. They
+# are the voter's split counters, whose high byte only ever adds the low byte's carry.
+[[retimed]]
+registers = ["u_hough.count_high*", "u_hough.count_carry*"]
+reason = "synthesis restructures the voter's split counters beyond a register-by-register comparison; eqcheck proves the netlist equal to the RTL from reset"
