@@ -10,9 +10,14 @@ foreach {name value} [list ECO_FROM 11_route ECO_TO final ECO_SPEF_DIR [file joi
   }
 }
 open_stage $::env(ECO_FROM)
+source [file join $flow_dir via_resistance.tcl]
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
+
+# Sign-off's own extraction read slews up to 4% over this flow's, so limits are judged and
+# repaired here against a tighter slew limit than the SDC's
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
 set block [ord::get_db_block]
 set target $::env(ECO_TO)
@@ -33,13 +38,13 @@ foreach corner $lib_corners rules {max min} {
 }
 
 proc report_state {} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set ::setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set ::hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-          $setup $hold $slew $capacitance]
-  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}]
+          $::setup $::hold $slew $capacitance]
+  return [expr {$::setup >= 0 && $::hold >= 0 && $slew == 0 && $capacitance == 0}]
 }
 
 # Fill and decap cells out, to make room
@@ -65,14 +70,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # New nets are priced by estimate, which came out up to 30% under extraction, so their limits
-  # keep the same margins as at global route
+  # A wider margin on slew touched hundreds of nets, and their new routes lost 1.4 ns of setup in
+  # three rounds. Timing is repaired only where it fails, since the repair otherwise resizes
+  # cells all over for area.
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin 0
-  set_dont_use $::env(HOLD_CELLS)
+  repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+  if {$setup < 0} {
+    repair_timing -setup
+  }
+  if {$hold < 0} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin 0
+    set_dont_use $::env(HOLD_CELLS)
+  }
 
   # Only new and resized cells move in legalization, and tie cells, so that they keep their room
   set unchanged {}

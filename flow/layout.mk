@@ -44,7 +44,6 @@ LAYOUT_SETTINGS = \
     CAP_MARGIN=15 \
     DIODE_CELL=sky130_fd_sc_hd__diode_2 \
     DRT_SLACK_FLOOR=-0.1 \
-    ECO_ROUNDS=3 \
     FILL_CELLS="sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
         sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1"
 
@@ -65,20 +64,23 @@ LAYOUT_FILES = \
 LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)" \
     HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)" CTS_HOOK=$(LAYOUT_CTS_HOOK)
 
-# Stage: database name, inputs, script. A stage reruns when the hash of its scripts, its
+# Stage: database name, inputs, script and settings of its own. A stage reruns when the hash of its scripts, its
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
-	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/layer_rc.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV))
+	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/layer_rc.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -n "$$(PNR)" || { echo "layout: PNR, the place-and-route command, is not set"; exit 1; }
 	@echo "layout: $(3), log in $(LAYOUT_DIR)/$(3).log"
-	@env $$(LAYOUT_ENV) $$(PNR) flow/$(3).tcl > $(LAYOUT_DIR)/$(3).log 2>&1 \
+	@env $$(LAYOUT_ENV) $(4) $$(PNR) flow/$(3).tcl > $(LAYOUT_DIR)/$(3).log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/$(3).log; exit 1; }
 endef
 
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
+
+# Repair rounds after routing, against a slew limit 10% under the SDC's 0.5 ns
+ECO_SETTINGS := ECO_ROUNDS=4 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
 
 # Parasitics of the routed stage at the slow and fast corners, by OpenRCX as sign-off extracts
 # them, for the repair that makes the final database
@@ -98,11 +100,12 @@ $(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC)
 $(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK),clock_tree))
 $(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC),global_route))
 $(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC),detail_route))
-$(eval $(call layout_stage,final,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS),eco))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS) \
+    flow/via_resistance.tcl,eco,$(ECO_SETTINGS)))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
-$(ROUTE_SPEFS) &: $(LAYOUT_DIR)/11_route.odb flow/extract.tcl $(RCX_RULES)
+$(ROUTE_SPEFS) &: $(LAYOUT_DIR)/11_route.odb flow/extract.tcl flow/via_resistance.tcl $(RCX_RULES)
 	@echo "layout: extraction of the routed stage, log in $(LAYOUT_DIR)/extract_route.log"
 	@$(call layout_extract,$(LAYOUT_DIR)/11_route.def,$(ROUTE_SPEF_DIR),ss_100C_1v60 ff_n40C_1v95,$(LAYOUT_DIR)/extract_route.log)
 
@@ -193,7 +196,7 @@ layout-routed-picture: $(LAYOUT_ROUTED_PICTURE)
 SPEF_DIR := $(LAYOUT_DIR)/parasitics
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LAYOUT_SPEFS := $(foreach corner,$(CORNERS),$(SPEF_DIR)/$(corner).spef)
-EXTRACT_INPUTS = flow/extract.tcl $(LAYOUT_DIR)/final.def $(TECH_SRAM_LEF) $(RCX_RULES)
+EXTRACT_INPUTS = flow/extract.tcl flow/via_resistance.tcl $(LAYOUT_DIR)/final.def $(TECH_SRAM_LEF) $(RCX_RULES)
 
 $(eval $(call layout_step_stamp,$(SPEF_DIR)/extract,$(EXTRACT_INPUTS),extract))
 
@@ -287,7 +290,7 @@ ECO_SPEF_DIR = $(if $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef),$(SIGNOFF_SPEF_DIR),$
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl flow/layout_setup.tcl $(SPEF_DIR)/extract.done FORCE
 	@echo "layout: eco, log in $(LAYOUT_DIR)/eco_signoff.log"
-	@env $(LAYOUT_ENV) ECO_FROM=final ECO_TO=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(PNR) flow/eco.tcl \
+	@env $(LAYOUT_ENV) $(ECO_SETTINGS) ECO_FROM=final ECO_TO=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(PNR) flow/eco.tcl \
 	    > $(LAYOUT_DIR)/eco_signoff.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/eco_signoff.log; exit 1; }
 	@grep '^eco:' $(LAYOUT_DIR)/eco_signoff.log
 

@@ -52,6 +52,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "repair: [llength $gates] clock gates moved to their loads"
 estimate_parasitics -placement
 
+# A buffer at every data port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # No cell meets the SRAMs' 0.04 ns limit on these pins, so each gets a strong buffer right
 # outside its edge, kept as placed by dont_touch.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y

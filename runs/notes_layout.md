@@ -138,3 +138,40 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
   and in REPORT_INPUTS.
 - Trap: set_layer_rc with -corner and a value of 0 keeps the value set before, so probes of the
   estimate set every corner at once.
+
+## First sign-off run on the routed block (Dec 20)
+
+- `signoff run signoff/vdisp.toml --only timing,placement,macros,grid,antenna,routing`,
+  5 min 40 s: 12 checks passed; electrical failed on port_buffers (38 ports, such as
+  s_axil_araddr[4] and s_axil_arready, meet logic with no buffer between). Fix: buffer_ports on
+  inputs and outputs in the repair stage.
+- Sign-off's figures on that layout: setup +0.678 ns (func, ss_100C_1v60), hold +0.046 ns
+  (func, ff_n40C_1v95), shift setup +23.4 ns; the flow's own OpenRCX report said +0.859 and
+  +0.052, so the flow's final setup reads 0.18 ns optimistic. Router violations 0, wire
+  3.22 m, 456,918 vias, 48,260 placed cells, utilisation 69.4%.
+- Clocks: mean register arrival at ss clk 3.95 ns, axil_clk 3.39 ns (0.56 ns apart, against
+  0.03 ns at the tree stage: the routed clk tree came out later than its estimate); at ff
+  1.44 and 1.19 ns. Clock skew 0.64 ns, port skew 0.31 ns; the clocks check passed.
+
+## Port buffers, and the repair rounds made to converge (Dec 20)
+
+- buffer_ports on inputs and outputs in the repair stage. The whole chain then reran.
+- With the 25/15 margins the rounds did not converge on that layout: setup 0.947, 0.266, 0.237,
+  then -0.475 ns after the third round, with 2 slew violations left; 265, 108 and 27 nets were
+  routed again. Stopped. Cause: the wide margin sends hundreds of nets to the repair, and their
+  new routes cost setup; the timing repair also resized cells all over for area.
+- Changed: timing repair only where setup or hold fails, and the slew judged against a tighter
+  limit in place of a repair margin. With 10%: one round, 25 nets, clean on the flow's own
+  extraction; but sign-off then found 6 pins over 0.5 ns (worst u_dp.clockgate$_9/GATE 0.517).
+- Cause of that gap: sign-off's extraction sets the kit's via resistance on each cut layer
+  before OpenRCX runs (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38 ohm); the flow's did
+  not. flow/via_resistance.tcl now does the same for the flow's extractions and the repair.
+- Rounds against 0.45 ns (10% under the SDC's limit) on the new extraction: 76 slew violations,
+  then 41, 8, 4, 0; 54, 29, 5 and 3 nets routed again; setup stays at +0.98 ns in the repair's
+  two-corner session.
+- Final, flow's own OpenRCX report, one corner per session: setup +0.785 ns at ss (worst the
+  clock-gating check at u_vhist.clockgate$_2/GATE), hold +0.063 ns at ff, no slew or
+  capacitance violation. Chain from 11_route to the views: 6 min 8 s.
+- Sign-off's second run (before this change) passed grid, macros, placement, antenna,
+  parasitics, slack, corners, exceptions, constrained, clocks, sdc and routing; its power check
+  was stopped after 20 min in the gate-level workload run, and ir did not run.
