@@ -37,7 +37,7 @@ TECH_DONE := $(TECH_DIR)/tech.mk
 TECH_LISTS := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/hold_fix.txt $(TECH_DIR)/clock_cells.txt
 TECH_SRAM_LIB := $(TECH_DIR)/$(SRAM)_TT_1p8V_25C.lib
 TECH_SRAM_LEF := $(TECH_DIR)/$(SRAM).lef
-TECH_INPUTS := flow/setup_tech.py $(CELL_LIB_SS) $(CELL_LIB_FF) $(CELL_LIB_TT) \
+TECH_INPUTS := flow/setup_tech.py flow/npc_steps.py $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(CELL_LIB_SS) $(CELL_LIB_FF) $(CELL_LIB_TT) \
     $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl \
     $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 

@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import os
 import re
+import subprocess
 import sys
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
@@ -27,6 +28,7 @@ HOLD_DELAY_RATIO = 1.8
 HOLD_AREA_RATIO = 4.0
 CLOCK_BALANCE = 0.20
 CLOCK_LOAD_SHARE = 0.25
+NPC_SPACING = 0.27
 
 
 def fail(message):
@@ -236,6 +238,25 @@ def read_tracks(path):
 
 # Platform set
 
+def npc_steps(gds, spacing):
+    """Cells whose npc stops short of a side edge, from flow/npc_steps.py in KLayout."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "npc_steps.py")
+    try:
+        result = subprocess.run(["klayout", "-b", "-r", script, "-rd", f"gds={gds}", "-rd", f"spacing={spacing}"],
+                                capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"npc probe of {gds} could not run: {error}")
+    lines = [line.split() for line in result.stdout.splitlines() if line.startswith("NPC ")]
+    if result.returncode != 0 or not lines or lines[-1] != ["NPC", "done"]:
+        fail(f"npc probe of {gds} failed: {result.stderr.strip()[-300:]}")
+    steps = {}
+    for words in lines[:-1]:
+        if len(words) != 4:
+            fail(f"npc probe line not understood: {' '.join(words)}")
+        steps.setdefault(words[1], []).append((words[2], float(words[3])))
+    return steps
+
+
 def platform_dont_use(config_path):
     if not os.path.isfile(config_path):
         fail(f"missing platform configuration {config_path}")
@@ -271,7 +292,7 @@ def scan_twins(cells):
     return twins
 
 
-def classify(cells_by_corner, lef_macros, tracks, platform):
+def classify(cells_by_corner, lef_macros, tracks, platform, npc):
     ss = cells_by_corner["ss_100C_1v60"]
     ff = cells_by_corner["ff_n40C_1v95"]
     tt = cells_by_corner["tt_025C_1v80"]
@@ -389,6 +410,14 @@ def classify(cells_by_corner, lef_macros, tracks, platform):
                               f"against {inv_slope * 10:.0f} for inv_1")
             continue
 
+        # npc that stops just short of a side edge leaves a slot against a neighbour's npc
+        # that reaches the shared edge; the tie cell is kept and padded by the layout instead
+        if name in npc and short != "conb_1":
+            side, distance = min(npc[name], key=lambda step: step[1])
+            dont_use[name] = (f"npc stops {distance * 1000:.0f} nm short of its {side} edge, so a neighbour "
+                              f"whose npc reaches that edge leaves a slot under npc.2's {NPC_SPACING} um spacing")
+            continue
+
         # Pins off the routing grid
         macro = lef_macros.get(name)
         if macro is None:
@@ -495,7 +524,8 @@ def main():
     platform_set = platform_dont_use(os.path.join(platform, "config.mk"))
 
     # Lists
-    dont_use, hold, clock = classify(cells_by_corner, lef_macros, tracks, platform_set)
+    npc = npc_steps(os.path.join(kit, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds"), NPC_SPACING)
+    dont_use, hold, clock = classify(cells_by_corner, lef_macros, tracks, platform_set, npc)
     if not hold or not clock:
         fail("the hold-fix or clock-cell list came out empty")
     missing = set(platform_set) - set(dont_use)
