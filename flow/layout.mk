@@ -19,6 +19,9 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_RULES := $(foreach rules,min nom max,$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre)
 
+# Wire estimates, with the table fitted to the block's extraction
+LAYER_RC := flow/layer_rc.tcl flow/layer_rc_fitted.tcl
+
 # Settings, by stage of the flow
 LAYOUT_SETTINGS = \
     DESIGN_NAME=vdisp \
@@ -68,7 +71,7 @@ LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
-	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/layer_rc.tcl flow/$(3).tcl $(2),$$(LAYOUT_ENV) $(4))
+	$$(call content_stamp,$$@,flow/layout_setup.tcl $$(LAYER_RC) flow/$(3).tcl $(2),$$(LAYOUT_ENV) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -n "$$(PNR)" || { echo "layout: PNR, the place-and-route command, is not set"; exit 1; }
@@ -213,7 +216,7 @@ layout-extract: $(SPEF_DIR)/extract.done
 # Slack by stage: setup at the slow corner and hold at the fast one, each in a session of its own
 # with one corner loaded, by the functional constraints. Format in flow/report_stage.tcl.
 REPORT_SDC := constraints/vdisp_func.sdc
-REPORT_INPUTS = flow/report_stage.tcl flow/layout_setup.tcl flow/layer_rc.tcl $(REPORT_SDC)
+REPORT_INPUTS = flow/report_stage.tcl flow/layout_setup.tcl $(LAYER_RC) $(REPORT_SDC)
 layout_report = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) REPORT_DB=$(1) \
     REPORT_STAGE=$(2) REPORT_CORNER=$(3) REPORT_PARASITICS=$(4) REPORT_NETS=$(5) \
     $(PNR) flow/report_stage.tcl > $(LAYOUT_DIR)/reports/$(2)_$(3).log 2>&1 \
