@@ -93,13 +93,27 @@ SIGNOFF := signoff run signoff/vdisp.toml
 SIGNOFF_THREADS := 8
 PLACED_DEF := $(LAYOUT_DIR)/7_repair.def
 
-.PHONY: signoff-function signoff-early signoff
+.PHONY: signoff-function signoff-early signoff signoff-run signoff-own handoff
 
 signoff-function:
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
 signoff-early: $(LAYOUT_DIR)/7_repair.odb
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+
+# Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the routed block
+handoff: layout-final
+
+# Full sign-off from the committed files: the whole flow to GDS with its repair rounds, the
+# command, and the own checks on the routed layout. -k runs every part and fails at the end if
+# any part failed.
+signoff:
+	$(MAKE) -k CHECK_LAYOUT_STAGE=final signoff-run signoff-own
+
+signoff-run: layout-final
+	$(SIGNOFF) -j $(SIGNOFF_THREADS)
+
+signoff-own: check-reset check-latency check-scan check-equiv rc-correlate stage-margins-check
 
 # Continuous integration: function, the flow through placement, its proof and its checks
 .PHONY: ci ci-steps
