@@ -83,7 +83,7 @@ endef
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
 
 # Repair rounds after routing, against a slew limit 10% under the SDC's 0.5 ns
-ECO_SETTINGS := ECO_ROUNDS=4 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
+ECO_SETTINGS := ECO_ROUNDS=6 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
 
 # Parasitics of the routed stage at the slow and fast corners, by OpenRCX as sign-off extracts
 # them, for the repair that makes the final database
@@ -289,7 +289,10 @@ layout-final: layout-route layout-gds layout-routed-picture layout-extract layou
 # is eco.odb and eco.def beside final; the GDS and views stay on final until [files] moves.
 SIGNOFF_SPEF_DIR := build/signoff/vdisp/parasitics
 
-ECO_SPEF_DIR = $(if $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef),$(SIGNOFF_SPEF_DIR),$(SPEF_DIR))
+# Sign-off's SPEFs only when they are newer than the DEF that they must describe: read against
+# another layout, most nets lose their parasitics and the repair tears up thousands of them
+SIGNOFF_SPEF_NEWER = $(shell test $(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef -nt $(LAYOUT_DIR)/final.def && echo yes)
+ECO_SPEF_DIR = $(if $(SIGNOFF_SPEF_NEWER),$(SIGNOFF_SPEF_DIR),$(SPEF_DIR))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl flow/layout_setup.tcl $(SPEF_DIR)/extract.done FORCE
 	@echo "layout: eco, log in $(LAYOUT_DIR)/eco_signoff.log"

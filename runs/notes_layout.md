@@ -175,3 +175,19 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
 - Sign-off's second run (before this change) passed grid, macros, placement, antenna,
   parasitics, slack, corners, exceptions, constrained, clocks, sdc and routing; its power check
   was stopped after 20 min in the gate-level workload run, and ir did not run.
+
+## New netlist under the flow, and the ECO on stale SPEFs (Dec 20)
+
+- A change to the don't-use list (cells whose npc stops short of a side edge) arrived at 19:06,
+  so the technology set-up, synthesis and every layout stage reran inside `make layout-eco`.
+- That ECO then read sign-off's SPEFs of the previous layout: the names of new cells did not
+  match, most nets lost their parasitics, and it read setup -7.6 ns with 10,122 slew
+  violations and routed 7,811 nets again (21 min; eco.def is not used). Fix: layout.mk takes
+  sign-off's SPEFs only when they are newer than final.def.
+- On the new netlist (floorplan: 396,565 um2 of cells, utilisation 25.8%) the repair rounds
+  against 0.45 ns went 202, 129, 65, 41, 14, 6, 2 over six rounds (ECO_ROUNDS raised from 4 to
+  6); 133, 68, 35, 21, 10 and 4 nets routed again. Setup in the repair's session dipped to
+  -0.106 ns after round 3 and ended at +0.588 ns.
+- Final, the flow's own OpenRCX report: setup +0.798 ns at ss (u_dp.data_cost[16][9]), hold
+  +0.021 ns at ff (u_seq.frame_vote_min[5]); one net still over the 0.5 ns slew limit at ss,
+  load_slew28913/X to load_slew28918/A, 0.66 and 0.71 ns. Not yet mended.
