@@ -191,3 +191,8 @@ Plain notes of the layout runs that decided something. Times are wall clock on 8
 - Final, the flow's own OpenRCX report: setup +0.798 ns at ss (u_dp.data_cost[16][9]), hold
   +0.021 ns at ff (u_seq.frame_vote_min[5]); one net still over the 0.5 ns slew limit at ss,
   load_slew28913/X to load_slew28918/A, 0.66 and 0.71 ns. Not yet mended.
+- Sign-off on that final (`--only slack,electrical,clocks`, 5 min): slack passes, setup
+  +0.799 ns (func, ss), hold +0.011 ns (func, ff; +0.021 in the flow's own report), shift setup
+  +23.5 ns; clocks pass with skew 0.54 ns and port skew 0.26 ns; electrical fails on the same
+  net, load_slew28918/A at 0.7135 ns and load_slew28913/X at 0.6581 ns. Mean register arrival at
+  ss: clk 3.28 ns, axil_clk 2.98 ns; at ff 1.19 and 1.06 ns.
