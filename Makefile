@@ -96,7 +96,7 @@ PLACED_DEF := $(LAYOUT_DIR)/7_repair.def
 .PHONY: signoff-function signoff-early signoff signoff-run signoff-own handoff
 
 signoff-function:
-	$(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(LAYOUT_DIR)/7_repair.odb
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
