@@ -348,31 +348,49 @@ South-row macros are R0 and north-row macros MX, so every read port (dout1) face
 band of logic, and every write port faces a routing channel of 40 um at the die edge, which
 reaches the band through the 60 um gaps inside each cluster. Each read-modify-write pipeline sits
 at the middle of its own cluster. BP stands at the west end in R270, with its read port facing
-east across 40 um of placeable rows that hold its read-data registers, and its write port facing
+east across 60 um of placeable rows that hold its read-data registers, and its write port facing
 a routing channel at the west edge.
 
 Sizes
 -----
 
-The die width is set by the macro row: 40 um of channel, BP's 416.54 um, the 40 um read gap, four
-macros of 683.1 um, two cluster gaps of 60 um, the middle column and a 40 um east margin. The
-middle column is at least one cluster gap wide, so the row needs at least 3,450 um, and a 3:1
-outline is then at least 1,150 um high. Of that height the two macro rows and their channels take
-913 um; the rest is the central band. The floorplan script sizes the band in 6.9 um steps (the
-global-route tile, so that every macro's top edge sits 0.8 um above a tile line) until the cells
-after the scan swap fill at most 45% of the placeable rows and the voter and the DP each fit
-their stretch of the band at the placement density of 0.6, and then widens the middle column
-to keep 3:1.
+The die width is set by the macro row: 40 um of channel, BP's 416.54 um, the 60 um read gap,
+four macros of 683.1 um, two cluster gaps of 60 um, the middle column and a 40 um east margin.
+The middle column is at least one cluster gap wide, so the row needs at least 3,470 um, and a
+3:1 outline is then at least 1,157 um high. Of that height the two macro rows and their
+channels take 913 um; the rest is the central band. The floorplan script sizes the band in
+6.9 um steps (the global-route tile, so that every macro's top edge sits 0.8 um above a tile
+line) until the cells after the scan swap fill at most 45% of the placeable rows and the voter
+and the DP each fit their stretch of the band at a placement density of 0.45, and then widens
+the middle column to keep 3:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 3685.86 x 1228.56 um (3.00:1)
+   * - core
+     - die less 5 um on each side
+   * - central band
+     - 314.86 um
+   * - middle column
+     - 275.54 um
+   * - cell area after the scan swap
+     - 0.39 mm2
+   * - utilisation of the placeable core at the floorplan
+     - 25.7%
 
 Utilisation here is standard-cell area over the placeable core, which is the core less the
 macros, their 5 um halos and the routing-only channels. The plan started from 0.5 mm2 of cells
-at 45%. The first synthesis gives about 0.39 mm2 (35,000 cells), and the DP alone, 0.22 mm2,
-needs about 380 um of band width per 100 um of length at 0.6. With the 3:1 outline fixed by the
-macro row, the band comes out at about 260 um and the utilisation at about 34%, below the 45%
-start. Holding 45% instead needs a band of about 204 um, which stretches the outline to about
-3.15:1 and packs the DP to 0.77 of its rows. The outline is the chip's slot, so it is kept, and
-the lower utilisation is listed as an open item. The sign-off report's utilisation counts the
-macros too, and reads about 70%.
+at 45%. The first synthesis gives about 0.39 mm2 (34,000 cells), and every east-west net of the
+block, the DP's 64 states among them, has to cross the one band on met1 to met4. At a density of
+0.6 (band 260 um, 34%) global route overflowed 52,727 gcell edges in the DP's stretch, and no
+layer adjustment cured it, so the band was widened until the DP sits at 0.45. Holding 45% would
+need a band of about 204 um and an outline of about 3.15:1. The outline is the chip's slot and
+is kept, so the utilisation stays below the 45% start, and this is listed as an open item. The
+sign-off report's utilisation counts the macros too, and reads about 69%.
 
 Regions
 -------
