@@ -89,6 +89,8 @@ ECO_SETTINGS := ECO_ROUNDS=6 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
 # them, for the repair that makes the final database
 ROUTE_SPEF_DIR := $(LAYOUT_DIR)/parasitics_route
 ROUTE_SPEFS := $(ROUTE_SPEF_DIR)/ss_100C_1v60.spef $(ROUTE_SPEF_DIR)/ff_n40C_1v95.spef
+REPAIR_SPEF_DIR := $(LAYOUT_DIR)/parasitics_repair
+REPAIR_SPEFS := $(REPAIR_SPEF_DIR)/ss_100C_1v60.spef $(REPAIR_SPEF_DIR)/ff_n40C_1v95.spef
 layout_extract = env $(LAYOUT_FILES) EXTRACT_DEF=$(1) SPEF_DIR=$(2) EXTRACT_CORNERS="$(3)" \
     $(LAYOUT_OPENROAD) -no_init -threads 8 -exit flow/extract.tcl > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
 
@@ -103,14 +105,22 @@ $(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC)
 $(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK),clock_tree))
 $(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC),global_route))
 $(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC),detail_route))
-$(eval $(call layout_stage,final,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS) \
-    flow/via_resistance.tcl,eco,$(ECO_SETTINGS)))
+$(eval $(call layout_stage,12_repair,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS) \
+    flow/via_resistance.tcl,eco,$(ECO_SETTINGS) ECO_FROM=11_route ECO_TO=12_repair ECO_SPEF_DIR=$(ROUTE_SPEF_DIR)))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/12_repair.odb $(FLOW_SDC) $(REPAIR_SPEFS) \
+    flow/via_resistance.tcl,eco,$(ECO_SETTINGS) ECO_FROM=12_repair ECO_TO=final ECO_SPEF_DIR=$(REPAIR_SPEF_DIR)))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
 $(ROUTE_SPEFS) &: $(LAYOUT_DIR)/11_route.odb flow/extract.tcl flow/via_resistance.tcl $(RCX_RULES)
 	@echo "layout: extraction of the routed stage, log in $(LAYOUT_DIR)/extract_route.log"
 	@$(call layout_extract,$(LAYOUT_DIR)/11_route.def,$(ROUTE_SPEF_DIR),ss_100C_1v60 ff_n40C_1v95,$(LAYOUT_DIR)/extract_route.log)
+
+# The ECO: the repaired stage extracted afresh, and one more set of repair rounds on those
+# parasitics for the violations that the first rounds' own reroutes left
+$(REPAIR_SPEFS) &: $(LAYOUT_DIR)/12_repair.odb flow/extract.tcl flow/via_resistance.tcl $(RCX_RULES)
+	@echo "layout: extraction of the repaired stage, log in $(LAYOUT_DIR)/extract_repair.log"
+	@$(call layout_extract,$(LAYOUT_DIR)/12_repair.def,$(REPAIR_SPEF_DIR),ss_100C_1v60 ff_n40C_1v95,$(LAYOUT_DIR)/extract_repair.log)
 
 layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
 layout-place: $(LAYOUT_DIR)/7_repair.odb
