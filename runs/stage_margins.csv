@@ -1,9 +1,9 @@
 run,stage,check,corner,endpoints,drift_mean_ns,drift_p95_ns,drift_max_ns,worst_endpoint,margin_ns
-layout 4fd1be25 (measured at f7b4a17+changes),place,setup,ss_100C_1v60,200,-0.1543,0.3986,0.7204,u_dp.prior[7][9]$_DFF_P_/D,0.730
-layout 4fd1be25 (measured at f7b4a17+changes),place,hold,ff_n40C_1v95,200,-0.0126,0.0368,0.1221,u_regs.s_axil_bresp[0]$_SDFFE_PP0P_/D,0.130
-layout 4fd1be25 (measured at f7b4a17+changes),cts,setup,ss_100C_1v60,200,0.1869,0.3900,0.5897,u_dp.moved[4][17]$_DFFE_PP_/D,0.590
-layout 4fd1be25 (measured at f7b4a17+changes),cts,hold,ff_n40C_1v95,200,-0.0485,0.0004,0.0242,u_dp.moved[58][6]$_DFFE_PP_/SCD,0.030
-layout 4fd1be25 (measured at f7b4a17+changes),grt,setup,ss_100C_1v60,200,-0.0806,0.0229,0.3582,u_dp.write_data[15]$_SDFF_PP0_/D,0.360
-layout 4fd1be25 (measured at f7b4a17+changes),grt,hold,ff_n40C_1v95,200,-0.0260,0.0073,0.0113,u_uhist.u_bank3.rd_data[21]$_DFFE_PP_/SCD,0.020
-layout 4fd1be25 (measured at f7b4a17+changes),drt,setup,ss_100C_1v60,200,-0.0975,-0.0065,0.2893,u_vhist.u_bank0.read_pending$_SDFF_PP0_/D,0.290
-layout 4fd1be25 (measured at f7b4a17+changes),drt,hold,ff_n40C_1v95,200,-0.0127,0.0125,0.0218,u_uhist.u_bank3.rd_data[17]$_DFFE_PP_/SCD,0.030
+layout e34d79dd (measured at 1c0d376),place,setup,ss_100C_1v60,200,0.3105,0.6244,1.0237,u_dp.moved[0][16]$_DFFE_PP_/D,1.030
+layout e34d79dd (measured at 1c0d376),place,hold,ff_n40C_1v95,200,0.0256,0.1049,0.1491,u_seq.frame_vote_min[5]$_SDFFE_PP0P_/D,0.150
+layout e34d79dd (measured at 1c0d376),cts,setup,ss_100C_1v60,200,0.2301,0.5468,0.8600,u_dp.moved[17][17]$_DFFE_PP_/D,0.860
+layout e34d79dd (measured at 1c0d376),cts,hold,ff_n40C_1v95,200,-0.0107,0.0525,0.1000,u_seq.frame_obst_min[4]$_SDFFE_PP0P_/D,0.100
+layout e34d79dd (measured at 1c0d376),grt,setup,ss_100C_1v60,200,-0.1432,0.0178,0.4082,u_cg_dp.u_gate/GATE,0.410
+layout e34d79dd (measured at 1c0d376),grt,hold,ff_n40C_1v95,200,0.0019,0.0353,0.0436,u_intake.in_last$_SDFF_PP0_/D,0.050
+layout e34d79dd (measured at 1c0d376),drt,setup,ss_100C_1v60,200,-0.0989,0.0658,0.4933,u_cg_dp.u_gate/GATE,0.500
+layout e34d79dd (measured at 1c0d376),drt,hold,ff_n40C_1v95,200,0.0150,0.0526,0.0574,u_seq.frame_prior_weight[3]$_SDFFE_PP0P_/D,0.060
