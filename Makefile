@@ -113,7 +113,7 @@ signoff:
 signoff-run: layout-final
 	$(SIGNOFF) -j $(SIGNOFF_THREADS)
 
-signoff-own: check-reset check-latency check-scan check-equiv rc-correlate stage-margins-check
+signoff-own: check-reset check-latency check-scan check-equiv layout-clocks rc-correlate stage-margins-check
 
 # Continuous integration: function, the flow through placement, its proof and its checks
 .PHONY: ci ci-steps

@@ -1,6 +1,6 @@
 # Layout stages, from the synthesized netlist to a repaired placement
 
-.PHONY: layout layout-floorplan layout-place layout-picture layout-timing layout-check \
+.PHONY: layout-clocks layout layout-floorplan layout-place layout-picture layout-timing layout-check \
     layout-check-fails layout-route layout-gds layout-extract layout-views layout-slack \
     layout-routed-picture layout-eco layout-route-gate-fails layout-final
 
@@ -318,3 +318,17 @@ layout-route-gate-fails: $(LAYOUT_DIR)/10_grt.odb
 	! env $(LAYOUT_ENV) DRT_SLACK_FLOOR=100 $(PNR) flow/detail_route.tcl \
 	    > $(LAYOUT_DIR)/route_gate_bad.log 2>&1
 	grep 'below 100 ns' $(LAYOUT_DIR)/route_gate_bad.log
+
+# Clock insertion delay and skew of the routed block at every corner, one corner a session
+CLOCK_REPORTS := $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/reports/clocks_$(corner).txt)
+
+$(LAYOUT_DIR)/reports/clocks_%.txt: $(LAYOUT_DIR)/final.odb $(SPEF_DIR)/%.spef flow/clock_report.tcl $(REPORT_SDC)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) REPORT_DB=$(LAYOUT_DIR)/final.odb REPORT_CORNER=$* \
+	    REPORT_SPEF=$(SPEF_DIR)/$*.spef $(PNR) flow/clock_report.tcl > $(LAYOUT_DIR)/reports/clocks_$*.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/reports/clocks_$*.log; exit 1; }
+
+runs/clock_tree.csv: $(CLOCK_REPORTS) flow/clock_report.py
+	$(PYTHON) flow/clock_report.py --out $@ $(CLOCK_REPORTS)
+
+layout-clocks: runs/clock_tree.csv
