@@ -1,0 +1,102 @@
+====
+Runs
+====
+
+One row for each run that decided something; the records beside this table give the paths,
+the diagnosis and the fix. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold in
+mode func, from the flow's own reports unless the row says sign-off. Area is the standard-cell
+area with the utilisation of the placeable core as the specification defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 01 first synthesis, four lane counts
+     - 87dbc6c
+     - synthesis
+     - (ideal clocks)
+     -
+     -
+     -
+     -
+     - 33,993 to 34,958 cells
+   * - 02 first floorplan and placement
+     - c1dbadc
+     - repair
+     - -0.20 ns
+     - -0.31 ns
+     - +0.35 ns
+     -
+     -
+     - 0.39 mm2, 34.1% at the floorplan
+   * - 03 read-data registers, clock tree
+     - 21ff1ea
+     - clock tree
+     - +1.39 ns
+     - 0
+     - +0.05 ns
+     -
+     -
+     - 75% with macros
+   * - 04 global-route overflow, band widened
+     - 8ce7b1a
+     - global route
+     - +1.38 ns
+     - 0
+     - +0.05 ns
+     - 52,727 gcells, then none over capacity
+     -
+     - 25.7% at the floorplan
+   * - 05 detailed route and repair rounds
+     - 09b32ac
+     - extraction
+     - +0.859 ns
+     - 0
+     - +0.052 ns
+     - none
+     - 0 (router)
+     - 3.21 m of wire
+   * - 06 wire RC fitted to extraction
+     - b50967d
+     - extraction
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - 07 first full sign-off
+     - 135eb10 (layout of 09b32ac)
+     - sign-off
+     - +0.678 ns (sign-off)
+     - 0
+     - +0.046 ns (sign-off)
+     - none
+     - 19 (npc.2)
+     - 0.508 mm2 placed, 69.4% with macros
+   * - 08 ECO stage, final layout
+     - 1c0d376
+     - extraction
+     - +0.797 ns
+     - 0
+     - +0.021 ns
+     - none
+     - 0 (router)
+     - 48,846 placed cells, 69% with macros
+   * - 09 sign-off of the release
+     - 1c0d376
+     - sign-off PASS
+     - +0.799 ns (sign-off)
+     - 0
+     - +0.011 ns (sign-off)
+     - none
+     - 0
+     - 0.512 mm2 placed, 69.4% with macros, 25.7% of the placeable core at the floorplan
