@@ -11,7 +11,7 @@ RC_FITTED := flow/layer_rc_fitted.tcl
 RC_REPORTS := runs
 RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# Helper sessions on 4 threads
+# Measurement sessions on 4 threads
 RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
 
 # What a table or report records: the layout by the hash of its files, and the commit that
@@ -19,7 +19,7 @@ RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
 RC_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo +changes)
 RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id) (measured at $(RC_COMMIT))
 
-# One helper session: script, log, variables
+# One measurement session: script, log, variables
 rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
     || { tail -n 30 $(2); exit 1; }
 

@@ -229,7 +229,7 @@ class Hough(unittest.TestCase):
 
     def test_tie_on_slope(self):
         # a single bin in row group 119 has offset 0 at every slope, so all
-        # 24 slopes tie at (b = 5, 50 votes) and slope 0 keeps the lead
+        # 24 slopes tie at (b = 5, 50 votes) and slope 0 stays best
         v_hist = empty_hist(120)
         v_hist[119][5] = 50
         self.assertEqual(vm.hough(v_hist, Config()), (0, 5, 50, True))

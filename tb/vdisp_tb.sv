@@ -1125,7 +1125,7 @@ module vdisp_tb;
   task automatic run_tready();
     start("tready", 1, 0);
 
-    // brief stalls
+    // short stalls
     ready_mode = READY_LOW;
     expect_packet(0);
     play();
