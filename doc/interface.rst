@@ -278,7 +278,8 @@ is ignored with OKAY.
      - STATUS
      - RO
      - 0x0000_0000 in core reset
-     - [0] IDLE, [1] COUNTING, [2] FITTING, [3] SENDING, [4] CLEARING
+     - [0] IDLE, [1] COUNTING, [2] FITTING (from the 960th end of line, drain included),
+       [3] SENDING, [4] CLEARING; exactly one bit is set
    * - 0x08
      - FRAME_COUNT
      - RO
@@ -353,15 +354,18 @@ Where requests meet
      - the read returns the value before the write
    * - AW before W, W before AW, AW and W together
      - all complete alike; the slave holds whichever arrives first, the write takes effect on the
-       edge at which the second is accepted, and BVALID rises in the next cycle. The slave holds
-       at most one write and one read at a time; AWREADY, WREADY and ARREADY stay low while a
-       response waits for BREADY or RREADY.
+       edge at which the second is accepted, and BVALID rises within the next two cycles.
+       Responses come in the order of the writes. The slave can take a write on every edge
+       while BREADY is high, and holds at most two responses; ARREADY stays low while a read
+       response waits for RREADY.
    * - two writes to ERROR on consecutive axil_clk edges
      - each clears its own bits; the core applies every write once, in order
    * - an ERROR flag set and cleared on the same clk edge
      - the flag stays set
-   * - a configuration write and the start-of-frame copy on one edge
-     - the frame keeps the old value (rule above)
+   * - a configuration write whose handshake completes on the copy edge, the clk edge after
+       the one that samples the start-of-frame beat
+     - the frame keeps the old value; a write completing on the sampling edge or earlier
+       applies (rule above)
    * - a counted beat in a histogram word that one of the two previous beats updates
      - each increment applies in beat order, as if the pixels were counted one at a time
    * - a start of frame while a packet waits for TREADY
