@@ -33,6 +33,28 @@ either direction. The block's constraints add those 100 ps to the setup and hold
 of every path between the two clocks, so a chip that meets the limit needs no further margin
 for the crossing. The internal trees are balanced against each other from the ports.
 
+Insertion delay from the clock ports to the register clock pins, with 5% derates, from the
+release layout (runs/clock_tree.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk
+     - axil_clk
+   * - ss_100C_1v60
+     - 2.91 to 3.78 ns
+     - 2.79 to 3.16 ns
+   * - tt_025C_1v80
+     - 1.62 to 2.09 ns
+     - 1.51 to 1.71 ns
+   * - ff_n40C_1v95
+     - 1.06 to 1.34 ns
+     - 0.99 to 1.13 ns
+
+The port budgets count from the mean arrival at the registers, so the chip's timing of the
+block's ports must use the block's Liberty views, which carry these latencies.
+
 In scan shift both clocks run at 50 ns with scan_en high.
 
 Resets
@@ -59,3 +81,14 @@ Scan
 Eight chains run from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk flops and chain 7
 the axil_clk flops. Every clock gate is transparent while scan_en is high, and the SRAMs are
 deselected.
+
+Hand-off views
+==============
+
+``make handoff`` builds them under ``build/views`` from the release layout: ``vdisp.gds``
+(under ``build/layout``), the abstract ``vdisp.lef``, Liberty timing models
+``vdisp_ss_100C_1v60.lib``, ``vdisp_tt_025C_1v80.lib`` and ``vdisp_ff_n40C_1v95.lib`` (each
+written in a session with its corner alone), the netlists ``vdisp.v`` and ``vdisp_pg.v`` (with
+supply pins), the SPEF of each corner, and the constraints of each mode, ``vdisp_func.sdc`` and
+``vdisp_shift.sdc``. The SRAM figures in the timing and power views rest on a typical-only model
+and are estimates.
