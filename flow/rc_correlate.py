@@ -6,32 +6,13 @@ import csv
 import sys
 from pathlib import Path
 
+from rc_tables import InputError, read_tsv
+
 WORST_NETS = 500
 DELAY_TOLERANCE = 0.10
 SHARE_TARGET = 0.95
 SLACK_TOLERANCE_NS = 0.150
 CHECKS = {"ss_100C_1v60": "setup", "ff_n40C_1v95": "hold"}
-
-
-class InputError(Exception):
-    pass
-
-
-def read_tsv(path, columns):
-    path = Path(path)
-    if not path.is_file():
-        raise InputError(f"{path}: missing")
-    with open(path) as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        if reader.fieldnames is None or not set(columns) <= set(reader.fieldnames):
-            raise InputError(f"{path}: expected the columns {' '.join(columns)}")
-        rows = list(reader)
-    if not rows:
-        raise InputError(f"{path}: no rows")
-    for number, row in enumerate(rows, 2):
-        if None in row or None in row.values():
-            raise InputError(f"{path}:{number}: wrong number of fields")
-    return rows
 
 
 def read_delays(path):

@@ -10,6 +10,8 @@ from pathlib import Path
 
 import numpy as np
 
+from rc_tables import InputError, read_tsv
+
 RULES = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
 UNITS = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
 
@@ -17,8 +19,7 @@ UNITS = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
 DELAY_NETS = 500
 
 
-class FitError(Exception):
-    pass
+FitError = InputError
 
 
 def parse_spef(path):
@@ -76,23 +77,6 @@ def resolve(names, token):
     """A SPEF name or pin with its name-map index replaced, without escapes."""
     base, colon, pin = token.partition(":")
     return names.get(base, base.replace("\\", "")) + colon + pin
-
-
-def read_tsv(path, columns):
-    path = Path(path)
-    if not path.is_file():
-        raise FitError(f"{path}: missing")
-    with open(path) as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        if reader.fieldnames is None or not set(columns) <= set(reader.fieldnames):
-            raise FitError(f"{path}: expected the columns {' '.join(columns)}")
-        rows = list(reader)
-    if not rows:
-        raise FitError(f"{path}: no rows")
-    for number, row in enumerate(rows, 2):
-        if None in row.values() or None in row:
-            raise FitError(f"{path}:{number}: wrong number of fields")
-    return rows
 
 
 def read_table(path):
