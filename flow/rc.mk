@@ -89,7 +89,7 @@ $(RC_PROBES): $(RC_LAYOUT_STAMP) flow/dump_net_layers.tcl
 	    RC_PROBE_DIR=$(RC_DIR)/probes)
 	@test -s $@
 
-$(RC_TRIAL): $(RC_PROBES) flow/rc_fit.py flow/layer_rc.tcl
+$(RC_TRIAL): $(RC_PROBES) flow/rc_fit.py flow/rc_tables.py flow/layer_rc.tcl
 	$(PYTHON) flow/rc_fit.py capacitance --probes $(RC_PROBES) \
 	    $(foreach corner,$(RC_CORNERS),--spef $(corner)=$(SPEF_DIR)/$(corner).spef) \
 	    --basis $(RC_BASIS) --trial $@ --fits $(RC_DIR)/fits.json
@@ -116,7 +116,7 @@ RC_CORRELATE_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/nets_grt_$(
 RC_CORRELATE = $(PYTHON) flow/rc_correlate.py --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv \
     $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv)
 
-rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py
+rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py flow/rc_tables.py
 	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),\
 	    --extracted $(corner)=$(RC_DIR)/nets_route_$(corner).tsv \
 	    --slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
