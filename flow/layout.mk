@@ -295,8 +295,9 @@ layout-views: $(LAYOUT_VIEWS)
 
 layout-final: layout-route layout-gds layout-routed-picture layout-extract layout-slack layout-views
 
-# ECO on the routed block, on sign-off's parasitics where a sign-off run has left them. Its result
-# is eco.odb and eco.def beside final; the GDS and views stay on final until [files] moves.
+# A further ECO round by hand, on sign-off's own parasitics where a sign-off run has left them,
+# for a miss that sign-off sees and the flow's final stage did not. It writes eco.odb and eco.def
+# beside final for inspection; the release, its GDS and its views come from final alone.
 SIGNOFF_SPEF_DIR := build/signoff/vdisp/parasitics
 
 # Sign-off's SPEFs only when they are newer than the DEF that they must describe: read against
