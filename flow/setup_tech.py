@@ -236,7 +236,7 @@ def read_tracks(path):
     return tracks
 
 
-# Platform set
+# Cell layouts
 
 def npc_steps(gds, spacing):
     """Cells whose npc stops short of a side edge, from flow/npc_steps.py in KLayout."""
@@ -256,6 +256,8 @@ def npc_steps(gds, spacing):
         steps.setdefault(words[1], []).append((words[2], float(words[3])))
     return steps
 
+
+# Platform set
 
 def platform_dont_use(config_path):
     if not os.path.isfile(config_path):
