@@ -90,3 +90,19 @@ max = 43008
 [[goal]]
 figure = "bench_dropped_frames"
 max = 0
+
+# Outline at RTL freeze: 3:1, starting utilisation 45%, counted as the
+# floorplan command and this report count it (every instance, macros
+# included, over the core). 0.397 mm2 of cells at the floorplan and
+# 2.561 mm2 of macros give a core of about 6.57 mm2 (4,440 x 1,480 um)
+# and a die of about 6.63 mm2; the window is about 45 +/- 1.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 6.40e6
+max = 6.85e6
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.95
+max = 3.05
