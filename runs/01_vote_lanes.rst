@@ -1,6 +1,6 @@
-====================================
+======================================
 Run 01: first synthesis and VOTE_LANES
-====================================
+======================================
 
 The whole RTL at commit 87dbc6c was synthesized at the slow corner with the project's
 synthesis script, once for each of four vote-lane counts (the script's ``read_rtl`` given the

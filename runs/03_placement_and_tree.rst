@@ -20,22 +20,32 @@ limit.
      - TNS
      - worst hold
      - slew and cap violations
+     - area with macros
    * - 7_repair
      - +0.65 ns
      - 0
      - +0.34 ns
      - 0
+     - 3.070 mm2 (75%)
    * - 8_place_timing
      - +1.57 ns
      - 0
      - +0.34 ns
      - 0
+     - 3.096 mm2 (76%)
+
+These figures are from the flow SDC with ideal clocks at the slow corner, on placement
+estimates. The estimates had just moved from the platform's wire values to per-layer values of
+our own (OpenRCX on 200 um probe wires with the kit's min, nom and max rules, run 06). Stages 1
+to 8 ran in 59 s on 8 threads, and the floorplan and scan checks passed (273, 291 and 293
+checks).
 
 Clock tree
 ==========
 
-The first tree (max skew 0.25 ns, clock cells of the set-up lists) had clk latencies from 3.16
-to 4.27 ns at ss_100C_1v60 and axil_clk at 1.17 ns, so the crossing was 2.3 ns out of balance.
+The first tree (a skew bound of 0.25 ns, clock cells of the set-up lists) had clk latencies
+from 3.16 to 4.27 ns at ss_100C_1v60, with the registers 1.5 to 2.0 ns apart by the timer, and
+axil_clk at 1.17 ns, so the crossing was 2.3 ns out of balance.
 Before repair the worst setup was -7.0 ns and hold -1.7 ns, and hold repair needed 1,213 buffers.
 
 Comparing every cell's place before and after the tree showed the cause: the legaliser pushed
@@ -51,5 +61,6 @@ register arrivals of the two clocks are within half a buffer: eight buffers, mea
 3.257 ns at ss and 1.258 and 1.159 ns at ff.
 
 Upsizing all 835 gates to sdlclkp_4 cut clk latency to 3.06 ns and changed nothing else (setup
-+1.58 ns, skew 0.22 ns), so it was not kept. 9_cts: setup +1.39 ns, hold +0.05 ns, 93 hold
-buffers, no slew or capacitance violation.
++1.58 ns, skew 0.22 ns), so it was not kept. 9_cts: setup +1.39 ns, hold +0.05 ns (the
+margin), 93 hold buffers, no slew or capacitance violation, and 3.076 mm2 (75%) with macros.
+The tree stage took 59 s from 7_repair.

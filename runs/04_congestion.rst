@@ -3,11 +3,9 @@ Run 04: global-route overflow and the floorplan change
 ======================================================
 
 Global route on the first floorplan (3522 x 1174 um, band 260 um, placement density 0.6, read
-gap 40 um) with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 failed with GRT-0116:
-
-.. code-block:: text
-
-   52,727 gcells overflow (met1 32,075); 13% of the die over capacity, worst 243% near (496.8, 414.0) um
+gap 40 um) with layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 stopped on
+congestion. 52,727 gcells overflowed (32,075 on met1), and 13% of the die was over capacity, worst
+at 243% near (496.8, 414.0) um.
 
 The congestion map, binned at 50 um, showed two places: the DP's stretch of the band (x 1400 to
 2600 um), mostly horizontal and 20 to 30% over on most edges, and the read gap between BP and
@@ -60,7 +58,8 @@ Edges over the adjusted capacity on the new floorplan, for three sets of adjustm
 
 0.3, 0.25, 0.15 and 0.15 were kept: met1 stays the most reserved for pin access, and the DP's
 horizontal demand fits. 10_grt then gave setup +1.38 ns at ss, hold +0.05 ns, 212 hold buffers
-and no antenna violation after repair.
+and no antenna violation after the antenna repair, which added 46 repeaters and put 6 load gates
+in place of diodes.
 
 The utilisation is now further from the 45% start. It is listed as open: the outline is the
 chip's slot and the band has to carry every east-west net, so the design cannot reach 45% without

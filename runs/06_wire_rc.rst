@@ -3,9 +3,10 @@ Run 06: estimates fitted to the extraction, margins
 ===================================================
 
 The placement and global-route estimates priced wire with per-layer values taken from OpenRCX
-on probe wires (the mean of a lone wire and one between two taken tracks). On the routed block
-the 500 nets of largest estimated wire delay read a median 13% low at the slow corner, so the table
-was fitted to the block's own extraction and the flow was run again with it.
+on 200 um probe wires with the kit's min, nom and max rules (the mean of a lone wire and one
+between two taken tracks). On the routed block the 500 nets of largest estimated wire delay
+read a median 13% low at the slow corner, so the table was fitted to the block's own extraction
+and the flow was run again with it.
 
 Two layouts were built in build/layout_rc with ``make layout-route layout-extract
 layout-slack`` and measured with the targets of flow/rc.mk:
@@ -26,7 +27,7 @@ layout-slack`` and measured with the targets of flow/rc.mk:
      - fitted at ce9e526
      - ``make rc-correlate``, ``stage-margins``, ``stage-margins-check``, ``rc-checks-fail``
 
-The before layout gives the same stage slacks as the layout notes (+1.895 ns at placement to
+The before layout gives the same stage slacks as run 05 (+1.895 ns at placement to
 +0.859 ns at the final layout). The names are the first digits of the hash of each layout's
 databases, SPEFs and stage reports, as the reports print them.
 
@@ -47,6 +48,12 @@ and left the worst nets' estimated delay at a median 0.72 of extraction, because
 moves much of the global route's met1 onto met3, where the resistance is seven times lower.
 A layer's resistance cannot be told apart from its neighbours' that way, so the single factor
 was kept.
+
+``make rc-fit`` writes the table to flow/layer_rc_fitted.tcl, which flow/layer_rc.tcl sources
+in place of its former inline table. That line was the whole change to the flow, and the via
+values and the set_wire_rc lines stayed as they were. At the time the stage stamps hashed
+flow/layer_rc.tcl but not the fitted file, so a refit alone reran nothing. Since ab8b4a7 every
+stage's and report's stamp hashes both.
 
 The fitted table is in runs/rc_table.rst. At the slow corner capacitance rises 12% on met1, 6%
 on met2 and met3 and 10% on met4, and resistance falls 2.4%. A refit on the after layout moves
@@ -122,7 +129,7 @@ the after layout.
 Later layout
 ============
 
-The layout notes' next run (layout d64b6a00, the fitted table with the repair and ECO changes
+The next layout run (layout d64b6a00, the fitted table with the repair and ECO changes
 then in the working tree, not yet committed) was measured with ``RC_DIR`` in build/layout_rc
 so that nothing was written beside it. The correlation comes out much the same, 34.0% within
 10% at the slow corner and 35.0% at the fast one, with medians of 0.992 and 1.026, but the

@@ -54,3 +54,45 @@ Failures, their causes and fixes:
      - runs/signoff.csv has no row for vdisp
      - no run had been recorded
      - the next full run is recorded
+
+Layout checks alone
+===================
+
+``signoff run signoff/vdisp.toml --only timing,placement,macros,grid,antenna,routing`` on the
+same layout took 5 min 40 s. Twelve checks passed, and electrical failed on port_buffers for the
+same 38 ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - flow's own OpenRCX report
+   * - setup slack, func, ss_100C_1v60
+     - +0.678 ns
+     - +0.859 ns
+   * - hold slack, func, ff_n40C_1v95
+     - +0.046 ns
+     - +0.052 ns
+   * - setup slack, shift
+     - +23.4 ns
+     -
+   * - wire, vias
+     - 3.22 m, 456,918
+     -
+   * - placed cells, utilisation with macros
+     - 48,260, 69.4%
+     -
+   * - mean register arrival of clk and axil_clk, ss_100C_1v60
+     - 3.95 ns, 3.39 ns
+     -
+   * - mean register arrival of clk and axil_clk, ff_n40C_1v95
+     - 1.44 ns, 1.19 ns
+     -
+   * - clock skew, port skew
+     - 0.64 ns, 0.31 ns
+     -
+
+The flow's final setup slack read 0.18 ns optimistic against sign-off's. The routed clk tree came
+out later than its estimate, so the two clocks' register arrivals were 0.56 ns apart at ss,
+against 0.03 ns at the tree stage. The clocks check passed all the same.

@@ -5,7 +5,9 @@ Runs
 One row for each run that decided something; the records beside this table give the paths,
 the diagnosis and the fix. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold in
 mode func, from the flow's own reports unless the row says sign-off. Area is the standard-cell
-area with the utilisation of the placeable core as the specification defines it.
+area. A utilisation marked "with macros" counts every instance over the core, as sign-off does,
+and the others count standard cells over the placeable core (the core less the macros, their
+halos and the channels).
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +84,8 @@ area with the utilisation of the placeable core as the specification defines it.
      - none
      - 19 (npc.2)
      - 0.508 mm2 placed, 69.4% with macros
-   * - 08 ECO stage, final layout
-     - 1c0d376
+   * - 08 port buffers, repair rounds, ECO stage, final layout
+     - 541a17a to 1c0d376
      - extraction
      - +0.797 ns
      - 0
