@@ -3,10 +3,13 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. Each row gives
-the failing case, its severity, the fix now in the specification, and the test or run that
-covers it. Rows R1 to R11 come from the first review of the plan; S1 to S4 from a second
-reading of the plan against the requirements. A test name is a run of the top-level testbench
-(``+test=NAME``); a check name is a sign-off check or one of the project's own scripts.
+the failing case, its severity, the fix, and the test or run that covers it. Rows R1 to R11 come
+from the first review of the plan, and S1 to S4 from a second reading of the plan against the
+requirements. Rows T1 to T7 come from the review of this revision against the released layout
+and its run records. Their fixes are in the specification, the integration notes and the flow,
+and where no run has covered one yet, the row names the check or make target that will. A test
+name is a run of the top-level testbench (``+test=NAME``), and a check name is a sign-off check
+or one of the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +93,10 @@ reading of the plan against the requirements. A test name is a run of the top-le
    * - R11
      - Sign-off's utilisation counts the macros (about 71%), while the plan's utilisation is
        over the placeable core.
-     - minor
-     - The floorplan check computes the plan's figure, and the README's table names which one it
-       shows.
-     - the floorplan check
+     - withdrawn
+     - Withdrawn, because no 3:1 outline reaches 45% of the placeable core. Utilisation is now
+       counted as sign-off counts it (T1).
+     - see T1
    * - S1
      - A clear road with a shallow slope stays in each bin for four row groups, which puts 320
        pixels into one U bin per column group. The bin saturates, passes any OBST_MIN test, and
@@ -128,3 +131,65 @@ reading of the plan against the requirements. A test name is a run of the top-le
        each change of the toggle once. The mask resets to 0, so a toggle that an AXI4-Lite reset
        moves clears nothing.
      - phase
+   * - T1
+     - Counted as standard cells over the core less the macros, 45% fits no 3:1 outline. At
+       0.397 mm2 of cells the core would be 3.28 x 1.09 mm, but the macro row needs about
+       3.47 mm of width and the two macro rows 0.83 mm of height.
+     - serious
+     - Utilisation is counted as the floorplan command and the sign-off report count it: every
+       instance, macros included, over the core, at the floorplan, on the netlist after the scan
+       swap. R11 is withdrawn.
+     - sign-off's goals die_area_um2 (6.40 to 6.85 mm2) and die_aspect (2.95 to 3.05); the
+       floorplan check (``make layout-check``)
+   * - T2
+     - A margin table set from the largest drift of one layout is exceeded on the next layout
+       of the same flow about half the time for each row. The first table was exceeded on all
+       eight rows by the release layout (run 08).
+     - serious
+     - Each row is taken from two or three layouts of the final flow and floorplan, plus a guard
+       equal to that row's largest change between them. Each stage repairs to its own margin,
+       and the sign-off run confirms the table.
+     - the margin check (``make stage-margins-check``) on the sign-off run, with a run record of
+       each round
+   * - T3
+     - An RC table fitted on one floorplan does not carry over to another. The only transfer
+       measured, the table of run 06 on the release layout, left 19% of the worst nets within
+       10% and the worst setup slack 284 ps apart (run 08).
+     - serious
+     - The router and the estimate use the same layers, clock wire is fitted apart from signal
+       wire, and the table is frozen and then measured on the first outline, on the 45%
+       outline and on the sign-off run.
+     - ``make rc-correlate`` on both layouts and on the sign-off run
+   * - T4
+     - The IR figure of the first release (run 09) took the met5 pin straps as sources along
+       their whole length, not at their ends. Fed at both ends only, a 1.6 um strap at 27.2 um
+       pitch drops about 8.5 mV (0.47%) at its middle for 85 mW of SRAM power.
+     - minor
+     - Sign-off puts its power sources at the west and east end of every met5 strap, and the
+       integration notes say that the chip feeds them there.
+     - sign-off's ir check with those sources
+   * - T5
+     - Utilisation before the scan swap, after it and at sign-off are three different figures.
+       Synthesis area is 6.26 um2 a flop smaller than after the swap, and sign-off counts the
+       final cells and taps.
+     - minor
+     - The core is sized from the area after the scan swap, the floorplan check holds 45% there,
+       and the sign-off figure is reported beside it.
+     - the floorplan check (``make layout-check``)
+   * - T6
+     - Width added inside a cluster lengthens the one-cycle read-modify-write loop and gives no
+       east-west track, since the macros block met1 to met4. On the first outline the worst wire
+       of the loop, from a dout1 register in the band around a macro to a din0 pin on its far
+       edge, is about 1.9 mm.
+     - minor
+     - Spare width goes only where the congestion map shows demand. The west bank of each
+       cluster is mirrored so that its port-0 pins face the cluster gap.
+     - the loop's worst paths at placement; sign-off setup slack
+   * - T7
+     - Some address pins of each read port face away from the band: addr1[2:6] on the right
+       edge and addr1[7:8] on the far edge, each with a buffer for the 0.04 ns slew limit. That
+       sends 28 more nets a cluster through the gaps and channels.
+     - minor
+     - These nets are counted in the gap and channel budgets, and the east U banks get a strip
+       at the die's east end.
+     - global-route overflow; sign-off's electrical check
