@@ -7,15 +7,8 @@ SHELL := /bin/bash
 
 PYTHON := python3
 
-# Kit and platform
-KIT := $(PDK_ROOT)/sky130A/libs.ref
-PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-CELL_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
-CELL_LIB_SS := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-CELL_LIB_FF := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-CELL_LIB_TT := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+# Kit, platform, corners and macros of the block
+include flow/block.mk
 
 # RTL, in the order design.json gives
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -35,11 +28,15 @@ all: synth
 TECH_DIR := build/tech
 TECH_DONE := $(TECH_DIR)/tech.mk
 TECH_LISTS := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/hold_fix.txt $(TECH_DIR)/clock_cells.txt
-TECH_SRAM_LIB := $(TECH_DIR)/$(SRAM)_TT_1p8V_25C.lib
-TECH_SRAM_LEF := $(TECH_DIR)/$(SRAM).lef
-TECH_INPUTS := flow/setup_tech.py flow/npc_steps.py $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(CELL_LIB_SS) $(CELL_LIB_FF) $(CELL_LIB_TT) \
-    $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl \
-    $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+TECH_SRAM_LIB := $(TECH_DIR)/$(notdir $(SRAM_LIB))
+TECH_SRAM_LEF := $(TECH_DIR)/$(notdir $(SRAM_LEF))
+TECH_INPUTS := flow/setup_tech.py flow/npc_steps.py $(CELL_LIB_SS) $(CELL_LIB_FF) $(CELL_LIB_TT) $(CELL_LEF) $(CELL_GDS) \
+    $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/make_tracks.tcl $(SRAM_LIB) $(SRAM_LEF)
+TECH_ARGS := --slow $(CORNER_SLOW)=$(CELL_LIB_SS) --fast $(CORNER_FAST)=$(CELL_LIB_FF) \
+    --typical $(CORNER_TYPICAL)=$(CELL_LIB_TT) --cell-lef $(CELL_LEF) --cell-gds $(CELL_GDS) \
+    --platform-config $(PLATFORM_DIR)/config.mk --platform-tracks $(PLATFORM_DIR)/make_tracks.tcl \
+    --macro $(SRAM) $(SRAM_LIB) $(SRAM_LEF) --slew-free $(SRAM_SLEW_FREE) \
+    --antenna-gate-area $(SRAM_ANTENNA_GATE_AREA) $(BLOCK_FLAGS)
 
 # Cell names from the lists, read when a recipe uses them
 tech_cells = $(shell awk '!/^#/ {print $$1}' $(TECH_DIR)/$(1))
@@ -48,10 +45,10 @@ TECH_HOLD_CELLS = $(call tech_cells,hold_fix.txt)
 TECH_CLOCK_CELLS = $(call tech_cells,clock_cells.txt)
 
 $(TECH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(TECH_INPUTS),$(shell $(PYTHON) --version))
+	$(call content_stamp,$@,$(TECH_INPUTS),$(shell $(PYTHON) --version) $(TECH_ARGS))
 
 $(TECH_DONE): $(TECH_DIR)/inputs.sha256
-	$(PYTHON) flow/setup_tech.py --out $(TECH_DIR)
+	$(PYTHON) flow/setup_tech.py --out $(TECH_DIR) $(TECH_ARGS)
 
 $(TECH_LISTS) $(TECH_SRAM_LIB) $(TECH_SRAM_LEF): $(TECH_DONE)
 

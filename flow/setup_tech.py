@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell lists and run-time SRAM views for vdisp, derived from the installed sky130hd kit."""
+"""Cell lists and run-time macro views for a sky130hd block, derived from the installed kit."""
 
 import argparse
 import hashlib
@@ -9,11 +9,6 @@ import subprocess
 import sys
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-SRAM_LIB = SRAM + "_TT_1p8V_25C.lib"
-SRAM_ANTENNA = "ANTENNAGATEAREA 0.06 ;"
-SRAM_SLEW_BUSES = ("addr0", "addr1", "wmask0")
-CORNERS = ("ss_100C_1v60", "ff_n40C_1v95", "tt_025C_1v80")
 PRIMARY_SUPPLIES = {"VPWR", "VGND", "VPB", "VNB"}
 
 # Operating points for the figures in the reasons (ns, pF)
@@ -294,14 +289,15 @@ def scan_twins(cells):
     return twins
 
 
-def classify(cells_by_corner, lef_macros, tracks, platform, npc):
-    ss = cells_by_corner["ss_100C_1v60"]
-    ff = cells_by_corner["ff_n40C_1v95"]
-    tt = cells_by_corner["tt_025C_1v80"]
+def classify(corners, lef_macros, tracks, platform, npc, block):
+    """Don't-use, hold-fix and clock-cell lists; corners maps slow, fast and typical to (name, cells)."""
+    slow_corner, ss = corners["slow"]
+    fast_corner, ff = corners["fast"]
+    typical_corner, tt = corners["typical"]
     names = sorted(ss)
-    for corner, cells in cells_by_corner.items():
+    for corner, cells in corners.values():
         if sorted(cells) != names:
-            fail(f"cell set of {corner} differs from ss_100C_1v60")
+            fail(f"cell set of {corner} differs from {slow_corner}")
 
     dont_use = {}
     hold = {}
@@ -318,13 +314,19 @@ def classify(cells_by_corner, lef_macros, tracks, platform, npc):
         if upper:
             reason = f"platform set; drawn metal on {upper[0]} to {upper[-1]} blocks routing over it"
         elif cell.attrs.get("is_isolation_cell") == "true":
-            reason = "platform set; isolation cell for power domains, which vdisp does not have"
+            reason = "platform set; isolation cell for power domains"
+            if block.one_supply:
+                reason += ", which the block does not have"
         elif cell.attrs.get("is_level_shifter") == "true":
-            reason = "platform set; level shifter, vdisp has one supply"
+            reason = "platform set; level shifter"
+            if block.one_supply:
+                reason += ", the block has one supply"
         elif not pins(cell, "output"):
             reason = "platform set; no output, only an always-on pin that drains a switched supply"
         elif extra:
-            reason = f"platform set; second supply pin {extra[0]}, vdisp has one supply"
+            reason = f"platform set; second supply pin {extra[0]}"
+            if block.one_supply:
+                reason += ", the block has one supply"
         else:
             reason = "platform set"
         dont_use[name] = reason
@@ -352,7 +354,7 @@ def classify(cells_by_corner, lef_macros, tracks, platform, npc):
         if is_single_stage(cell, inverting=False):
             delay = max(arc_delays(ff[name], HOLD_SLEW, HOLD_LOAD))
             if delay >= HOLD_DELAY_RATIO * buf_hold and area <= HOLD_AREA_RATIO * buf_area:
-                hold[name] = (f"delay buffer, {delay * 1000:.0f} ps at ff_n40C_1v95 "
+                hold[name] = (f"delay buffer, {delay * 1000:.0f} ps at {fast_corner} "
                               f"({HOLD_SLEW * 1000:.0f} ps in, {HOLD_LOAD * 1000:.0f} fF), "
                               f"{delay / buf_hold:.1f} times buf_1, area {area:.1f} um2")
                 dont_use[name] = "delay cell, reserved for hold repair"
@@ -363,35 +365,37 @@ def classify(cells_by_corner, lef_macros, tracks, platform, npc):
             mismatch = abs(rise - fall) / max(rise, fall)
             kind = "inverter" if is_single_stage(cell, True) else "buffer"
             if mismatch <= CLOCK_BALANCE:
-                clock[name] = (f"clock {kind}, rise and fall within {mismatch * 100:.0f}% at tt_025C_1v80 "
+                clock[name] = (f"clock {kind}, rise and fall within {mismatch * 100:.0f}% at {typical_corner} "
                                f"with {CLOCK_LOAD_SHARE * max_cap * 1000:.0f} fF, drives up to {max_cap * 1000:.0f} fF")
                 dont_use[name] = "balanced clock " + kind + ", reserved for the clock tree"
             else:
                 dont_use[name] = (f"clock {kind} with rise and fall {mismatch * 100:.0f}% apart "
-                                  f"at tt_025C_1v80, too unbalanced for the tree and wasted on logic")
+                                  f"at {typical_corner}, too unbalanced for the tree and wasted on logic")
             continue
 
         # Storage without a scan twin
         storage = cell.first("ff") or cell.first("latch")
         if storage is not None and cell.first("test_cell") is None and "clock_gating_integrated_cell" not in cell.attrs:
             if cell.first("latch") is not None:
-                dont_use[name] = "latch without a scan twin; vdisp is edge-triggered and fully scanned"
-                continue
-            signature = (storage_signature(storage),
-                         tuple(sorted(p.args[0] for p in outputs)), drive_suffix(name))
-            if signature not in twins:
-                dont_use[name] = "flip-flop without a scan twin of the same function and drive"
-                continue
+                if block.no_latches:
+                    dont_use[name] = "latch without a scan twin; the block is edge-triggered and has no latches"
+                    continue
+            elif block.full_scan:
+                signature = (storage_signature(storage),
+                             tuple(sorted(p.args[0] for p in outputs)), drive_suffix(name))
+                if signature not in twins:
+                    dont_use[name] = "flip-flop without a scan twin of the same function and drive"
+                    continue
 
         # Clock gates without a test enable
-        if cell.attrs.get("clock_gating_integrated_cell", "").endswith("posedge") and \
+        if block.full_scan and cell.attrs.get("clock_gating_integrated_cell", "").endswith("posedge") and \
                 "precontrol" not in cell.attrs["clock_gating_integrated_cell"]:
-            dont_use[name] = "clock gate without a test enable; every gate takes scan_en on SCE"
+            dont_use[name] = "clock gate without a test enable; in a fully scanned block every gate takes the scan enable"
             continue
 
         # Tri-state outputs
-        if any("three_state" in p.attrs for p in outputs):
-            dont_use[name] = "tri-state output; vdisp has no shared bus"
+        if block.no_tri_state and any("three_state" in p.attrs for p in outputs):
+            dont_use[name] = "tri-state output; the block has no shared bus"
             continue
 
         # Outputs without a function
@@ -408,7 +412,7 @@ def classify(cells_by_corner, lef_macros, tracks, platform, npc):
         # Weak drive
         slope = drive_slope(cell)
         if slope > WEAK_DRIVE_RATIO * inv_slope:
-            dont_use[name] = (f"weak drive for long wires, {slope * 10:.0f} ps per 10 fF at ss_100C_1v60 "
+            dont_use[name] = (f"weak drive for long wires, {slope * 10:.0f} ps per 10 fF at {slow_corner} "
                               f"against {inv_slope * 10:.0f} for inv_1")
             continue
 
@@ -436,12 +440,14 @@ def classify(cells_by_corner, lef_macros, tracks, platform, npc):
     return dont_use, hold, clock
 
 
-# Run-time SRAM views
+# Run-time macro views
 
-def sram_liberty(source, target):
-    """Copy of the SRAM's typical view without the 0.04 ns limit on the address and mask buses."""
+def macro_liberty(name, source, target, slew_free):
+    """Copy of a macro's Liberty without the max_transition of the buses in slew_free."""
     with open(source) as handle:
         lines = handle.readlines()
+    if not any(re.match(rf'\s*cell\s*\(\s*"?{re.escape(name)}"?\s*\)', line) for line in lines):
+        fail(f"{source}: no cell {name}")
     out = []
     bus = None
     removed = []
@@ -449,25 +455,26 @@ def sram_liberty(source, target):
         match = re.match(r'\s*bus\s*\(\s*"?(\w+)"?\s*\)', line)
         if match:
             bus = match.group(1)
-        if bus in SRAM_SLEW_BUSES and re.match(r'\s*max_transition\s*:', line):
+        if bus in slew_free and re.match(r'\s*max_transition\s*:', line):
             removed.append(bus)
             continue
         out.append(line)
-    if sorted(removed) != sorted(SRAM_SLEW_BUSES):
-        fail(f"{source}: expected one max_transition on each of {', '.join(SRAM_SLEW_BUSES)}, found {removed}")
+    if sorted(removed) != sorted(slew_free):
+        fail(f"{source}: expected one max_transition on each of {', '.join(slew_free)}, found {removed}")
     write_text(target, "".join(out))
 
 
-def sram_lef(source, target):
-    """Copy of the SRAM LEF with a gate area on every input pin, so that antenna repair sees the nets."""
+def macro_lef(name, source, target, gate_area):
+    """Copy of a macro's LEF with a gate area on every input pin, so that antenna repair sees the nets."""
     with open(source) as handle:
         lines = handle.readlines()
+    if not any(line.split()[:2] == ["MACRO", name] for line in lines):
+        fail(f"{source}: no MACRO {name}")
     if any("ANTENNA" in line for line in lines):
         fail(f"{source}: already has antenna values; review the set-up")
     out = []
     pin = None
     added = 0
-    inputs = 0
     for line in lines:
         words = line.split()
         if words[:1] == ["PIN"]:
@@ -475,7 +482,7 @@ def sram_lef(source, target):
         out.append(line)
         if pin and words[:2] == ["DIRECTION", "INPUT"]:
             indent = line[:len(line) - len(line.lstrip())]
-            out.append(f"{indent}{SRAM_ANTENNA}\n")
+            out.append(f"{indent}ANTENNAGATEAREA {gate_area} ;\n")
             added += 1
         if words[:1] == ["PORT"]:
             pin = None
@@ -502,32 +509,62 @@ def write_list(path, title, entries):
     write_text(path, "".join(lines))
 
 
+def corner_file(text):
+    corner, _, path = text.partition("=")
+    if not corner or not path:
+        raise argparse.ArgumentTypeError(f"expected CORNER=LIBERTY, got '{text}'")
+    return corner, path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="output folder")
-    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT"))
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME"))
-    options = parser.parse_args()
-    if not options.pdk_root or not options.flow_home:
-        fail("PDK_ROOT and FLOW_HOME must be set")
 
-    kit = os.path.join(options.pdk_root, "sky130A", "libs.ref")
-    cell_lib = os.path.join(kit, "sky130_fd_sc_hd", "lib")
-    cell_lef = os.path.join(kit, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")
-    platform = os.path.join(options.flow_home, "platforms", "sky130hd")
-    sram_lib_source = os.path.join(kit, "sky130_sram_macros", "lib", SRAM_LIB)
-    sram_lef_source = os.path.join(kit, "sky130_sram_macros", "lef", SRAM + ".lef")
+    # Kit and platform
+    parser.add_argument("--slow", required=True, type=corner_file, metavar="CORNER=LIB",
+                        help="cell Liberty for drive strength and setup")
+    parser.add_argument("--fast", required=True, type=corner_file, metavar="CORNER=LIB",
+                        help="cell Liberty for hold delay")
+    parser.add_argument("--typical", required=True, type=corner_file, metavar="CORNER=LIB",
+                        help="cell Liberty for clock balance")
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--cell-gds", required=True)
+    parser.add_argument("--platform-config", required=True, help="the platform's config.mk")
+    parser.add_argument("--platform-tracks", required=True, help="the platform's make_tracks.tcl")
+
+    # Macros
+    parser.add_argument("--macro", nargs=3, action="append", default=[], metavar=("NAME", "LIB", "LEF"))
+    parser.add_argument("--slew-free", nargs="*", default=[], metavar="BUS",
+                        help="buses of every macro whose max_transition the run-time Liberty drops")
+    parser.add_argument("--antenna-gate-area", type=float, help="um2 given to every macro input pin")
+
+    # What the block does not have
+    parser.add_argument("--one-supply", action="store_true", help="one supply, no power domains")
+    parser.add_argument("--no-latches", action="store_true")
+    parser.add_argument("--no-tri-state", action="store_true", help="no shared bus")
+    parser.add_argument("--full-scan", action="store_true", help="every flop and clock gate on a scan chain")
+    options = parser.parse_args()
+    if options.macro and options.antenna_gate_area is None:
+        fail("--antenna-gate-area is needed with --macro")
+
+    inputs = [options.cell_lef, options.cell_gds, options.platform_config, options.platform_tracks]
+    inputs += [path for _, path in (options.slow, options.fast, options.typical)]
+    inputs += [path for _, lib, lef in options.macro for path in (lib, lef)]
+    for path in inputs:
+        if not os.path.isfile(path):
+            fail(f"missing input file {path}")
     os.makedirs(options.out, exist_ok=True)
 
     # Kit data
-    cells_by_corner = {c: read_liberty(os.path.join(cell_lib, f"{CELL_PREFIX}{c}.lib")) for c in CORNERS}
-    lef_macros = read_lef(cell_lef)
-    tracks = read_tracks(os.path.join(platform, "make_tracks.tcl"))
-    platform_set = platform_dont_use(os.path.join(platform, "config.mk"))
+    corners = {role: (corner, read_liberty(path)) for role, (corner, path) in
+               (("slow", options.slow), ("fast", options.fast), ("typical", options.typical))}
+    lef_macros = read_lef(options.cell_lef)
+    tracks = read_tracks(options.platform_tracks)
+    platform_set = platform_dont_use(options.platform_config)
 
     # Lists
-    npc = npc_steps(os.path.join(kit, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds"), NPC_SPACING)
-    dont_use, hold, clock = classify(cells_by_corner, lef_macros, tracks, platform_set, npc)
+    npc = npc_steps(options.cell_gds, NPC_SPACING)
+    dont_use, hold, clock = classify(corners, lef_macros, tracks, platform_set, npc, options)
     if not hold or not clock:
         fail("the hold-fix or clock-cell list came out empty")
     missing = set(platform_set) - set(dont_use)
@@ -537,9 +574,16 @@ def main():
     write_list(os.path.join(options.out, "hold_fix.txt"), "cell  reason (cells for hold repair)", hold)
     write_list(os.path.join(options.out, "clock_cells.txt"), "cell  reason (cells for the clock tree)", clock)
 
-    # SRAM views
-    sram_liberty(sram_lib_source, os.path.join(options.out, SRAM_LIB))
-    antenna_pins = sram_lef(sram_lef_source, os.path.join(options.out, SRAM + ".lef"))
+    # Macro views
+    out = os.path.abspath(options.out)
+    macro_libs = []
+    macro_lefs = []
+    antenna_pins = 0
+    for name, lib, lef in options.macro:
+        macro_libs.append(os.path.join(out, os.path.basename(lib)))
+        macro_lefs.append(os.path.join(out, os.path.basename(lef)))
+        macro_liberty(name, lib, macro_libs[-1], options.slew_free)
+        antenna_pins += macro_lef(name, lef, macro_lefs[-1], options.antenna_gate_area)
 
     # Make fragment for the flow
     def names(entries):
@@ -548,8 +592,8 @@ def main():
         "TECH_DONT_USE := " + names(dont_use),
         "TECH_HOLD_CELLS := " + names(hold),
         "TECH_CLOCK_CELLS := " + names(clock),
-        "TECH_SRAM_LIB := " + os.path.join(os.path.abspath(options.out), SRAM_LIB),
-        "TECH_SRAM_LEF := " + os.path.join(os.path.abspath(options.out), SRAM + ".lef"),
+        "TECH_MACRO_LIBS := " + " ".join(macro_libs),
+        "TECH_MACRO_LEFS := " + " ".join(macro_lefs),
     ]
     write_text(os.path.join(options.out, "tech.mk"), "\n".join(fragment) + "\n")
 
@@ -559,7 +603,7 @@ def main():
             digest.update(handle.read())
     print(f"setup_tech: {len(dont_use)} don't-use ({len(platform_set)} from the platform), "
           f"{len(hold)} hold-fix, {len(clock)} clock cells; "
-          f"SRAM copies with {antenna_pins} antenna pins; lists sha256 {digest.hexdigest()[:16]}")
+          f"{len(options.macro)} macro copies with {antenna_pins} antenna pins; lists sha256 {digest.hexdigest()[:16]}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,31 @@
+# The block's own values for the technology set-up. A new block sets its values here, and
+# flow/setup_tech.py stays as it is.
+
+# Kit and platform
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+# Corners: setup, hold and the typical one that the clock cells are balanced at
+CORNER_SLOW := ss_100C_1v60
+CORNER_FAST := ff_n40C_1v95
+CORNER_TYPICAL := tt_025C_1v80
+CELL_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
+CELL_LIB_SS := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_SLOW).lib
+CELL_LIB_FF := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_FAST).lib
+CELL_LIB_TT := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_TYPICAL).lib
+
+# Macros and the views that the set-up copies for run time. The SRAM's 0.04 ns limit on its
+# address and mask buses is the end of its tables, so the copy drops it and the SDC holds those
+# pins to 0.5 ns. Its LEF has no antenna values, so the copy gives every input a gate area.
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_SLEW_FREE := addr0 addr1 wmask0
+SRAM_ANTENNA_GATE_AREA := 0.06
+
+# What the block lacks and whether it is fully scanned. These bar latches, flops and clock gates
+# without a scan twin or test enable, and tri-state cells, and give the lists their reasons.
+BLOCK_FLAGS := --one-supply --no-latches --no-tri-state --full-scan
