@@ -98,8 +98,9 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/7_repair.odb
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
-# Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the routed block
-handoff: layout-final
+# Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the routed block,
+# read against each other and against the block's own port timing
+handoff: layout-final layout-views-compare
 
 # Full sign-off from the committed files: the whole flow to GDS with its repair rounds, the
 # command, and the own checks on the routed layout. -k runs every part and fails at the end if

@@ -256,9 +256,9 @@ $(LAYOUT_DIR)/nets_grt.tsv: $(LAYOUT_DIR)/slack_grt.tsv
 LAYOUT_SLACKS := $(foreach stage,place cts grt drt final,$(LAYOUT_DIR)/slack_$(stage).tsv)
 layout-slack: $(LAYOUT_SLACKS) $(LAYOUT_DIR)/nets_grt.tsv
 
-# Hand-off views: abstract, netlists, a timing model for each corner and the constraints of each
-# mode. The models come from an SDC without the set_driving_cell lines, which would count the
-# clock port's driver into every arc.
+# Hand-off views: GDS, abstract, netlists, a timing model for each corner and the constraints of
+# each mode. The models come from an SDC without the set_driving_cell lines, which would count
+# the clock port's driver into every arc.
 VIEWS_DIR := build/views
 VIEW_SDC := $(VIEWS_DIR)/vdisp_func_model.sdc
 PHYSICAL_CELLS := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -271,6 +271,10 @@ $(VIEW_SDC): constraints/vdisp_func.sdc
 	@mkdir -p $(VIEWS_DIR)
 	test "$$(grep -c '^set_driving_cell' $<)" -gt 0
 	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/vdisp.gds: $(LAYOUT_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/vdisp.lef $(VIEWS_DIR)/vdisp.v $(VIEWS_DIR)/vdisp_pg.v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
@@ -287,11 +291,39 @@ $(VIEWS_DIR)/%.spef: $(SPEF_DIR)/%.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-LAYOUT_VIEWS := $(VIEWS_DIR)/vdisp.lef $(VIEWS_DIR)/vdisp.v $(VIEWS_DIR)/vdisp_pg.v \
+LAYOUT_VIEWS := $(VIEWS_DIR)/vdisp.gds $(VIEWS_DIR)/vdisp.lef $(VIEWS_DIR)/vdisp.v $(VIEWS_DIR)/vdisp_pg.v \
     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/vdisp_$(corner).lib $(VIEWS_DIR)/$(corner).spef) \
     $(VIEWS_DIR)/vdisp_func.sdc $(VIEWS_DIR)/vdisp_shift.sdc
 
 layout-views: $(LAYOUT_VIEWS)
+
+# The views read against each other, and each model's port checks and delays against the
+# block's own timing at its ports, in a session of that corner with the port delays at zero
+.PHONY: layout-views-compare layout-views-compare-fails
+
+VIEW_PORTS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/vdisp_ports_$(corner).tsv)
+VIEWS_BAD := $(VIEWS_DIR)/bad
+compare_views = $(PYTHON) flow/compare_views.py --lef $(1) --netlist $(VIEWS_DIR)/vdisp.v \
+    --netlist-pg $(VIEWS_DIR)/vdisp_pg.v --sdc $(VIEWS_DIR)/vdisp_func.sdc \
+    $(foreach corner,$(CORNERS),--liberty $(corner)=$(VIEWS_DIR)/vdisp_$(corner).lib \
+        --ports $(corner)=$(VIEWS_DIR)/vdisp_ports_$(corner).tsv --spef $(corner)=$(VIEWS_DIR)/$(corner).spef)
+
+$(VIEWS_DIR)/vdisp_ports_%.tsv: $(VIEW_INPUTS) $(VIEW_SDC) $(SPEF_DIR)/%.spef
+	@$(call layout_view,ports:$*,$(VIEW_SDC))
+
+layout-views-compare: $(LAYOUT_VIEWS) $(VIEW_PORTS) flow/compare_views.py flow/setup_tech.py
+	$(call compare_views,$(VIEWS_DIR)/vdisp.lef) > $(VIEWS_DIR)/compare.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/compare.log; exit 1; }
+	cat $(VIEWS_DIR)/compare.log
+
+# The comparison must fail on an abstract with one pin renamed
+layout-views-compare-fails: $(LAYOUT_VIEWS) $(VIEW_PORTS)
+	@mkdir -p $(VIEWS_BAD)
+	sed -E 's/^( *(PIN|END) )s_disp_tvalid$$/\1s_disp_valid/' $(VIEWS_DIR)/vdisp.lef > $(VIEWS_BAD)/vdisp.lef
+	test "$$(grep -c 's_disp_valid$$' $(VIEWS_BAD)/vdisp.lef)" = 2
+	! $(call compare_views,$(VIEWS_BAD)/vdisp.lef) > $(VIEWS_BAD)/compare.log 2>&1
+	grep 'FAIL .*LEF pins missing' $(VIEWS_BAD)/compare.log
+	grep 'FAIL .*pins that the LEF lacks' $(VIEWS_BAD)/compare.log
 
 layout-final: layout-route layout-gds layout-routed-picture layout-extract layout-slack layout-views
 

@@ -57,6 +57,12 @@ def split_args(text):
 
 
 def read_liberty(path):
+    """Cells of a Liberty file by name."""
+    return {c.args[0]: c for c in read_library(path).find("cell")}
+
+
+def read_library(path):
+    """The library group of a Liberty file."""
     if not os.path.isfile(path):
         fail(f"missing Liberty file {path}")
     with open(path) as handle:
@@ -94,7 +100,7 @@ def read_liberty(path):
     libraries = root.find("library")
     if len(libraries) != 1:
         fail(f"{path}: expected one library group")
-    return {c.args[0]: c for c in libraries[0].find("cell")}
+    return libraries[0]
 
 
 def numbers(values):
