@@ -91,7 +91,8 @@ types needs a second set of SRAM variables and a second ``--macro`` in the Makef
 The script stops with a message on a missing input file, on a macro whose Liberty or LEF lacks
 the given name, on a bus without exactly one max_transition, on a macro LEF that already has
 antenna values, and on any Liberty line that it cannot parse. Its inputs and arguments are
-hashed, so a change in flow/block.mk reruns it, and synthesis and the layout after it.
+hashed, so a change in flow/block.mk reruns it, and synthesis and the layout rerun where its
+outputs change.
 
 Wire RC fit
 ===========
