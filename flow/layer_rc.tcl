@@ -1,6 +1,9 @@
 # Wire resistance and capacitance for placement and global-route estimates, by corner
 
-# Per micron of estimated wire, fitted to this block's extraction
+# Per micron of estimated wire, fitted to this block's extraction. A table fitted before the
+# placement wire was fitted apart has no wire_rc, and the placement wire then takes the layers'
+# values as before.
+unset -nocomplain wire_rc
 source [file join [file dirname [info script]] layer_rc_fitted.tcl]
 
 # Via resistance per cut in kohm, from the kit's extraction tables for Magic
@@ -22,7 +25,15 @@ foreach scene [sta::scenes] {
     set_layer_rc -corner $corner -via $via -resistance $resistance
   }
 
-  # Placed nets are priced as met3 across and met2 up, clock trunks as met3 and met4
-  set_wire_rc -corner $corner -signal -layers {met2 met3}
-  set_wire_rc -corner $corner -clock -layers {met3 met4}
+  # Placed nets by the fitted signal and clock wire, or else as met3 across and met2 up, and clock
+  # trunks as met3 and met4
+  if {[info exists wire_rc]} {
+    foreach kind {signal clock} {
+      lassign [dict get $wire_rc [dict get $corner_rules $corner] $kind] resistance capacitance
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance $capacitance
+    }
+  } else {
+    set_wire_rc -corner $corner -signal -layers {met2 met3}
+    set_wire_rc -corner $corner -clock -layers {met3 met4}
+  }
 }
