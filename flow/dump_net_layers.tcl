@@ -1,21 +1,18 @@
 # Wire length of every net by layer, as the estimates see it, for the RC fit
 
-set lib_corners ss_100C_1v60
+set lib_corners [list $::env(RC_CORNER)]
 source [file join [file dirname [info script]] layout_setup.tcl]
 read_db $::env(RC_DB)
 
 set probe_dir $::env(RC_PROBE_DIR)
 file mkdir $probe_dir
 
-# Signal layers
+set layers $::env(RC_LAYERS)
 set tech [ord::get_db_tech]
-set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-set layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom
-      && [$layer getRoutingLevel] <= $top} {
-    lappend layers [$layer getName]
+foreach layer $layers {
+  set found [$tech findLayer $layer]
+  if {$found eq "NULL" || [$found getType] ne "ROUTING"} {
+    error "dump_net_layers: $layer is no routing layer"
   }
 }
 
@@ -25,6 +22,8 @@ foreach layer [$tech getLayers] {
 set unit 1e-3
 set manifest [open [file join $probe_dir probes.tsv] w]
 puts $manifest "probe\tlayer\tspef"
+set_wire_rc -signal -resistance 0 -capacitance 0
+set_wire_rc -clock -resistance 0 -capacitance 0
 foreach probe $layers {
   foreach layer $layers {
     set_layer_rc -layer $layer -resistance 0 -capacitance [expr {$layer eq $probe ? $unit : 0}]
@@ -34,7 +33,12 @@ foreach probe $layers {
   puts $manifest "route\t$probe\t$spef"
 }
 
-# Placement: the Steiner length of each net
+# Placement: each net's estimated length, whichever values price it. Some estimates price clock
+# trunks by the layers they will be routed on instead of by the clock wire values, so every layer
+# and both kinds of wire get the same unit here.
+foreach layer $layers {
+  set_layer_rc -layer $layer -resistance 0 -capacitance $unit
+}
 set_wire_rc -signal -resistance $unit -capacitance $unit
 set_wire_rc -clock -resistance $unit -capacitance $unit
 set spef [file join $probe_dir placement.spef]

@@ -3,168 +3,288 @@
 
 .PHONY: rc-fit rc-correlate stage-margins stage-margins-check rc-checks-fail
 
-RC_DIR := $(LAYOUT_DIR)/rc
-RC_GRT_DB := $(LAYOUT_DIR)/10_grt.odb
-RC_ROUTE_DB := $(LAYOUT_DIR)/11_route.odb
-RC_ROUTED_DB := $(LAYOUT_DIR)/final.odb
-RC_FITTED := flow/layer_rc_fitted.tcl
-RC_REPORTS := runs
+# Block values: corners with their extraction rules, the corners of the setup and the hold
+# check, the signal layers, the constraints that time the layout, and the specification's limits.
+# met1 and met2 have about seven times the resistance of met3 and met4, and the correlation
+# follows the share of each net's wire on them.
 RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_CORNER_RULES := ss_100C_1v60=max tt_025C_1v80=nom ff_n40C_1v95=min
+RC_SETUP_CORNER := ss_100C_1v60
+RC_HOLD_CORNER := ff_n40C_1v95
+RC_LAYERS := met1 met2 met3 met4
+RC_THIN_LAYERS := met1 met2
+RC_SDC := constraints/vdisp_func.sdc
+RC_WORST_NETS := 500
+RC_DELAY_TOLERANCE := 0.10
+RC_NET_SHARE := 0.95
+RC_SLACK_TOLERANCE := 0.150
+RC_MARGIN_ENDPOINTS := 200
+
+# Layouts and reports. Each layout's measurements go to its rc/ folder, or with RC_OUT to
+# RC_OUT/NAME, NAME being the layout folder's own name. Reports are named without their
+# .csv and .rst.
+RC_FIT_LAYOUTS ?= $(LAYOUT_DIR)
+MARGIN_LAYOUTS ?=
+RC_OUT ?=
+RC_REPORTS ?= runs
+RC_REPORT ?= $(RC_REPORTS)/rc_correlation
+RC_FIT_REPORT ?= $(RC_REPORTS)/rc_table
+RC_MARGIN_TABLE ?= $(RC_REPORTS)/stage_margins
+RC_MARGIN_REPORT ?= $(RC_REPORTS)/stage_margins_check
+RC_FITTED ?= flow/layer_rc_fitted.tcl
+RC_MARGIN_TCL ?= flow/stage_margins.tcl
+RC_FIT_DIR ?= build/rc_fit
+
+# A candidate table that the measurements take in place of the fitted one, for a look at a fit
+# before it is committed
+RC_ESTIMATE_TABLE ?=
+
+# A layout folder as the layout flow leaves it. The stage reports list the worst endpoints of
+# each stage, and the margins take each stage's drift to the reference stage's extraction.
+RC_STAGES := place cts grt drt
+RC_REFERENCE := final
+RC_CHECK_CORNERS := $(RC_SETUP_CORNER) $(RC_HOLD_CORNER)
+RC_LAYOUT_FILES := 10_grt.odb 11_route.odb final.odb \
+    $(foreach corner,$(RC_CHECK_CORNERS),parasitics_route/$(corner).spef) \
+    $(foreach corner,$(RC_CORNERS),parasitics/$(corner).spef) \
+    $(foreach stage,$(RC_STAGES) $(RC_REFERENCE),slack_$(stage).tsv)
+
+rc_dir = $(if $(RC_OUT),$(RC_OUT)/$(notdir $(patsubst %/,%,$(1))),$(1)/rc)
+rc_fit_dir = $(RC_FIT_DIR)/$(notdir $(patsubst %/,%,$(1)))
+rc_rules = $(patsubst $(1)=%,%,$(filter $(1)=%,$(RC_CORNER_RULES)))
+rc_check = $(if $(filter $(1),$(RC_SETUP_CORNER)),setup,$(if $(filter $(1),$(RC_HOLD_CORNER)),hold))
+rc_id = $$(cat $(call rc_dir,$(1))/layout.id)
+
+RC_DIR = $(call rc_dir,$(LAYOUT_DIR))
+RC_ALL_LAYOUTS := $(sort $(LAYOUT_DIR) $(RC_FIT_LAYOUTS) $(MARGIN_LAYOUTS))
+RC_ALL_DIRS := $(foreach layout,$(RC_ALL_LAYOUTS),$(call rc_dir,$(layout)))
+ifneq ($(words $(RC_ALL_DIRS)),$(words $(sort $(RC_ALL_DIRS))))
+$(error rc: two layouts would share a measurement folder among $(RC_ALL_DIRS))
+endif
+ifeq ($(origin RC_DIR),command line)
+$(error rc: RC_DIR follows LAYOUT_DIR; give RC_OUT to measure elsewhere)
+endif
 
 # Measurement sessions on 4 threads
 RC_SESSION = $(subst -threads 8,-threads 4,$(PNR))
 
-# What a table or report records: the layout by the hash of its files, and the commit that
-# measured it, marked when the flow's files differ from that commit
+# The commit that measured, marked when the flow's files differ from it
 RC_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- flow constraints || echo +changes)
-RC_RUN = layout $(shell cut -c1-8 < $(RC_LAYOUT_STAMP).id) (measured at $(RC_COMMIT))
 
 # One measurement session: script, log, variables
-rc_session = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
+rc_session = env $(LAYOUT_ENV) RC_SDC=$(RC_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2>&1 \
     || { tail -n 30 $(2); exit 1; }
 
-# The layout being measured. These steps rerun when its content changes, and never build it,
-# because a layout run takes minutes and may be under way in another session.
-RC_STAGES := place cts grt drt final
-RC_STAGE_SLACKS = $(foreach stage,$(RC_STAGES),$(LAYOUT_DIR)/slack_$(stage).tsv)
-RC_LAYOUT = $(RC_GRT_DB) $(RC_ROUTE_DB) $(RC_ROUTED_DB) $(ROUTE_SPEFS) $(RC_STAGE_SLACKS) \
-    $(foreach corner,$(RC_CORNERS),$(SPEF_DIR)/$(corner).spef)
-RC_LAYOUT_STAMP := $(RC_DIR)/layout.sha256
+# The table that the estimates take
+RC_TABLE_FILES := flow/layer_rc.tcl flow/layer_rc_fitted.tcl $(RC_ESTIMATE_TABLE)
+RC_ESTIMATE_VARIABLES = $(if $(RC_ESTIMATE_TABLE),RC_TABLE=$(RC_ESTIMATE_TABLE) RC_RULES=$(call rc_rules,$(1)))
+RC_TIMING_INPUTS := flow/rc_timing.tcl flow/layout_setup.tcl flow/layer_rc.tcl $(RC_SDC)
 
-$(RC_LAYOUT_STAMP): FORCE
-	@for file in $(RC_LAYOUT); do \
-	    test -s $$file || { echo "rc: $$file is missing: run make layout-final first"; exit 1; }; done
-	$(call content_stamp,$@,$(RC_LAYOUT))
-	@sha256sum < $@ > $@.id
+# The layout being measured. Its id is the hash of its databases and SPEFs under their names in
+# the folder, so that a copied layout keeps its id and a layout whose stage reports were written
+# again is still the same layout. These steps rerun when any of its files changes, and never
+# build it, because a layout run takes minutes and may be under way in another session.
+define rc_layout
+$(2)/layout.sha256: FORCE
+	@mkdir -p $(2)
+	@cd $(1) && for file in $(RC_LAYOUT_FILES); do \
+	    test -s $$$$file || { echo "rc: $(1)/$$$$file is missing; the rc targets build no layout"; exit 1; }; done
+	@cd $(1) && sha256sum $(RC_LAYOUT_FILES) > $(abspath $(2))/layout.sha256.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2)/layout.id: $(2)/layout.sha256
+	grep -v '  slack_' $$< | sha256sum | cut -c1-8 > $$@
+
+$(2)/table.sha256: FORCE
+	$$(call content_stamp,$$@,$(RC_TABLE_FILES))
 
 # Endpoints that any stage report lists
-RC_ENDPOINTS := $(RC_DIR)/endpoints.txt
+$(2)/endpoints.txt: $(2)/layout.id
+	awk -F'\t' 'FNR > 1 {print $$$$3}' $(foreach stage,$(RC_STAGES) $(RC_REFERENCE),$(1)/slack_$(stage).tsv) \
+	    | sort -u > $$@
+	test -s $$@
 
-$(RC_ENDPOINTS): $(RC_LAYOUT_STAMP)
-	awk -F'\t' 'FNR > 1 {print $$3}' $(RC_STAGE_SLACKS) | sort -u > $@
-	test -s $@
+# Wire length by net and layer of the global and of the detailed route
+$(2)/wires_grt.txt: $(2)/layout.id flow/wire_layers.tcl
+	@$$(call rc_session,flow/wire_layers.tcl,$(2)/wires_grt.log,RC_DB=$(1)/10_grt.odb \
+	    RC_ROUTE=global_route RC_WIRES=$$@)
 
-# Net delays of one database at one corner: name, corner, database, parasitics, other inputs,
-# other variables
-define rc_timing
-$(RC_DIR)/nets_$(1)_$(2).tsv: $(RC_LAYOUT_STAMP) flow/rc_timing.tcl flow/layer_rc.tcl $(5)
-	@mkdir -p $(RC_DIR)
-	@echo "rc: $(1) net delays at $(2), log in $(RC_DIR)/timing_$(1)_$(2).log"
-	@$$(call rc_session,flow/rc_timing.tcl,$(RC_DIR)/timing_$(1)_$(2).log,RC_DB=$(3) RC_CORNER=$(2) \
-	    RC_PARASITICS=$(4) RC_NETS=$$@ $(6))
+$(2)/wires_route.txt: $(2)/layout.id flow/wire_layers.tcl
+	@$$(call rc_session,flow/wire_layers.tcl,$(2)/wires_route.log,RC_DB=$(1)/11_route.odb \
+	    RC_ROUTE=detailed_route RC_WIRES=$$@)
+
+# Length of each net by layer as the estimates see it, for the fit
+$(2)/probes/probes.tsv: $(2)/layout.id flow/dump_net_layers.tcl
+	@mkdir -p $(2)/probes
+	@echo "rc: probes of the estimate, log in $(2)/dump_net_layers.log"
+	@$$(call rc_session,flow/dump_net_layers.tcl,$(2)/dump_net_layers.log,RC_DB=$(1)/10_grt.odb \
+	    RC_CORNER=$(RC_SETUP_CORNER) RC_LAYERS="$(RC_LAYERS)" RC_PROBE_DIR=$(2)/probes)
+	@test -s $$@
+
+$(2)/worst_%.tsv: $(2)/nets_%.tsv ;
+$(2)/slacks_%.tsv: $(2)/nets_routed_%.tsv ;
 endef
 
-# Estimated after global route, and extracted after routing with the slack of every listed
-# endpoint
-$(foreach corner,$(RC_CORNERS),\
-    $(eval $(call rc_timing,grt,$(corner),$(RC_GRT_DB),global_routing))\
-    $(eval $(call rc_timing,routed,$(corner),$(RC_ROUTED_DB),spef:$(SPEF_DIR)/$(corner).spef,\
-        $(RC_ENDPOINTS),RC_ENDPOINTS=$(RC_ENDPOINTS) RC_SLACKS=$(RC_DIR)/slacks_$(corner).tsv)))
+# Net delays of one database at one corner: net delay file, layout, corner, database,
+# parasitics, other inputs, other variables. At the setup and hold corners the session also
+# times its check.
+define rc_timing
+$(strip $(1)): $(call rc_dir,$(strip $(2)))/layout.id $(RC_TIMING_INPUTS) $(6)
+	@mkdir -p $(dir $(strip $(1)))
+	@echo "rc: net delays of $(strip $(4)) at $(strip $(3)) ($(strip $(5))), log in $(basename $(strip $(1))).log"
+	@$$(call rc_session,flow/rc_timing.tcl,$(basename $(strip $(1))).log,RC_DB=$(strip $(4)) \
+	    RC_CORNER=$(strip $(3)) RC_PARASITICS=$(strip $(5)) RC_CHECK=$(call rc_check,$(strip $(3))) RC_NETS=$$@ $(7))
+endef
 
-$(RC_DIR)/slacks_%.tsv: $(RC_DIR)/nets_routed_%.tsv ;
+$(foreach layout,$(RC_ALL_LAYOUTS),$(eval $(call rc_layout,$(layout),$(call rc_dir,$(layout)))))
 
-# The routed layout before the ECO, with its own extraction: the same netlist as global route
-# but for antenna diodes, so the reference for the estimate's worst path
-RC_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# Extracted: the final layout at every corner, with the slack of every listed endpoint at the
+# check corners, and the routed layout before the ECO with its own extraction, which has the
+# netlist of global route but for the router's antenna diodes. Estimated: global route with the
+# table in use.
+$(foreach layout,$(RC_ALL_LAYOUTS),\
+    $(foreach corner,$(RC_CORNERS),\
+        $(eval $(call rc_timing,$(call rc_dir,$(layout))/nets_routed_$(corner).tsv,$(layout),$(corner),\
+            $(layout)/final.odb,spef:$(layout)/parasitics/$(corner).spef,\
+            $(if $(call rc_check,$(corner)),$(call rc_dir,$(layout))/endpoints.txt),\
+            $(if $(call rc_check,$(corner)),RC_ENDPOINTS=$(call rc_dir,$(layout))/endpoints.txt \
+                RC_SLACKS=$(call rc_dir,$(layout))/slacks_$(corner).tsv))))\
+    $(foreach corner,$(RC_CHECK_CORNERS),\
+        $(eval $(call rc_timing,$(call rc_dir,$(layout))/nets_route_$(corner).tsv,$(layout),$(corner),\
+            $(layout)/11_route.odb,spef:$(layout)/parasitics_route/$(corner).spef,,\
+            RC_WORST=$(call rc_dir,$(layout))/worst_route_$(corner).tsv))\
+        $(eval $(call rc_timing,$(call rc_dir,$(layout))/nets_grt_$(corner).tsv,$(layout),$(corner),\
+            $(layout)/10_grt.odb,global_routing,$(call rc_dir,$(layout))/table.sha256,\
+            RC_WORST=$(call rc_dir,$(layout))/worst_grt_$(corner).tsv $(call RC_ESTIMATE_VARIABLES,$(corner))))))
 
-$(foreach corner,$(RC_CHECK_CORNERS),\
-    $(eval $(call rc_timing,route,$(corner),$(RC_ROUTE_DB),spef:$(ROUTE_SPEF_DIR)/$(corner).spef,,\
-        RC_WORST=$(RC_DIR)/worst_route_$(corner).tsv)))
-
-$(RC_DIR)/worst_route_%.tsv: $(RC_DIR)/nets_route_%.tsv ;
-
-# Fit: wire length by layer from probes of the estimate, capacitance fitted to the extracted
-# nets, then one resistance factor per corner from the net delays of a trial table, once with
-# its wire resistance and once with a millionth of it, since a value of 0 would leave the
-# earlier one in place. The run being fitted used the table that layer_rc.tcl holds or sources.
-RC_PROBES := $(RC_DIR)/probes/probes.tsv
-RC_TRIAL := $(RC_DIR)/trial.tcl
+# Fit, on every layout of RC_FIT_LAYOUTS together. Capacitance comes from the length probes and
+# the extraction at each corner. Resistance comes from net delays of a trial table: once as it
+# is and once with one kind of wire resistance at a millionth, since a value of 0 would leave
+# the earlier one in place. The layouts used the table that flow/layer_rc.tcl holds inline or
+# sources, or the candidate given.
+RC_TRIAL := $(RC_FIT_DIR)/trial.tcl
+RC_FITS := $(RC_FIT_DIR)/fits.json
 RC_INLINE_TABLE = $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl)
-RC_BASIS = $(if $(RC_INLINE_TABLE),flow/layer_rc.tcl,flow/layer_rc_fitted.tcl)
+RC_BASIS = $(or $(RC_ESTIMATE_TABLE),$(RC_INLINE_TABLE),flow/layer_rc_fitted.tcl)
+RC_FIT_TRIALS := grt grt_wire0 place place_signal0 place_clock0
+rc_trial_variables = $(if $(filter grt_wire0,$(1)),RC_LAYER_R_SCALE=1e-6) \
+    $(if $(filter place_signal0,$(1)),RC_SIGNAL_R_SCALE=1e-6) $(if $(filter place_clock0,$(1)),RC_CLOCK_R_SCALE=1e-6)
+rc_trial_parasitics = $(if $(filter grt%,$(1)),global_routing,placement)
 
-$(RC_PROBES): $(RC_LAYOUT_STAMP) flow/dump_net_layers.tcl
-	@mkdir -p $(RC_DIR)
-	@echo "rc: probes of the estimate, log in $(RC_DIR)/dump_net_layers.log"
-	@$(call rc_session,flow/dump_net_layers.tcl,$(RC_DIR)/dump_net_layers.log,RC_DB=$(RC_GRT_DB) \
-	    RC_PROBE_DIR=$(RC_DIR)/probes)
-	@test -s $@
+$(RC_FIT_DIR)/layouts.sha256: $(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/layout.id) FORCE
+	$(call content_stamp,$@,$(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/layout.sha256),\
+	    $(RC_FIT_LAYOUTS) $(RC_CORNER_RULES) $(RC_LAYERS))
 
-$(RC_TRIAL): $(RC_PROBES) flow/rc_fit.py flow/rc_tables.py flow/layer_rc.tcl
-	$(PYTHON) flow/rc_fit.py capacitance --probes $(RC_PROBES) \
-	    $(foreach corner,$(RC_CORNERS),--spef $(corner)=$(SPEF_DIR)/$(corner).spef) \
-	    --basis $(RC_BASIS) --trial $@ --fits $(RC_DIR)/fits.json
+$(RC_TRIAL): $(RC_FIT_DIR)/layouts.sha256 $(RC_BASIS) flow/rc_fit.py flow/rc_tables.py \
+    $(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/probes/probes.tsv \
+        $(call rc_dir,$(layout))/nets_grt_$(RC_SETUP_CORNER).tsv)
+	$(PYTHON) flow/rc_fit.py capacitance $(foreach layout,$(RC_FIT_LAYOUTS),--layout $(call rc_id,$(layout)) \
+	    $(layout) $(call rc_dir,$(layout))/probes/probes.tsv $(call rc_dir,$(layout))/nets_grt_$(RC_SETUP_CORNER).tsv \
+	    '$(layout)/parasitics/{corner}.spef') --corner-rules '$(RC_CORNER_RULES)' --layers '$(RC_LAYERS)' \
+	    --basis $(RC_BASIS) --trial $@ --fits $(RC_FITS)
 
-$(foreach corner,$(RC_CORNERS),\
-    $(eval $(call rc_timing,trial,$(corner),$(RC_GRT_DB),global_routing,$(RC_TRIAL),\
-        RC_TABLE=$(RC_TRIAL) RC_R_SCALE=1))\
-    $(eval $(call rc_timing,trial_vias,$(corner),$(RC_GRT_DB),global_routing,$(RC_TRIAL),\
-        RC_TABLE=$(RC_TRIAL) RC_R_SCALE=1e-6)))
+$(RC_FITS): $(RC_TRIAL) ;
 
-rc_fit_delays = $(RC_DIR)/nets_trial_$(1).tsv,$(RC_DIR)/nets_trial_vias_$(1).tsv,$(RC_DIR)/nets_routed_$(1).tsv
+$(foreach layout,$(RC_FIT_LAYOUTS),\
+    $(foreach corner,$(RC_CORNERS),\
+        $(foreach trial,$(RC_FIT_TRIALS),\
+            $(eval $(call rc_timing,$(call rc_fit_dir,$(layout))/nets_$(trial)_$(corner).tsv,$(layout),$(corner),\
+                $(layout)/10_grt.odb,$(call rc_trial_parasitics,$(trial)),$(RC_TRIAL),\
+                RC_TABLE=$(RC_TRIAL) RC_RULES=$(call rc_rules,$(corner)) $(call rc_trial_variables,$(trial)))))))
 
-rc-fit: $(RC_TRIAL) $(foreach corner,$(RC_CORNERS),$(RC_DIR)/nets_trial_$(corner).tsv \
-    $(RC_DIR)/nets_trial_vias_$(corner).tsv $(RC_DIR)/nets_routed_$(corner).tsv)
-	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_DIR)/fits.json \
-	    $(foreach corner,$(RC_CORNERS),--delays $(corner)=$(call rc_fit_delays,$(corner))) \
-	    --run '$(RC_RUN)' --tcl $(RC_FITTED) \
-	    --csv $(RC_REPORTS)/rc_table.csv --rst $(RC_REPORTS)/rc_table.rst
+RC_FIT_INPUTS = $(RC_FITS) $(foreach layout,$(RC_FIT_LAYOUTS),$(foreach corner,$(RC_CORNERS),\
+    $(call rc_dir,$(layout))/nets_routed_$(corner).tsv \
+    $(foreach trial,$(RC_FIT_TRIALS),$(call rc_fit_dir,$(layout))/nets_$(trial)_$(corner).tsv)))
 
-# Correlation after global route with the routed layout before the ECO, at the setup and the
-# hold corner
+rc-fit: $(RC_FIT_INPUTS)
+	@mkdir -p $(dir $(RC_FITTED) $(RC_FIT_REPORT))
+	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_FITS) $(foreach layout,$(RC_FIT_LAYOUTS),\
+	    --layout $(call rc_id,$(layout)) '$(call rc_fit_dir,$(layout))/nets_{kind}_{corner}.tsv' \
+	    '$(call rc_dir,$(layout))/nets_routed_{corner}.tsv') --delay-nets $(RC_WORST_NETS) --commit '$(RC_COMMIT)' \
+	    --tcl $(RC_FITTED) --csv $(RC_FIT_REPORT).csv --rst $(RC_FIT_REPORT).rst
+
+# Correlation of LAYOUT_DIR after global route with its routed layout before the ECO, at the
+# setup and the hold corner, and how the worst nets' wire moves between layers on the way. The
+# report says whether the layout was built with the table that the estimate takes here.
 RC_CORRELATE_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/nets_grt_$(corner).tsv \
-    $(RC_DIR)/nets_route_$(corner).tsv $(RC_DIR)/worst_route_$(corner).tsv)
-RC_CORRELATE = $(PYTHON) flow/rc_correlate.py --slack-estimated $(LAYOUT_DIR)/slack_grt.tsv \
-    $(foreach corner,$(RC_CHECK_CORNERS),--estimated $(corner)=$(RC_DIR)/nets_grt_$(corner).tsv)
+    $(RC_DIR)/nets_route_$(corner).tsv $(RC_DIR)/worst_grt_$(corner).tsv $(RC_DIR)/worst_route_$(corner).tsv) \
+    $(RC_DIR)/wires_grt.txt $(RC_DIR)/wires_route.txt flow/rc_correlate.py flow/rc_tables.py
+rc_files = '$(foreach corner,$(RC_CHECK_CORNERS),$(corner)=$(RC_DIR)/$(1)_$(corner).tsv)'
+RC_CORRELATE = $(PYTHON) flow/rc_correlate.py --setup-corner $(RC_SETUP_CORNER) --hold-corner $(RC_HOLD_CORNER) \
+    --nets $(RC_WORST_NETS) --tolerance $(RC_DELAY_TOLERANCE) --share $(RC_NET_SHARE) \
+    --slack-tolerance $(RC_SLACK_TOLERANCE) --estimated $(call rc_files,nets_grt) \
+    --worst-estimated $(call rc_files,worst_grt)
+RC_OTHER_TABLE = $(shell for file in $(RC_TABLE_FILES); do \
+    grep -qxF "$$(sha256sum $$file)" $(LAYOUT_DIR)/10_grt.sha256 2>/dev/null || echo $$file; done)
+RC_TABLE_NOTE = $(if $(RC_ESTIMATE_TABLE),The estimate takes the candidate table $(RC_ESTIMATE_TABLE).,$(if \
+    $(RC_OTHER_TABLE),By its global-route stamp the layout was not built with the table that the estimate \
+    takes here.,The layout was built with the table that the estimate takes here.))
 
-rc-correlate: $(RC_CORRELATE_INPUTS) flow/rc_correlate.py flow/rc_tables.py
-	$(RC_CORRELATE) $(foreach corner,$(RC_CHECK_CORNERS),\
-	    --extracted $(corner)=$(RC_DIR)/nets_route_$(corner).tsv \
-	    --slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
-	    --run '$(RC_RUN)' --csv $(RC_REPORTS)/rc_correlation.csv --rst $(RC_REPORTS)/rc_correlation.rst
+rc-correlate: $(RC_CORRELATE_INPUTS)
+	@mkdir -p $(dir $(RC_REPORT))
+	$(RC_CORRELATE) --extracted $(call rc_files,nets_route) --worst-extracted $(call rc_files,worst_route) \
+	    --wires-estimated $(RC_DIR)/wires_grt.txt --wires-extracted $(RC_DIR)/wires_route.txt \
+	    --thin-layers '$(RC_THIN_LAYERS)' --note '$(RC_TABLE_NOTE)' \
+	    --layout "layout $(call rc_id,$(LAYOUT_DIR)) ($(LAYOUT_DIR)), measured at $(RC_COMMIT)" \
+	    --csv $(RC_REPORT).csv --rst $(RC_REPORT).rst
 
-# Stage margins from the drift of each stage's slack to the extracted slack of the same endpoints
-RC_MARGIN_INPUTS = $(foreach corner,$(RC_CHECK_CORNERS),$(RC_DIR)/slacks_$(corner).tsv)
-RC_MARGINS = $(PYTHON) flow/stage_margins.py \
-    $(foreach stage,$(RC_STAGES),--stage $(stage)=$(LAYOUT_DIR)/slack_$(stage).tsv) \
-    $(foreach corner,$(RC_CHECK_CORNERS),--extracted $(RC_DIR)/slacks_$(corner).tsv)
+# Stage margins from the drift of each stage's slack to the extracted slack of the same
+# endpoints, on the layouts of MARGIN_LAYOUTS, and their check on LAYOUT_DIR
+rc_margin_inputs = $(foreach layout,$(1),$(foreach corner,$(RC_CHECK_CORNERS),\
+    $(call rc_dir,$(layout))/slacks_$(corner).tsv)) flow/stage_margins.py flow/rc_tables.py
+rc_margin_layouts = $(foreach layout,$(1),--layout $(call rc_id,$(layout)) $(layout) '$(layout)/slack_{stage}.tsv' \
+    '$(call rc_dir,$(layout))/slacks_{corner}.tsv')
+RC_MARGINS = $(PYTHON) flow/stage_margins.py --stages '$(RC_STAGES)' --reference $(RC_REFERENCE) \
+    --setup-corner $(RC_SETUP_CORNER) --hold-corner $(RC_HOLD_CORNER) --endpoints $(RC_MARGIN_ENDPOINTS) \
+    --commit '$(RC_COMMIT)'
 
-stage-margins: $(RC_MARGIN_INPUTS) flow/stage_margins.py
-	$(RC_MARGINS) --run '$(RC_RUN)' \
-	    --csv $(RC_REPORTS)/stage_margins.csv --rst $(RC_REPORTS)/stage_margins.rst
+stage-margins: $(call rc_margin_inputs,$(MARGIN_LAYOUTS))
+	@test $(words $(MARGIN_LAYOUTS)) -ge 2 || { echo "stage-margins: MARGIN_LAYOUTS must name two layouts or more"; exit 1; }
+	@mkdir -p $(dir $(RC_MARGIN_TABLE) $(RC_MARGIN_TCL))
+	$(RC_MARGINS) $(call rc_margin_layouts,$(MARGIN_LAYOUTS)) \
+	    --csv $(RC_MARGIN_TABLE).csv --rst $(RC_MARGIN_TABLE).rst --tcl $(RC_MARGIN_TCL)
 
-stage-margins-check: $(RC_MARGIN_INPUTS) flow/stage_margins.py
-	$(RC_MARGINS) --check $(RC_REPORTS)/stage_margins.csv
+stage-margins-check: $(call rc_margin_inputs,$(LAYOUT_DIR))
+	@mkdir -p $(dir $(RC_MARGIN_REPORT))
+	$(RC_MARGINS) $(call rc_margin_layouts,$(LAYOUT_DIR)) --check $(RC_MARGIN_TABLE).csv \
+	    --csv $(RC_MARGIN_REPORT).csv --rst $(RC_MARGIN_REPORT).rst
 
 # Each check must fail on a bad input, for the reason that it was made to show: extracted
 # capacitance raised by 30% and a missing file for the correlation, and for the margin table
-# the largest margin cut to zero and a stage left out
-RC_BAD := $(RC_DIR)/bad
+# the largest margin cut to zero, a stage left out, and a layout that the table was made from
+# (the first of MARGIN_LAYOUTS)
+RC_BAD = $(RC_DIR)/bad
+RC_BAD_SPEF = $(RC_BAD)/$(RC_SETUP_CORNER).spef
+RC_MARGIN_SOURCE = $(firstword $(MARGIN_LAYOUTS))
+rc_bad_files = $(RC_SETUP_CORNER)=$(2)/$(1)_$(RC_SETUP_CORNER).tsv $(RC_HOLD_CORNER)=$(RC_DIR)/$(1)_$(RC_HOLD_CORNER).tsv
 
-rc-checks-fail: $(RC_CORRELATE_INPUTS) $(RC_MARGIN_INPUTS)
+rc-checks-fail: $(RC_CORRELATE_INPUTS) $(call rc_margin_inputs,$(LAYOUT_DIR) $(RC_MARGIN_SOURCE))
+	@test -n "$(RC_MARGIN_SOURCE)" || { echo "rc-checks-fail: MARGIN_LAYOUTS must name the margin table's layouts"; exit 1; }
 	@mkdir -p $(RC_BAD)
 	awk '/^\*D_NET/ {$$3 *= 1.3} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} \
-	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(ROUTE_SPEF_DIR)/ss_100C_1v60.spef \
-	    > $(RC_BAD)/ss_100C_1v60.spef
+	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(LAYOUT_DIR)/parasitics_route/$(RC_SETUP_CORNER).spef \
+	    > $(RC_BAD_SPEF)
 	@echo "rc: routed layout timed with the scaled SPEF, log in $(RC_BAD)/timing.log"
-	@$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(RC_ROUTE_DB) \
-	    RC_CORNER=ss_100C_1v60 RC_PARASITICS=spef:$(RC_BAD)/ss_100C_1v60.spef \
-	    RC_NETS=$(RC_BAD)/nets_route_ss_100C_1v60.tsv RC_WORST=$(RC_BAD)/worst_route_ss_100C_1v60.tsv)
-	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/nets_route_ss_100C_1v60.tsv \
-	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_route_ff_n40C_1v95.tsv \
-	    --slack-extracted $(RC_BAD)/worst_route_ss_100C_1v60.tsv \
-	    --slack-extracted $(RC_DIR)/worst_route_ff_n40C_1v95.tsv > $(RC_BAD)/correlate_scaled.log 2>&1
+	@$(call rc_session,flow/rc_timing.tcl,$(RC_BAD)/timing.log,RC_DB=$(LAYOUT_DIR)/11_route.odb \
+	    RC_CORNER=$(RC_SETUP_CORNER) RC_PARASITICS=spef:$(RC_BAD_SPEF) RC_CHECK=setup \
+	    RC_NETS=$(RC_BAD)/nets_route_$(RC_SETUP_CORNER).tsv RC_WORST=$(RC_BAD)/worst_route_$(RC_SETUP_CORNER).tsv)
+	! $(RC_CORRELATE) --extracted '$(call rc_bad_files,nets_route,$(RC_BAD))' \
+	    --worst-extracted '$(call rc_bad_files,worst_route,$(RC_BAD))' > $(RC_BAD)/correlate_scaled.log 2>&1
 	cat $(RC_BAD)/correlate_scaled.log
-	grep 'FAIL ss_100C_1v60 worst setup slack' $(RC_BAD)/correlate_scaled.log
-	! $(RC_CORRELATE) --extracted ss_100C_1v60=$(RC_BAD)/missing.tsv \
-	    --extracted ff_n40C_1v95=$(RC_DIR)/nets_route_ff_n40C_1v95.tsv \
-	    $(foreach corner,$(RC_CHECK_CORNERS),--slack-extracted $(RC_DIR)/worst_route_$(corner).tsv) \
-	    > $(RC_BAD)/correlate_missing.log 2>&1
-	grep 'FAIL .*missing.tsv: missing' $(RC_BAD)/correlate_missing.log
-	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; row = FNR}; next} \
-	    FNR == row {$$NF = "0.000"} {print}' $(RC_REPORTS)/stage_margins.csv \
-	    $(RC_REPORTS)/stage_margins.csv > $(RC_BAD)/stage_margins_cut.csv
-	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_cut.csv > $(RC_BAD)/margins_cut.log 2>&1
+	grep 'FAIL $(RC_SETUP_CORNER) worst setup slack' $(RC_BAD)/correlate_scaled.log
+	! $(RC_CORRELATE) --extracted '$(call rc_bad_files,missing,$(RC_BAD))' \
+	    --worst-extracted $(call rc_files,worst_route) > $(RC_BAD)/correlate_missing.log 2>&1
+	grep 'FAIL .*missing_$(RC_SETUP_CORNER).tsv: missing' $(RC_BAD)/correlate_missing.log
+	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; key = $$4 "," $$5}; next} \
+	    FNR > 1 && $$4 "," $$5 == key {$$NF = "0.000"} {print}' $(RC_MARGIN_TABLE).csv $(RC_MARGIN_TABLE).csv \
+	    > $(RC_BAD)/stage_margins_cut.csv
+	! $(RC_MARGINS) $(call rc_margin_layouts,$(LAYOUT_DIR)) --check $(RC_BAD)/stage_margins_cut.csv \
+	    > $(RC_BAD)/margins_cut.log 2>&1
 	grep 'FAIL .* above its margin of 0.000 ns' $(RC_BAD)/margins_cut.log
-	grep -v '^[^,]*,cts,' $(RC_REPORTS)/stage_margins.csv > $(RC_BAD)/stage_margins_short.csv
-	! $(RC_MARGINS) --check $(RC_BAD)/stage_margins_short.csv > $(RC_BAD)/margins_short.log 2>&1
+	awk -F, '$$4 != "cts"' $(RC_MARGIN_TABLE).csv > $(RC_BAD)/stage_margins_short.csv
+	! $(RC_MARGINS) $(call rc_margin_layouts,$(LAYOUT_DIR)) --check $(RC_BAD)/stage_margins_short.csv \
+	    > $(RC_BAD)/margins_short.log 2>&1
 	grep 'FAIL no margin for cts' $(RC_BAD)/margins_short.log
+	! $(RC_MARGINS) $(call rc_margin_layouts,$(RC_MARGIN_SOURCE)) --check $(RC_MARGIN_TABLE).csv \
+	    > $(RC_BAD)/margins_source.log 2>&1
+	grep "FAIL layout .* is one of the table's sources" $(RC_BAD)/margins_source.log

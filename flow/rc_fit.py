@@ -1,23 +1,29 @@
 #!/usr/bin/env python3
-"""Fits the estimates' wire resistance and capacitance to the block's own extraction."""
+"""Fits the estimates' wire resistance and capacitance to the extraction of one or more layouts."""
 
 import argparse
 import csv
 import json
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 import numpy as np
 
-from rc_tables import InputError, read_tsv
+from rc_tables import InputError, pairs, paragraph, read_net_delays, read_tsv, rst_table, rst_title
 
-RULES = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
 UNITS = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
+WIRES = ("signal", "clock")
 
-# Nets of the largest extracted wire delay that set the resistance factor
-DELAY_NETS = 500
+# Fewest nets that a fit takes, and the share of estimated nets that may be missing from an
+# extraction before the SPEF counts as cut short
+SIGNAL_NETS_MIN = 1000
+CLOCK_NETS_MIN = 10
+ABSENT_SHARE = 0.01
 
+# Nets of this length or more judge the capacitance fit
+LONG_NET_UM = 100
 
 FitError = InputError
 
@@ -79,44 +85,62 @@ def resolve(names, token):
     return names.get(base, base.replace("\\", "")) + colon + pin
 
 
-def read_table(path):
-    """The 'set layer_rc' table of a Tcl file: rules -> layer -> (kohm/um, pF/um)."""
+def read_table(path, rules_needed):
+    """The tables of a Tcl file: rules -> layer -> (kohm/um, pF/um), and rules -> signal and clock
+    wire -> (kohm/um, pF/um), or None where the file has no wire table."""
     path = Path(path)
     if not path.is_file():
         raise FitError(f"{path}: missing")
-    match = re.search(r"^set layer_rc \{\n(.*?)\n\}$", path.read_text(), re.M | re.S)
-    if not match:
+    text = path.read_text()
+    tables = {}
+    for name, keys in (("layer_rc", None), ("wire_rc", WIRES)):
+        match = re.search(rf"^set {name} \{{\n(.*?)\n\}}$", text, re.M | re.S)
+        if not match:
+            tables[name] = None
+            continue
+        table = {}
+        for line in match.group(1).splitlines():
+            entry = re.fullmatch(r"\s*(\w+) \{((?:\s*\w+ \{\S+ \S+\})+)\}\s*", line)
+            if not entry:
+                raise FitError(f"{path}: unparsed line of {name}: {line.strip()}")
+            table[entry.group(1)] = {key: (float(r), float(c)) for key, r, c in
+                                     re.findall(r"(\w+) \{(\S+) (\S+)\}", entry.group(2))}
+            if keys and set(table[entry.group(1)]) != set(keys):
+                raise FitError(f"{path}: {name} of the {entry.group(1)} rules is not {' and '.join(keys)}")
+        missing = set(rules_needed) - set(table)
+        if missing:
+            raise FitError(f"{path}: {name} has no {' '.join(sorted(missing))} rules")
+        tables[name] = table
+    if tables["layer_rc"] is None:
         raise FitError(f"{path}: no 'set layer_rc' table")
-    table = {}
-    for line in match.group(1).splitlines():
-        entry = re.fullmatch(r"\s*(\w+) \{((?:\s*\w+ \{\S+ \S+\})+)\}\s*", line)
-        if not entry:
-            raise FitError(f"{path}: unparsed table line: {line.strip()}")
-        table[entry.group(1)] = {layer: (float(r), float(c)) for layer, r, c in
-                                 re.findall(r"(\w+) \{(\S+) (\S+)\}", entry.group(2))}
-    if set(table) != set(RULES.values()):
-        raise FitError(f"{path}: the table holds rules {' '.join(sorted(table))}")
-    return table
+    return tables["layer_rc"], tables["wire_rc"]
 
 
-def read_probes(path):
-    """Net -> length by layer (um), net -> Steiner length (um), net -> pins."""
-    length, steiner, pins = {}, {}, {}
-    layers = []
+def read_probes(path, layers):
+    """Net -> length by layer (um) after global route, net -> estimated length at placement (um),
+    net -> pins."""
+    length, placed, pins = {}, {}, {}
+    probed = []
     for row in read_tsv(path, ["probe", "layer", "spef"]):
         probe = parse_spef(row["spef"])
         for net, (cap, conn) in probe.items():
             # 1 fF per micron
             if row["probe"] == "placement":
-                steiner[net] = cap * 1e3
+                placed[net] = cap * 1e3
             else:
                 length.setdefault(net, {})[row["layer"]] = cap * 1e3
                 pins.setdefault(net, conn)
         if row["probe"] == "route":
-            layers.append(row["layer"])
-    if not layers or not steiner:
-        raise FitError(f"{path}: no layer or no placement probe")
-    return layers, length, steiner, pins
+            probed.append(row["layer"])
+    if probed != layers:
+        raise FitError(f"{path}: probes of {' '.join(probed)}, layers {' '.join(layers)} expected")
+    if not placed:
+        raise FitError(f"{path}: no placement probe")
+    return length, placed, pins
+
+
+def read_clock_nets(path):
+    return {net for net, (_, clock, _) in read_net_delays(path).items() if clock}
 
 
 def nnls(matrix, target):
@@ -143,160 +167,369 @@ def nnls(matrix, target):
     return x
 
 
-def fit_capacitance(corner, spef_path, layers, length, steiner, pins):
-    """Per-layer capacitance by least squares of each net's extracted capacitance."""
-    extracted = parse_spef(spef_path)
-    used, skipped = [], {"not extracted": 0, "pins differ": 0, "no wire": 0}
-    for net, conn in pins.items():
-        if net not in extracted:
-            skipped["not extracted"] += 1
-        elif extracted[net][1] != conn:
-            skipped["pins differ"] += 1
-        elif sum(length[net].values()) <= 0:
-            skipped["no wire"] += 1
-        else:
-            used.append(net)
-    if len(used) < 1000:
-        raise FitError(f"{corner}: only {len(used)} nets are alike in estimate and extraction")
-    if skipped["not extracted"] > 0.01 * len(pins):
-        raise FitError(f"{spef_path}: {skipped['not extracted']} of {len(pins)} estimated nets "
-                       "are not in it")
-
-    lengths = np.array([[length[net].get(layer, 0.0) for layer in layers] for net in used])
-    cap = np.array([extracted[net][0] for net in used])
-    capacitance = nnls(lengths, cap)
-    fitted = lengths @ capacitance
-
-    # Placement, for comparison: one value per micron of Steiner tree
-    placed = np.array([steiner.get(net, 0.0) for net in used])
-    on_tree = placed > 0
-    long_nets = lengths.sum(axis=1) >= 100
-    error = fitted[long_nets] / cap[long_nets] - 1
-    return {
-        "corner": corner,
-        "layers": layers,
-        "capacitance": capacitance.tolist(),
-        "nets": len(used),
-        "skipped": skipped,
-        "length_share": (lengths.sum(axis=0) / lengths.sum()).tolist(),
-        "long_nets": int(long_nets.sum()),
-        "cap_within_10": float(np.mean(np.abs(error) <= 0.10)),
-        "cap_rms": float(np.sqrt(np.mean(error ** 2))),
-        "placement_c": float(nnls(placed[on_tree, None], cap[on_tree])[0]),
-    }
+def within(fitted, target, tolerance=0.10):
+    error = fitted / target - 1
+    return float(np.mean(np.abs(error) <= tolerance)), float(np.sqrt(np.mean(error ** 2)))
 
 
-def net_pins(row):
-    """Driver and loads of a net, without the antenna diodes that the router adds."""
-    return row["driver"], frozenset(pin for pin in row["loads"].split() if not pin.endswith("/DIODE"))
+def fit_capacitance(corner, layouts, layers):
+    """Per-layer capacitance of signal wire after global route, and one value per micron for
+    signal and for clock wire at placement, each by least squares over the nets of all layouts."""
+    rows = {"layer": [], "signal": [], "clock": []}
+    per_layout = []
+    for layout in layouts:
+        extracted = parse_spef(layout["spef"].format(corner=corner))
+        pins, length, placed, clock = layout["pins"], layout["length"], layout["placed"], layout["clock"]
+        skipped = {"not extracted": 0, "pins differ": 0, "no wire": 0}
+        counts = {"layer": 0, "signal": 0, "clock": 0}
+        for net, conn in pins.items():
+            if net not in extracted:
+                skipped["not extracted"] += 1
+                continue
+            if extracted[net][1] != conn:
+                skipped["pins differ"] += 1
+                continue
+            cap = extracted[net][0]
+            route = [length[net].get(layer, 0.0) for layer in layers]
+            if net in clock:
+                if placed.get(net, 0.0) > 0:
+                    rows["clock"].append((layout["id"], [placed[net]], cap, route))
+                    counts["clock"] += 1
+                continue
+            if sum(route) <= 0:
+                skipped["no wire"] += 1
+                continue
+            rows["layer"].append((layout["id"], route, cap, route))
+            counts["layer"] += 1
+            if placed.get(net, 0.0) > 0:
+                rows["signal"].append((layout["id"], [placed[net]], cap, route))
+                counts["signal"] += 1
+        if skipped["not extracted"] > ABSENT_SHARE * len(pins):
+            raise FitError(f"{layout['spef'].format(corner=corner)}: {skipped['not extracted']} of "
+                           f"{len(pins)} estimated nets are not in it")
+        per_layout.append({"id": layout["id"], "skipped": skipped, "nets": counts})
+
+    if len(rows["layer"]) < SIGNAL_NETS_MIN or len(rows["signal"]) < SIGNAL_NETS_MIN:
+        raise FitError(f"{corner}: only {len(rows['layer'])} signal nets are alike in estimate and extraction")
+    if len(rows["clock"]) < CLOCK_NETS_MIN:
+        raise FitError(f"{corner}: only {len(rows['clock'])} clock nets are alike in estimate and extraction")
+
+    fit = {"corner": corner, "layers": layers, "layouts": per_layout}
+    for kind, data in rows.items():
+        ids = np.array([row[0] for row in data])
+        lengths = np.array([row[1] for row in data])
+        cap = np.array([row[2] for row in data])
+        route = np.array([row[3] for row in data])
+        values = nnls(lengths, cap) if kind == "layer" else np.linalg.lstsq(lengths, cap, rcond=None)[0]
+        if not (values > 0).all():
+            raise FitError(f"{corner}: the {kind} fit leaves a value at {values.tolist()}")
+        fitted = lengths @ values
+        long_nets = lengths.sum(axis=1) >= LONG_NET_UM
+        result = {"capacitance": values.tolist(), "nets": len(data), "long_nets": int(long_nets.sum()),
+                  "layer_share": (route.sum(axis=0) / route.sum()).tolist() if route.sum() > 0 else None,
+                  "by_layout": {}}
+        if long_nets.any():
+            result["within_10"], result["rms"] = within(fitted[long_nets], cap[long_nets])
+        for layout in layouts:
+            mine = long_nets & (ids == layout["id"])
+            if mine.any():
+                share, rms = within(fitted[mine], cap[mine])
+                result["by_layout"][layout["id"]] = {"long_nets": int(mine.sum()), "within_10": share,
+                                                     "rms": rms}
+        fit[kind] = result
+    return fit
 
 
-def fit_resistance(corner, with_wire, without_wire, extracted):
-    """One factor on the layers' resistance, from the wire delay of the slowest extracted nets.
+def basis_wire(basis_layers, basis_wire, rules, kind, share, layers):
+    """The wire value that a trial starts from: the table's own where it has one, else the
+    layers' resistance weighted by where the nets run after global route."""
+    if basis_wire is not None:
+        return basis_wire[rules][kind][0]
+    return sum(basis_layers[rules][layer][0] * weight for layer, weight in zip(layers, share))
 
-    Wire delay is linear in wire resistance once capacitance is fixed, so an estimate at the
-    trial resistance and one with it at nearly zero give the delay of any factor.
-    """
-    delays, pins = [], []
-    for path in (with_wire, without_wire, extracted):
-        rows = read_tsv(path, ["net", "wire_delay_ns", "driver", "loads"])
-        delays.append({row["net"]: float(row["wire_delay_ns"]) for row in rows})
-        pins.append({row["net"]: net_pins(row) for row in rows})
-    trial, base, routed = delays
-    absent = sum(net not in routed for net in trial)
-    if absent > 0.01 * len(trial):
-        raise FitError(f"{extracted}: {absent} of {len(trial)} estimated nets are not in it")
-    nets = [net for net in routed if net in trial and net in base and routed[net] > 0
-            and pins[0][net] == pins[2][net]]
-    if len(nets) < DELAY_NETS:
-        raise FitError(f"{corner}: only {len(nets)} nets are alike in estimate and extraction")
-    slowest = sorted(nets, key=lambda net: -routed[net])[:DELAY_NETS]
-    target = np.array([routed[net] for net in slowest])
-    slope = np.array([trial[net] - base[net] for net in slowest]) / target
-    offset = np.array([base[net] for net in slowest]) / target
+
+def slowest(nets, target, count, layout_of):
+    """The count nets of largest target of each layout."""
+    chosen = []
+    for layout in sorted(set(layout_of.values())):
+        mine = [net for net in nets if layout_of[net] == layout]
+        chosen += sorted(mine, key=lambda net: -target[net])[:count]
+    return chosen
+
+
+def fit_factor(nets, trial, base, target):
+    """One factor on a resistance, from the wire delay of the nets at the trial value and at a
+    millionth of it, by least squares of the relative error. Wire delay is linear in the
+    resistance once capacitance is fixed, so the two estimates give the delay of any factor.
+    None where the delays do not depend on the resistance."""
+    goal = np.array([target[net] for net in nets])
+    slope = np.array([trial[net] - base[net] for net in nets]) / goal
+    offset = np.array([base[net] for net in nets]) / goal
+    if np.abs(slope).max() < 1e-6:
+        return None, None
     factor = float(np.sum(slope * (1 - offset)) / np.sum(slope * slope))
     if not factor > 0:
-        raise FitError(f"{corner}: the resistance factor comes out at {factor}")
-    return factor, len(nets)
+        raise FitError(f"a resistance factor comes out at {factor}")
+    ratio = offset + factor * slope
+    return factor, {"nets": len(nets), "within_10": float(np.mean(np.abs(ratio - 1) <= 0.10)),
+                    "median": float(np.median(ratio))}
 
 
-def write_tcl(path, table, run):
-    lines = ["# Generated by flow/rc_fit.py through make rc-fit, which rewrites it",
-             f"# Fitted to the extraction of {run}",
-             "",
-             "# Per micron of estimated wire, by the rules of each corner: resistance in kohm/um and",
-             "# capacitance in pF/um",
-             "set layer_rc {"]
-    for rules in ("max", "nom", "min"):
-        entries = " ".join(f"{layer} {{{r:.4e} {c:.4e}}}" for layer, (r, c) in table[rules].items())
+def fit_resistance(corner, layouts, count):
+    """Factors on the layers' resistance after global route and on the signal and clock wire at
+    placement, each from the nets of largest extracted wire delay of every layout."""
+    delays = {kind: {} for kind in ("grt", "grt_wire0", "place", "place_signal0", "place_clock0")}
+    routed, clock, layout_of = {}, {}, {}
+    for layout in layouts:
+        extracted = read_net_delays(layout["extracted"].format(corner=corner))
+        trials = {kind: read_net_delays(layout["delays"].format(kind=kind, corner=corner)) for kind in delays}
+        absent = sum(net not in extracted for net in trials["grt"])
+        if absent > ABSENT_SHARE * len(trials["grt"]):
+            raise FitError(f"{layout['extracted'].format(corner=corner)}: {absent} of {len(trials['grt'])} "
+                           "estimated nets are not in it")
+        for net, (delay, is_clock, pins) in extracted.items():
+            if delay <= 0 or any(net not in trial for trial in trials.values()):
+                continue
+            if trials["grt"][net][2] != pins:
+                continue
+            key = (layout["id"], net)
+            routed[key] = delay
+            clock[key] = is_clock
+            layout_of[key] = layout["id"]
+            for kind, trial in trials.items():
+                delays[kind][key] = trial[net][0]
+
+    signal_nets = [key for key in routed if not clock[key]]
+    clock_nets = [key for key in routed if clock[key]]
+    if len(signal_nets) < count * len(layouts):
+        raise FitError(f"{corner}: only {len(signal_nets)} signal nets are alike in estimate and extraction")
+    signal_worst = slowest(signal_nets, routed, count, layout_of)
+    clock_worst = slowest(clock_nets, routed, count, layout_of)
+    if len(clock_worst) < CLOCK_NETS_MIN:
+        raise FitError(f"{corner}: only {len(clock_worst)} clock nets are alike in estimate and extraction")
+
+    factors, stats = {}, {}
+    for name, nets, trial, base in (("layer", signal_worst, "grt", "grt_wire0"),
+                                    ("signal", signal_worst, "place", "place_signal0"),
+                                    ("clock", clock_worst, "place", "place_clock0")):
+        factors[name], stats[name] = fit_factor(nets, delays[trial], delays[base], routed)
+        if factors[name] is None and name != "clock":
+            raise FitError(f"{corner}: the {name} wire delays do not depend on the {name} resistance")
+    return factors, stats
+
+
+def write_tcl(path, layer_rc, wire_rc, header):
+    lines = ["# Generated by flow/rc_fit.py through make rc-fit, which rewrites it"]
+    lines += [f"# {line}" for text in header for line in textwrap.wrap(text, width=94, break_long_words=False)]
+    lines += ["",
+              "# Per micron of wire estimated after global route, by layer and by the rules of each",
+              "# corner: resistance in kohm/um and capacitance in pF/um",
+              "set layer_rc {"]
+    for rules, values in layer_rc.items():
+        entries = " ".join(f"{layer} {{{r:.4e} {c:.4e}}}" for layer, (r, c) in values.items())
+        lines.append(f"  {rules} {{{entries}}}")
+    lines += ["}", "",
+              "# Per micron of wire estimated at placement, for signal and clock nets",
+              "set wire_rc {"]
+    for rules, values in wire_rc.items():
+        entries = " ".join(f"{kind} {{{values[kind][0]:.4e} {values[kind][1]:.4e}}}" for kind in WIRES)
         lines.append(f"  {rules} {{{entries}}}")
     lines.append("}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def rst_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return lines + [""]
-
-
-def write_reports(csv_path, rst_path, fits, basis, table, run):
+def write_reports(csv_path, rst_path, saved, table, wires, header):
+    corner_rules, layers = saved["corner_rules"], saved["layers"]
+    basis, basis_wires = saved["basis"], saved["basis_wire"]
+    label = " ".join(f"{layout['id']}" for layout in saved["layouts"])
     with open(csv_path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["run", "corner", "rules", "layer", "resistance_kohm_per_um", "capacitance_pf_per_um",
-                         "before_resistance_kohm_per_um", "before_capacitance_pf_per_um", "length_share"])
-        for fit in fits:
-            rules = RULES[fit["corner"]]
-            for index, layer in enumerate(fit["layers"]):
+        writer.writerow(["layouts", "measured_at", "corner", "rules", "wire", "resistance_kohm_per_um",
+                         "capacitance_pf_per_um", "before_resistance_kohm_per_um",
+                         "before_capacitance_pf_per_um", "length_share"])
+        for fit in saved["fits"]:
+            rules = corner_rules[fit["corner"]]
+            for index, layer in enumerate(layers):
                 new, old = table[rules][layer], basis[rules].get(layer)
-                writer.writerow([run, fit["corner"], rules, layer, f"{new[0]:.4e}", f"{new[1]:.4e}",
-                                 f"{old[0]:.4e}" if old else "", f"{old[1]:.4e}" if old else "",
-                                 f"{fit['length_share'][index]:.3f}"])
+                writer.writerow([label, saved["commit"], fit["corner"], rules, layer, f"{new[0]:.4e}",
+                                 f"{new[1]:.4e}", f"{old[0]:.4e}" if old else "", f"{old[1]:.4e}" if old else "",
+                                 f"{fit['layer']['layer_share'][index]:.3f}"])
+            for kind in WIRES:
+                new = wires[rules][kind]
+                old = basis_wires[rules][kind] if basis_wires else None
+                writer.writerow([label, saved["commit"], fit["corner"], rules, f"{kind} wire", f"{new[0]:.4e}",
+                                 f"{new[1]:.4e}", f"{old[0]:.4e}" if old else "", f"{old[1]:.4e}" if old else "", ""])
 
-    lines = ["=======================", "Fitted wire RC of vdisp", "=======================", "",
-             f"Generated by flow/rc_fit.py for {run}.", "",
-             "The estimates price a net by its global-route length on each layer. Capacitance per",
-             "layer is a least-squares fit of every net's extracted capacitance (ground, fringe and",
-             "coupling to its real neighbours) to those lengths. Resistance keeps the ratio between",
-             "layers of the values before, and one factor per corner scales it so that the estimated",
-             f"wire delay of the {DELAY_NETS} nets of largest extracted wire delay matches extraction",
-             "in the least-squares sense, by relative error. Values are in ohm and fF per micron.", ""]
-    for fit in fits:
-        rules = RULES[fit["corner"]]
-        title = f"{fit['corner']} ({rules} rules)"
+    lines = rst_title("Fitted wire RC")
+    lines += paragraph("Generated by flow/rc_fit.py.", *header)
+    lines += paragraph(
+        "After global route the estimate prices a net by its routed length on each layer. The capacitance",
+        "of each layer is a non-negative least-squares fit of every signal net's extracted capacitance",
+        "(ground, fringe and coupling) to those lengths, over the nets of all layouts. Resistance keeps the",
+        "ratio between layers of the table before, and one factor per corner scales it so that the",
+        f"estimated wire delay of the {saved['delay_nets']} signal nets of largest extracted wire delay of",
+        "each layout matches extraction in the least-squares sense, by relative error. Via resistance is",
+        "priced on both sides and is not fitted.")
+    lines += paragraph(
+        "At placement the estimate prices a net by one value per micron of its estimated length. Clock",
+        "nets, found in the timer as the nets that the clock network drives, are fitted apart from signal",
+        "nets and are left out of the layer fit. Capacitance is fitted as for the layers, and resistance by",
+        "a factor as above, on the clock nets of largest extracted wire delay for the clock wire.")
+    lines += paragraph("Values are in ohm and fF per micron.")
+    for fit in saved["fits"]:
+        corner = fit["corner"]
+        rules = corner_rules[corner]
+        title = f"{corner} ({rules} rules)"
         lines += [title, "-" * len(title), ""]
         rows = []
-        for index, layer in enumerate(fit["layers"]):
+        for index, layer in enumerate(layers):
             new, old = table[rules][layer], basis[rules].get(layer, (0.0, 0.0))
-            rows.append([layer, f"{fit['length_share'][index] * 100:.1f}%", f"{new[0] * 1e3:.4f}",
+            rows.append([layer, f"{fit['layer']['layer_share'][index] * 100:.1f}%", f"{new[0] * 1e3:.4f}",
                          f"{old[0] * 1e3:.4f}", f"{new[1] * 1e3:.4f}", f"{old[1] * 1e3:.4f}"])
-        lines += rst_table(["layer", "share of wire", "R fitted", "R before", "C fitted", "C before"], rows)
-        skipped = ", ".join(f"{count} {reason}" for reason, count in fit["skipped"].items() if count)
-        lines += [f"The capacitance fit used {fit['nets']:,} nets ({skipped or 'none'} left out). On the "
-                  f"{fit['long_nets']:,} nets of 100 um or more the fitted capacitance is within 10% of "
-                  f"extraction for {fit['cap_within_10'] * 100:.1f}% "
-                  f"(RMS error {fit['cap_rms'] * 100:.1f}%). "
-                  f"The resistance factor is {fit['factor']:.3f}. A placement estimate fitted the same way "
-                  f"to Steiner length would take {fit['placement_c'] * 1e3:.4f} fF/um.", ""]
+        for kind in WIRES:
+            new = wires[rules][kind]
+            old = basis_wires[rules][kind] if basis_wires else None
+            rows.append([f"{kind} wire at placement", "", f"{new[0] * 1e3:.4f}",
+                         f"{old[0] * 1e3:.4f}" if old else "from the layers",
+                         f"{new[1] * 1e3:.4f}", f"{old[1] * 1e3:.4f}" if old else "from the layers"])
+        lines += rst_table(["wire", "share of signal wire", "R fitted", "R before", "C fitted", "C before"], rows)
+
+        rows = []
+        for kind, what in (("layer", "layers after global route"), ("signal", "signal wire at placement"),
+                           ("clock", "clock wire at placement")):
+            result = fit[kind]
+            for layout in saved["layouts"]:
+                mine = result["by_layout"].get(layout["id"])
+                if mine:
+                    rows.append([what, layout["id"], f"{mine['long_nets']:,}", f"{mine['within_10'] * 100:.1f}%",
+                                 f"{mine['rms'] * 100:.1f}%"])
+        lines += paragraph(f"Capacitance on the nets of {LONG_NET_UM} um or more, fitted against extracted:")
+        lines += rst_table(["fit", "layout", "nets", "within 10%", "RMS error"], rows)
+
+        rows = []
+        for kind in ("layer", "signal", "clock"):
+            factor, stats = fit["factors"][kind], fit["factor_stats"][kind]
+            if factor is None:
+                rows.append([kind, "not fitted", "", "", ""])
+            else:
+                rows.append([kind, f"{factor:.3f}", f"{stats['nets']:,}", f"{stats['within_10'] * 100:.1f}%",
+                             f"{stats['median']:.3f}"])
+        lines += paragraph("Resistance factors, with the wire delay of the nets that set them:")
+        lines += rst_table(["wire", "factor", "nets", "within 10%", "median ratio"], rows)
+        if fit["factors"]["clock"] is None:
+            lines += paragraph("The estimate's clock net delays do not depend on the clock wire resistance, so",
+                               "the clock wire keeps the resistance that the trial started from.")
+        skipped = {}
+        for layout in fit["layouts"]:
+            for reason, count in layout["skipped"].items():
+                skipped[reason] = skipped.get(reason, 0) + count
+        text = ", ".join(f"{count:,} {reason}" for reason, count in skipped.items() if count)
+        lines += paragraph(f"Nets left out of the capacitance fits: {text or 'none'}.")
     Path(rst_path).write_text("\n".join(lines))
+
+
+def layout_specs(items, names):
+    layouts = []
+    for values in items:
+        layout = dict(zip(names, values))
+        if any(other["id"] == layout["id"] for other in layouts):
+            raise FitError(f"layout {layout['id']} is given twice")
+        layouts.append(layout)
+    return layouts
+
+
+def capacitance_step(args):
+    corner_rules = pairs(args.corner_rules, "--corner-rules")
+    if len(set(corner_rules.values())) != len(corner_rules):
+        raise FitError(f"--corner-rules {args.corner_rules}: one set of rules serves two corners")
+    layers = args.layers.split()
+    basis, basis_wire_table = read_table(args.basis, corner_rules.values())
+    layouts = layout_specs(args.layout, ["id", "folder", "probes", "nets", "spef"])
+    for layout in layouts:
+        layout["length"], layout["placed"], layout["pins"] = read_probes(layout["probes"], layers)
+        layout["clock"] = read_clock_nets(layout["nets"])
+    fits = [fit_capacitance(corner, layouts, layers) for corner in corner_rules]
+
+    trial, trial_wire = {}, {}
+    for rules, values in basis.items():
+        trial[rules] = dict(values)
+    for fit in fits:
+        rules = corner_rules[fit["corner"]]
+        for layer, value in zip(layers, fit["layer"]["capacitance"]):
+            if layer not in basis[rules]:
+                raise FitError(f"{args.basis}: no resistance of {layer} for the {rules} rules")
+            trial[rules][layer] = (basis[rules][layer][0], value)
+        trial_wire[rules] = {}
+        for kind in WIRES:
+            share = fit[kind]["layer_share"]
+            resistance = basis_wire(basis, basis_wire_table, rules, kind, share, layers)
+            trial_wire[rules][kind] = (resistance, fit[kind]["capacitance"][0])
+    write_tcl(args.trial, trial, trial_wire, ["Trial table of the fit"])
+    saved = {"corner_rules": corner_rules, "layers": layers, "basis": basis, "basis_wire": basis_wire_table,
+             "trial": trial, "trial_wire": trial_wire, "fits": fits,
+             "layouts": [{"id": layout["id"], "folder": layout["folder"]} for layout in layouts]}
+    Path(args.fits).write_text(json.dumps(saved, indent=1))
+    for fit in fits:
+        print(f"rc_fit: {fit['corner']} capacitance of {fit['layer']['nets']} signal and "
+              f"{fit['clock']['nets']} clock nets, the layers' within 10% on "
+              f"{fit['layer']['within_10'] * 100:.1f}% of the long nets")
+
+
+def resistance_step(args):
+    saved = json.loads(Path(args.fits).read_text())
+    corner_rules = saved["corner_rules"]
+    layouts = layout_specs(args.layout, ["id", "delays", "extracted"])
+    if [layout["id"] for layout in layouts] != [layout["id"] for layout in saved["layouts"]]:
+        raise FitError(f"{args.fits}: fitted on {' '.join(layout['id'] for layout in saved['layouts'])}, "
+                       f"net delays given for {' '.join(layout['id'] for layout in layouts)}")
+    table = {rules: {layer: tuple(values) for layer, values in layer_values.items()}
+             for rules, layer_values in saved["trial"].items()}
+    wires = {rules: {kind: tuple(values) for kind, values in kinds.items()}
+             for rules, kinds in saved["trial_wire"].items()}
+    for fit in saved["fits"]:
+        rules = corner_rules[fit["corner"]]
+        fit["factors"], fit["factor_stats"] = fit_resistance(fit["corner"], layouts, args.delay_nets)
+        table[rules] = {layer: (r * fit["factors"]["layer"], c) for layer, (r, c) in table[rules].items()}
+        for kind in WIRES:
+            factor = fit["factors"][kind] or 1.0
+            resistance, capacitance = wires[rules][kind]
+            wires[rules][kind] = (resistance * factor, capacitance)
+    saved["commit"] = args.commit
+    saved["delay_nets"] = args.delay_nets
+    layouts_text = ", ".join(f"{layout['id']} ({layout['folder']})" for layout in saved["layouts"])
+    header = [f"Fitted to the extraction of layouts {layouts_text}, measured at {args.commit}."]
+    write_tcl(args.tcl, table, wires, header)
+    write_reports(args.csv, args.rst, saved, table, wires, header)
+    for fit in saved["fits"]:
+        rules = corner_rules[fit["corner"]]
+        values = " ".join(f"{layer} {r * 1e3:.4f}/{c * 1e3:.4f}" for layer, (r, c) in table[rules].items())
+        values += " " + " ".join(f"{kind} {wires[rules][kind][0] * 1e3:.4f}/{wires[rules][kind][1] * 1e3:.4f}"
+                                 for kind in WIRES)
+        factors = " ".join(f"{kind} {'-' if value is None else f'{value:.3f}'}"
+                           for kind, value in fit["factors"].items())
+        print(f"rc_fit: {fit['corner']} ohm/fF per um {values}; resistance factors {factors}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="step", required=True)
     cap = sub.add_parser("capacitance", help="fit capacitance and write a trial table")
-    cap.add_argument("--probes", required=True, help="manifest of flow/dump_net_layers.tcl")
-    cap.add_argument("--spef", action="append", required=True, help="CORNER=FILE, extracted")
-    cap.add_argument("--basis", required=True, help="Tcl file with the table that the run used")
+    cap.add_argument("--layout", nargs=5, action="append", required=True,
+                     metavar=("ID", "FOLDER", "PROBES", "NETS", "SPEF"),
+                     help="layout id and folder, probe manifest of flow/dump_net_layers.tcl, net delays "
+                          "that flag the clock nets, and its extracted SPEF with {corner} in the name")
+    cap.add_argument("--corner-rules", required=True, help="'CORNER=RULES ...', the corners to fit")
+    cap.add_argument("--layers", required=True, help="routing layers of the estimate")
+    cap.add_argument("--basis", required=True, help="Tcl file with the table that the layouts used")
     cap.add_argument("--trial", required=True, help="trial table to write")
     cap.add_argument("--fits", required=True, help="JSON of the fit to write")
-    res = sub.add_parser("resistance", help="fit the resistance factor and write the table")
+    res = sub.add_parser("resistance", help="fit the resistance factors and write the table")
     res.add_argument("--fits", required=True)
-    res.add_argument("--delays", action="append", required=True,
-                     help="CORNER=TRIAL,WITHOUT,EXTRACTED net delay files")
-    res.add_argument("--run", required=True)
+    res.add_argument("--layout", nargs=3, action="append", required=True, metavar=("ID", "DELAYS", "EXTRACTED"),
+                     help="layout id, its trial net delays with {kind} and {corner} in the name, and its "
+                          "extracted net delays with {corner} in the name")
+    res.add_argument("--delay-nets", type=int, required=True, help="nets of each layout that set a factor")
+    res.add_argument("--commit", required=True)
     res.add_argument("--tcl", required=True)
     res.add_argument("--csv", required=True)
     res.add_argument("--rst", required=True)
@@ -304,54 +537,12 @@ def main():
 
     try:
         if args.step == "capacitance":
-            basis = read_table(args.basis)
-            layers, length, steiner, pins = read_probes(args.probes)
-            fits = []
-            for item in args.spef:
-                corner, _, path = item.partition("=")
-                if corner not in RULES:
-                    raise FitError(f"unknown corner {corner}")
-                fits.append(fit_capacitance(corner, path, layers, length, steiner, pins))
-            trial = {rules: dict(values) for rules, values in basis.items()}
-            for fit in fits:
-                rules = RULES[fit["corner"]]
-                for layer, value in zip(fit["layers"], fit["capacitance"]):
-                    if layer not in basis[rules]:
-                        raise FitError(f"{args.basis}: no resistance of {layer} for the {rules} rules")
-                    if value <= 0:
-                        raise FitError(f"{fit['corner']}: the fit leaves {layer} without capacitance")
-                    trial[rules][layer] = (basis[rules][layer][0], value)
-            write_tcl(args.trial, trial, "trial")
-            Path(args.fits).write_text(json.dumps({"basis": basis, "trial": trial, "fits": fits}, indent=1))
-            for fit in fits:
-                print(f"rc_fit: {fit['corner']} capacitance within 10% on "
-                      f"{fit['cap_within_10'] * 100:.1f}% of {fit['long_nets']} long nets")
-            return 0
-
-        saved = json.loads(Path(args.fits).read_text())
-        basis, table, fits = saved["basis"], saved["trial"], saved["fits"]
-        delays = {}
-        for item in args.delays:
-            corner, _, paths = item.partition("=")
-            delays[corner] = paths.split(",")
-            if len(delays[corner]) != 3:
-                raise FitError(f"--delays {item}: three files expected")
-        for fit in fits:
-            if fit["corner"] not in delays:
-                raise FitError(f"no net delays for {fit['corner']}")
-            fit["factor"], fit["timed_nets"] = fit_resistance(fit["corner"], *delays[fit["corner"]])
-            rules = RULES[fit["corner"]]
-            table[rules] = {layer: (r * fit["factor"], c) for layer, (r, c) in table[rules].items()}
+            capacitance_step(args)
+        else:
+            resistance_step(args)
     except (FitError, OSError, ValueError, KeyError) as error:
         print(f"rc_fit: FAIL {error}", file=sys.stderr)
         return 1
-
-    write_tcl(args.tcl, table, args.run)
-    write_reports(args.csv, args.rst, fits, basis, table, args.run)
-    for fit in fits:
-        rules = RULES[fit["corner"]]
-        values = " ".join(f"{layer} {r * 1e3:.4f}/{c * 1e3:.4f}" for layer, (r, c) in table[rules].items())
-        print(f"rc_fit: {fit['corner']} ohm/fF per um {values}, resistance factor {fit['factor']:.3f}")
     return 0
 
 

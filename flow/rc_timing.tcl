@@ -7,23 +7,47 @@ read_db $::env(RC_DB)
 
 # Timed as the stage reports time a routed stage
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+read_sdc $::env(RC_SDC)
 set_propagated_clock [all_clocks]
 source [file join $flow_dir layer_rc.tcl]
 
-# A trial table in place of the estimates' own, with the wire resistance scaled
-if {[info exists ::env(RC_TABLE)] && $::env(RC_TABLE) ne ""} {
-  source $::env(RC_TABLE)
-  set scale $::env(RC_R_SCALE)
-  dict for {layer values} [dict get $layer_rc [dict get $corner_rules $corner]] {
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# A table in place of the fitted one, for a trial or a candidate. Each kind of wire resistance
+# can be scaled apart, so that the fit can tell what each one adds to a net's delay. A scale of 0
+# would leave the earlier value in place, so the fit scales by a millionth instead.
+set table [env_or RC_TABLE ""]
+if {$table ne ""} {
+  unset -nocomplain layer_rc wire_rc
+  source $table
+  set rules $::env(RC_RULES)
+  set layer_scale [env_or RC_LAYER_R_SCALE 1]
+  dict for {layer values} [dict get $layer_rc $rules] {
     lassign $values resistance capacitance
-    set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $layer_scale}] \
       -capacitance $capacitance
   }
+  if {[info exists wire_rc]} {
+    foreach kind {signal clock} {
+      lassign [dict get $wire_rc $rules $kind] resistance capacitance
+      set scale [env_or RC_[string toupper $kind]_R_SCALE 1]
+      set_wire_rc -corner $corner -$kind -resistance [expr {$resistance * $scale}] \
+        -capacitance $capacitance
+    }
+  }
+  puts "rc_timing: $rules rules of $table"
 }
 
 set parasitics $::env(RC_PARASITICS)
 switch -glob $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
   global_routing {
     estimate_parasitics -global_routing
   }
@@ -35,15 +59,24 @@ switch -glob $parasitics {
   }
 }
 
-set check [expr {[string match ff* $corner] ? "hold" : "setup"}]
-set delay [expr {$check eq "hold" ? "min" : "max"}]
-puts "rc_timing: $corner, $parasitics, $check worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]] ns"
+set check [env_or RC_CHECK ""]
+switch $check {
+  setup { set delay max }
+  hold { set delay min }
+  "" { set delay "" }
+  default { error "rc_timing: unknown check '$check'" }
+}
+if {$delay ne ""} {
+  puts "rc_timing: $corner, $parasitics, $check worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]] ns"
+}
 
-# Nets with one driver: the largest wire delay from the driver to a load, the wire capacitance
-# and the pins, by which later steps' changes are told
+# Nets with one driver: the largest wire delay from the driver to a load, the wire capacitance,
+# whether the clock network reaches the driver, and the pins, by which later steps' changes are
+# told
 set out [open $::env(RC_NETS) w]
-puts $out "net\twire_delay_ns\twire_cap_pf\tdriver\tloads"
+puts $out "net\twire_delay_ns\twire_cap_pf\tclock\tdriver\tloads"
 set written 0
+set clock_nets 0
 foreach net [get_nets *] {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} continue
@@ -56,18 +89,21 @@ foreach net [get_nets *] {
       set worst [expr {max($worst, [get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
     }
   }
+  set clock [expr {[llength [get_property $driver clocks]] > 0}]
+  incr clock_nets $clock
   set names [lsort [lmap load $loads {get_full_name $load}]]
-  puts $out [format "%s\t%.5f\t%.6f\t%s\t%s" [get_full_name $net] $worst \
-    [get_property $net wire_capacitance] [get_full_name $driver] [join $names " "]]
+  puts $out [format "%s\t%.5f\t%.6f\t%d\t%s\t%s" [get_full_name $net] $worst \
+    [get_property $net wire_capacitance] $clock [get_full_name $driver] [join $names " "]]
   incr written
 }
 close $out
-puts "rc_timing: $written nets in $::env(RC_NETS)"
+puts "rc_timing: $written nets, $clock_nets of them clock nets, in $::env(RC_NETS)"
 
 # Worst path
-if {[info exists ::env(RC_WORST)] && $::env(RC_WORST) ne ""} {
+set worst_file [env_or RC_WORST ""]
+if {$worst_file ne ""} {
   set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  set out [open $::env(RC_WORST) w]
+  set out [open $worst_file w]
   puts $out "check\tcorner\tendpoint\tslack_ns"
   puts $out [format "%s\t%s\t%s\t%.4f" $check $corner [get_full_name [[$path_end vertex] pin]] \
     [sta::time_sta_ui [$path_end slack]]]
@@ -75,8 +111,9 @@ if {[info exists ::env(RC_WORST)] && $::env(RC_WORST) ne ""} {
 }
 
 # Slack of each listed endpoint, the worst over its paths
-if {[info exists ::env(RC_ENDPOINTS)] && $::env(RC_ENDPOINTS) ne ""} {
-  set in [open $::env(RC_ENDPOINTS)]
+set endpoints [env_or RC_ENDPOINTS ""]
+if {$endpoints ne ""} {
+  set in [open $endpoints]
   set out [open $::env(RC_SLACKS) w]
   puts $out "check\tcorner\tendpoint\tslack_ns"
   set written 0
