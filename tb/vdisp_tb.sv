@@ -1481,6 +1481,25 @@ module vdisp_tb;
     run_frames($sformatf("random_%0d", seed));
   endtask
 
+  // Power-up from random contents
+  //
+  // Run with +verilator+rand+reset+2, which fills every register, latch and SRAM word with
+  // random bits before the resets. The noise word has no initial value and reads zero when
+  // the start was not randomized, so the run fails then instead of passing as a plain frame.
+  logic [31:0] power_up_noise;
+
+  task automatic run_power_up();
+    if (power_up_noise == '0) fail("initial values are zero, not random: run with +verilator+rand+reset+2");
+    start("forward", 1, 0);
+    expect_packet(0);
+    play();
+    wait_packets(1);
+    wait_status(ST_IDLE);
+    reg_expect(A_FRAME_COUNT, 1);
+    reg_expect(A_DROPPED, 0);
+    reg_expect(A_ERROR, packet_status(0));
+  endtask
+
   // Run selection and end of run
   task automatic finish_run();
     if (pending.size() > 0) fail($sformatf("%0d expected packets did not arrive", pending.size()));
@@ -1507,7 +1526,7 @@ module vdisp_tb;
     @(posedge clk);
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"workload", "forward", "core_reset", "axil_reset", "phase", "tready", "framing",
-                            "regs", "road", "fit", "random"})) begin
+                            "regs", "road", "fit", "random", "power_up"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -1611,6 +1630,15 @@ module vdisp_tb;
     wait (selected);
     if (test_name == "random") begin
       run_random(seed);
+      idle(8);
+      finish_run();
+    end
+  end
+
+  initial begin : power_up_run
+    wait (selected);
+    if (test_name == "power_up") begin
+      run_power_up();
       idle(8);
       finish_run();
     end
