@@ -202,7 +202,7 @@ def main():
 
 def write_csv(args, checks, results, slacks, moves):
     with open(args.csv, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["layout", "corner", "nets", "measure", "value", "target"])
         for corner, result in results.items():
             for subset in ("all", "signal", "clock", "by_extraction"):

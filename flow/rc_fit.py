@@ -343,7 +343,7 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
     basis, basis_wires = saved["basis"], saved["basis_wire"]
     label = " ".join(f"{layout['id']}" for layout in saved["layouts"])
     with open(csv_path, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["layouts", "measured_at", "corner", "rules", "wire", "resistance_kohm_per_um",
                          "capacitance_pf_per_um", "before_resistance_kohm_per_um",
                          "before_capacitance_pf_per_um", "length_share"])

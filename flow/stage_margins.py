@@ -111,7 +111,7 @@ def build(layouts, measured, args, corners):
                              figures["endpoints"], f"{figures['mean']:.4f}", f"{figures['p95']:.4f}",
                              f"{figures['max']:.4f}", figures["worst"], f"{guard:.4f}", f"{margin:.3f}"])
     with open(args.csv, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
 
@@ -223,7 +223,7 @@ def check(layout, measured, args, corners):
 
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
-            writer = csv.writer(handle)
+            writer = csv.writer(handle, lineterminator="\n")
             writer.writerow(CHECK_COLUMNS)
             for stage, check_name, corner, figures, margin, verdict in rows:
                 writer.writerow([layout["id"], layout["folder"], args.commit, stage, check_name, corner,
