@@ -25,3 +25,6 @@ PNR := laypnr -no_init -no_splash -threads 8 -exit
 
 # laypnr's own options for the clock tree stage
 LAYOUT_CTS_HOOK := tools/cts_options.tcl
+
+# laypnr's own options for the detailed router
+LAYOUT_ROUTE_HOOK := tools/route_options.tcl
