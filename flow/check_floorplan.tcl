@@ -50,7 +50,9 @@ set core [$block getCoreArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set aspect [expr {$die_w / $die_h}]
-check [expr {$aspect >= 2.95 && $aspect <= 3.2}] [format "outline %.1f x %.1f um, %.2f:1" $die_w $die_h $aspect]
+set die_area [expr {$die_w * $die_h / 1e6}]
+check [expr {$aspect >= 2.95 && $aspect <= 3.05}] [format "outline %.1f x %.1f um, %.3f:1" $die_w $die_h $aspect]
+check [expr {$die_area >= 6.40 && $die_area <= 6.85}] [format "die %.3f mm2, 6.40 to 6.85" $die_area]
 
 # Macros
 proc macro {pattern} {
@@ -83,11 +85,8 @@ foreach {key pattern} {
   set y2($key) [um [$box yMax]]
 }
 
-foreach key {V0 V1 U0 U1} {
-  check [expr {[$m($key) getOrient] eq "R0"}] "$key in the south row is R0 ([$m($key) getOrient])"
-}
-foreach key {V2 V3 U2 U3} {
-  check [expr {[$m($key) getOrient] eq "MX"}] "$key in the north row is MX ([$m($key) getOrient])"
+foreach {key orient} {V0 MY V1 R0 U0 MY U1 R0 V2 R180 V3 MX U2 R180 U3 MX} {
+  check [expr {[$m($key) getOrient] eq $orient}] "$key is $orient ([$m($key) getOrient])"
 }
 check [expr {[$m(BP) getOrient] eq "R270"}] "BP is R270 ([$m(BP) getOrient])"
 
@@ -177,6 +176,16 @@ foreach {west east} {V0 V1 U0 U1 V2 V3 U2 U3} {
 }
 check [in_soft [expr {([um [$core xMin]] + $x1(BP) - $halo_x) / 2.0}] [expr {($y1(BP) + $y2(BP)) / 2.0}]] \
   "channel west of BP is kept clear"
+foreach key {U1 U3} {
+  check [in_soft [expr {($x2($key) + $halo_x + [um [$core xMax]]) / 2.0}] [expr {($y1($key) + $y2($key)) / 2.0}]] \
+    "strip east of $key is kept clear"
+}
+foreach {west east} {V0 V1 U0 U1} {
+  lassign [pin_centre $m($west) {din0[0]}] wx wy
+  lassign [pin_centre $m($east) {din0[0]}] ex ey
+  check [expr {$x2($west) - $wx < $wx - $x1($west) && $ex - $x1($east) < $x2($east) - $ex}] \
+    "$west and $east have their port-0 pins toward the gap between them"
+}
 check [expr {![in_soft [expr {($x2(BP) + $x1(V0)) / 2.0}] [expr {($y1(BP) + $y2(BP)) / 2.0}]]}] \
   "rows beside BP's read port are open"
 
@@ -209,6 +218,8 @@ foreach row [$block getRows] {
   }
 }
 set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
 set intruders 0
 set unplaced 0
 set keepouts {}
@@ -218,17 +229,22 @@ foreach key [array names m] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
   set box [$inst getBBox]
   if {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
+    set tap_area [expr {$tap_area + $area}]
     if {[um [$box xMin]] > $x2(BP) && [um [$box xMax]] < $x1(V0)} {
       incr read_taps
     }
     continue
   }
   if {[$master getType] ne "CORE"} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
   if {$stage ne "repaired"} continue
   if {![$inst isPlaced]} {
     incr unplaced
@@ -248,23 +264,33 @@ if {$stage eq "repaired"} {
   check [expr {$unplaced == 0}] "every cell placed ($unplaced not)"
   check [expr {$intruders == 0}] "no cell inside a macro halo ($intruders)"
 }
-set placeable [expr {$row_area - $soft_area}]
-set utilisation [expr {100.0 * $cell_area / $placeable}]
-set message [format "utilisation %.1f%%: %.0f um2 of cells over %.0f um2 of placeable rows" \
-               $utilisation $cell_area $placeable]
+
+# Utilisation as the floorplan command counts it: the netlist's instances, macros included,
+# over the core. At the floorplan stage (after the scan swap, before any repair) it must lie
+# within half a point of the target, since the outline is sized in whole rows and sites; the
+# figure with the taps, as the sign-off report counts it, stands beside it.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set with_taps [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
+set message [format "utilisation %.2f%%: %.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core" \
+               $utilisation $cell_area $macro_area $core_area]
 if {$stage eq "floorplan"} {
-  check [expr {$utilisation <= $::env(CORE_UTILIZATION) + 0.5}] "$message, at most the target"
+  check [expr {abs($utilisation - $::env(CORE_UTILIZATION)) <= 0.5}] "$message, within 0.5 of the target"
 } else {
   puts "note  $message"
 }
+puts [format "note  utilisation with the well taps %.2f%%" $with_taps]
+set placeable [expr {$row_area - $soft_area}]
+puts [format "note  standard cells fill %.1f%% of the %.0f um2 of placeable rows" \
+        [expr {100.0 * $cell_area / $placeable}] $placeable]
 
-# Unit budgets: the voter over the west V column, the DP from the east V column to the west U
-# column, the scanner and packer over the east U column, each in the band's rows
+# Unit budgets: the voter over the west V column, the DP over the east V column and the middle
+# column, the scanner and packer over the east U column and the strip, each in the band's rows
 set band_y1 [expr {$y2(V0) + $halo_y}]
 set band_y2 [expr {$y1(V2) - $halo_y}]
 set stretches [list \
   voter {u_hough.*} $x1(V0) $x2(V0) \
-  dp {u_dp.*} $x1(V1) $x2(U0) \
+  dp {u_dp.*} $x1(V1) $x1(U0) \
   scanner {u_colscan.* u_packer.*} $x1(U1) [um [$core xMax]]]
 foreach {name patterns sx1 sx2} $stretches {
   set area 0.0

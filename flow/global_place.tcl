@@ -8,9 +8,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Unit budgets. The voter and the DP hold three quarters of the cells and both read V, so each
-# gets its own stretch of the band: the voter over the west V column, the DP from the east V
-# column to the west U column, the scanner and packer over the east U column. The windows over
-# the middle of each cluster stay open for its histogram pipeline.
+# gets its own stretch of the band: the voter over the west V column, the DP over the east V
+# column and the middle column, the scanner and packer over the east U column and the strip.
+# The band over the west U column and the windows over the middle of each cluster stay open for
+# the histogram pipelines, the intake and the register file.
 set block [ord::get_db_block]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 lassign [find_macros {*u_vhist*u_bank0*u_macro *u_vhist*u_bank1*u_macro *u_vhist*u_bank2*u_macro
@@ -39,7 +40,7 @@ proc budget {name patterns x1 x2} {
 }
 
 budget voter {u_hough.*} [[$v_west getBBox] xMin] [[$v_west getBBox] xMax]
-budget dp {u_dp.*} [[$v_east getBBox] xMin] [[$u_west getBBox] xMax]
+budget dp {u_dp.*} [[$v_east getBBox] xMin] [[$u_west getBBox] xMin]
 budget scanner {u_colscan.* u_packer.*} [[$u_east getBBox] xMin] [[[ord::get_db_block] getCoreArea] xMax]
 
 # Read-data registers

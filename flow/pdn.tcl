@@ -53,7 +53,7 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # Upright banks: the met5 straps cross their met4 ring bars
-define_pdn_grid -name banks -macro -cells $sram_master -orient {R0 MX} -halo 2.0
+define_pdn_grid -name banks -macro -cells $sram_master -orient {R0 MX MY R180} -halo 2.0
 add_pdn_connect -grid banks -layers {met4 met5}
 
 define_pdn_grid -name bp -macro -instances [list [$bp getName]] -halo 2.0
