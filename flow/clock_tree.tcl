@@ -70,11 +70,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair
+# Repair to the clock-tree stage's margins
+source [file join $flow_dir stage_margins.tcl]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $stage_margin(cts,setup)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $stage_margin(cts,hold)
 set_dont_use $::env(HOLD_CELLS)
 legalize
 

@@ -20,9 +20,10 @@ if {$setup < $::env(DRT_SLACK_FLOOR) || $hold < $::env(DRT_SLACK_FLOOR)} {
   error "timing on the global routes is below $::env(DRT_SLACK_FLOOR) ns: repair it before detailed routing"
 }
 
+routing_hook
 detailed_route -output_drc [file join $reports drc_route.rpt] \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+  -verbose 1 {*}$::route_options
 check_antennas -report_file [file join $reports antenna_route.rpt]
 
 report_design_area

@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
 set block [ord::get_db_block]
+routing_hook
 set target $::env(ECO_TO)
 set reports [file join $results reports]
 file mkdir $reports
@@ -37,6 +38,11 @@ foreach corner $lib_corners rules {max min} {
   read_spef -corner $corner $spef
 }
 
+# The routed stage's margins: what extraction after these rounds may still take off
+source [file join $flow_dir stage_margins.tcl]
+set setup_margin $stage_margin(drt,setup)
+set hold_margin $stage_margin(drt,hold)
+
 proc report_state {} {
   set ::setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set ::hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -44,7 +50,7 @@ proc report_state {} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
           $::setup $::hold $slew $capacitance]
-  return [expr {$::setup >= 0 && $::hold >= 0 && $slew == 0 && $capacitance == 0}]
+  return [expr {$::setup >= $::setup_margin && $::hold >= $::hold_margin && $slew == 0 && $capacitance == 0}]
 }
 
 # Fill and decap cells out, to make room
@@ -75,12 +81,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # cells all over for area.
   global_route -start_incremental
   repair_design -cap_margin $::env(ECO_CAP_MARGIN)
-  if {$setup < 0} {
-    repair_timing -setup
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
-  if {$hold < 0} {
+  if {$hold < $hold_margin} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
     set_dont_use $::env(HOLD_CELLS)
   }
 
@@ -119,7 +125,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental
 
   detailed_route -output_drc [file join $reports drc_$target.rpt] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$::route_options
   check_antennas -report_file [file join $reports antenna_$target.rpt]
 
   foreach corner $lib_corners rules {max min} {

@@ -24,6 +24,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+routing_hook
 global_route -congestion_report_file [file join $reports congestion_grt.rpt] -verbose
 
 estimate_parasitics -global_routing
@@ -31,12 +32,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Timing repair on the global routes
+# Timing repair on the global routes, to the global-route stage's margins
+source [file join $flow_dir stage_margins.tcl]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup
+repair_timing -setup -setup_margin $stage_margin(grt,setup)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $stage_margin(grt,hold)
 set_dont_use $::env(HOLD_CELLS)
 legalize
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]

@@ -22,6 +22,12 @@ RCX_RULES := $(foreach rules,min nom max,$(RCX_RULES_DIR)/rules.openrcx.sky130A.
 # Wire estimates, with the table fitted to the block's extraction
 LAYER_RC := flow/layer_rc.tcl flow/layer_rc_fitted.tcl
 
+# Setup and hold margin of each stage, from the drift to extraction on earlier layouts
+STAGE_MARGINS := flow/stage_margins.tcl
+
+# An earlier outline, rebuilt with this flow: its die width and height in um
+FLOORPLAN_DIE ?=
+
 # Settings, by stage of the flow
 LAYOUT_SETTINGS = \
     DESIGN_NAME=vdisp \
@@ -29,6 +35,7 @@ LAYOUT_SETTINGS = \
     PLACE_SITE=unithd \
     CORE_UTILIZATION=45 \
     MACRO_PLACE_HALO="5 5" \
+    FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
     IO_PLACER_H=met3 \
     IO_PLACER_V=met2 \
     MIN_ROUTING_LAYER=met1 \
@@ -36,13 +43,14 @@ LAYOUT_SETTINGS = \
     MIN_CLK_ROUTING_LAYER=met3 \
     TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
     SCAN_CHAINS=8 \
-    PLACE_DENSITY=0.45 \
+    PLACE_DENSITY=0.30 \
     BAND_DENSITY_MAX=0.80 \
     SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4 \
     CTS_MAX_SKEW=0.25 \
     CLOCK_BALANCE_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
-    HOLD_MARGIN=0.05 \
-    GRT_LAYER_ADJUSTMENTS="met1 0.3 met2 0.25 met3 0.15 met4 0.15" \
+    GRT_LAYER_ADJUSTMENTS="met1 0.45 met2 0.35 met3 0.15 met4 0.15" \
+    LONG_NET_LENGTH=200 \
+    LONG_NET_LAYERS=met3-met4 \
     SLEW_MARGIN=25 \
     CAP_MARGIN=15 \
     DIODE_CELL=sky130_fd_sc_hd__diode_2 \
@@ -65,7 +73,8 @@ LAYOUT_FILES = \
     RESULTS_DIR=$(LAYOUT_DIR)
 
 LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)" \
-    HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)" CTS_HOOK=$(LAYOUT_CTS_HOOK)
+    HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)" CTS_HOOK=$(LAYOUT_CTS_HOOK) \
+    ROUTE_HOOK=$(LAYOUT_ROUTE_HOOK)
 
 # Stage: database name, inputs, script and settings of its own. A stage reruns when the hash of its scripts, its
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.
@@ -75,10 +84,13 @@ $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -n "$$(PNR)" || { echo "layout: PNR, the place-and-route command, is not set"; exit 1; }
-	@echo "layout: $(3), log in $(LAYOUT_DIR)/$(3).log"
-	@env $$(LAYOUT_ENV) $(4) $$(PNR) flow/$(3).tcl > $(LAYOUT_DIR)/$(3).log 2>&1 \
-	    || { tail -n 30 $(LAYOUT_DIR)/$(3).log; exit 1; }
+	@echo "layout: $(3), log in $(LAYOUT_DIR)/$(call stage_log,$(1),$(3))"
+	@env $$(LAYOUT_ENV) $(4) $$(PNR) flow/$(3).tcl > $(LAYOUT_DIR)/$(call stage_log,$(1),$(3)) 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/$(call stage_log,$(1),$(3)); exit 1; }
 endef
+
+# Log of a stage: the script's name, or the stage's where two stages run one script
+stage_log = $(if $(filter eco,$(2)),eco_$(1),$(2)).log
 
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
 
@@ -101,14 +113,14 @@ $(eval $(call layout_stage,4_scan,$(LAYOUT_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,5_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_SDC),global_place))
 $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
-$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC),place_timing))
-$(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK),clock_tree))
-$(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC),global_route))
-$(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC),detail_route))
+$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC) $(STAGE_MARGINS),place_timing))
+$(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK) $(STAGE_MARGINS),clock_tree))
+$(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),global_route))
+$(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),detail_route))
 $(eval $(call layout_stage,12_repair,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS) \
-    flow/via_resistance.tcl,eco,$(ECO_SETTINGS) ECO_FROM=11_route ECO_TO=12_repair ECO_SPEF_DIR=$(ROUTE_SPEF_DIR)))
+    flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=11_route ECO_TO=12_repair ECO_SPEF_DIR=$(ROUTE_SPEF_DIR)))
 $(eval $(call layout_stage,final,$(LAYOUT_DIR)/12_repair.odb $(FLOW_SDC) $(REPAIR_SPEFS) \
-    flow/via_resistance.tcl,eco,$(ECO_SETTINGS) ECO_FROM=12_repair ECO_TO=final ECO_SPEF_DIR=$(REPAIR_SPEF_DIR)))
+    flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=12_repair ECO_TO=final ECO_SPEF_DIR=$(REPAIR_SPEF_DIR)))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
@@ -365,3 +377,20 @@ runs/clock_tree.csv: $(CLOCK_REPORTS) flow/clock_report.py
 	$(PYTHON) flow/clock_report.py --out $@ $(CLOCK_REPORTS)
 
 layout-clocks: runs/clock_tree.csv
+
+# Feed points of sign-off's IR check: both ends of every met5 strap, from the grid stage, written
+# into the sign-off configuration. The check reruns the script on a copy and fails on a difference.
+POWER_CONFIG := signoff/vdisp.toml
+power_sources = $(PYTHON) flow/power_sources.py --def $(LAYOUT_DIR)/3_pdn.def --config $(1) \
+    --net vccd1 --net vssd1 --layer met5
+
+.PHONY: power-sources power-sources-check
+
+power-sources: $(LAYOUT_DIR)/3_pdn.odb
+	$(call power_sources,$(POWER_CONFIG))
+
+power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
+	cp $(POWER_CONFIG) $(LAYOUT_DIR)/power_config.toml
+	$(call power_sources,$(LAYOUT_DIR)/power_config.toml)
+	cmp $(POWER_CONFIG) $(LAYOUT_DIR)/power_config.toml || \
+	    { echo "layout: the feed points in $(POWER_CONFIG) are not those of this grid: make power-sources"; exit 1; }

@@ -60,6 +60,53 @@ proc legalize {} {
   check_placement
 }
 
+# Long nets go on the upper pair of layers in global and detailed routing alike. Left free,
+# the router moved much of each long net between met1/met2 and met3/met4, whose resistance
+# differs sevenfold, away from the layers that the estimate after global route had priced.
+# A net is long when the half perimeter of its pins exceeds the given length in microns.
+proc long_nets {length} {
+  set block [ord::get_db_block]
+  set limit [dbu $length]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $limit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# The router's own options and its command for the layers of given nets, from the hook
+proc routing_hook {} {
+  global route_options
+  set route_options {}
+  if {$::env(ROUTE_HOOK) eq ""} {
+    error "no routing hook: the long nets' layers would not be kept"
+  }
+  source $::env(ROUTE_HOOK)
+  set nets [long_nets $::env(LONG_NET_LENGTH)]
+  keep_layers $nets $::env(LONG_NET_LAYERS)
+  puts "routing: [llength $nets] nets over $::env(LONG_NET_LENGTH) um kept on $::env(LONG_NET_LAYERS)"
+}
+
 # Macros by master and instance name, in the order of the patterns
 proc find_macros {patterns} {
   set found {}

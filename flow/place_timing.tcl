@@ -10,8 +10,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Setup to the placement stage's margin, the drift that extraction may still take off
+source [file join $flow_dir stage_margins.tcl]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $stage_margin(place,setup)
 legalize
 
 estimate_parasitics -placement
