@@ -55,7 +55,8 @@ commit 1c0d376 (RTL of f7ce96c), 39 minutes. It wrote runs/signoff.csv.
    * - power, of which the SRAMs
      - 92.3 mW, 84.9 mW (estimate: typical-only SRAM model, 5 mW each added)
    * - static IR drop
-     - 0.03% (0.57 mV), fed at the 132 met5 strap ends of each rail
+     - 0.03% (0.57 mV), fed over the whole of the 132 met5 pin shapes of each rail, since the
+       configuration gave no feed points; this leaves out the straps' own drop (see run 10)
    * - DRC markers, router violations
      - 0, 0
    * - synthesized cells, placed cells, registers
