@@ -288,9 +288,16 @@ puts [format "note  standard cells fill %.1f%% of the %.0f um2 of placeable rows
 # column, the scanner and packer over the east U column and the strip, each in the band's rows
 set band_y1 [expr {$y2(V0) + $halo_y}]
 set band_y2 [expr {$y1(V2) - $halo_y}]
+set dp_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_dp.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    set dp_area [expr {$dp_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+}
+set dp_x2 [expr {min(max($x1(U0), $x1(V1) + $dp_area / $::env(PLACE_DENSITY) / ($band_y2 - $band_y1)), $x2(U0))}]
 set stretches [list \
   voter {u_hough.*} $x1(V0) $x2(V0) \
-  dp {u_dp.*} $x1(V1) $x1(U0) \
+  dp {u_dp.*} $x1(V1) $dp_x2 \
   scanner {u_colscan.* u_packer.*} $x1(U1) [um [$core xMax]]]
 foreach {name patterns sx1 sx2} $stretches {
   set area 0.0

@@ -63,9 +63,63 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fillers fill and decap cells taken out"
 
+# Trees balanced on the extracted figure. The tree stage balances the mean register arrivals of
+# clk and axil_clk on placement estimates, which priced the large clk tree's leaf wire low: the
+# routed clk tree came out about 0.26 ns later. Balance buffers are added at the earlier tree's
+# root, or taken off the later one's, by the delay of one buffer as extracted, and are routed in
+# the first round.
+set slow [lindex $lib_corners 0]
+set balance_step 0.0
+set balance_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match *_balance* [$inst getName]]} {
+    lappend balance_buffers [$inst getName]
+  }
+}
+if {[llength $balance_buffers] > 0} {
+  set probe [lindex $balance_buffers 0]
+  foreach edge [get_timing_edges -from [get_pins $probe/A] -to [get_pins $probe/X]] {
+    set balance_step [expr {max($balance_step, [get_property $edge delay_max_rise])}]
+  }
+}
+set clock_gap [expr {[mean_clock_arrival clk $slow] - [mean_clock_arrival axil_clk $slow]}]
+set balance_moves [expr {$::env(ECO_BALANCE) && $balance_step > 0 ? round(abs($clock_gap) / $balance_step) : 0}]
+puts [format "eco: clk %.3f ns after axil_clk at %s, %d balance steps of %.3f ns" \
+        $clock_gap $slow $balance_moves $balance_step]
+
+proc balance_trees {gap moves} {
+  set block [ord::get_db_block]
+  set early [expr {$gap > 0 ? "axil_clk" : "clk"}]
+  set late [expr {$gap > 0 ? "clk" : "axil_clk"}]
+  set removable {}
+  foreach name $::balance_buffers {
+    if {[string match ${late}_balance* $name]} {
+      lappend removable $name
+    }
+  }
+  for {set i 0} {$i < $moves} {incr i} {
+    if {[llength $removable] > 0} {
+      set cells [get_cells [lindex $removable end]]
+      if {[llength $cells] != 1} {
+        error "balance buffer [lindex $removable end] not found"
+      }
+      remove_buffers $cells
+      set removable [lrange $removable 0 end-1]
+      puts "eco: one balance buffer off the $late tree"
+    } else {
+      set root [[$block findBTerm $early] getNet]
+      lassign [[lindex [$root getITerms] 0] getAvgXY] ok x y
+      insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+        -location [list [microns $x] [microns $y]] -buffer_name ${early}_balance_eco \
+        -net_name ${early}_balance_eco
+      puts "eco: one balance buffer at the $early root"
+    }
+  }
+}
+
 # Rounds of repair and incremental route, each judged on the parasitics of its own wires
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {[report_state]} {
+  if {[report_state] && !($round == 1 && $balance_moves > 0)} {
     puts "eco: nothing to repair"
     break
   }
@@ -80,6 +134,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # three rounds. Timing is repaired only where it fails, since the repair otherwise resizes
   # cells all over for area.
   global_route -start_incremental
+  if {$round == 1 && $balance_moves > 0} {
+    balance_trees $clock_gap $balance_moves
+  }
   repair_design -cap_margin $::env(ECO_CAP_MARGIN)
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
@@ -122,6 +179,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   puts "eco: round $round, $touched nets routed again"
+  routing_hook
   global_route -end_incremental
 
   detailed_route -output_drc [file join $reports drc_$target.rpt] \

@@ -72,7 +72,8 @@ if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
   set die_h [expr {$core_h + 2 * $core_margin}]
   set core_w [expr {$sites * $site_w}]
   set utilisation [expr {$instance_area / ($core_w * $core_h)}]
-  set channel 40.0
+  # The first floorplan's channels: 40 um from the die edge
+  set channel [expr {40.0 - $core_margin}]
   puts "floorplan: die given as $given_w x $given_h um, channels of $channel um"
 } else {
   set rows [expr {int(floor(sqrt($instance_area / $target / $aspect) / $row_h))}]

@@ -40,7 +40,19 @@ proc budget {name patterns x1 x2} {
 }
 
 budget voter {u_hough.*} [[$v_west getBBox] xMin] [[$v_west getBBox] xMax]
-budget dp {u_dp.*} [[$v_east getBBox] xMin] [[$u_west getBBox] xMin]
+# The DP's stretch reaches into the west U column only where the middle column is too narrow
+# to hold it at the placement density, as on a shorter outline
+set dp_area 0
+foreach inst [$block getInsts] {
+  if {[string match u_dp.* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr dp_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+set dp_x1 [[$v_east getBBox] xMin]
+set dp_width [expr {round($dp_area / $::env(PLACE_DENSITY) / ($band_y2 - $band_y1))}]
+set dp_x2 [expr {min(max([[$u_west getBBox] xMin], $dp_x1 + $dp_width), [[$u_west getBBox] xMax])}]
+budget dp {u_dp.*} $dp_x1 $dp_x2
 budget scanner {u_colscan.* u_packer.*} [[$u_east getBBox] xMin] [[[ord::get_db_block] getCoreArea] xMax]
 
 # Read-data registers

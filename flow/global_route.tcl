@@ -41,6 +41,7 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $stage_margin(grt,hold)
 set_dont_use $::env(HOLD_CELLS)
 legalize
+routing_hook
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
 
 # Antennas, with the SRAM's run-time LEF that gives its inputs a gate area
@@ -51,6 +52,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 legalize
+routing_hook
 global_route -end_incremental
 check_antennas -report_file [file join $reports antenna_grt.rpt]
 

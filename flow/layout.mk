@@ -28,6 +28,12 @@ STAGE_MARGINS := flow/stage_margins.tcl
 # An earlier outline, rebuilt with this flow: its die width and height in um
 FLOORPLAN_DIE ?=
 
+# Nets whose pins span more than this many um are held to met3 and met4 in routing
+LONG_NET_LENGTH ?= 200
+
+# Global-route capacity kept back on each layer for the detailed router's pin access
+GRT_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
+
 # Settings, by stage of the flow
 LAYOUT_SETTINGS = \
     DESIGN_NAME=vdisp \
@@ -48,8 +54,8 @@ LAYOUT_SETTINGS = \
     SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4 \
     CTS_MAX_SKEW=0.25 \
     CLOCK_BALANCE_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
-    GRT_LAYER_ADJUSTMENTS="met1 0.45 met2 0.35 met3 0.15 met4 0.15" \
-    LONG_NET_LENGTH=200 \
+    GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
+    LONG_NET_LENGTH=$(LONG_NET_LENGTH) \
     LONG_NET_LAYERS=met3-met4 \
     SLEW_MARGIN=25 \
     CAP_MARGIN=15 \
@@ -118,9 +124,9 @@ $(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(
 $(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),global_route))
 $(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),detail_route))
 $(eval $(call layout_stage,12_repair,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS) \
-    flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=11_route ECO_TO=12_repair ECO_SPEF_DIR=$(ROUTE_SPEF_DIR)))
+    flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=11_route ECO_TO=12_repair ECO_SPEF_DIR=$(ROUTE_SPEF_DIR) ECO_BALANCE=1))
 $(eval $(call layout_stage,final,$(LAYOUT_DIR)/12_repair.odb $(FLOW_SDC) $(REPAIR_SPEFS) \
-    flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=12_repair ECO_TO=final ECO_SPEF_DIR=$(REPAIR_SPEF_DIR)))
+    flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=12_repair ECO_TO=final ECO_SPEF_DIR=$(REPAIR_SPEF_DIR) ECO_BALANCE=0))
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
@@ -351,7 +357,7 @@ ECO_SPEF_DIR = $(if $(SIGNOFF_SPEF_NEWER),$(SIGNOFF_SPEF_DIR),$(SPEF_DIR))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb flow/eco.tcl flow/layout_setup.tcl $(SPEF_DIR)/extract.done FORCE
 	@echo "layout: eco, log in $(LAYOUT_DIR)/eco_signoff.log"
-	@env $(LAYOUT_ENV) $(ECO_SETTINGS) ECO_FROM=final ECO_TO=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(PNR) flow/eco.tcl \
+	@env $(LAYOUT_ENV) $(ECO_SETTINGS) ECO_FROM=final ECO_TO=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_BALANCE=0 $(PNR) flow/eco.tcl \
 	    > $(LAYOUT_DIR)/eco_signoff.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/eco_signoff.log; exit 1; }
 	@grep '^eco:' $(LAYOUT_DIR)/eco_signoff.log
 

@@ -63,13 +63,15 @@ proc legalize {} {
 # Long nets go on the upper pair of layers in global and detailed routing alike. Left free,
 # the router moved much of each long net between met1/met2 and met3/met4, whose resistance
 # differs sevenfold, away from the layers that the estimate after global route had priced.
-# A net is long when the half perimeter of its pins exceeds the given length in microns.
+# A net is long when the half perimeter of its pins exceeds the given length in microns. Clock
+# nets count too, and the list is made again after every repair, since a net that a repair
+# splits or creates keeps no layers of its own.
 proc long_nets {length} {
   set block [ord::get_db_block]
   set limit [dbu $length]
   set found {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
