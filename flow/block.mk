@@ -1,5 +1,5 @@
-# The block's own values for the technology set-up. A new block sets its values here, and
-# flow/setup_tech.py stays as it is.
+# The block's own values for the technology set-up, the RC fit and correlation, and the stage
+# margins. A new block sets its values here, and flow/setup_tech.py and flow/rc.mk stay as they are.
 
 # Kit and platform
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -29,3 +29,29 @@ SRAM_ANTENNA_GATE_AREA := 0.06
 # What the block lacks and whether it is fully scanned. These bar latches, flops and clock gates
 # without a scan twin or test enable, and tri-state cells, and give the lists their reasons.
 BLOCK_FLAGS := --one-supply --no-latches --no-tri-state --full-scan
+
+# RC fit, correlation and margins
+# Corners of the fit with the kit's extraction rules of each, and the corners of the checks
+RC_CORNERS := $(CORNER_SLOW) $(CORNER_TYPICAL) $(CORNER_FAST)
+RC_CORNER_RULES := $(CORNER_SLOW)=max $(CORNER_TYPICAL)=nom $(CORNER_FAST)=min
+RC_SETUP_CORNER := $(CORNER_SLOW)
+RC_HOLD_CORNER := $(CORNER_FAST)
+
+# Signal layers of the estimate. met1 and met2 have about seven times the resistance of met3 and
+# met4, so the correlation follows the share of each net's wire on them.
+RC_LAYERS := met1 met2 met3 met4
+RC_THIN_LAYERS := met1 met2
+
+# Constraints that time the layout
+RC_SDC := constraints/vdisp_func.sdc
+
+# Correlation limits of the specification: worst nets compared, their delay tolerance, the share
+# of them that must be within it, and the worst-path slack tolerance in ns
+RC_WORST_NETS := 500
+RC_DELAY_TOLERANCE := 0.10
+RC_NET_SHARE := 0.95
+RC_SLACK_TOLERANCE := 0.150
+
+# Endpoints in each stage's slack report. It must match the count that flow/report_stage.tcl
+# writes, or the margin script refuses the reports.
+RC_MARGIN_ENDPOINTS := 200

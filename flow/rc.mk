@@ -1,24 +1,16 @@
 # Wire RC fitted to the block's extraction, its correlation after global route, and the setup
-# and hold margin of each stage. Included after flow/layout.mk.
+# and hold margin of each stage. Included after flow/block.mk and flow/layout.mk.
 
 .PHONY: rc-fit rc-correlate stage-margins stage-margins-check rc-checks-fail
 
-# Block values: corners with their extraction rules, the corners of the setup and the hold
-# check, the signal layers, the constraints that time the layout, and the specification's limits.
-# met1 and met2 have about seven times the resistance of met3 and met4, and the correlation
-# follows the share of each net's wire on them.
-RC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RC_CORNER_RULES := ss_100C_1v60=max tt_025C_1v80=nom ff_n40C_1v95=min
-RC_SETUP_CORNER := ss_100C_1v60
-RC_HOLD_CORNER := ff_n40C_1v95
-RC_LAYERS := met1 met2 met3 met4
-RC_THIN_LAYERS := met1 met2
-RC_SDC := constraints/vdisp_func.sdc
-RC_WORST_NETS := 500
-RC_DELAY_TOLERANCE := 0.10
-RC_NET_SHARE := 0.95
-RC_SLACK_TOLERANCE := 0.150
-RC_MARGIN_ENDPOINTS := 200
+# Block values, from flow/block.mk. Without them the targets would run with empty arguments.
+RC_BLOCK_VARIABLES := RC_CORNERS RC_CORNER_RULES RC_SETUP_CORNER RC_HOLD_CORNER RC_LAYERS RC_THIN_LAYERS \
+    RC_SDC RC_WORST_NETS RC_DELAY_TOLERANCE RC_NET_SHARE RC_SLACK_TOLERANCE RC_MARGIN_ENDPOINTS
+$(foreach name,$(RC_BLOCK_VARIABLES),$(if $(strip $($(name))),,$(error rc: $(name) is not set; flow/block.mk sets it)))
+$(foreach corner,$(RC_CORNERS),$(if $(filter $(corner)=%,$(RC_CORNER_RULES)),,\
+    $(error rc: no extraction rules for $(corner) in RC_CORNER_RULES)))
+$(foreach corner,$(RC_SETUP_CORNER) $(RC_HOLD_CORNER),$(if $(filter $(corner),$(RC_CORNERS)),,\
+    $(error rc: check corner $(corner) is not one of RC_CORNERS)))
 
 # Layouts and reports. Each layout's measurements go to its rc/ folder, or with RC_OUT to
 # RC_OUT/NAME, NAME being the layout folder's own name. Reports are named without their
