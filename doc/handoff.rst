@@ -2,52 +2,55 @@
 Reusing the flow for a new sky130 block
 =======================================
 
-Four parts of vdisp's flow know nothing of the design and can serve the next sky130hd block as
-they are: the technology set-up, which derives the cell lists and the run-time macro views from
-the kit, the fit of the wire estimates to the block's own extraction, the correlation of those
-estimates with extraction, and the measurement of the setup and hold margin that each layout
-stage must leave. This page tells what each part takes and writes, what a new block sets, in
-which order the parts run, and what must be measured again on the new block.
+Four parts of vdisp's flow know nothing of the design, and the next sky130hd block can run them
+unchanged. The technology set-up derives the cell lists and the run-time macro views from the
+kit. The RC fit sets the wire estimates of placement and global route to the block's own
+extraction. The RC correlation compares the estimate after global route with extraction, and
+the stage-margin measurement sets the setup and hold margin that each layout stage repairs to.
+The scripts take everything that belongs to the block from make variables. The block's own
+values stand in flow/block.mk, and the layouts and reports that a run measures are given on the
+make command line. A second block sets its values in its own copy of flow/block.mk and changes
+no script.
 
-No test of these build scripts is written. The evidence that they work is vdisp's own runs:
-the set-up's lists behind every layout and the sign-off (Run 09: sign-off of the release), and
-the fit, the correlation and the margins measured on vdisp's layouts (Run 06: estimates fitted
-to the extraction, margins, and Run 08: port buffers, repair rounds, ECO stage and final
-layout). Each check of the RC and margin scripts is shown failing on a bad input by
-``make rc-checks-fail``.
+No test of these build scripts is written. vdisp's own runs are the evidence that they work.
+The set-up's lists are behind every layout and the sign-off (Run 09: sign-off of the release),
+and the fit, the correlation and the margins were measured on vdisp's layouts (Run 06:
+estimates fitted to the extraction, margins, Run 08: port buffers, repair rounds, ECO stage and
+final layout, and Run 11: the router keeps the estimate's layers). In Run 06 each check of the
+RC and margin scripts was also seen to fail on a bad input, with ``make rc-checks-fail``.
 
-Technology set-up
-=================
+Order of work
+=============
 
-``make tech`` runs flow/setup_tech.py, which reads the kit and the platform and writes into
-``build/tech``:
+1. Technology set-up. Set the block's values in flow/block.mk and run ``make tech``. Read the
+   three lists once, since every line gives the reason why a cell is barred or kept.
+2. A first layout with the kit's estimate. Before any fit the estimate takes the kit's table,
+   the per-layer values that OpenRCX gives on probe wires with the kit's min, nom and max rules.
+   These come from the kit alone, so vdisp's serve any sky130A block (flow/layer_rc.tcl holds
+   them inline at commit a3009f0). Put them, without a ``wire_rc`` table, into
+   flow/layer_rc_fitted.tcl, so that placement prices wire by the layers, and run the layout to
+   the end with ``make layout-final``.
+3. Fit. ``make rc-fit LAYOUT_DIR=...`` on that layout writes the block's own table.
+4. A layout with the fitted table. Every stage hashes the table, so the layout runs again from
+   the floorplan. ``make rc-correlate`` on it shows how near the estimate has come.
+5. Margins. Build two or three layouts with the fitted table, each in a folder of its own, and
+   run ``make stage-margins MARGIN_LAYOUTS="A B C"``. The table takes the largest drift over
+   the layouts plus a guard for the spread between them, and the layout stages repair to it.
+   Until then the stages repair to the margins that flow/stage_margins.tcl holds, which are
+   vdisp's and serve only as a start.
+6. The confirming sign-off run. The sign-off layout is built after the margin table and must
+   pass ``make stage-margins-check`` and ``make rc-correlate``. A layout that is one of the
+   table's sources confirms nothing, and the check fails on it.
 
-.. list-table::
-   :header-rows: 1
+A refit or a new margin table changes files that the layout stages hash, so the layout after it
+runs again from the first stage that reads them.
 
-   * - file
-     - content
-   * - dont_use.txt
-     - cells barred from logic, each with its reason
-   * - hold_fix.txt
-     - delay cells kept for hold repair, with their delay at the fast corner
-   * - clock_cells.txt
-     - balanced clock buffers and inverters kept for the tree
-   * - one Liberty and one LEF for each macro
-     - run-time copies: the Liberty without the max_transition of the named buses, the LEF with
-       an antenna gate area on every input pin
-   * - tech.mk
-     - the three lists and the copies' paths as make variables, the target that the later
-       steps depend on
+Block values
+============
 
-A cell is barred when the platform bars it, when it is reserved for hold repair or the clock
-tree, when it has no Liberty function or only constant outputs, when its drive is weak for
-long wires, when its npc layer stops just short of a side edge, or when no met1 track reaches
-its pins. The rules that depend on the block come from its flags (below). The thresholds of the
-rules are the team's and stay in the script.
-
-Everything that belongs to the block is set in flow/block.mk, which the Makefile includes and
-turns into the script's arguments. A new block edits that file only:
+flow/block.mk is included by the Makefile before the layout and RC rules. A new block edits
+that file only. flow/rc.mk stops with a message when one of its variables is unset, when a
+corner of RC_CORNERS has no extraction rules, or when a check corner is not among RC_CORNERS.
 
 .. list-table::
    :header-rows: 1
@@ -79,166 +82,356 @@ turns into the script's arguments. A new block edits that file only:
    * - BLOCK_FLAGS
      - what the block lacks and whether it is fully scanned
      - --one-supply --no-latches --no-tri-state --full-scan
+   * - RC_CORNERS
+     - the corners that the fit covers
+     - the three corners above
+   * - RC_CORNER_RULES
+     - the kit's extraction rules of each of them
+     - max, nom and min
+   * - RC_SETUP_CORNER, RC_HOLD_CORNER
+     - the corners of the setup and the hold check
+     - CORNER_SLOW, CORNER_FAST
+   * - RC_LAYERS
+     - the signal layers of the estimate
+     - met1 met2 met3 met4
+   * - RC_THIN_LAYERS
+     - the layers whose share of a net's wire the correlation follows
+     - met1 met2
+   * - RC_SDC
+     - the constraints that time the layout in the measurements
+     - the functional SDC
+   * - RC_WORST_NETS
+     - nets compared by the correlation, and nets of each layout that set a resistance factor
+     - 500
+   * - RC_DELAY_TOLERANCE, RC_NET_SHARE
+     - the correlation's delay tolerance and the share of the nets that must lie within it
+     - 0.10, 0.95
+   * - RC_SLACK_TOLERANCE
+     - the correlation's worst-path slack tolerance (ns)
+     - 0.150
+   * - RC_MARGIN_ENDPOINTS
+     - the endpoints in each stage's slack report
+     - 200
 
-The flags decide the block-dependent rules. ``--no-latches`` bars every latch without a scan
+The correlation limits are the specification's (section Wire RC table of the design
+specification). RC_MARGIN_ENDPOINTS must equal the count that flow/report_stage.tcl writes,
+or the margin script refuses the reports. The corners must also agree with the layout flow,
+which extracts the routed stage at the setup and hold corners and the final layout at every
+corner, and with the map of corner to rules in flow/layer_rc.tcl, which the stages and the
+measurement sessions use. Both sit outside flow/block.mk today.
+
+Technology set-up
+=================
+
+``make tech`` runs flow/setup_tech.py, which reads the kit and the platform and writes into
+``build/tech``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - dont_use.txt
+     - cells barred from logic, each with its reason
+   * - hold_fix.txt
+     - delay cells kept for hold repair, with their delay at the fast corner
+   * - clock_cells.txt
+     - balanced clock buffers and inverters kept for the tree
+   * - one Liberty and one LEF for each macro
+     - run-time copies, the Liberty without the max_transition of the named buses and the LEF
+       with an antenna gate area on every input pin
+   * - tech.mk
+     - the three lists and the copies' paths as make variables, and the target that the later
+       steps depend on
+
+A cell is barred when the platform bars it, when it is reserved for hold repair or the clock
+tree, when it has no Liberty function or only constant outputs, when its drive is weak for long
+wires, when its npc layer stops just short of a side edge, or when no met1 track reaches its
+pins. The thresholds of these rules are the team's and stay in the script. The rules that
+depend on the block come from BLOCK_FLAGS. ``--no-latches`` bars every latch without a scan
 twin, ``--full-scan`` bars flip-flops without a scan twin of the same function and drive and
-clock gates without a test enable, and ``--no-tri-state`` bars tri-state outputs. ``--one-supply``
-only adds to the reasons of the platform's isolation cells, level shifters and second-supply
-cells, which the platform bars anyway. A block with latches or a shared bus leaves the flag out.
-The script takes one ``--macro NAME LIB LEF`` for each macro type, so a block with two macro
-types needs a second set of SRAM variables and a second ``--macro`` in the Makefile's TECH_ARGS.
+clock gates without a test enable, and ``--no-tri-state`` bars tri-state outputs.
+``--one-supply`` only adds to the reasons of the platform's isolation cells, level shifters and
+second-supply cells, which the platform bars anyway. A block with latches or a shared bus
+leaves the flag out.
 
-The script stops with a message on a missing input file, on a macro whose Liberty or LEF lacks
-the given name, on a bus without exactly one max_transition, on a macro LEF that already has
-antenna values, and on any Liberty line that it cannot parse. Its inputs and arguments are
+The script takes one ``--macro NAME LIB LEF`` for each macro type, so a block with two macro
+types needs a second set of SRAM variables and a second ``--macro`` in the Makefile's
+TECH_ARGS. It stops with a message on a missing input file, on a macro whose Liberty or LEF
+lacks the given name, on a bus without exactly one max_transition, on a macro LEF that already
+has antenna values, and on any Liberty line that it cannot parse. Its inputs and arguments are
 hashed, so a change in flow/block.mk reruns it, and synthesis and the layout rerun where its
 outputs change.
+
+Long nets keep their layers
+===========================
+
+The estimate after global route prices each net by its routed length on each layer, and met1
+and met2 have about seven times the resistance of met3 and met4. Left free, the router moved
+much of each long net between the two pairs, and the estimate missed the worst nets by up to a
+factor of two either way (Run 11). The layout stages therefore hold every signal and clock net
+whose pins span more than LONG_NET_LENGTH (200 um, half the perimeter of the pins' bounding
+box) to LONG_NET_LAYERS (met3-met4). They do so before global route, before detailed route and
+after each repair, and make the list again each time, since a net that a repair splits or
+creates keeps no layers of its own. Pin access still uses met1 and met2.
+
+The rule goes through the routing hook under tools/, which the stages take from ROUTE_HOOK.
+``routing_hook`` in flow/layout_setup.tcl sources it, finds the long nets (``long_nets``) and
+hands them to the hook's own command for net layers. The hook also runs the detailed router
+without timing, because with timing the router moves nets between layers by their slack. A
+routing stage without a hook stops, since the long nets would then keep no layers. The estimate
+and the router must agree on layers for the fit and the correlation to mean anything, so a new
+block keeps the rule and measures its values again (below). Both values are layout settings in
+flow/layout.mk.
 
 Wire RC fit
 ===========
 
-The placement and global-route estimates price each net by its length on each layer, with the
-values of flow/layer_rc.tcl, and that file sources the fitted table flow/layer_rc_fitted.tcl.
-``make rc-fit`` fits that table to the extraction of a routed layout:
+The placement and global-route estimates take their values from flow/layer_rc.tcl, which
+sources the fitted table flow/layer_rc_fitted.tcl. The table has two parts. ``layer_rc`` gives
+resistance and capacitance per micron of each layer after global route, and ``wire_rc`` gives
+one value per micron of estimated length at placement, for signal and for clock wire apart.
+Each part is given for the kit's max, nom and min rules. Without ``wire_rc`` placement prices
+wire by the layers.
 
-1. flow/dump_net_layers.tcl reads the global-route database and writes each net's estimated
-   length on each layer (the probes, ``$(RC_DIR)/probes/probes.tsv``).
-2. ``flow/rc_fit.py capacitance`` fits capacitance per layer to every net's extracted
-   capacitance at each corner and writes a trial table (``$(RC_DIR)/trial.tcl``) and the fit
-   (``$(RC_DIR)/fits.json``).
-3. flow/rc_timing.tcl times the global route with the trial table, once with its wire
-   resistance and once with a millionth of it, and the routed layout with its SPEF, and writes
-   each net's wire delay.
-4. ``flow/rc_fit.py resistance`` sets one resistance factor per corner from the delays of the
-   worst nets and writes flow/layer_rc_fitted.tcl, runs/rc_table.csv and runs/rc_table.rst.
+``make rc-fit`` fits the table to the extraction of every layout of RC_FIT_LAYOUTS together:
 
-The fitted file says which layout it was fitted to. It is committed with its generator, and
-every stage's stamp hashes it, so a refit reruns the layout.
+1. flow/dump_net_layers.tcl writes each net's estimated length on each of RC_LAYERS and at
+   placement, from the layout's global-route database (``probes/`` of its measurement folder).
+2. flow/rc_timing.tcl times the global route at the setup corner, which tells the clock nets.
+3. ``flow/rc_fit.py capacitance`` fits, at each corner of RC_CORNER_RULES, the capacitance of
+   each layer by non-negative least squares over the signal nets of all layouts against their
+   extracted capacitance, and one capacitance per micron at placement for signal and for clock
+   wire. Resistance is still that of the table that the layouts used. It writes a trial table
+   and the fit (``trial.tcl`` and ``fits.json`` in RC_FIT_DIR).
+4. flow/rc_timing.tcl times each layout with the trial table at every corner, global route as it
+   is and with the layer resistance at a millionth, and placement as it is and with the signal
+   or the clock wire resistance at a millionth. A resistance of 0 would leave the earlier value
+   in place. It also times the final layout with its SPEF.
+5. ``flow/rc_fit.py resistance`` sets one factor per corner on the layers, on the signal wire
+   and on the clock wire, from the wire delay of the RC_WORST_NETS nets of each layout with the
+   largest extracted delay. Delay is linear in the resistance once the capacitance is fixed, so
+   the two timings give the delay at any factor. It writes RC_FITTED and RC_FIT_REPORT (``.csv``
+   and ``.rst``).
+
+The trial starts from the table that the layouts were built with: RC_ESTIMATE_TABLE if given,
+else a table inline in flow/layer_rc.tcl, else flow/layer_rc_fitted.tcl. The fit keeps that
+table's ratio of resistance between layers, because the router's moves between met1 and met3
+hide each layer's own resistance. A clock wire whose delays do not depend on its resistance is
+reported as not fitted and keeps the trial's value (Tools, section Layout, says when that
+happens).
+
+rc_fit.py stops when fewer than 1,000 signal nets or 10 clock nets have the same pins in the
+estimate and the extraction, when more than 1% of the estimated nets are missing from a SPEF,
+when a fitted value is not positive, when the resistance step gets delays of other layouts than
+the capacitance step, and on any SPEF line that it cannot parse. The fitted file names the
+layouts that it was fitted to and the commit that measured them. It is committed with its
+generator, and every layout stage hashes it.
 
 RC correlation
 ==============
 
-``make rc-correlate`` runs flow/rc_correlate.py on the same layout. It compares the wire delay
-after global route with the delay on the detailed route before the ECO, extracted by OpenRCX,
-on the 500 nets of largest estimated delay, and the worst-path slack of the two, at the setup
-and the hold corner. It writes runs/rc_correlation.csv and runs/rc_correlation.rst and fails
-when fewer than 95% of those nets are within 10% or the worst slacks are more than 150 ps
-apart, which are vdisp's targets for the correlation (requirement 3, in the README's targets
-and results).
+``make rc-correlate`` runs flow/rc_correlate.py on LAYOUT_DIR. The estimate is the global-route
+database timed with the table in use (or RC_ESTIMATE_TABLE), and the reference is the detailed
+route before the ECO, timed with its own OpenRCX SPEF, each at RC_SETUP_CORNER and
+RC_HOLD_CORNER. The RC_WORST_NETS nets of largest estimated wire delay are compared. A net whose
+driver or loads changed on the way is passed over, but an antenna diode of the router is not
+counted as a change. A corner passes when RC_NET_SHARE of those nets lie within
+RC_DELAY_TOLERANCE of extraction and the worst slacks of the two sessions lie within
+RC_SLACK_TOLERANCE.
+
+The report also shows, from flow/wire_layers.tcl, how the worst nets' wire moves between
+RC_THIN_LAYERS and the other layers from global to detailed route, and says whether the layout
+was built with the table that the estimate takes here. It writes RC_REPORT (``.csv`` and
+``.rst``) and fails on a miss, on a missing file, and on a table line that it cannot parse.
 
 Stage margins
 =============
 
-``make stage-margins`` runs flow/stage_margins.py. It takes the slack of the 200 worst
-endpoints of each stage (placement, clock tree, global route and detailed route, from
-``make layout-slack``) and compares it with the slack of the same endpoints on the final
-layout with its extraction, setup at the slow corner and hold at the fast one. The margin of a
-stage is its largest drift, rounded up to 10 ps. It writes runs/stage_margins.csv and
-runs/stage_margins.rst. ``make stage-margins-check`` reads a committed table and fails when a
-later layout drifts beyond any of its margins.
+``make stage-margins`` runs flow/stage_margins.py on the layouts of MARGIN_LAYOUTS, two or
+more. For each layout it reads the slack report of every stage (placement, clock tree, global
+route and detailed route, from ``make layout-slack``) and the extracted slack of the same
+endpoints on the final layout, which flow/rc_timing.tcl times with its SPEF, setup at
+RC_SETUP_CORNER and hold at RC_HOLD_CORNER. It first checks that its extracted slack reproduces
+the final stage's own report within 2 ps.
 
-Targets and variables
-=====================
+The drift of an endpoint is its stage slack less its extracted slack. A layout's statistic for
+a stage and check is its largest drift over the RC_MARGIN_ENDPOINTS endpoints of that stage's
+report. The margin is the largest statistic over the layouts plus a guard equal to their
+spread, rounded up to 10 ps and never below zero. The script writes RC_MARGIN_TABLE (``.csv``
+and ``.rst``) and RC_MARGIN_TCL, which the layout stages source.
 
-The RC and margin targets are in flow/rc.mk. They measure the layout that LAYOUT_DIR names and
-never build one, because a layout run takes minutes and may be under way in another session.
-They stop when a file of that layout is missing (``make layout-final`` writes them all), and
-each report names the layout by the hash of its files and the commit that measured it.
+``make stage-margins-check`` reads RC_MARGIN_TABLE.csv and measures LAYOUT_DIR the same way.
+It writes RC_MARGIN_REPORT (``.csv`` and ``.rst``) and fails when a drift exceeds its margin,
+when a row is missing, when the table has fewer than two source layouts, and when LAYOUT_DIR is
+one of them.
+
+Measurement sessions
+====================
+
+The RC targets run their timing in sessions of the place-and-route tool on 4 threads, with the
+layout flow's settings and flow/layout_setup.tcl. Each session writes a log beside its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - takes
+     - writes
+   * - flow/rc_timing.tcl
+     - RC_DB, RC_CORNER, RC_SDC, and RC_PARASITICS (``placement``, ``global_routing`` or
+       ``spef:FILE``). Optionally RC_CHECK (setup or hold), RC_ENDPOINTS, and RC_TABLE with
+       RC_RULES and the scales RC_LAYER_R_SCALE, RC_SIGNAL_R_SCALE and RC_CLOCK_R_SCALE.
+     - RC_NETS, with each net's wire delay, wire capacitance, clock flag, driver and loads.
+       Optionally RC_WORST (the worst path) and RC_SLACKS (slack of each listed endpoint).
+   * - flow/dump_net_layers.tcl
+     - RC_DB, RC_CORNER, RC_LAYERS, RC_PROBE_DIR
+     - one SPEF for each layer with 1 fF/um on that layer alone, one for placement, and
+       ``probes.tsv``, which lists them
+   * - flow/wire_layers.tcl
+     - RC_DB, RC_ROUTE (``global_route`` or ``detailed_route``), RC_WIRES
+     - RC_WIRES, each net's wire length by layer
+
+flow/rc_tables.py is the module through which rc_fit.py, rc_correlate.py and stage_margins.py
+read these tables and write their reports. It refuses a missing file, a missing column, an
+empty table, a line with the wrong number of fields, an unparsed delay or clock flag, and a
+malformed ``CORNER=FILE`` list. It leaves the router's antenna diodes out of a net's loads.
+
+Supply feed points
+==================
+
+flow/power_sources.py writes the feed points of sign-off's IR check, both ends of every strap
+of the given layer that spans the die, into the marked block of a sign-off configuration. It
+takes the grid stage's DEF, the configuration, each supply net and the layer, and stops when a
+net has no such strap or the configuration has no marked block. ``make power-sources`` writes
+vdisp's configuration from ``3_pdn.def`` with vccd1 and vssd1 on met5, and
+``make power-sources-check`` runs it on a copy and fails on a difference. The nets and the layer
+are given in flow/layout.mk. Both targets depend on the grid stage and build it when it is
+missing.
+
+Make targets and command-line variables
+=======================================
+
+The RC and margin targets are in flow/rc.mk. They measure finished layouts and never build one,
+because a layout run takes minutes and may be under way in another session. They stop when a
+file of a layout is missing (``make layout-final`` writes them all), and every report names the
+layout by the hash of its databases and SPEFs and by the commit that measured it.
 
 .. list-table::
    :header-rows: 1
 
    * - target
+     - runs
      - writes
+   * - tech
+     - flow/setup_tech.py
+     - ``build/tech``
    * - rc-fit
-     - flow/layer_rc_fitted.tcl, runs/rc_table.csv, runs/rc_table.rst
+     - flow/dump_net_layers.tcl, flow/rc_timing.tcl, flow/rc_fit.py
+     - RC_FITTED, RC_FIT_REPORT
    * - rc-correlate
-     - runs/rc_correlation.csv, runs/rc_correlation.rst
+     - flow/rc_timing.tcl, flow/wire_layers.tcl, flow/rc_correlate.py
+     - RC_REPORT
    * - stage-margins
-     - runs/stage_margins.csv, runs/stage_margins.rst
+     - flow/rc_timing.tcl, flow/stage_margins.py
+     - RC_MARGIN_TABLE, RC_MARGIN_TCL
    * - stage-margins-check
-     - nothing, and fails when a margin is exceeded
+     - flow/rc_timing.tcl, flow/stage_margins.py
+     - RC_MARGIN_REPORT, and fails when a margin is not confirmed
    * - rc-checks-fail
-     - the bad inputs under ``$(RC_DIR)/bad``, and fails when a check passes one of them
+     - the correlation and the margin check on bad inputs
+     - the bad inputs and their logs under the measurement folder's ``bad/``, and fails when a
+       check passes one of them
+   * - power-sources, power-sources-check
+     - flow/power_sources.py
+     - the sign-off configuration's feed points
+
+These are given on the command line for a run. Reports are named without ``.csv`` and ``.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - variable
      - meaning
-     - vdisp
+     - default
    * - LAYOUT_DIR
-     - the layout measured (set in flow/layout.mk)
+     - the layout measured or checked
      - build/layout
-   * - RC_DIR
-     - where the measurements of that layout go
-     - $(LAYOUT_DIR)/rc
-   * - RC_GRT_DB, RC_ROUTE_DB, RC_ROUTED_DB
-     - the global route, the detailed route before the ECO, and the final layout
-     - 10_grt.odb, 11_route.odb, final.odb
-   * - RC_CORNERS
-     - the corners that the fit covers
-     - ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-   * - RC_CHECK_CORNERS
-     - the setup and hold corners of the correlation
-     - ss_100C_1v60 ff_n40C_1v95
-   * - RC_STAGES
-     - the stages whose slack reports the measurements read
-     - place cts grt drt final
+   * - RC_FIT_LAYOUTS
+     - the layouts that the fit takes together
+     - LAYOUT_DIR
+   * - MARGIN_LAYOUTS
+     - the source layouts of the margin table, two or more
+     - none
+   * - RC_OUT
+     - a folder for the measurements, each layout's in RC_OUT/NAME after its folder's name, in
+       place of the layout's own ``rc/``
+     - none
+   * - RC_REPORT
+     - the correlation report
+     - runs/rc_correlation
+   * - RC_FIT_REPORT
+     - the fit's report
+     - runs/rc_table
+   * - RC_MARGIN_TABLE
+     - the margin table that stage-margins writes and the check reads
+     - runs/stage_margins
+   * - RC_MARGIN_REPORT
+     - the check's report
+     - runs/stage_margins_check
    * - RC_FITTED
-     - the fitted table that rc-fit writes
+     - the fitted table
      - flow/layer_rc_fitted.tcl
-   * - RC_REPORTS
-     - the folder of the tables and reports
-     - runs
-   * - RC_SESSION
-     - the timing sessions' command, on 4 threads
-     - PNR with -threads 4
+   * - RC_MARGIN_TCL
+     - the margins for the layout stages
+     - flow/stage_margins.tcl
+   * - RC_ESTIMATE_TABLE
+     - a candidate table that the measurements take in place of the fitted one
+     - none
 
-Some block values still sit in the scripts: the map of corner to extraction rules (RULES in
-flow/rc_fit.py, corner_rules in flow/layer_rc.tcl), the corner of each check (CHECKS in
-flow/rc_correlate.py and flow/stage_margins.py), the stages (STAGES), and the correlation's
-limits (WORST_NETS, DELAY_TOLERANCE, SHARE_TARGET, SLACK_TOLERANCE_NS). A block with other
-corners or other limits changes them there.
+The defaults write committed files, and the layout stages read flow/layer_rc_fitted.tcl and
+flow/stage_margins.tcl whatever RC_FITTED and RC_MARGIN_TCL say. To look at a fit before it is
+committed, we write it under ``build/`` and measure it as a candidate, for example::
 
-Order of work
-=============
+    make rc-fit LAYOUT_DIR=build/lay45c RC_FITTED=build/try/fit.tcl RC_FIT_REPORT=build/try/rc_table
+    make rc-correlate LAYOUT_DIR=build/lay45c RC_ESTIMATE_TABLE=build/try/fit.tcl RC_REPORT=build/try/rc_correlation
 
-1. Technology set-up. Set flow/block.mk and run ``make tech``. Read the three lists once, since
-   their reasons say why each cell is barred or kept.
-2. A first layout with the kit's estimate. flow/layer_rc.tcl holds the kit's own table inline
-   (the probe-wire values of OpenRCX with the kit's rules, as at commit a3009f0), in place of
-   the line that sources vdisp's fitted table. Run the layout to the end (``make layout-final``).
-3. Fit. ``make rc-fit`` on that layout writes the block's own table.
-4. A layout with the fit, run from the floorplan again, since every stage's stamp has changed.
-   ``make rc-correlate`` on it shows how near the estimate has come.
-5. Margins from two or three layouts. ``make stage-margins`` on each layout in turn (with
-   LAYOUT_DIR set to it) and the largest margin of each row kept, so that the table covers the
-   spread between runs and not only one run's drift.
-6. The confirming run. One more layout, made after the table, passes
-   ``make stage-margins-check`` and ``make rc-correlate`` before the block goes to sign-off.
-   A table that has been measured only on the layout it is checked against confirms nothing.
+With RC_OUT, two layouts whose folders have the same name would share a measurement folder, and
+make refuses them. RC_DIR follows LAYOUT_DIR and RC_OUT and is refused on the command line.
 
 What a new block measures again
 ===============================
 
-The scripts, the via resistances, the map of corner to extraction rules and the set-up's rules
-carry over. What follows from vdisp's own layout does not:
+The scripts, the kit's estimate table, the via resistances and the set-up's rules carry over.
+What follows from vdisp's own layout does not.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - why it must be measured again
+     - why it is measured again
    * - the fitted wire table
      - it follows the block's mix of wire on met1 and met2 against met3 and met4, which the
-       floorplan, the density and the router's detours set
+       floorplan, the density and the router set. The new block fits its own table on its own
+       extraction with the same script.
    * - the correlation
-     - it is a property of one block's layout, and vdisp's own missed the target
+     - it is a property of one block's layout
    * - the stage margins
-     - they follow the block's paths, its clock tree and its repair rounds
-   * - the cell lists
+     - they follow the block's paths, its clock tree and its repair rounds, and come from its
+       own layouts
+   * - the long-net length and layers
+     - 200 um and met3-met4 were chosen on vdisp's trials (Run 11). A new block repeats the
+       trial with the correlation's layer report, since a lower length crowds met3 and met4 and
+       a higher one leaves nets free to move.
+   * - the floorplan
+     - it sets the wire mix, the congestion and therefore all of the above
+   * - the cell lists and the macro views
      - they are cheap to derive again, and the reasons must be read against the new block's
        flags and macros
-   * - the run-time macro views
-     - they are derived from the new block's own macros
+
+RC table on two floorplans
+==========================
+
+vdisp's first table was fitted on a layout of the first outline (Run 06), and the table in use
+on a layout of the 45% outline (layout 916126c6). The figures of the table on the two
+floorplans are in run records 12 and 13 and in the README's targets and results.
