@@ -344,64 +344,83 @@ The outline is 3:1, with the long edges north and south, between the stereo matc
 south edge (disparity in) and the vision fabric on the north edge (results and AXI4-Lite).
 The eight histogram macros (683.1 x 416.54 um each) stand in two rows of four, landscape: the V
 banks as a 2 x 2 cluster west of the middle and the U banks as a 2 x 2 cluster east of it.
-South-row macros are R0 and north-row macros MX, so every read port (dout1) faces the central
-band of logic, and every write port faces a routing channel of 40 um at the die edge, which
-reaches the band through the 60 um gaps inside each cluster. Each read-modify-write pipeline sits
-at the middle of its own cluster. BP stands at the west end in R270, with its read port facing
-east across 60 um of placeable rows that hold its read-data registers, and its write port facing
-a routing channel at the west edge.
+Every read port (dout1) faces the central band of logic: the east bank of each cluster is R0 in
+the south row and MX in the north row, and the west bank is mirrored (MY and R180), so that the
+port-0 side of both banks (din0, wmask0 and addr0[0:1] near the corner, addr0[2:8], csb0, web0
+and clk0 on the edge) faces the gap between them. Each read-modify-write pipeline sits at the
+middle of its own cluster, and its loop from a read-data register in the band runs down that gap
+to the din0 pins on the far edge, instead of around the far side of the west bank. Write ports
+reach the routing channels at the die edge through the gaps. BP stands at the west end in R270,
+with its read port facing east across placeable rows that hold its read-data registers, and its
+write port facing a routing channel at the west edge.
 
 Sizes
 -----
 
-The die width is set by the macro row: 40 um of channel, BP's 416.54 um, the 60 um read gap,
-four macros of 683.1 um, two cluster gaps of 60 um, the middle column and a 40 um east margin.
-The middle column is at least one cluster gap wide, so the row needs at least 3,470 um, and a
-3:1 outline is then at least 1,157 um high. Of that height the two macro rows and their
-channels take 913 um; the rest is the central band. The floorplan script sizes the band in
-6.9 um steps (the global-route tile, so that every macro's top edge sits 0.8 um above a tile
-line) until the cells after the scan swap fill at most 45% of the placeable rows and the voter
-and the DP each fit their stretch of the band at a placement density of 0.45, and then widens
-the middle column to keep 3:1.
+Utilisation is counted as the floorplan command and the sign-off report count it: the area of
+every instance, macros included, over the core. The floorplan script takes the netlist after the
+scan swap (each flop counted as its scan twin, about 6.3 um2 larger) and the nine macros, and
+picks the fewest whole rows whose 3:1 die holds them at 45% or less. With 0.397 mm2 of cells and
+2.561 mm2 of macros that gives 544 rows. The floorplan check holds the figure at the floorplan
+within half a point of 45%, since the outline moves in whole rows and sites, and prints the
+figure with the well taps beside it. The sign-off report counts the final cells, taps and fill,
+so its figure is higher (see the runs table).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - size
+     - reason
    * - die
-     - 3685.86 x 1228.56 um (3.00:1)
+     - 4469.24 x 1489.68 um (3.00:1, 6.66 mm2)
+     - 45% of 2.957 mm2 of instances, 3:1
    * - core
      - die less 5 um on each side
+     -
+   * - south and north channel
+     - 48.5 and 55.6 um from the core edge to the macro
+     - each macro's far edge takes about 40 write-port and addr1[7:8] nets and their slew buffers
    * - central band
-     - 314.86 um
+     - 542.56 um
+     - the rest of the height; every east-west net of the block crosses it
+   * - west channel, BP, read-data rows
+     - 40, 416.54, 60 um
+     - BP's write port, BP turned, its read-data registers
+   * - cluster gap
+     - 60 um
+     - both banks' port-0 nets, about 50 a bank; every micron lengthens the loop
    * - middle column
-     - 275.54 um
-   * - cell area after the scan swap
-     - 0.39 mm2
-   * - utilisation of the placeable core at the floorplan
-     - 25.7%
+     - 969.68 um
+     - the rest of the width; the DP, the intake and the register file
+   * - east strip
+     - 120 um
+     - the east U banks' addr1[2:6] and csb1 on their east edge, with their buffers
 
-Utilisation here is standard-cell area over the placeable core, which is the core less the
-macros, their 5 um halos and the routing-only channels. The plan started from 0.5 mm2 of cells
-at 45%. The first synthesis gives about 0.39 mm2 (34,000 cells), and every east-west net of the
-block, the DP's 64 states among them, has to cross the one band on met1 to met4. At a density of
-0.6 (band 260 um, 34%) global route overflowed 52,727 gcell edges in the DP's stretch, and no
-layer adjustment cured it, so the band was widened until the DP sits at 0.45. Holding 45% would
-need a band of about 204 um and an outline of about 3.15:1. The outline is the chip's slot and
-is kept, so the utilisation stays below the 45% start, and this is listed as an open item. The
-sign-off report's utilisation counts the macros too, and reads about 69%.
+The height above the two macro rows (646.6 um) goes almost all to the band. The band carries
+every east-west net, because the macros block met1 to met4, and the DP's wiring overflowed a
+260 um band on the first floorplan. Each macro's top edge sits 0.8 um above a multiple of the
+6.9 um global-route tile, where such columns routed best, which sets the channels to within a
+tile of 50 um. Width adds no east-west track and lengthens the loop wherever it goes inside a
+cluster, so the cluster gaps stay at the 60 um that their vertical nets need (about 100 nets in
+each half of a gap against some 160 met2 and met4 tracks inside the halos). The spare width goes
+to the middle column, which is placeable over the full height, and to a 120 um strip at the east
+end for the U banks' right-edge address pins, which would otherwise have to route around the
+east bank.
 
 Regions
 -------
 
 The DP and the voter hold three quarters of the cells and are the congestion risks, so cells are
-budgeted by region. The voter sits over the west V column, the DP spreads along the middle of
-the band from the east V column to the west U column with its V read bus and BP writes
-registered once more on the way, and the scanner and packer sit over the east U column. The
-intake sits at the middle of the south edge by its pins, and the register file at the middle of
-the north edge by its pins. The floorplan check holds the band's density in 50 um windows after
-global placement to at most 0.8.
+budgeted by region in the band. The voter sits over the west V column. The DP sits over the east
+V column and the middle column, a stretch that holds it at the placement density (its stretch
+reaches into the west U column only on an outline whose middle column is too narrow). The
+scanner and packer sit over the east U column and the strip. The band over the west U column
+and the windows over each cluster gap stay open for the histogram pipelines. The intake sits at
+the middle of the south edge by its pins, and the register file at the middle of the north edge
+by its pins. Placement spreads cells to a density of 0.30: at 0.45 the DP packed into the middle
+of its stretch and global route overflowed 42 gcell edges there (run 10). The floorplan check
+holds the band's density in 50 um windows after global placement to at most 0.8.
 
 Power, layers and corners
 =========================
@@ -422,3 +441,65 @@ Timing is signed off at ss_100C_1v60 with maximum RC and at ff_n40C_1v95 with mi
 (hold), with 5% on-chip variation on cells and nets and 10% on the typical-only SRAM.
 Uncertainty is 375 ps for setup and 50 ps for hold, and 100 ps more on every path between clk
 and axil_clk for the skew between the two clock ports that the integration notes allow.
+
+Wire estimates and stage margins
+================================
+
+Long nets keep their layers
+---------------------------
+
+The resistance of met1 and met2 is about seven times that of met3 and met4, so the delay of a
+long net depends mostly on which pair carries it. Left free, the router moved much of each long
+net between the two pairs, away from the layers that the global route had priced, and the
+estimate after global route was off by up to a factor of two either way on the worst nets.
+Every signal and clock net whose pins span more than 200 um (half the perimeter of their
+bounding box) is therefore held to met3 and met4 in global routing, in detailed routing and in
+every repair after them; the list is made again after each repair, since a net that a repair
+splits or creates keeps no layers of its own. Pin access still uses met1 and met2. The
+detailed router runs without timing, so that it moves no net between layers by its slack.
+
+Wire RC table
+-------------
+
+The global-route estimate prices each net by its routed length on each layer, and placement by
+one value per micron of estimated length, for signal and clock nets apart. Both are fitted to
+OpenRCX extraction of layouts of this flow and floorplan. Capacitance of each layer is a
+non-negative least-squares fit of the extracted capacitance of every signal net to its lengths
+on the layers. Resistance keeps the kit's ratio between layers, and one factor per corner
+scales it so that the estimated wire delay of the 500 signal nets of largest extracted delay
+matches extraction. Via resistance is priced on both sides and not fitted. The table is then
+frozen and measured on layouts that it was not fitted on (runs/rc_table.rst, runs 11 and 12).
+
+The compared delay is the wire delay of a net: for a net with one driver pin and at least one
+load pin, the largest late delay, over its load pins and over rise and fall, of the timer's
+wire arc from the driver pin to that load pin. This is the net delay of a timing report, and it
+is what the table alone sets; a cell's delay would add the library's error and dilute the
+table's. The estimate is timed on the global-route database, the reference on the same database
+routed in detail, before the ECO, with its OpenRCX SPEF, each in a session of its own with the
+functional constraints, propagated clocks and one corner. The 500 nets of largest estimated
+wire delay are compared, because those are the nets where the estimate's error weighs in a
+repair decision; a net whose pins changed on the way is passed over and the next one taken (an
+antenna diode of the router is not a change). The specification's target is met at a corner when
+estimate over extraction lies within 0.9 to 1.1 on 95% of them, at ss_100C_1v60 (maximum RC)
+and at ff_n40C_1v95 (minimum RC), and when the worst setup and hold slack of the two sessions
+lie within 150 ps.
+
+Stage margins
+-------------
+
+The drift of an endpoint at a stage is its slack at that stage less its slack on the final,
+extracted layout: setup at ss_100C_1v60 and hold at ff_n40C_1v95. The stages are placement,
+the clock tree, global route and detailed route (the routed stage with its own extraction,
+before the ECO). On one layout the statistic of a stage and check is the largest drift over the
+200 worst endpoints of that stage's own report. The margin is the largest statistic over two or
+three source layouts of this flow and floorplan, plus a guard equal to the largest change of
+that statistic between them, rounded up to 10 ps. A margin taken from one layout's maximum is
+exceeded on the next alike layout about half the time, and the guard covers that spread.
+
+Each stage repairs to its own margin from flow/stage_margins.tcl: setup at placement, setup and
+hold after the clock tree and after global route, and setup and hold in the ECO rounds on the
+routed layout (the detailed-route margins). Hold is not repaired at placement, where clocks are
+still ideal; that row is measured and recorded only. The sign-off run is built with the table
+and confirms it, which means that its own statistic lies within the margin on every row, and a
+source layout cannot confirm its own table. A row that misses is recorded, the table is set
+again with that layout among its sources, and the run is made again (runs/stage_margins.rst).

@@ -31,6 +31,9 @@ FLOORPLAN_DIE ?=
 # Nets whose pins span more than this many um are held to met3 and met4 in routing
 LONG_NET_LENGTH ?= 200
 
+# Target density of global placement
+PLACE_DENSITY ?= 0.30
+
 # Global-route capacity kept back on each layer for the detailed router's pin access
 GRT_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
 
@@ -49,7 +52,7 @@ LAYOUT_SETTINGS = \
     MIN_CLK_ROUTING_LAYER=met3 \
     TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
     SCAN_CHAINS=8 \
-    PLACE_DENSITY=0.30 \
+    PLACE_DENSITY=$(PLACE_DENSITY) \
     BAND_DENSITY_MAX=0.80 \
     SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4 \
     CTS_MAX_SKEW=0.25 \
