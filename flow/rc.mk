@@ -152,20 +152,22 @@ $(foreach layout,$(RC_ALL_LAYOUTS),\
 # Fit, on every layout of RC_FIT_LAYOUTS together. Capacitance comes from the length probes and
 # the extraction at each corner. Resistance comes from net delays of a trial table: once as it
 # is and once with one kind of wire resistance at a millionth, since a value of 0 would leave
-# the earlier one in place. The layouts used the table that flow/layer_rc.tcl holds inline or
-# sources, or the candidate given.
+# the earlier one in place. The layers' resistance is cut in two steps, first the thin layers'
+# and then all of it, so that the thin layers and the others get a factor each. The layouts used
+# the table that flow/layer_rc.tcl holds inline or sources, or the candidate given.
 RC_TRIAL := $(RC_FIT_DIR)/trial.tcl
 RC_FITS := $(RC_FIT_DIR)/fits.json
 RC_INLINE_TABLE = $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl)
 RC_BASIS = $(or $(RC_ESTIMATE_TABLE),$(RC_INLINE_TABLE),flow/layer_rc_fitted.tcl)
-RC_FIT_TRIALS := grt grt_wire0 place place_signal0 place_clock0
+RC_FIT_TRIALS := grt grt_thin0 grt_wire0 place place_signal0 place_clock0
 rc_trial_variables = $(if $(filter grt_wire0,$(1)),RC_LAYER_R_SCALE=1e-6) \
+    $(if $(filter grt_thin0,$(1)),RC_THIN_R_SCALE=1e-6 RC_THIN_LAYERS='$(RC_THIN_LAYERS)') \
     $(if $(filter place_signal0,$(1)),RC_SIGNAL_R_SCALE=1e-6) $(if $(filter place_clock0,$(1)),RC_CLOCK_R_SCALE=1e-6)
 rc_trial_parasitics = $(if $(filter grt%,$(1)),global_routing,placement)
 
 $(RC_FIT_DIR)/layouts.sha256: $(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/layout.id) FORCE
 	$(call content_stamp,$@,$(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/layout.sha256),\
-	    $(RC_FIT_LAYOUTS) $(RC_CORNER_RULES) $(RC_LAYERS))
+	    $(RC_FIT_LAYOUTS) $(RC_CORNER_RULES) $(RC_LAYERS) thin $(RC_THIN_LAYERS))
 
 $(RC_TRIAL): $(RC_FIT_DIR)/layouts.sha256 $(RC_BASIS) flow/rc_fit.py flow/rc_tables.py \
     $(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/probes/probes.tsv \
@@ -192,7 +194,8 @@ rc-fit: $(RC_FIT_INPUTS)
 	@mkdir -p $(dir $(RC_FITTED) $(RC_FIT_REPORT))
 	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_FITS) $(foreach layout,$(RC_FIT_LAYOUTS),\
 	    --layout $(call rc_id,$(layout)) '$(call rc_fit_dir,$(layout))/nets_{kind}_{corner}.tsv' \
-	    '$(call rc_dir,$(layout))/nets_routed_{corner}.tsv') --delay-nets $(RC_WORST_NETS) --commit '$(RC_COMMIT)' \
+	    '$(call rc_dir,$(layout))/nets_routed_{corner}.tsv') --thin-layers '$(RC_THIN_LAYERS)' \
+	    --delay-nets $(RC_WORST_NETS) --commit '$(RC_COMMIT)' \
 	    --tcl $(RC_FITTED) --csv $(RC_FIT_REPORT).csv --rst $(RC_FIT_REPORT).rst
 
 # Correlation of LAYOUT_DIR after global route with its routed layout before the ECO, at the

@@ -275,10 +275,55 @@ def fit_factor(nets, trial, base, target):
                     "median": float(np.median(ratio))}
 
 
-def fit_resistance(corner, layouts, count):
-    """Factors on the layers' resistance after global route and on the signal and clock wire at
-    placement, each from the nets of largest extracted wire delay of every layout."""
-    delays = {kind: {} for kind in ("grt", "grt_wire0", "place", "place_signal0", "place_clock0")}
+def ratio_stats(ratio):
+    if not len(ratio):
+        return {"nets": 0, "within_10": None, "median": None}
+    return {"nets": len(ratio), "within_10": float(np.mean(np.abs(ratio - 1) <= 0.10)),
+            "median": float(np.median(ratio))}
+
+
+def fit_layer_factors(nets, trial, thin0, base, target, groups):
+    """A factor on the thin layers' resistance and one on the others', from the wire delay of the
+    nets with the trial table, with the thin layers' resistance at a millionth, and with all of it
+    at a millionth, by non-negative least squares of the relative error. Once capacitance is fixed
+    a net's delay is base + f_thin * A + f_thick * B, A being what the thin layers add at the trial
+    values and B what the others add. Each net is judged with the group that adds more of its delay
+    at the fitted factors, and one factor on all layers is fitted beside for comparison."""
+    goal = np.array([target[net] for net in nets])
+    offset = np.array([base[net] for net in nets]) / goal
+    slopes = {"thin": np.array([trial[net] - thin0[net] for net in nets]) / goal,
+              "thick": np.array([thin0[net] - base[net] for net in nets]) / goal}
+    for name, slope in slopes.items():
+        if np.abs(slope).max() < 1e-6:
+            raise FitError(f"the wire delays of the worst nets do not depend on the {' '.join(groups[name])} "
+                           "resistance")
+    matrix = np.column_stack([slopes["thin"], slopes["thick"]])
+    values = nnls(matrix, 1 - offset)
+    factors = {"thin": float(values[0]), "thick": float(values[1])}
+    for name, factor in factors.items():
+        if not factor > 0:
+            free = np.linalg.lstsq(matrix, 1 - offset, rcond=None)[0]
+            raise FitError(f"the {' '.join(groups[name])} resistance factor comes out at {factor:.4g} "
+                           f"(unbounded fit {free[0]:.4g} and {free[1]:.4g})")
+    ratio = offset + matrix @ values
+    thin_nets = factors["thin"] * slopes["thin"] >= factors["thick"] * slopes["thick"]
+
+    both = slopes["thin"] + slopes["thick"]
+    single = float(np.sum(both * (1 - offset)) / np.sum(both * both))
+    single_ratio = offset + single * both
+    stats = {"thin": ratio_stats(ratio[thin_nets]), "thick": ratio_stats(ratio[~thin_nets])}
+    comparison = {"one_factor": single,
+                  "two": {"thin": stats["thin"], "thick": stats["thick"], "all": ratio_stats(ratio)},
+                  "one": {"thin": ratio_stats(single_ratio[thin_nets]),
+                          "thick": ratio_stats(single_ratio[~thin_nets]), "all": ratio_stats(single_ratio)}}
+    return factors, stats, comparison
+
+
+def fit_resistance(corner, layouts, count, groups):
+    """Factors on the thin and the other layers' resistance after global route and on the signal
+    and clock wire at placement, each from the nets of largest extracted wire delay of every
+    layout."""
+    delays = {kind: {} for kind in ("grt", "grt_thin0", "grt_wire0", "place", "place_signal0", "place_clock0")}
     routed, clock, layout_of = {}, {}, {}
     for layout in layouts:
         extracted = read_net_delays(layout["extracted"].format(corner=corner))
@@ -308,14 +353,17 @@ def fit_resistance(corner, layouts, count):
     if len(clock_worst) < CLOCK_NETS_MIN:
         raise FitError(f"{corner}: only {len(clock_worst)} clock nets are alike in estimate and extraction")
 
-    factors, stats = {}, {}
-    for name, nets, trial, base in (("layer", signal_worst, "grt", "grt_wire0"),
-                                    ("signal", signal_worst, "place", "place_signal0"),
+    try:
+        factors, stats, comparison = fit_layer_factors(signal_worst, delays["grt"], delays["grt_thin0"],
+                                                       delays["grt_wire0"], routed, groups)
+    except FitError as error:
+        raise FitError(f"{corner}: {error}") from None
+    for name, nets, trial, base in (("signal", signal_worst, "place", "place_signal0"),
                                     ("clock", clock_worst, "place", "place_clock0")):
         factors[name], stats[name] = fit_factor(nets, delays[trial], delays[base], routed)
         if factors[name] is None and name != "clock":
             raise FitError(f"{corner}: the {name} wire delays do not depend on the {name} resistance")
-    return factors, stats
+    return factors, stats, comparison
 
 
 def write_tcl(path, layer_rc, wire_rc, header):
@@ -338,8 +386,17 @@ def write_tcl(path, layer_rc, wire_rc, header):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def percent(share):
+    return "" if share is None else f"{share * 100:.1f}%"
+
+
+def ratio_text(value):
+    return "" if value is None else f"{value:.3f}"
+
+
 def write_reports(csv_path, rst_path, saved, table, wires, header):
-    corner_rules, layers = saved["corner_rules"], saved["layers"]
+    corner_rules, layers, groups = saved["corner_rules"], saved["layers"], saved["groups"]
+    thin, thick = "/".join(groups["thin"]), "/".join(groups["thick"])
     basis, basis_wires = saved["basis"], saved["basis_wire"]
     label = " ".join(f"{layout['id']}" for layout in saved["layouts"])
     with open(csv_path, "w", newline="") as handle:
@@ -366,10 +423,16 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         "After global route the estimate prices a net by its routed length on each layer. The capacitance",
         "of each layer is a non-negative least-squares fit of every signal net's extracted capacitance",
         "(ground, fringe and coupling) to those lengths, over the nets of all layouts. Resistance keeps the",
-        "ratio between layers of the table before, and one factor per corner scales it so that the",
-        f"estimated wire delay of the {saved['delay_nets']} signal nets of largest extracted wire delay of",
-        "each layout matches extraction in the least-squares sense, by relative error. Via resistance is",
-        "priced on both sides and is not fitted.")
+        f"ratio between the layers of the table before within each of two groups, {thin} and {thick}, and",
+        "each group takes a factor per corner. The two factors are fitted together, by non-negative least",
+        f"squares of the relative error, so that the estimated wire delay of the {saved['delay_nets']} signal",
+        "nets of largest extracted wire delay of each layout matches extraction. Via resistance is priced",
+        "on both sides and is not fitted.")
+    lines += paragraph(
+        "The groups take a factor each because a single factor on all layers prices the nets that run",
+        f"mostly on {thin} differently from those that run mostly on {thick}, as the comparison under",
+        f"each corner shows. A net counts with {thin} when the resistance of those layers adds more of its",
+        f"estimated wire delay at the fitted factors than that of {thick}.")
     lines += paragraph(
         "At placement the estimate prices a net by one value per micron of its estimated length. Clock",
         "nets, found in the timer as the nets that the clock network drives, are fitted apart from signal",
@@ -407,15 +470,30 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         lines += rst_table(["fit", "layout", "nets", "within 10%", "RMS error"], rows)
 
         rows = []
-        for kind in ("layer", "signal", "clock"):
+        for kind in ("thin", "thick", "signal", "clock"):
             factor, stats = fit["factors"][kind], fit["factor_stats"][kind]
+            name = "/".join(groups[kind]) if kind in groups else kind
             if factor is None:
-                rows.append([kind, "not fitted", "", "", ""])
+                rows.append([name, "not fitted", "", "", ""])
             else:
-                rows.append([kind, f"{factor:.3f}", f"{stats['nets']:,}", f"{stats['within_10'] * 100:.1f}%",
-                             f"{stats['median']:.3f}"])
-        lines += paragraph("Resistance factors, with the wire delay of the nets that set them:")
+                rows.append([name, f"{factor:.3f}", f"{stats['nets']:,}", percent(stats["within_10"]),
+                             ratio_text(stats["median"])])
+        lines += paragraph("Resistance factors, with the wire delay of the nets that set them. Both layer",
+                           "factors are set by all of those nets together, and each is shown on the nets that",
+                           "run mostly on its layers:")
         lines += rst_table(["wire", "factor", "nets", "within 10%", "median ratio"], rows)
+
+        comparison = fit["layer_comparison"]
+        rows = []
+        for kind, what in (("thin", f"mostly {'/'.join(groups['thin'])}"),
+                           ("thick", f"mostly {'/'.join(groups['thick'])}"), ("all", "all")):
+            two, one = comparison["two"][kind], comparison["one"][kind]
+            rows.append([what, f"{two['nets']:,}", percent(two["within_10"]), ratio_text(two["median"]),
+                         percent(one["within_10"]), ratio_text(one["median"])])
+        lines += paragraph(f"The same nets with one factor on all layers ({comparison['one_factor']:.3f}) in",
+                           "place of the two:")
+        lines += rst_table(["nets", "count", "within 10%, two factors", "median ratio, two factors",
+                            "within 10%, one factor", "median ratio, one factor"], rows)
         if fit["factors"]["clock"] is None:
             lines += paragraph("The estimate's clock net delays do not depend on the clock wire resistance, so",
                                "the clock wire keeps the resistance that the trial started from.")
@@ -486,10 +564,19 @@ def resistance_step(args):
              for rules, layer_values in saved["trial"].items()}
     wires = {rules: {kind: tuple(values) for kind, values in kinds.items()}
              for rules, kinds in saved["trial_wire"].items()}
+    thin = args.thin_layers.split()
+    if not thin or not set(thin) < set(saved["layers"]):
+        raise FitError(f"--thin-layers '{args.thin_layers}' must be some of the layers {' '.join(saved['layers'])}, "
+                       "not all")
+    table_layers = list(next(iter(table.values())))
+    groups = {"thin": thin, "thick": [layer for layer in table_layers if layer not in thin]}
+    saved["groups"] = groups
     for fit in saved["fits"]:
         rules = corner_rules[fit["corner"]]
-        fit["factors"], fit["factor_stats"] = fit_resistance(fit["corner"], layouts, args.delay_nets)
-        table[rules] = {layer: (r * fit["factors"]["layer"], c) for layer, (r, c) in table[rules].items()}
+        fit["factors"], fit["factor_stats"], fit["layer_comparison"] = fit_resistance(
+            fit["corner"], layouts, args.delay_nets, groups)
+        table[rules] = {layer: (r * fit["factors"]["thin" if layer in thin else "thick"], c)
+                        for layer, (r, c) in table[rules].items()}
         for kind in WIRES:
             factor = fit["factors"][kind] or 1.0
             resistance, capacitance = wires[rules][kind]
@@ -505,7 +592,7 @@ def resistance_step(args):
         values = " ".join(f"{layer} {r * 1e3:.4f}/{c * 1e3:.4f}" for layer, (r, c) in table[rules].items())
         values += " " + " ".join(f"{kind} {wires[rules][kind][0] * 1e3:.4f}/{wires[rules][kind][1] * 1e3:.4f}"
                                  for kind in WIRES)
-        factors = " ".join(f"{kind} {'-' if value is None else f'{value:.3f}'}"
+        factors = " ".join(f"{'/'.join(groups.get(kind, [kind]))} {'-' if value is None else f'{value:.3f}'}"
                            for kind, value in fit["factors"].items())
         print(f"rc_fit: {fit['corner']} ohm/fF per um {values}; resistance factors {factors}")
 
@@ -528,6 +615,8 @@ def main():
     res.add_argument("--layout", nargs=3, action="append", required=True, metavar=("ID", "DELAYS", "EXTRACTED"),
                      help="layout id, its trial net delays with {kind} and {corner} in the name, and its "
                           "extracted net delays with {corner} in the name")
+    res.add_argument("--thin-layers", required=True,
+                     help="layers whose resistance takes a factor of its own, apart from the other layers'")
     res.add_argument("--delay-nets", type=int, required=True, help="nets of each layout that set a factor")
     res.add_argument("--commit", required=True)
     res.add_argument("--tcl", required=True)

@@ -19,17 +19,32 @@ proc env_or {name default} {
 }
 
 # A table in place of the fitted one, for a trial or a candidate. Each kind of wire resistance
-# can be scaled apart, so that the fit can tell what each one adds to a net's delay. A scale of 0
-# would leave the earlier value in place, so the fit scales by a millionth instead.
+# can be scaled apart, and the thin layers apart from the others, so that the fit can tell what
+# each one adds to a net's delay. A scale of 0 would leave the earlier value in place, so the fit
+# scales by a millionth instead.
 set table [env_or RC_TABLE ""]
 if {$table ne ""} {
   unset -nocomplain layer_rc wire_rc
   source $table
   set rules $::env(RC_RULES)
   set layer_scale [env_or RC_LAYER_R_SCALE 1]
+  set thin_scale [env_or RC_THIN_R_SCALE 1]
+  set thin_layers [env_or RC_THIN_LAYERS ""]
+  if {$thin_scale != 1 && $thin_layers eq ""} {
+    error "rc_timing: RC_THIN_R_SCALE needs RC_THIN_LAYERS"
+  }
+  foreach layer $thin_layers {
+    if {![dict exists $layer_rc $rules $layer]} {
+      error "rc_timing: thin layer $layer is not in the $rules rules of $table"
+    }
+  }
   dict for {layer values} [dict get $layer_rc $rules] {
     lassign $values resistance capacitance
-    set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $layer_scale}] \
+    set scale $layer_scale
+    if {$layer in $thin_layers} {
+      set scale [expr {$scale * $thin_scale}]
+    }
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
       -capacitance $capacitance
   }
   if {[info exists wire_rc]} {
@@ -40,7 +55,8 @@ if {$table ne ""} {
         -capacitance $capacitance
     }
   }
-  puts "rc_timing: $rules rules of $table"
+  puts "rc_timing: $rules rules of $table, layer resistance times $layer_scale,\
+    thin layers ($thin_layers) times $thin_scale more"
 }
 
 set parasitics $::env(RC_PARASITICS)
