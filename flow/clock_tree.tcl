@@ -71,7 +71,7 @@ report_worst_slack -min
 report_tns
 
 # Repair to the clock-tree stage's margins
-source [file join $flow_dir stage_margins.tcl]
+source $::env(STAGE_MARGINS)
 repair_design
 repair_timing -setup -setup_margin $stage_margin(cts,setup)
 unset_dont_use $::env(HOLD_CELLS)

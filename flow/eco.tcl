@@ -39,7 +39,7 @@ foreach corner $lib_corners rules {max min} {
 }
 
 # The routed stage's margins: what extraction after these rounds may still take off
-source [file join $flow_dir stage_margins.tcl]
+source $::env(STAGE_MARGINS)
 set setup_margin $stage_margin(drt,setup)
 set hold_margin $stage_margin(drt,hold)
 

@@ -33,7 +33,7 @@ report_worst_slack -min
 report_tns
 
 # Timing repair on the global routes, to the global-route stage's margins
-source [file join $flow_dir stage_margins.tcl]
+source $::env(STAGE_MARGINS)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $stage_margin(grt,setup)

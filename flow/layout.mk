@@ -22,8 +22,9 @@ RCX_RULES := $(foreach rules,min nom max,$(RCX_RULES_DIR)/rules.openrcx.sky130A.
 # Wire estimates, with the table fitted to the block's extraction
 LAYER_RC := flow/layer_rc.tcl flow/layer_rc_fitted.tcl
 
-# Setup and hold margin of each stage, from the drift to extraction on earlier layouts
-STAGE_MARGINS := flow/stage_margins.tcl
+# Setup and hold margin of each stage, from the drift to extraction on earlier layouts; another
+# table may be given for a trial
+STAGE_MARGINS ?= flow/stage_margins.tcl
 
 # An earlier outline, rebuilt with this flow: its die width and height in um
 FLOORPLAN_DIE ?=
@@ -83,7 +84,7 @@ LAYOUT_FILES = \
 
 LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)" \
     HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)" CTS_HOOK=$(LAYOUT_CTS_HOOK) \
-    ROUTE_HOOK=$(LAYOUT_ROUTE_HOOK)
+    ROUTE_HOOK=$(LAYOUT_ROUTE_HOOK) STAGE_MARGINS=$(STAGE_MARGINS)
 
 # Stage: database name, inputs, script and settings of its own. A stage reruns when the hash of its scripts, its
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.

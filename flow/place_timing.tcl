@@ -11,7 +11,7 @@ report_worst_slack -max
 report_tns
 
 # Setup to the placement stage's margin, the drift that extraction may still take off
-source [file join $flow_dir stage_margins.tcl]
+source $::env(STAGE_MARGINS)
 repair_design
 repair_timing -setup -setup_margin $stage_margin(place,setup)
 legalize
