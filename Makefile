@@ -111,7 +111,8 @@ signoff:
 signoff-run: layout-final
 	$(SIGNOFF) -j $(SIGNOFF_THREADS)
 
-signoff-own: check-reset check-latency check-scan check-equiv layout-clocks rc-correlate stage-margins-check
+signoff-own: check-reset check-latency check-scan check-equiv layout-check power-sources-check layout-clocks \
+    rc-correlate stage-margins-check
 
 # Continuous integration: function, the flow through placement, its proof and its checks
 .PHONY: ci ci-steps
@@ -119,7 +120,7 @@ signoff-own: check-reset check-latency check-scan check-equiv layout-clocks rc-c
 ci:
 	$(MAKE) CHECK_LAYOUT_STAGE=7_repair ci-steps
 
-ci-steps: model-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails \
+ci-steps: model-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails power-sources-check \
     signoff-early check-reset check-latency check-scan check-equiv check-own-fails
 
 FORCE:

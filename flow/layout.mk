@@ -181,12 +181,16 @@ layout-check: $(LAYOUT_DIR)/4_scan.odb $(LAYOUT_DIR)/6_stitch.odb $(LAYOUT_DIR)/
 	$(call layout_check,$(LAYOUT_DIR)/6_stitch.def,placed)
 	$(call layout_check,$(LAYOUT_DIR)/7_repair.def,repaired)
 
-# The check must fail on a layout that breaks the floorplan: BP turned the other way
+# The check must fail on a layout that breaks the floorplan (BP turned the other way) and on
+# a utilisation target that the outline does not hold
 layout-check-fails: $(LAYOUT_DIR)/6_stitch.odb
 	sed -E '/^ *- u_bp\.u_macro /s/\) E ;/) W ;/' $(LAYOUT_DIR)/6_stitch.def > $(LAYOUT_DIR)/check_bad.def
 	grep -q 'u_bp\.u_macro .*) W ;' $(LAYOUT_DIR)/check_bad.def
 	! $(call layout_check,$(LAYOUT_DIR)/check_bad.def,placed) > $(LAYOUT_DIR)/check_bad.log 2>&1
 	grep FAIL $(LAYOUT_DIR)/check_bad.log
+	! env $(LAYOUT_SETTINGS) CORE_UTILIZATION=35 $(LAYOUT_FILES) CHECK_DEF=$(LAYOUT_DIR)/4_scan.def \
+	    CHECK_STAGE=floorplan $(LAYOUT_OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_bad_util.log 2>&1
+	grep 'FAIL  utilisation .* within 0.5 of the target' $(LAYOUT_DIR)/check_bad_util.log
 
 # Steps after routing rerun on the content of their inputs, as the stages do
 define layout_step_stamp

@@ -102,3 +102,21 @@ halos and the channels).
      - none
      - 0
      - 0.512 mm2 placed, 69.4% with macros, 25.7% of the placeable core at the floorplan
+   * - 10 45% outline, three layouts (lay45a to lay45c)
+     - ea51148 to 1d5f268
+     - extraction (lay45c)
+     - +1.207 ns
+     - 0
+     - +0.102 ns
+     - none over capacity (lay45b, lay45c)
+     - 0 (router)
+     - 0.397 mm2 after the scan swap, 44.91% with macros at the floorplan
+   * - 11 router layer moves, long nets held to met3/met4
+     - 1d5f268
+     - detailed route (trials), extraction (lay45c)
+     - as run 10
+     -
+     -
+     - none over capacity
+     - 0 (router)
+     - 4,885 nets held
