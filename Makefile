@@ -109,7 +109,7 @@ signoff:
 	$(MAKE) -k CHECK_LAYOUT_STAGE=final signoff-run signoff-own
 
 signoff-run: layout-final
-	$(SIGNOFF) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) --record
 
 signoff-own: check-reset check-latency check-scan check-equiv layout-check power-sources-check layout-clocks \
     rc-correlate stage-margins-check

@@ -1,9 +1,17 @@
-run,stage,check,corner,endpoints,drift_mean_ns,drift_p95_ns,drift_max_ns,worst_endpoint,margin_ns
-layout e34d79dd (measured at 1c0d376),place,setup,ss_100C_1v60,200,0.3105,0.6244,1.0237,u_dp.moved[0][16]$_DFFE_PP_/D,1.030
-layout e34d79dd (measured at 1c0d376),place,hold,ff_n40C_1v95,200,0.0256,0.1049,0.1491,u_seq.frame_vote_min[5]$_SDFFE_PP0P_/D,0.150
-layout e34d79dd (measured at 1c0d376),cts,setup,ss_100C_1v60,200,0.2301,0.5468,0.8600,u_dp.moved[17][17]$_DFFE_PP_/D,0.860
-layout e34d79dd (measured at 1c0d376),cts,hold,ff_n40C_1v95,200,-0.0107,0.0525,0.1000,u_seq.frame_obst_min[4]$_SDFFE_PP0P_/D,0.100
-layout e34d79dd (measured at 1c0d376),grt,setup,ss_100C_1v60,200,-0.1432,0.0178,0.4082,u_cg_dp.u_gate/GATE,0.410
-layout e34d79dd (measured at 1c0d376),grt,hold,ff_n40C_1v95,200,0.0019,0.0353,0.0436,u_intake.in_last$_SDFF_PP0_/D,0.050
-layout e34d79dd (measured at 1c0d376),drt,setup,ss_100C_1v60,200,-0.0989,0.0658,0.4933,u_cg_dp.u_gate/GATE,0.500
-layout e34d79dd (measured at 1c0d376),drt,hold,ff_n40C_1v95,200,0.0150,0.0526,0.0574,u_seq.frame_prior_weight[3]$_SDFFE_PP0P_/D,0.060
+layout,folder,measured_at,stage,check,corner,endpoints,drift_mean_ns,drift_p95_ns,drift_max_ns,worst_endpoint,guard_ns,margin_ns
+59863571,build/lay45f,8c6ea09,place,setup,ss_100C_1v60,200,0.0709,0.1847,0.3155,u_dp.cost[14][13]$_DFFE_PP_/D,0.2992,0.620
+dda68b35,build/lay45g,8c6ea09,place,setup,ss_100C_1v60,200,-2.3162,-0.1785,0.0163,u_dp.moved[46][16]$_DFFE_PP_/D,0.2992,0.620
+59863571,build/lay45f,8c6ea09,place,hold,ff_n40C_1v95,200,0.0021,0.0664,0.1200,u_vhist.u_bank3.rd_data[9]$_DFFE_PP_/SCD,0.0500,0.170
+dda68b35,build/lay45g,8c6ea09,place,hold,ff_n40C_1v95,200,-0.0110,0.0597,0.0700,u_regs.held_data[1]$_SDFFE_PP0P_/D,0.0500,0.170
+59863571,build/lay45f,8c6ea09,cts,setup,ss_100C_1v60,200,-0.1799,-0.0385,0.1237,u_dp.cost[14][13]$_DFFE_PP_/D,0.4126,0.950
+dda68b35,build/lay45g,8c6ea09,cts,setup,ss_100C_1v60,200,0.0905,0.3458,0.5363,u_dp.moved[54][16]$_DFFE_PP_/D,0.4126,0.950
+59863571,build/lay45f,8c6ea09,cts,hold,ff_n40C_1v95,200,-0.0282,0.0248,0.0512,u_seq.frame_move_cost[6]$_SDFFE_PP0P_/D,0.0238,0.080
+dda68b35,build/lay45g,8c6ea09,cts,hold,ff_n40C_1v95,200,-0.0619,0.0187,0.0274,u_regs.held_data[1]$_SDFFE_PP0P_/D,0.0238,0.080
+59863571,build/lay45f,8c6ea09,grt,setup,ss_100C_1v60,200,-0.0448,0.0172,0.1229,m_res_tdata[0],0.0256,0.180
+dda68b35,build/lay45g,8c6ea09,grt,setup,ss_100C_1v60,200,-0.0072,0.1354,0.1485,u_packer.queue[1][7]$_DFFE_PP_/D,0.0256,0.180
+59863571,build/lay45f,8c6ea09,grt,hold,ff_n40C_1v95,200,-0.0044,0.0214,0.0670,u_dp.bp_wr_addr[8]$_SDFF_PP0_/SCD,0.0532,0.130
+dda68b35,build/lay45g,8c6ea09,grt,hold,ff_n40C_1v95,200,-0.0321,0.0088,0.0138,u_regs.cfg_vote_min[7]$_SDFFE_PP0P_/D,0.0532,0.130
+59863571,build/lay45f,8c6ea09,drt,setup,ss_100C_1v60,200,-0.0903,0.0310,0.0499,m_res_tlast,0.0080,0.070
+dda68b35,build/lay45g,8c6ea09,drt,setup,ss_100C_1v60,200,-0.0636,0.0130,0.0579,u_dp.moved[37][17]$_DFFE_PP_/D,0.0080,0.070
+59863571,build/lay45f,8c6ea09,drt,hold,ff_n40C_1v95,200,0.0044,0.0158,0.0459,u_seq.frame_move_cost[6]$_SDFFE_PP0P_/D,0.0280,0.080
+dda68b35,build/lay45g,8c6ea09,drt,hold,ff_n40C_1v95,200,-0.0422,0.0149,0.0179,u_regs.clockgate$_25/GATE,0.0280,0.080
