@@ -432,6 +432,29 @@ What follows from vdisp's own layout does not.
 RC table on two floorplans
 ==========================
 
-vdisp's first table was fitted on a layout of the first outline (Run 06), and the table in use
-on a layout of the 45% outline (layout 916126c6). The figures of the table on the two
-floorplans are in run records 12 and 13 and in the README's targets and results.
+vdisp's frozen table was fitted on one layout of the 45% outline (2a534064, with every long net
+held to met3/met4) and measured with make rc-correlate on layouts that it was not fitted on
+(run 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - within 10%, ss / ff
+     - median ratio, ss / ff
+     - worst slack apart, setup / hold
+   * - 45% outline, this flow (build/lay45f)
+     - 23.2% / 18.4%
+     - 1.212 / 1.247
+     - -84 / 0 ps
+   * - first outline, first release's flow (run 09's layout)
+     - 28.6% / 31.0%
+     - 0.898 / 0.929
+     - -1,016 / -56 ps
+
+The sign-off run's own figures are in the README. On the first outline the share within 10% is
+alike, but the worst setup path is estimated a nanosecond low, because that layout's router
+moved long nets between met1/met2 and met3/met4 freely. The table therefore carries only to a
+layout routed under the same long-net rule, and it does not carry to another block: a new block
+refits it on its own extraction with make rc-fit, on a layout of its own flow and floorplan,
+and measures it on another. The first outline could not be rebuilt with this flow (run 10).
