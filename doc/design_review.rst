@@ -140,7 +140,7 @@ or one of the project's own scripts.
        instance, macros included, over the core, at the floorplan, on the netlist after the scan
        swap. R11 is withdrawn.
      - sign-off's goals die_area_um2 (6.40 to 6.85 mm2) and die_aspect (2.95 to 3.05); the
-       floorplan check (``make layout-check``)
+       floorplan check (``make layout-check``); runs 10 and 14
    * - T2
      - A margin table set from the largest drift of one layout is exceeded on the next layout
        of the same flow about half the time for each row. The first table was exceeded on all
@@ -150,16 +150,18 @@ or one of the project's own scripts.
        equal to that row's largest change between them. Each stage repairs to its own margin,
        and the sign-off run confirms the table.
      - the margin check (``make stage-margins-check``) on the sign-off run, with a run record of
-       each round
+       each round (runs 13 and 14)
    * - T3
      - An RC table fitted on one floorplan does not carry over to another. The only transfer
        measured, the table of run 06 on the release layout, left 19% of the worst nets within
        10% and the worst setup slack 284 ps apart (run 08).
      - serious
-     - The router and the estimate use the same layers, clock wire is fitted apart from signal
-       wire, and the table is frozen and then measured on the first outline, on the 45%
-       outline and on the sign-off run.
-     - ``make rc-correlate`` on both layouts and on the sign-off run
+     - The router and the estimate use the same layers (long nets held to met3/met4), clock
+       wire is fitted apart from signal wire, and the table is frozen and then measured on the
+       first outline (the first release's layout, since the first outline does not route with
+       this flow), on a 45% layout and on the sign-off run. The 95% target is still missed and
+       stands in signoff/pending.
+     - ``make rc-correlate`` on both layouts and on the sign-off run (runs 12 and 14)
    * - T4
      - The IR figure of the first release (run 09) took the met5 pin straps as sources along
        their whole length, not at their ends. Fed at both ends only, a 1.6 um strap at 27.2 um
@@ -167,7 +169,7 @@ or one of the project's own scripts.
      - minor
      - Sign-off puts its power sources at the west and east end of every met5 strap, and the
        integration notes say that the chip feeds them there.
-     - sign-off's ir check with those sources
+     - sign-off's ir check with those sources (run 14)
    * - T5
      - Utilisation before the scan swap, after it and at sign-off are three different figures.
        Synthesis area is 6.26 um2 a flop smaller than after the swap, and sign-off counts the
@@ -184,7 +186,7 @@ or one of the project's own scripts.
      - minor
      - Spare width goes only where the congestion map shows demand. The west bank of each
        cluster is mirrored so that its port-0 pins face the cluster gap.
-     - the loop's worst paths at placement; sign-off setup slack
+     - the loop's worst paths (run 10); sign-off setup slack (run 14)
    * - T7
      - Some address pins of each read port face away from the band: addr1[2:6] on the right
        edge and addr1[7:8] on the far edge, each with a buffer for the 0.04 ns slew limit. That
@@ -192,4 +194,4 @@ or one of the project's own scripts.
      - minor
      - These nets are counted in the gap and channel budgets, and the east U banks get a strip
        at the die's east end.
-     - global-route overflow; sign-off's electrical check
+     - global-route overflow (run 10); sign-off's electrical check (run 14)
