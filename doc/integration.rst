@@ -7,10 +7,10 @@ fabric on its north edge. This page gives what the chip level must provide and w
 from the block. Port behaviour is in the interface specification, and the block's own floorplan,
 grid and corners are in the design specification.
 
-Every figure names the run that made it. Run 09 is the sign-off of the release layout on the
-3:1 outline of 3,685.86 x 1,228.56 um. The block is being laid out again on a larger outline of
-about 4,450 x 1,490 um, so the outline, the pin positions, the grid, the clock insertion delays,
-the IR figure and the views will all change with the next sign-off run.
+Every figure names the run that made it. Run 14 is ``make signoff`` from a clean checkout at
+commit 5863fbd, which runs the flow from the committed files to GDS on the 45% outline, the
+sign-off command on the routed block and the project's own checks on it. The sign-off command's
+verdict on run 14 is SIGNOFF FAIL, because its LVS step did not run (see What was run).
 
 Outline and pins
 ================
@@ -22,23 +22,28 @@ Outline and pins
      - value
      - run
    * - die
-     - 3,685.86 x 1,228.56 um, origin at the south-west corner
-     - 09
+     - 4,469.24 x 1,489.68 um (6.658 mm2, 3.00:1), origin at the south-west corner
+     - 14
    * - core (rows)
-     - die less 5 um on each side
-     - 09
-   * - outline goal of the specification for the next layout
-     - die 6.40 to 6.85 mm2, width over height 2.95 to 3.05, from a starting utilisation of 45%
-       counted over every instance, macros included
-     -
+     - 4,458.78 x 1,476.96 um from (5.06, 5.44) um, 543 rows, so the die reaches 5.06 um
+       beyond the rows on the west, 5.40 um on the east, 5.44 um on the south and 7.28 um on
+       the north
+     - 14
+   * - outline goals of the specification
+     - die 6.40 to 6.85 mm2 and width over height 2.95 to 3.05, both met. Utilisation at the
+       floorplan is 44.91%, counted over every instance, macros included
+     - 14
    * - signal pins
      - met2, 0.14 um wide and 0.485 um deep, at the die edge
-     - 09
+     - 14
    * - supply pins
      - met5, see Supplies
-     - 09
+     - 14
 
-The pins of each interface sit together near the middle of their edge:
+The floorplan asks for a 5 um margin. The rows start on the site and row grid just inside it
+and end with the last whole row, which gives the uneven margins. The signal pins lie over the
+middle column, between the V and U bank clusters (x from 1,948 to 2,918 um), on the north and
+south edges:
 
 .. list-table::
    :header-rows: 1
@@ -47,40 +52,41 @@ The pins of each interface sit together near the middle of their edge:
      - ports
      - edge
      - pins
-     - x range (um, run 09)
+     - x of the pin centres (um, run 14)
    * - disparity stream
      - s_disp_tdata, s_disp_tvalid, s_disp_tuser, s_disp_tlast
      - south
      - 19
-     - 1,943.2 to 2,041.6
+     - 1,948.79 to 2,064.71
    * - core clock and reset
      - clk, rst_n
      - south
      - 2
-     - 2,021.4 and 2,077.5
+     - 2,224.79 (clk) and 2,035.27 (rst_n)
    * - scan
      - scan_en, scan_in, scan_out
      - south
      - 17
-     - 1,944.1 to 2,215.5
+     - 1,949.71 to 2,917.55
    * - result stream
      - m_res_tdata, m_res_tvalid, m_res_tready, m_res_tlast, m_res_tuser
      - north
      - 36
-     - 1,952.4 to 2,034.3
+     - 1,961.67 to 2,031.59
    * - AXI4-Lite slave
      - s_axil_*
      - north
      - 98
-     - 1,943.2 to 2,218.3
+     - 1,948.79 to 2,917.55
    * - AXI4-Lite clock and reset
      - axil_clk, axil_rst_n
      - north
      - 2
-     - 2,024.2 and 2,075.7
+     - 2,078.51 (axil_clk) and 2,023.31 (axil_rst_n)
 
-The exact positions are those of the LEF abstract. There are 38 pins on the south edge and 136
-on the north edge, and none on the west and east edges, which carry only the supply straps.
+The positions are read from run 14's final DEF and agree with its LEF abstract, which gives the
+exact shapes. There are 38 pins on the south edge and 136 on the north edge, and none on the
+west and east edges, which carry only the supply straps.
 
 Clocks
 ======
@@ -107,10 +113,14 @@ synchronisers, so it depends on the two clocks arriving together at the block's 
 between the clk and axil_clk ports must stay within 100 ps in either direction at every
 corner. The block's constraints add those 100 ps to the setup and hold uncertainty of every
 path between the two clocks, so a chip that meets the limit needs no further margin for the
-crossing. The two trees inside the block are balanced against each other from the ports.
+crossing. The two trees inside the block are balanced against each other from the ports. In run
+14 the middles of the two register spreads lie 7 ps apart at ss_100C_1v60, 67 ps at
+tt_025C_1v80 and 45 ps at ff_n40C_1v95.
 
 Insertion delay from the clock ports to the register clock pins, with the block's 5% derates,
-from the clock reports of run 09's layout (``make layout-clocks``, runs/clock_tree.csv):
+from the clock reports of run 14's layout (``make layout-clocks`` within ``make signoff``, which
+rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv has not been refreshed from
+run 14 and still holds the first outline's figures.
 
 .. list-table::
    :header-rows: 1
@@ -120,23 +130,23 @@ from the clock reports of run 09's layout (``make layout-clocks``, runs/clock_tr
      - axil_clk, earliest to latest register
      - clock tree path in the timing model, clk / axil_clk
    * - ss_100C_1v60
-     - 2.91 to 3.78 ns
-     - 2.79 to 3.16 ns
-     - 3.00 to 3.54 ns / 2.73 to 2.80 ns
+     - 3.80 to 4.79 ns
+     - 4.07 to 4.53 ns
+     - 3.90 to 4.47 ns / 4.23 to 4.26 ns
    * - tt_025C_1v80
-     - 1.62 to 2.09 ns
-     - 1.51 to 1.71 ns
-     - 1.67 to 1.96 ns / 1.48 to 1.51 ns
+     - 2.13 to 2.64 ns
+     - 2.19 to 2.44 ns
+     - 2.19 to 2.46 ns / 2.28 to 2.30 ns
    * - ff_n40C_1v95
-     - 1.06 to 1.34 ns
-     - 0.99 to 1.13 ns
-     - 1.09 to 1.26 ns / 0.97 to 1.00 ns
+     - 1.42 to 1.74 ns
+     - 1.45 to 1.63 ns
+     - 1.47 to 1.63 ns / 1.51 to 1.53 ns
 
-The last column is the models' min_clock_tree_path and max_clock_tree_path at a clock port slew
-of 0 (views of run 09's layout). They are not the register spread of the reports, and they were
-not compared with them. A chip that balances its clock tree against the block should take the
-latency of the models that it times with. The clk port
-presents 8.8 fF and axil_clk 32 to 37 fF (models, by corner).
+The last column is the models' min_clock_tree_path and max_clock_tree_path for a rising clock
+at a clock port slew of 0 (views of run 14's layout). They are not the register spread of the
+reports, and they were not compared with them. A chip that balances its clock tree against the
+block should take the latency of the models that it times with. The clk port presents 13.3 to
+14.0 fF and axil_clk 5.2 to 5.8 fF (run 14's models, by corner).
 
 Port timing
 ===========
@@ -175,10 +185,12 @@ never by the budgets alone.
      - 10 ns
 
 The block was closed with a sky130_fd_sc_hd__buf_4 driving every input and 10 fF on every
-output, and every data port has a buffer of its own inside the block. The s_disp inputs are registered before any logic, and every output comes straight from a
-register. The 23 inputs that the specification leaves unread (s_axil_awaddr[1:0],
-s_axil_araddr[1:0], s_axil_wdata[31:16], s_axil_wstrb[3:2] and s_disp_tdata[0]) have no arcs
-in the models.
+output. In run 14's layout every connected port meets one cell inside the block. On every data
+port but one it is a buffer or a delay buffer, and s_axil_araddr[2] drives an inverter. The
+s_disp inputs are registered before any logic, and every output comes straight from a register.
+The 23 inputs that the specification leaves unread (s_axil_awaddr[1:0], s_axil_araddr[1:0],
+s_axil_wdata[31:16], s_axil_wstrb[3:2] and s_disp_tdata[0]) connect to nothing and have no arcs
+in run 14's models.
 
 Resets
 ======
@@ -209,9 +221,10 @@ clock runs. They are timed as data, with the input budget of their interface.
 
 Either reset may be asserted alone at any time, and the two may be released in either order.
 At power-up both must be held low while both clocks run. The reset check from an unknown state
-held both low for 8 clk cycles and released them after an axil_clk edge (``make check-reset``,
-on the RTL and the synthesized netlist, in CI at commit 3e6bfad). A shorter reset was not
-simulated. Each reset alone is covered by the bench's core_reset and axil_reset cases (run 09).
+held both low for 8 clk cycles, released them after an axil_clk edge and found no unknown
+control output in the 1,200 cycles after (``make check-reset`` within run 14, on the RTL and the
+synthesized netlist, at commit 5863fbd). A shorter reset was not simulated. Each reset alone is
+covered by the bench's core_reset and axil_reset cases, which passed in run 14's sign-off.
 
 Supplies
 ========
@@ -221,18 +234,22 @@ Supplies
 
    * - net
      - pins
-     - straps (run 09)
+     - straps (run 14)
    * - vccd1
      - met5 horizontal straps, full die width
-     - 44, 1.6 um wide, at a 27.145 um pitch from y = 30.425 um
+     - 54, 1.6 um wide, at a 27.145 um pitch, the first centred at y = 26.600 um
    * - vssd1
      - met5 horizontal straps, full die width
-     - 44, 1.6 um wide, at a 27.145 um pitch from y = 27.025 um
+     - 54, 1.6 um wide, at a 27.145 um pitch, the first centred at y = 23.200 um
 
-The chip must feed both nets at the west and the east end of every met5 strap, where the LEF
-gives a 1.6 x 1.6 um pin square at each end. The block's static IR figure assumes exactly
-that feed, so it is the block's share of the drop, and the chip grid's drop to the strap ends
-comes on top and must be budgeted at the chip level against the chip's own limit.
+The grid stage lays 108 met5 straps in all, each net's 54 alternating with the other's. In the
+LEF each net has one pin made of its straps, with a 1.6 x 1.6 um square at either end. The chip
+must feed both nets at the west and the east end of every met5 strap. Sign-off's IR check was
+fed the same way, at 216 points 1.0 um in from the die edge at both ends of every strap. These
+points are generated from the grid stage into sign-off's configuration, and the feed-point check
+of run 14 found them to be those of its grid. The block's static IR figure therefore is the
+block's share of the drop. The chip grid's drop to the strap ends comes on top and must be
+budgeted at the chip level against the chip's own limit.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +257,18 @@ comes on top and must be budgeted at the chip level against the chip's own limit
    * - figure
      - value
      - run
-   * - static IR drop, fed at the 132 met5 pin shapes of each rail (44 straps and their end
-       squares)
-     - 0.03% (0.57 mV), against the block's limit of 3%
-     - 09
-   * - power, func workload
-     - 92.3 mW, of which the nine SRAMs 84.9 mW
-     - 09
+   * - static IR drop, vccd1, fed at both ends of its 54 straps
+     - 0.51% (9.18 mV), worst at u_bp.u_macro, against the specification's 3%
+     - 14
+   * - static IR drop, vssd1, fed at both ends of its 54 straps
+     - 0.41% (7.45 mV), worst at u_vhist.u_bank1.u_macro, against the specification's 3%
+     - 14
+   * - power, func workload at tt_025C_1v80
+     - 93.1 mW, of which the nine SRAMs 84.9 mW
+     - 14
+
+The drop is sign-off's static analysis with ideal supplies at the feed points, on the power
+above. Like the power, it is an estimate (see SRAM estimates).
 
 Keep-outs and routing over the block
 ====================================
@@ -255,15 +277,16 @@ The LEF abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole out
 the block routes signals on met1 to met4 and its grid on met4 and met5 everywhere. The chip may
 route nothing over the block. Chip wires meet the block only at its met2 signal pins on the
 north and south edges and at the met5 strap ends on the west and east edges. The block's rows
-stop 5 um inside the die, and its pin shapes and strap ends lie at the die edge, so the chip's
-own halo rule decides how close its cells may come.
+stop 5.06 to 7.28 um inside the die (run 14), and its pin shapes and strap ends lie at the die
+edge, so the chip's own halo rule decides how close its cells may come.
 
 Scan
 ====
 
 Eight chains run from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk flops and chain 7
-the axil_clk flops. Every clock gate is transparent while scan_en is high, and the SRAMs are
-deselected. In shift both clocks run at 50 ns with scan_en high.
+the axil_clk flops. In run 14 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
+Every clock gate is transparent while scan_en is high, and the SRAMs are deselected. In shift
+both clocks run at 50 ns with scan_en high.
 
 SRAM estimates
 ==============
@@ -289,7 +312,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the routed block and writes its views to ``build/views``, then reads
-them against each other (``make layout-views-compare``).
+them against each other (``make layout-views-compare``). In run 14 ``make signoff`` wrote the
+views of the routed layout as part of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -327,34 +351,35 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make layout-views-compare`` (flow/compare_views.py) ran on the views of run 09's layout at
-commit 8bfd4e4. It found no difference:
+``make layout-views-compare`` (flow/compare_views.py) has not been run on run 14's views, so
+this section gives what the comparison reads and what it requires, and no result.
+``make handoff`` was held back in run 14's checkout, because a dry run of it listed the layout
+stages again, and the views must stay those of run 14's layout.
 
 .. list-table::
    :header-rows: 1
 
    * - compared
-     - result
+     - passes when
    * - pin names and directions of the LEF, both netlists, the three models and the three SPEFs
-     - the same 174 signal pins, and the supply pins vccd1 and vssd1 in the LEF, vdisp_pg.v and the
-       models
+     - every view has the LEF's signal pins with their directions and no others, and
+       vdisp_pg.v and the models have the LEF's supply pins
    * - cell name in every view
-     - vdisp
+     - the LEF's name everywhere
    * - clock pins of the models against the clocks of vdisp_func.sdc
-     - clk and axil_clk
+     - the models' clock pins are the SDC's clock ports
    * - each model's setup and hold on every timed input, rise and fall, against the block's
        slack from that input with its delay at zero in a session of the same corner
-     - within 0.1 ps at every corner
+     - within 10 ps at every corner
    * - each model's late and early delay to every output, rise and fall, against the block's
        arrival there, with the SDC's derates and 10 fF
-     - within 7.2 ps (ss_100C_1v60), 5.3 ps (tt_025C_1v80) and 2.2 ps (ff_n40C_1v95)
-   * - model arcs without a timed path in the block
-     - none, and the 23 unread inputs and scan_en have neither arcs nor timed paths
+     - within 10 ps at every corner
+   * - model arcs against the block's timed paths
+     - every arc has a timed path, and a port without one has no arcs
 
 The comparison fails on an abstract with one pin renamed (``make layout-views-compare-fails``).
 Writing the views found one fault, which is fixed: the SDC views read the parasitics after the
-constraints, so their port budgets counted from a register chosen by unextracted arrivals,
-11 ps (clk) and 7 ps (axil_clk) from the mean at ss_100C_1v60.
+constraints, so their port budgets counted from a register chosen by unextracted arrivals.
 
 Not compared: the GDS against the LEF (pin shapes, labels, outline), the LEF's antenna figures,
 the models' clock tree paths, minimum periods, pulse widths, limits and power, the SDC views
@@ -370,24 +395,41 @@ What was run
      - result
      - run
    * - the sign-off command on the routed block
-     - SIGNOFF PASS, setup +0.799 ns at ss_100C_1v60, hold +0.011 ns at ff_n40C_1v95
-     - 09
+     - SIGNOFF FAIL, with 27 checks passed and LVS not run. Setup +1.392 ns at ss_100C_1v60
+       and hold +0.089 ns at ff_n40C_1v95 (func), 0 DRC markers
+     - 14
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
      - pass
-     - 09
+     - 14
+   * - reset from an unknown state, on the RTL and the synthesized netlist
+     - pass
+     - 14
+   * - floorplan checks, feed points against the grid
+     - pass
+     - 14
    * - clock insertion delay at every corner
      - the table above
-     - 09
+     - 14
    * - views against each other and against the block's port timing
-     - pass
-     - views of 09's layout
+     - not run on run 14's views
+     -
+
+The LVS step of the sign-off command found the GDS equal to the layout database, but its
+extraction exited with signal 11 right after start-up, so run 14 has no LVS comparison and no
+SIGNOFF PASS. DRC ran without the density rules, and the SRAM macros are black boxes to both DRC
+and LVS.
 
 Not run:
 
+* LVS of run 14's layout,
+* the views comparison on run 14's views,
 * timing of the block inside a chip, with its models or flat,
 * the chip's DRC and LVS with the block's GDS in place,
 * the drop of a chip grid to the strap ends, electromigration and dynamic drop,
 * any SRAM figure at a corner other than typical.
 
-The block's own open items, the RC correlation after global route and the starting utilisation,
-stand in the README.
+Two of the project's own checks in run 14 failed, and neither touches the figures above. The RC
+correlation after global route found 22.0% of the 500 worst nets within 10% at ss_100C_1v60 and
+17.4% at ff_n40C_1v95, against 95%. The stage-margin check found a setup drift of 0.6205 ns at
+placement, against its margin of 0.620 ns. Both measure the flow's estimates before extraction.
+The block's own open items stand in the README.
