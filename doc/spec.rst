@@ -361,7 +361,8 @@ Utilisation is counted as the floorplan command and the sign-off report count it
 every instance, macros included, over the core. The floorplan script takes the netlist after the
 scan swap (each flop counted as its scan twin, about 6.3 um2 larger) and the nine macros, and
 picks the fewest whole rows whose 3:1 die holds them at 45% or less. With 0.397 mm2 of cells and
-2.561 mm2 of macros that gives 544 rows. The floorplan check holds the figure at the floorplan
+2.561 mm2 of macros that gives a die of 4,469.24 x 1,489.68 um, on which the rows and sites
+snap the core to 4,458.78 x 1,476.96 um (543 rows). The floorplan check holds the figure at the floorplan
 within half a point of 45%, since the outline moves in whole rows and sites, and prints the
 figure with the well taps beside it. The sign-off report counts the final cells, taps and fill,
 so its figure is higher (see the runs table).
@@ -376,8 +377,8 @@ so its figure is higher (see the runs table).
      - 4469.24 x 1489.68 um (3.00:1, 6.66 mm2)
      - 45% of 2.957 mm2 of instances, 3:1
    * - core
-     - die less 5 um on each side
-     -
+     - 4458.78 x 1476.96 um, 5.06 to 7.28 um inside the die edge
+     - the rows and sites snapped inside a 5 um margin
    * - south and north channel
      - 48.5 and 55.6 um from the core edge to the macro
      - each macro's far edge takes about 40 write-port and addr1[7:8] nets and their slew buffers
