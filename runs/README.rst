@@ -120,3 +120,30 @@ halos and the channels).
      - none over capacity
      - 0 (router)
      - 4,885 nets held
+   * - 12 RC correlation, three attempts (lay45d to lay45f)
+     - b1abba3 to d6907f6
+     - extraction
+     - +1.713 ns (lay45f)
+     - 0
+     - +0.072 ns (lay45f)
+     - none over capacity
+     - 0 (router)
+     - best 23.2% / 18.4% of the worst nets within 10%
+   * - 13 stage-margin table from lay45f and lay45g
+     - 7ea07da
+     - extraction
+     - +1.504 ns (lay45g)
+     - 0
+     - +0.096 ns (lay45g)
+     - none over capacity
+     - 0 (router)
+     -
+   * - 14 first sign-off candidate, clean clone
+     - 5863fbd
+     - sign-off FAIL (LVS did not run), margin check FAIL by 0.5 ps
+     - +1.392 ns (sign-off)
+     - 0
+     - +0.089 ns (sign-off)
+     - none over capacity
+     - 0
+     - 0.574 mm2 placed, 48.6% with macros (sign-off), 44.91% at the floorplan
