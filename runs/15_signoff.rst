@@ -84,10 +84,10 @@ The margin table missed one of eight rows: the detailed-route setup drift was 92
 70 ps, set from 50, 58 and 58 ps on the three source layouts with a guard of 8 ps. This is the
 third table to miss a row (run 06's table on run 08, the table of run 13 on run 14, this one).
 Set again with this layout among its sources, the table would raise detailed-route setup to
-0.14 ns, but it would also raise placement setup to 2.21 ns: the placement row's drift has grown
-with its own margin (0.32, 0.62 and 1.11 ns on layouts built with margins of 1.03, 0.62 and
-1.23 ns), since the repair to a larger margin at placement improves exactly the endpoints that
-extraction later takes back. That table was not adopted. A next round needs a statistic that
+0.14 ns, but it would also raise placement setup to 2.21 ns. The placement row's drift tends to
+follow the margin that a layout was built with (0.02, 0.32, 0.62 and 1.11 ns for margins of
+0.40, 1.03, 0.62 and 1.23 ns on lay45g, lay45f, run 14 and run 15), since the repair to a larger
+margin at placement improves the very endpoints that extraction later takes back. That table was not adopted. A next round needs a statistic that
 the placement repair does not move, or the placement row repaired to no more than the clock
 tree's margin, and more source layouts for the detailed-route row; both stand in
 signoff/pending with the figures above.
