@@ -147,3 +147,12 @@ halos and the channels).
      - none over capacity
      - 0
      - 0.574 mm2 placed, 48.6% with macros (sign-off), 44.91% at the floorplan
+   * - 15 sign-off, clean clone
+     - c69a045
+     - sign-off PASS; own checks: RC correlation and detailed-route setup margin missed
+     - +1.352 ns (sign-off)
+     - 0
+     - +0.093 ns (sign-off)
+     - none over capacity
+     - 0
+     - 0.567 mm2 placed, 48.5% with macros (sign-off), 44.91% at the floorplan
