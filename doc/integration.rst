@@ -7,10 +7,10 @@ fabric on its north edge. This page gives what the chip level must provide and w
 from the block. Port behaviour is in the interface specification, and the block's own floorplan,
 grid and corners are in the design specification.
 
-Every figure names the run that made it. Run 14 is ``make signoff`` from a clean checkout at
-commit 5863fbd, which runs the flow from the committed files to GDS on the 45% outline, the
+Every figure names the run that made it. Run 15 is ``make signoff`` from a clean checkout at
+commit c69a045, which runs the flow from the committed files to GDS on the 45% outline, the
 sign-off command on the routed block and the project's own checks on it. The sign-off command's
-verdict on run 14 is SIGNOFF FAIL, because its LVS step did not run (see What was run).
+verdict on run 15 is SIGNOFF PASS (see What was run).
 
 Outline and pins
 ================
@@ -23,22 +23,22 @@ Outline and pins
      - run
    * - die
      - 4,469.24 x 1,489.68 um (6.658 mm2, 3.00:1), origin at the south-west corner
-     - 14
+     - 15
    * - core (rows)
      - 4,458.78 x 1,476.96 um from (5.06, 5.44) um, 543 rows, so the die reaches 5.06 um
        beyond the rows on the west, 5.40 um on the east, 5.44 um on the south and 7.28 um on
        the north
-     - 14
+     - 15
    * - outline goals of the specification
      - die 6.40 to 6.85 mm2 and width over height 2.95 to 3.05, both met. Utilisation at the
        floorplan is 44.91%, counted over every instance, macros included
-     - 14
+     - 15
    * - signal pins
      - met2, 0.14 um wide and 0.485 um deep, at the die edge
-     - 14
+     - 15
    * - supply pins
      - met5, see Supplies
-     - 14
+     - 15
 
 The floorplan asks for a 5 um margin. The rows start on the site and row grid just inside it
 and end with the last whole row, which gives the uneven margins. The signal pins lie over the
@@ -52,7 +52,7 @@ south edges:
      - ports
      - edge
      - pins
-     - x of the pin centres (um, run 14)
+     - x of the pin centres (um, run 15)
    * - disparity stream
      - s_disp_tdata, s_disp_tvalid, s_disp_tuser, s_disp_tlast
      - south
@@ -84,7 +84,7 @@ south edges:
      - 2
      - 2,078.51 (axil_clk) and 2,023.31 (axil_rst_n)
 
-The positions are read from run 14's final DEF and agree with its LEF abstract, which gives the
+The positions are read from run 15's final DEF and agree with its LEF abstract, which gives the
 exact shapes. There are 38 pins on the south edge and 136 on the north edge, and none on the
 west and east edges, which carry only the supply straps.
 
@@ -114,13 +114,12 @@ between the clk and axil_clk ports must stay within 100 ps in either direction a
 corner. The block's constraints add those 100 ps to the setup and hold uncertainty of every
 path between the two clocks, so a chip that meets the limit needs no further margin for the
 crossing. The two trees inside the block are balanced against each other from the ports. In run
-14 the middles of the two register spreads lie 7 ps apart at ss_100C_1v60, 67 ps at
-tt_025C_1v80 and 45 ps at ff_n40C_1v95.
+15 the middle of the clk register spread lies 97 ps after that of axil_clk at ss_100C_1v60,
+112 ps at tt_025C_1v80 and 76 ps at ff_n40C_1v95.
 
 Insertion delay from the clock ports to the register clock pins, with the block's 5% derates,
-from the clock reports of run 14's layout (``make layout-clocks`` within ``make signoff``, which
-rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv has not been refreshed from
-run 14 and still holds the first outline's figures.
+from the clock reports of run 15's layout (``make layout-clocks`` within ``make signoff``, which
+rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 15's figures.
 
 .. list-table::
    :header-rows: 1
@@ -130,23 +129,23 @@ run 14 and still holds the first outline's figures.
      - axil_clk, earliest to latest register
      - clock tree path in the timing model, clk / axil_clk
    * - ss_100C_1v60
-     - 3.80 to 4.79 ns
-     - 4.07 to 4.53 ns
-     - 3.90 to 4.47 ns / 4.23 to 4.26 ns
+     - 3.95 to 4.99 ns
+     - 4.11 to 4.64 ns
+     - 4.09 to 4.67 ns / 4.29 to 4.38 ns
    * - tt_025C_1v80
-     - 2.13 to 2.64 ns
-     - 2.19 to 2.44 ns
-     - 2.19 to 2.46 ns / 2.28 to 2.30 ns
+     - 2.21 to 2.75 ns
+     - 2.23 to 2.51 ns
+     - 2.29 to 2.58 ns / 2.32 to 2.37 ns
    * - ff_n40C_1v95
-     - 1.42 to 1.74 ns
-     - 1.45 to 1.63 ns
-     - 1.47 to 1.63 ns / 1.51 to 1.53 ns
+     - 1.48 to 1.82 ns
+     - 1.48 to 1.67 ns
+     - 1.53 to 1.71 ns / 1.54 to 1.58 ns
 
 The last column is the models' min_clock_tree_path and max_clock_tree_path for a rising clock
-at a clock port slew of 0 (views of run 14's layout). They are not the register spread of the
+at a clock port slew of 0 (views of run 15's layout). They are not the register spread of the
 reports, and they were not compared with them. A chip that balances its clock tree against the
-block should take the latency of the models that it times with. The clk port presents 13.3 to
-14.0 fF and axil_clk 5.2 to 5.8 fF (run 14's models, by corner).
+block should take the latency of the models that it times with. The clk port presents 10.4 to
+10.7 fF and axil_clk 3.5 to 3.6 fF (run 15's models, by corner).
 
 Port timing
 ===========
@@ -185,12 +184,12 @@ never by the budgets alone.
      - 10 ns
 
 The block was closed with a sky130_fd_sc_hd__buf_4 driving every input and 10 fF on every
-output. In run 14's layout every connected port meets one cell inside the block. On every data
+output. In run 15's layout every connected port meets one cell inside the block. On every data
 port but one it is a buffer or a delay buffer, and s_axil_araddr[2] drives an inverter. The
 s_disp inputs are registered before any logic, and every output comes straight from a register.
 The 23 inputs that the specification leaves unread (s_axil_awaddr[1:0], s_axil_araddr[1:0],
 s_axil_wdata[31:16], s_axil_wstrb[3:2] and s_disp_tdata[0]) connect to nothing and have no arcs
-in run 14's models.
+in run 15's models.
 
 Resets
 ======
@@ -222,9 +221,9 @@ clock runs. They are timed as data, with the input budget of their interface.
 Either reset may be asserted alone at any time, and the two may be released in either order.
 At power-up both must be held low while both clocks run. The reset check from an unknown state
 held both low for 8 clk cycles, released them after an axil_clk edge and found no unknown
-control output in the 1,200 cycles after (``make check-reset`` within run 14, on the RTL and the
-synthesized netlist, at commit 5863fbd). A shorter reset was not simulated. Each reset alone is
-covered by the bench's core_reset and axil_reset cases, which passed in run 14's sign-off.
+control output in the 1,200 cycles after (``make check-reset`` within run 15, on the RTL and the
+synthesized netlist, at commit c69a045). A shorter reset was not simulated. Each reset alone is
+covered by the bench's core_reset and axil_reset cases, which passed in run 15's sign-off.
 
 Supplies
 ========
@@ -234,7 +233,7 @@ Supplies
 
    * - net
      - pins
-     - straps (run 14)
+     - straps (run 15)
    * - vccd1
      - met5 horizontal straps, full die width
      - 54, 1.6 um wide, at a 27.145 um pitch, the first centred at y = 26.600 um
@@ -247,7 +246,7 @@ LEF each net has one pin made of its straps, with a 1.6 x 1.6 um square at eithe
 must feed both nets at the west and the east end of every met5 strap. Sign-off's IR check was
 fed the same way, at 216 points 1.0 um in from the die edge at both ends of every strap. These
 points are generated from the grid stage into sign-off's configuration, and the feed-point check
-of run 14 found them to be those of its grid. The block's static IR figure therefore is the
+of run 15 found them to be those of its grid. The block's static IR figure therefore is the
 block's share of the drop. The chip grid's drop to the strap ends comes on top and must be
 budgeted at the chip level against the chip's own limit.
 
@@ -258,14 +257,14 @@ budgeted at the chip level against the chip's own limit.
      - value
      - run
    * - static IR drop, vccd1, fed at both ends of its 54 straps
-     - 0.51% (9.18 mV), worst at u_bp.u_macro, against the specification's 3%
-     - 14
+     - 0.51% (9.19 mV), worst at u_bp.u_macro, against the specification's 3%
+     - 15
    * - static IR drop, vssd1, fed at both ends of its 54 straps
-     - 0.41% (7.45 mV), worst at u_vhist.u_bank1.u_macro, against the specification's 3%
-     - 14
+     - 0.41% (7.47 mV), worst at u_vhist.u_bank1.u_macro, against the specification's 3%
+     - 15
    * - power, func workload at tt_025C_1v80
-     - 93.1 mW, of which the nine SRAMs 84.9 mW
-     - 14
+     - 93.4 mW, of which the nine SRAMs 84.9 mW
+     - 15
 
 The drop is sign-off's static analysis with ideal supplies at the feed points, on the power
 above. Like the power, it is an estimate (see SRAM estimates).
@@ -277,14 +276,14 @@ The LEF abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole out
 the block routes signals on met1 to met4 and its grid on met4 and met5 everywhere. The chip may
 route nothing over the block. Chip wires meet the block only at its met2 signal pins on the
 north and south edges and at the met5 strap ends on the west and east edges. The block's rows
-stop 5.06 to 7.28 um inside the die (run 14), and its pin shapes and strap ends lie at the die
+stop 5.06 to 7.28 um inside the die (run 15), and its pin shapes and strap ends lie at the die
 edge, so the chip's own halo rule decides how close its cells may come.
 
 Scan
 ====
 
 Eight chains run from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk flops and chain 7
-the axil_clk flops. In run 14 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
+the axil_clk flops. In run 15 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
 Every clock gate is transparent while scan_en is high, and the SRAMs are deselected. In shift
 both clocks run at 50 ns with scan_en high.
 
@@ -312,7 +311,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the routed block and writes its views to ``build/views``, then reads
-them against each other (``make layout-views-compare``). In run 14 ``make signoff`` wrote the
+them against each other (``make layout-views-compare``). In run 15 ``make signoff`` wrote the
 views of the routed layout as part of the flow.
 
 .. list-table::
@@ -351,10 +350,10 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make layout-views-compare`` (flow/compare_views.py) has not been run on run 14's views, so
+``make layout-views-compare`` (flow/compare_views.py) has not been run on run 15's views, so
 this section gives what the comparison reads and what it requires, and no result.
-``make handoff`` was held back in run 14's checkout, because a dry run of it listed the layout
-stages again, and the views must stay those of run 14's layout.
+``make handoff`` was not run in run 15's clone, because the release run (run 16) was still
+reading the same build folder, and the views must stay those of run 15's layout.
 
 .. list-table::
    :header-rows: 1
@@ -395,41 +394,43 @@ What was run
      - result
      - run
    * - the sign-off command on the routed block
-     - SIGNOFF FAIL, with 27 checks passed and LVS not run. Setup +1.392 ns at ss_100C_1v60
-       and hold +0.089 ns at ff_n40C_1v95 (func), 0 DRC markers
-     - 14
+     - SIGNOFF PASS, with 28 checks passed, LVS among them (10 of 10 items). Setup +1.352 ns
+       at ss_100C_1v60 and hold +0.093 ns at ff_n40C_1v95 (+0.433 ns at ss_100C_1v60), both
+       func, and 0 DRC markers. The lock was not applicable in the clone, and the record was
+       written, not compared
+     - 15
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
      - pass
-     - 14
+     - 15
    * - reset from an unknown state, on the RTL and the synthesized netlist
      - pass
-     - 14
+     - 15
    * - floorplan checks, feed points against the grid
      - pass
-     - 14
+     - 15
    * - clock insertion delay at every corner
      - the table above
-     - 14
+     - 15
    * - views against each other and against the block's port timing
-     - not run on run 14's views
+     - not run on run 15's views
      -
 
-The LVS step of the sign-off command found the GDS equal to the layout database, but its
-extraction exited with signal 11 right after start-up, so run 14 has no LVS comparison and no
-SIGNOFF PASS. DRC ran without the density rules, and the SRAM macros are black boxes to both DRC
-and LVS.
+The LVS extraction of the sign-off command needs HOME set, because the layout editor reads its
+start-up file from there. Without it the extraction stopped at start-up (run 14). DRC ran
+without the density rules, and the SRAM macros are black boxes to both DRC and LVS.
 
 Not run:
 
-* LVS of run 14's layout,
-* the views comparison on run 14's views,
+* the views comparison on run 15's views,
 * timing of the block inside a chip, with its models or flat,
 * the chip's DRC and LVS with the block's GDS in place,
 * the drop of a chip grid to the strap ends, electromigration and dynamic drop,
 * any SRAM figure at a corner other than typical.
 
-Two of the project's own checks in run 14 failed, and neither touches the figures above. The RC
-correlation after global route found 22.0% of the 500 worst nets within 10% at ss_100C_1v60 and
-17.4% at ff_n40C_1v95, against 95%. The stage-margin check found a setup drift of 0.6205 ns at
-placement, against its margin of 0.620 ns. Both measure the flow's estimates before extraction.
+Two of the project's own checks in run 15 failed, and neither touches the figures above. The RC
+correlation after global route found 23.0% of the 500 worst nets within 10% at ss_100C_1v60 and
+19.4% at ff_n40C_1v95, against 95%, and its worst setup slack was estimated 166 ps above the
+extracted one, against a limit of 150 ps. The stage-margin check found a setup drift of
+0.0926 ns at detailed route, against its margin of 0.070 ns. Both compare the flow's figures at
+earlier stages with the extracted layout, which the sign-off figures come from.
 The block's own open items stand in the README.
