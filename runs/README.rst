@@ -156,3 +156,12 @@ halos and the channels).
      - none over capacity
      - 0
      - 0.567 mm2 placed, 48.5% with macros (sign-off), 44.91% at the floorplan
+   * - 16 release 1.0, ``--release`` on run 15's layout
+     - 1c5c5dd
+     - sign-off PASS (release bars)
+     - +1.352 ns (sign-off)
+     - 0
+     - +0.093 ns (sign-off)
+     - none over capacity
+     - 0
+     - as run 15
