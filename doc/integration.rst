@@ -350,10 +350,15 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make layout-views-compare`` (flow/compare_views.py) has not been run on run 15's views, so
-this section gives what the comparison reads and what it requires, and no result.
-``make handoff`` was not run in run 15's clone, because the release run (run 16) was still
-reading the same build folder, and the views must stay those of run 15's layout.
+``make handoff`` ran in run 15's clone after the release run (run 16) had finished, and rebuilt
+nothing of the layout (the final database and GDS kept their times). Its comparison
+(``make layout-views-compare``, flow/compare_views.py) passed on run 15's views: 174 signal and
+2 supply pins alike in the LEF, the netlists and the three models (38 on met2 south, 136 on met2
+north, vccd1 and vssd1 as met5 pins on the east and west edges), and 1,776 port values of the
+models within 10 ps of the block's own port timing. The largest differences were 0.1 ps on
+setup and hold, and 7.3 ps (late, m_res_tvalid at ss_100C_1v60) and 7.7 ps (early, scan_out[1]
+at ss_100C_1v60) on output delays, with the models' output delays taken times the SDC's derates.
+The table below gives what the comparison reads and what it requires.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +417,8 @@ What was run
      - the table above
      - 15
    * - views against each other and against the block's port timing
-     - not run on run 15's views
-     -
+     - pass, 174 signal and 2 supply pins, 1,776 port values within 10 ps
+     - 15
 
 The LVS extraction of the sign-off command needs HOME set, because the layout editor reads its
 start-up file from there. Without it the extraction stopped at start-up (run 14). DRC ran
