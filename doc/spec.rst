@@ -1,6 +1,6 @@
-=======================
+==========================
 vdisp design specification
-=======================
+==========================
 
 vdisp extracts the road profile of a stereo driver-assist camera from the matcher's disparity
 map. It bins every pixel of a 1280x960 frame into a V-disparity histogram (row group by
@@ -132,7 +132,7 @@ DP engine and traceback
 -----------------------
 
 The DP has 64 states, one per disparity bin, and steps through the row groups from 0 (top) to
-119 (bottom). With the road line (i*, b*) it uses
+119 (bottom). With the road line (i*, b*) it uses::
 
     line(r) = b* - off(i*, r)   (a signed value)
 
@@ -362,10 +362,10 @@ every instance, macros included, over the core. The floorplan script takes the n
 scan swap (each flop counted as its scan twin, about 6.3 um2 larger) and the nine macros, and
 picks the fewest whole rows whose 3:1 die holds them at 45% or less. With 0.397 mm2 of cells and
 2.561 mm2 of macros that gives a die of 4,469.24 x 1,489.68 um, on which the rows and sites
-snap the core to 4,458.78 x 1,476.96 um (543 rows). The floorplan check holds the figure at the floorplan
-within half a point of 45%, since the outline moves in whole rows and sites, and prints the
-figure with the well taps beside it. The sign-off report counts the final cells, taps and fill,
-so its figure is higher (see the runs table).
+snap the core to 4,458.78 x 1,476.96 um (543 rows). The floorplan check holds the figure at
+the floorplan within half a point of 45%, since the outline moves in whole rows and sites, and
+prints the figure with the well taps beside it. The sign-off report counts the final cells,
+taps and fill, so its figure is higher (see the runs table).
 
 .. list-table::
    :header-rows: 1
