@@ -426,7 +426,6 @@ without the density rules, and the SRAM macros are black boxes to both DRC and L
 
 Not run:
 
-* the views comparison on run 15's views,
 * timing of the block inside a chip, with its models or flat,
 * the chip's DRC and LVS with the block's GDS in place,
 * the drop of a chip grid to the strap ends, electromigration and dynamic drop,
