@@ -43,17 +43,13 @@ report_arrivals
 # tree gets clock buffers at its root until the mean register arrivals at the slow corner are
 # within half a buffer's delay.
 set slow [lindex $lib_corners 0]
-set block [ord::get_db_block]
 set step_delay 0.0
 for {set added 0} {$added < 40} {incr added} {
   set gap [expr {[mean_clock_arrival clk $slow] - [mean_clock_arrival axil_clk $slow]}]
   set early [expr {$gap > 0 ? "axil_clk" : "clk"}]
   if {abs($gap) <= $step_delay / 2 + 0.02} break
-  set root [[$block findBTerm $early] getNet]
-  lassign [[lindex [$root getITerms] 0] getAvgXY] ok x y
   set before [mean_clock_arrival $early $slow]
-  insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
-    -location [list [microns $x] [microns $y]] -buffer_name ${early}_balance -net_name ${early}_balance
+  add_balance_buffer $early ${early}_balance
   estimate_parasitics -placement
   set step_delay [expr {[mean_clock_arrival $early $slow] - $before}]
 }

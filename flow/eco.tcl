@@ -36,6 +36,7 @@ foreach corner $lib_corners rules {max min} {
   }
   puts "eco: $corner parasitics from $spef"
   read_spef -corner $corner $spef
+  set judged($corner) $spef
 }
 
 # The routed stage's margins: what extraction after these rounds may still take off
@@ -68,27 +69,31 @@ puts "eco: $fillers fill and decap cells taken out"
 # routed clk tree came out about 0.26 ns later. Balance buffers are added at the earlier tree's
 # root, or taken off the later one's, by the delay of one buffer as extracted, and are routed in
 # the first round.
-set slow [lindex $lib_corners 0]
-set balance_step 0.0
-set balance_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match *_balance* [$inst getName]]} {
-    lappend balance_buffers [$inst getName]
+set balance_moves 0
+if {$::env(ECO_BALANCE)} {
+  set slow [lindex $lib_corners 0]
+  set balance_step 0.0
+  set balance_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match *_balance* [$inst getName]]} {
+      lappend balance_buffers [$inst getName]
+    }
   }
-}
-if {[llength $balance_buffers] > 0} {
-  set probe [lindex $balance_buffers 0]
-  foreach edge [get_timing_edges -from [get_pins $probe/A] -to [get_pins $probe/X]] {
-    set balance_step [expr {max($balance_step, [get_property $edge delay_max_rise])}]
+  if {[llength $balance_buffers] > 0} {
+    set probe [lindex $balance_buffers 0]
+    foreach edge [get_timing_edges -from [get_pins $probe/A] -to [get_pins $probe/X]] {
+      set balance_step [expr {max($balance_step, [get_property $edge delay_max_rise])}]
+    }
   }
+  set clock_gap [expr {[mean_clock_arrival clk $slow] - [mean_clock_arrival axil_clk $slow]}]
+  if {$balance_step > 0} {
+    set balance_moves [expr {round(abs($clock_gap) / $balance_step)}]
+  }
+  puts [format "eco: clk %.3f ns after axil_clk at %s, %d balance steps of %.3f ns" \
+          $clock_gap $slow $balance_moves $balance_step]
 }
-set clock_gap [expr {[mean_clock_arrival clk $slow] - [mean_clock_arrival axil_clk $slow]}]
-set balance_moves [expr {$::env(ECO_BALANCE) && $balance_step > 0 ? round(abs($clock_gap) / $balance_step) : 0}]
-puts [format "eco: clk %.3f ns after axil_clk at %s, %d balance steps of %.3f ns" \
-        $clock_gap $slow $balance_moves $balance_step]
 
 proc balance_trees {gap moves} {
-  set block [ord::get_db_block]
   set early [expr {$gap > 0 ? "axil_clk" : "clk"}]
   set late [expr {$gap > 0 ? "clk" : "axil_clk"}]
   set removable {}
@@ -107,11 +112,7 @@ proc balance_trees {gap moves} {
       set removable [lrange $removable 0 end-1]
       puts "eco: one balance buffer off the $late tree"
     } else {
-      set root [[$block findBTerm $early] getNet]
-      lassign [[lindex [$root getITerms] 0] getAvgXY] ok x y
-      insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
-        -location [list [microns $x] [microns $y]] -buffer_name ${early}_balance_eco \
-        -net_name ${early}_balance_eco
+      add_balance_buffer $early ${early}_balance_eco
       puts "eco: one balance buffer at the $early root"
     }
   }
@@ -191,11 +192,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set spef [file join $reports ${target}_round${round}_$corner.spef]
     write_spef $spef
     read_spef -corner $corner $spef
+    set judged($corner) $spef
   }
   if {$round == $::env(ECO_ROUNDS)} {
     report_state
   }
 }
+
+# The parasitics that the last judgement read, for the detailed-route row of the stage margins
+set out [open [file join $reports ${target}_judged.tsv] w]
+foreach corner $lib_corners {
+  puts $out "$corner\t$judged($corner)"
+}
+close $out
 
 # Rows filled with decap cells where they fit. The site kept free on each side of a tie cell
 # takes a fill_1, which has no npc, since decap cells carry npc as other cells do.

@@ -109,6 +109,15 @@ proc routing_hook {} {
   puts "routing: [llength $nets] nets over $::env(LONG_NET_LENGTH) um kept on $::env(LONG_NET_LAYERS)"
 }
 
+# One clock buffer at the root of a tree, at the root's first load, to balance clk against
+# axil_clk
+proc add_balance_buffer {clock name} {
+  set root [[[ord::get_db_block] findBTerm $clock] getNet]
+  lassign [[lindex [$root getITerms] 0] getAvgXY] ok x y
+  insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+}
+
 # Macros by master and instance name, in the order of the patterns
 proc find_macros {patterns} {
   set found {}
