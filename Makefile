@@ -78,6 +78,7 @@ synth: $(SYNTH_NETLIST)
 # Layout
 -include flow/layout.mk
 include flow/rc.mk
+include flow/sources.mk
 
 # Own checks
 include checks/checks.mk
