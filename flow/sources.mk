@@ -32,11 +32,12 @@ $(SOURCE_ROOT)/%/source.txt: FORCE
 	@mkdir -p $(SOURCE_ROOT)/$*
 	@{ cat $(STAGE_MARGINS); echo; echo '# Rows of this source layout'; $(call source_rows,$*) } \
 	    > $(SOURCE_ROOT)/$*/stage_margins.tcl
+	@printf 'commit\t%s\ntarget\tmake %s\nrows\t%s\n' "$$(git rev-parse --short HEAD)" "$@" \
+	    "$(or $(SOURCE_ROWS_$*),the committed table)" > $@.new
 	@echo "sources: $*, log in $(SOURCE_ROOT)/$*.log"
 	@$(MAKE) LAYOUT_DIR=$(SOURCE_ROOT)/$* STAGE_MARGINS=$(SOURCE_ROOT)/$*/stage_margins.tcl PNR='$(SOURCE_PNR)' \
-	    layout-route layout-extract > $(SOURCE_ROOT)/$*.log 2>&1 || { tail -n 30 $(SOURCE_ROOT)/$*.log; exit 1; }
-	@printf 'commit\t%s\ntarget\tmake %s\nrows\t%s\n' "$$(git rev-parse --short HEAD)" "$@" \
-	    "$(or $(SOURCE_ROWS_$*),the committed table)" > $@
+	    layout-route layout-extract layout-slack > $(SOURCE_ROOT)/$*.log 2>&1 || { tail -n 30 $(SOURCE_ROOT)/$*.log; exit 1; }
+	@mv $@.new $@
 
 source-layouts-rc: $(foreach name,$(SOURCES_RC),$(SOURCE_ROOT)/$(name)/source.txt)
 source-layouts-margins: $(foreach name,$(SOURCES_MARGINS),$(SOURCE_ROOT)/$(name)/source.txt)
