@@ -79,6 +79,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/layout.mk
 include flow/rc.mk
 include flow/sources.mk
+include flow/margins.mk
 
 # Own checks
 include checks/checks.mk

@@ -52,6 +52,9 @@ RC_DELAY_TOLERANCE := 0.10
 RC_NET_SHARE := 0.95
 RC_SLACK_TOLERANCE := 0.150
 
-# Endpoints in each stage's slack report. It must match the count that flow/report_stage.tcl
-# writes, or the margin script refuses the reports.
+# Enable pins of the clock gates, whose checks the placement row of the stage margins leaves out
+CLOCK_GATE_ENABLES := */GATE
+
+# Worst endpoints of each timing view that the stage margins take, and of each stage's slack
+# report, which must write as many
 RC_MARGIN_ENDPOINTS := 200

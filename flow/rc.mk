@@ -16,15 +16,11 @@ $(foreach corner,$(RC_SETUP_CORNER) $(RC_HOLD_CORNER),$(if $(filter $(corner),$(
 # RC_OUT/NAME, NAME being the layout folder's own name. Reports are named without their
 # .csv and .rst.
 RC_FIT_LAYOUTS ?= $(LAYOUT_DIR)
-MARGIN_LAYOUTS ?=
 RC_OUT ?=
 RC_REPORTS ?= runs
 RC_REPORT ?= $(RC_REPORTS)/rc_correlation
 RC_FIT_REPORT ?= $(RC_REPORTS)/rc_table
-RC_MARGIN_TABLE ?= $(RC_REPORTS)/stage_margins
-RC_MARGIN_REPORT ?= $(RC_REPORTS)/stage_margins_check
 RC_FITTED ?= flow/layer_rc_fitted.tcl
-RC_MARGIN_TCL ?= flow/stage_margins.tcl
 RC_FIT_DIR ?= build/rc_fit
 
 # A candidate table that the measurements take in place of the fitted one, for a look at a fit
@@ -48,7 +44,7 @@ rc_check = $(if $(filter $(1),$(RC_SETUP_CORNER)),setup,$(if $(filter $(1),$(RC_
 rc_id = $$(cat $(call rc_dir,$(1))/layout.id)
 
 RC_DIR = $(call rc_dir,$(LAYOUT_DIR))
-RC_ALL_LAYOUTS := $(sort $(LAYOUT_DIR) $(RC_FIT_LAYOUTS) $(MARGIN_LAYOUTS))
+RC_ALL_LAYOUTS := $(sort $(LAYOUT_DIR) $(RC_FIT_LAYOUTS))
 RC_ALL_DIRS := $(foreach layout,$(RC_ALL_LAYOUTS),$(call rc_dir,$(layout)))
 ifneq ($(words $(RC_ALL_DIRS)),$(words $(sort $(RC_ALL_DIRS))))
 $(error rc: two layouts would share a measurement folder among $(RC_ALL_DIRS))
@@ -223,38 +219,13 @@ rc-correlate: $(RC_CORRELATE_INPUTS)
 	    --layout "layout $(call rc_id,$(LAYOUT_DIR)) ($(LAYOUT_DIR)), measured at $(RC_COMMIT)" \
 	    --csv $(RC_REPORT).csv --rst $(RC_REPORT).rst
 
-# Stage margins from the drift of each stage's slack to the extracted slack of the same
-# endpoints, on the layouts of MARGIN_LAYOUTS, and their check on LAYOUT_DIR
-rc_margin_inputs = $(foreach layout,$(1),$(foreach corner,$(RC_CHECK_CORNERS),\
-    $(call rc_dir,$(layout))/slacks_$(corner).tsv)) flow/stage_margins.py flow/rc_tables.py
-rc_margin_layouts = $(foreach layout,$(1),--layout $(call rc_id,$(layout)) $(layout) '$(layout)/slack_{stage}.tsv' \
-    '$(call rc_dir,$(layout))/slacks_{corner}.tsv')
-RC_MARGINS = $(PYTHON) flow/stage_margins.py --stages '$(RC_STAGES)' --reference $(RC_REFERENCE) \
-    --setup-corner $(RC_SETUP_CORNER) --hold-corner $(RC_HOLD_CORNER) --endpoints $(RC_MARGIN_ENDPOINTS) \
-    --commit '$(RC_COMMIT)'
-
-stage-margins: $(call rc_margin_inputs,$(MARGIN_LAYOUTS))
-	@test $(words $(MARGIN_LAYOUTS)) -ge 2 || { echo "stage-margins: MARGIN_LAYOUTS must name two layouts or more"; exit 1; }
-	@mkdir -p $(dir $(RC_MARGIN_TABLE) $(RC_MARGIN_TCL))
-	$(RC_MARGINS) $(call rc_margin_layouts,$(MARGIN_LAYOUTS)) \
-	    --csv $(RC_MARGIN_TABLE).csv --rst $(RC_MARGIN_TABLE).rst --tcl $(RC_MARGIN_TCL)
-
-stage-margins-check: $(call rc_margin_inputs,$(LAYOUT_DIR))
-	@mkdir -p $(dir $(RC_MARGIN_REPORT))
-	$(RC_MARGINS) $(call rc_margin_layouts,$(LAYOUT_DIR)) --check $(RC_MARGIN_TABLE).csv \
-	    --csv $(RC_MARGIN_REPORT).csv --rst $(RC_MARGIN_REPORT).rst
-
 # Each check must fail on a bad input, for the reason that it was made to show: extracted
-# capacitance raised by 30% and a missing file for the correlation, and for the margin table
-# the largest margin cut to zero, a stage left out, and a layout that the table was made from
-# (the first of MARGIN_LAYOUTS)
+# capacitance raised by 30% and a missing file for the correlation
 RC_BAD = $(RC_DIR)/bad
 RC_BAD_SPEF = $(RC_BAD)/$(RC_SETUP_CORNER).spef
-RC_MARGIN_SOURCE = $(firstword $(MARGIN_LAYOUTS))
 rc_bad_files = $(RC_SETUP_CORNER)=$(2)/$(1)_$(RC_SETUP_CORNER).tsv $(RC_HOLD_CORNER)=$(RC_DIR)/$(1)_$(RC_HOLD_CORNER).tsv
 
-rc-checks-fail: $(RC_CORRELATE_INPUTS) $(call rc_margin_inputs,$(LAYOUT_DIR) $(RC_MARGIN_SOURCE))
-	@test -n "$(RC_MARGIN_SOURCE)" || { echo "rc-checks-fail: MARGIN_LAYOUTS must name the margin table's layouts"; exit 1; }
+rc-checks-fail: $(RC_CORRELATE_INPUTS)
 	@mkdir -p $(RC_BAD)
 	awk '/^\*D_NET/ {$$3 *= 1.3} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} \
 	    cap && $$1 ~ /^[0-9]+$$/ {$$NF *= 1.3} {print}' $(LAYOUT_DIR)/parasitics_route/$(RC_SETUP_CORNER).spef \
@@ -270,16 +241,3 @@ rc-checks-fail: $(RC_CORRELATE_INPUTS) $(call rc_margin_inputs,$(LAYOUT_DIR) $(R
 	! $(RC_CORRELATE) --extracted '$(call rc_bad_files,missing,$(RC_BAD))' \
 	    --worst-extracted $(call rc_files,worst_route) > $(RC_BAD)/correlate_missing.log 2>&1
 	grep 'FAIL .*missing_$(RC_SETUP_CORNER).tsv: missing' $(RC_BAD)/correlate_missing.log
-	awk -F, -v OFS=, 'NR == FNR {if (FNR > 1 && $$NF + 0 > top) {top = $$NF + 0; key = $$4 "," $$5}; next} \
-	    FNR > 1 && $$4 "," $$5 == key {$$NF = "0.000"} {print}' $(RC_MARGIN_TABLE).csv $(RC_MARGIN_TABLE).csv \
-	    > $(RC_BAD)/stage_margins_cut.csv
-	! $(RC_MARGINS) $(call rc_margin_layouts,$(LAYOUT_DIR)) --check $(RC_BAD)/stage_margins_cut.csv \
-	    > $(RC_BAD)/margins_cut.log 2>&1
-	grep 'FAIL .* above its margin of 0.000 ns' $(RC_BAD)/margins_cut.log
-	awk -F, '$$4 != "cts"' $(RC_MARGIN_TABLE).csv > $(RC_BAD)/stage_margins_short.csv
-	! $(RC_MARGINS) $(call rc_margin_layouts,$(LAYOUT_DIR)) --check $(RC_BAD)/stage_margins_short.csv \
-	    > $(RC_BAD)/margins_short.log 2>&1
-	grep 'FAIL no margin for cts' $(RC_BAD)/margins_short.log
-	! $(RC_MARGINS) $(call rc_margin_layouts,$(RC_MARGIN_SOURCE)) --check $(RC_MARGIN_TABLE).csv \
-	    > $(RC_BAD)/margins_source.log 2>&1
-	grep "FAIL layout .* is one of the table's sources" $(RC_BAD)/margins_source.log
