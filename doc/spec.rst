@@ -488,19 +488,63 @@ lie within 150 ps.
 Stage margins
 -------------
 
-The drift of an endpoint at a stage is its slack at that stage less its slack on the final,
-extracted layout: setup at ss_100C_1v60 and hold at ff_n40C_1v95. The stages are placement,
-the clock tree, global route and detailed route (the routed stage with its own extraction,
-before the ECO). On one layout the statistic of a stage and check is the largest drift over the
-200 worst endpoints of that stage's own report. The margin is the largest statistic over two or
-three source layouts of this flow and floorplan, plus a guard equal to the largest change of
-that statistic between them, rounded up to 10 ps. A margin taken from one layout's maximum is
-exceeded on the next alike layout about half the time, and the guard covers that spread.
+Each stage repairs timing to a margin from flow/stage_margins.tcl, so that what the later stages
+and sign-off see still meets. The margin of a stage covers the error of that stage's own view of
+timing, and nothing that a later stage changes, because each later stage times the design again
+and repairs it to its own margin.
 
-Each stage repairs to its own margin from flow/stage_margins.tcl: setup at placement, setup and
-hold after the clock tree and after global route, and setup and hold in the ECO rounds on the
-routed layout (the detailed-route margins). Hold is not repaired at placement, where clocks are
-still ideal; that row is measured and recorded only. The sign-off run is built with the table
-and confirms it, which means that its own statistic lies within the margin on every row, and a
-source layout cannot confirm its own table. A row that misses is recorded, the table is set
-again with that layout among its sources, and the run is made again (runs/stage_margins.rst).
+The drift is therefore measured on a finished layout, whose netlist and placement no repair will
+change again. The final database is timed once for each stage as that stage times its own
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - clocks
+     - parasitics
+   * - placement
+     - ideal
+     - placement estimate
+   * - clock tree
+     - propagated
+     - placement estimate
+   * - global route
+     - propagated
+     - estimate of global routes made afresh on the final placement
+   * - detailed route
+     - propagated
+     - the OpenRCX extraction that the ECO judged its last round on
+
+The reference is sign-off's own extraction of the same layout, timed in the same way. The drift of
+an endpoint is the view's slack less the reference slack, setup at ss_100C_1v60 and hold at
+ff_n40C_1v95, so a positive drift is optimism of the view. Since every view times the same
+netlist, neither a later stage's repairs nor the ECO can move it.
+
+For one layout and row, the population is the 200 worst endpoints of the view together with the
+200 worst of the reference, so that neither side's error alone chooses it, and the statistic is
+the 95th percentile of the drift over that population. An endpoint that a stage leaves with its
+margin in hand therefore meets at sign-off on 95% of the population. The rest is caught by the
+next stage, which times the design again with a closer view and repairs it, and in the end by the
+ECO, whose rounds are each judged on the OpenRCX extraction of their own wires.
+
+The placement row leaves out the enable checks of the clock gates. With ideal clocks they see none
+of the tree's latency from the gate to the registers that drive the enable, which costs them about
+1 ns at ss_100C_1v60 once the tree is built. They have over 2 ns of slack at placement, and the
+clock-tree row covers them.
+
+The detailed-route stage is timed on the same extraction as sign-off, so its row covers only what
+the flow's extraction misses: the fill and decap cells placed after the ECO's last round, and any
+difference between the two extractions. The ECO's own changes need no margin of their own,
+because each ECO round extracts its new wires and judges them before the next one. A round never
+ends on an estimate.
+
+The table is set from three or more source layouts of the final flow, each built by its make
+target from a commit (flow/sources.mk). They differ in the placement and clock-tree setup rows
+that they were built with, from 0.40 to 1.60 ns, which shows whether a row follows the margin that
+its layout was repaired to. The margin is the upper 95% prediction bound of the statistic on a
+further layout, from the sources' mean and standard deviation (Student's t), rounded up to 10 ps.
+Hold is not repaired at placement, where clocks are still ideal, so that row is measured and
+recorded only. The sign-off run is built with the table and confirms it: its own statistic must lie
+within the margin on every row, and a source layout cannot confirm its own table
+(runs/stage_margins.rst).

@@ -2,7 +2,7 @@
 # it, the table from the source layouts, and its check on LAYOUT_DIR. Included after
 # flow/rc.mk, whose block values it uses.
 
-.PHONY: stage-margins stage-margins-check stage-margins-fails
+.PHONY: stage-drifts stage-margins stage-margins-check stage-margins-fails
 
 $(if $(strip $(CLOCK_GATE_ENABLES)),,$(error margins: CLOCK_GATE_ENABLES is not set; flow/block.mk sets it))
 
@@ -69,6 +69,9 @@ margin_layouts = $(foreach layout,$(1),--layout $$(cat $(call drift_dir,$(layout
 MARGINS = $(PYTHON) flow/stage_margins.py --stages '$(MARGIN_STAGES)' --reference $(MARGIN_REFERENCE) \
     --setup-corner $(RC_SETUP_CORNER) --hold-corner $(RC_HOLD_CORNER) --endpoints $(RC_MARGIN_ENDPOINTS) \
     --coverage $(MARGIN_COVERAGE) $(foreach item,$(MARGIN_EXCLUDE),--exclude '$(item)') --commit '$(RC_COMMIT)'
+
+# The views of the source layouts alone, with -j for several at once
+stage-drifts: $(call margin_files,$(MARGIN_LAYOUTS))
 
 stage-margins: $(call margin_files,$(MARGIN_LAYOUTS)) flow/stage_margins.py flow/rc_tables.py
 	@for layout in $(MARGIN_LAYOUTS); do test -s $$layout/source.txt \

@@ -12,8 +12,8 @@ SOURCE_PNR = $(subst -threads 8,-threads 4,$(PNR))
 SOURCE_FILES := Makefile design.json rtl constraints flow tools
 
 # Margin rows by source, as stage,check=ns, over the committed table. The placement and
-# clock-tree setup rows are set far apart, to show whether a stage's drift follows the margin
-# that it was repaired to.
+# clock-tree setup rows are set far apart, from 0.40 to 1.60 ns, to show whether a stage's drift
+# follows the margin that it was repaired to.
 SOURCES_RC := rc_table rc_low rc_mid
 SOURCES_MARGINS := margin_table margin_low margin_mid margin_high
 SOURCE_ROWS_rc_table :=
@@ -22,7 +22,7 @@ SOURCE_ROWS_rc_mid := place,setup=0.80 cts,setup=0.60
 SOURCE_ROWS_margin_table :=
 SOURCE_ROWS_margin_low := place,setup=0.40 cts,setup=0.30
 SOURCE_ROWS_margin_mid := place,setup=0.80 cts,setup=0.60
-SOURCE_ROWS_margin_high := place,setup=1.20 cts,setup=0.95
+SOURCE_ROWS_margin_high := place,setup=1.60 cts,setup=1.20
 
 source_rows = $(foreach row,$(SOURCE_ROWS_$(1)),echo 'set stage_margin($(word 1,$(subst =, ,$(row)))) $(word 2,$(subst =, ,$(row)))';)
 
