@@ -33,11 +33,12 @@ Order of work
 3. Fit. ``make rc-fit LAYOUT_DIR=...`` on that layout writes the block's own table.
 4. A layout with the fitted table. Every stage hashes the table, so the layout runs again from
    the floorplan. ``make rc-correlate`` on it shows how near the estimate has come.
-5. Margins. Build two or three layouts with the fitted table, each in a folder of its own, and
-   run ``make stage-margins MARGIN_LAYOUTS="A B C"``. The table takes the largest drift over
-   the layouts plus a guard for the spread between them, and the layout stages repair to it.
-   Until then the stages repair to the margins that flow/stage_margins.tcl holds, which are
-   vdisp's and serve only as a start.
+5. Margins. Commit the fitted table and build three or more source layouts with it, each by
+   its target in flow/sources.mk (``make source-layouts-margins``), then run ``make
+   stage-drifts`` and ``make stage-margins``. The table is the prediction bound of each row's
+   statistic over the sources, and the layout stages repair to it. Until then the stages repair
+   to the margins that flow/stage_margins.tcl holds, which are vdisp's and serve only as a
+   start.
 6. The confirming sign-off run. The sign-off layout is built after the margin table and must
    pass ``make stage-margins-check`` and ``make rc-correlate``. A layout that is one of the
    table's sources confirms nothing, and the check fails on it.
@@ -110,12 +111,14 @@ corner of RC_CORNERS has no extraction rules, or when a check corner is not amon
      - the correlation's worst-path slack tolerance (ns)
      - 0.150
    * - RC_MARGIN_ENDPOINTS
-     - the endpoints in each stage's slack report
+     - the worst endpoints of each timing view in a margin row's population
      - 200
+   * - CLOCK_GATE_ENABLES
+     - the clock gates' enable pins, which the placement row leaves out
+     - ``*/GATE``
 
 The correlation limits are the specification's (section Wire RC table of the design
-specification). RC_MARGIN_ENDPOINTS must equal the count that flow/report_stage.tcl writes,
-or the margin script refuses the reports. The corners must also agree with the layout flow,
+specification). The corners must also agree with the layout flow,
 which extracts the routed stage at the setup and hold corners and the final layout at every
 corner, and with the map of corner to rules in flow/layer_rc.tcl, which the stages and the
 measurement sessions use. Both sit outside flow/block.mk today.
@@ -248,23 +251,32 @@ was built with the table that the estimate takes here. It writes RC_REPORT (``.c
 Stage margins
 =============
 
-``make stage-margins`` runs flow/stage_margins.py on the layouts of MARGIN_LAYOUTS, two or
-more. For each layout it reads the slack report of every stage (placement, clock tree, global
-route and detailed route, from ``make layout-slack``) and the extracted slack of the same
-endpoints on the final layout, which flow/rc_timing.tcl times with its SPEF, setup at
-RC_SETUP_CORNER and hold at RC_HOLD_CORNER. It first checks that its extracted slack reproduces
-the final stage's own report within 2 ps.
+The margins are measured on finished layouts, so that no later repair moves them. ``make
+stage-drifts MARGIN_LAYOUTS="A B C"`` times the final database of each layout once for each
+stage's view (flow/stage_drift.tcl): placement with ideal clocks and the placement estimate, the
+clock tree with propagated clocks and the same estimate, global route with routes made afresh on
+the final placement and their estimate, and the detailed-route stage with the SPEF that the ECO
+read for its last judgement (``reports/final_judged.tsv``). The reference is sign-off's own
+extraction of the layout, from ``signoff run --only parasitics -D layout=A`` into ``A/signoff``.
+Every view writes the slack of every constrained endpoint, setup at RC_SETUP_CORNER and hold at
+RC_HOLD_CORNER, into ``A/drift``.
 
-The drift of an endpoint is its stage slack less its extracted slack. A layout's statistic for
-a stage and check is its largest drift over the RC_MARGIN_ENDPOINTS endpoints of that stage's
-report. The margin is the largest statistic over the layouts plus a guard equal to their
-spread, rounded up to 10 ps and never below zero. The script writes RC_MARGIN_TABLE (``.csv``
-and ``.rst``) and RC_MARGIN_TCL, which the layout stages source.
+``make stage-margins`` then runs flow/stage_margins.py on those views. For each row the
+population is the RC_MARGIN_ENDPOINTS worst endpoints of the view together with as many of the
+reference, the statistic is the MARGIN_COVERAGE percentile of the drift over it, and the margin
+is the upper 95% prediction bound of the statistic on a further layout, from the layouts' mean
+and standard deviation, rounded up to 10 ps and never below zero. Three layouts or more are
+needed, and each must carry the source note that its make target writes (flow/sources.mk), which
+the table names. MARGIN_EXCLUDE leaves endpoints out of a row. vdisp leaves the clock gates' enable
+checks (CLOCK_GATE_ENABLES) out of the placement row, because ideal clocks give them none of the
+tree's latency behind the gate. The script writes MARGIN_TABLE (``.csv`` and ``.rst``) and
+MARGIN_TCL, which the layout stages source.
 
-``make stage-margins-check`` reads RC_MARGIN_TABLE.csv and measures LAYOUT_DIR the same way.
-It writes RC_MARGIN_REPORT (``.csv`` and ``.rst``) and fails when a drift exceeds its margin,
-when a row is missing, when the table has fewer than two source layouts, and when LAYOUT_DIR is
-one of them.
+``make stage-margins-check`` measures LAYOUT_DIR the same way against MARGIN_TABLE.csv. It writes
+MARGIN_REPORT (``.csv`` and ``.rst``) and fails when a statistic exceeds its margin, when a row is
+missing, when the table has fewer than three source layouts, when LAYOUT_DIR is one of them, and
+when a view times fewer than 1,000 endpoints. ``make stage-margins-fails`` shows each of these
+failures on a bad input.
 
 Measurement sessions
 ====================
@@ -332,14 +344,24 @@ layout by the hash of its databases and SPEFs and by the commit that measured it
    * - rc-correlate
      - flow/rc_timing.tcl, flow/wire_layers.tcl, flow/rc_correlate.py
      - RC_REPORT
+   * - source-layouts-rc, source-layouts-margins
+     - the layout flow from a committed flow, on 4 threads, with the source's margin rows
+     - ``build/sources/NAME`` and its ``source.txt``
+   * - stage-drifts
+     - flow/stage_drift.tcl, and sign-off's extraction of each layout
+     - each layout's ``drift/`` and ``signoff/``
    * - stage-margins
-     - flow/rc_timing.tcl, flow/stage_margins.py
-     - RC_MARGIN_TABLE, RC_MARGIN_TCL
+     - flow/stage_margins.py
+     - MARGIN_TABLE, MARGIN_TCL
    * - stage-margins-check
-     - flow/rc_timing.tcl, flow/stage_margins.py
-     - RC_MARGIN_REPORT, and fails when a margin is not confirmed
+     - flow/stage_drift.tcl, flow/stage_margins.py
+     - MARGIN_REPORT, and fails when a margin is not confirmed
+   * - stage-margins-fails
+     - the margin check on bad inputs
+     - the bad inputs and their logs under LAYOUT_DIR's ``drift/bad/``, and fails when the check
+       passes one of them
    * - rc-checks-fail
-     - the correlation and the margin check on bad inputs
+     - the correlation on bad inputs
      - the bad inputs and their logs under the measurement folder's ``bad/``, and fails when a
        check passes one of them
    * - power-sources, power-sources-check
@@ -361,8 +383,8 @@ These are given on the command line for a run. Reports are named without ``.csv`
      - the layouts that the fit takes together
      - LAYOUT_DIR
    * - MARGIN_LAYOUTS
-     - the source layouts of the margin table, two or more
-     - none
+     - the source layouts of the margin table, three or more
+     - the margin sources of flow/sources.mk
    * - RC_OUT
      - a folder for the measurements, each layout's in RC_OUT/NAME after its folder's name, in
        place of the layout's own ``rc/``
@@ -373,16 +395,16 @@ These are given on the command line for a run. Reports are named without ``.csv`
    * - RC_FIT_REPORT
      - the fit's report
      - runs/rc_table
-   * - RC_MARGIN_TABLE
+   * - MARGIN_TABLE
      - the margin table that stage-margins writes and the check reads
      - runs/stage_margins
-   * - RC_MARGIN_REPORT
+   * - MARGIN_REPORT
      - the check's report
      - runs/stage_margins_check
    * - RC_FITTED
      - the fitted table
      - flow/layer_rc_fitted.tcl
-   * - RC_MARGIN_TCL
+   * - MARGIN_TCL
      - the margins for the layout stages
      - flow/stage_margins.tcl
    * - RC_ESTIMATE_TABLE
@@ -390,7 +412,7 @@ These are given on the command line for a run. Reports are named without ``.csv`
      - none
 
 The defaults write committed files, and the layout stages read flow/layer_rc_fitted.tcl and
-flow/stage_margins.tcl whatever RC_FITTED and RC_MARGIN_TCL say. To look at a fit before it is
+flow/stage_margins.tcl whatever RC_FITTED and MARGIN_TCL say. To look at a fit before it is
 committed, we write it under ``build/`` and measure it as a candidate, for example::
 
     make rc-fit LAYOUT_DIR=build/lay45c RC_FITTED=build/try/fit.tcl RC_FIT_REPORT=build/try/rc_table
