@@ -466,10 +466,18 @@ The global-route estimate prices each net by its routed length on each layer, an
 one value per micron of estimated length, for signal and clock nets apart. Both are fitted to
 OpenRCX extraction of layouts of this flow and floorplan. Capacitance of each layer is a
 non-negative least-squares fit of the extracted capacitance of every signal net to its lengths
-on the layers. Resistance keeps the kit's ratio between layers, and one factor per corner
-scales it so that the estimated wire delay of the 500 signal nets of largest extracted delay
-matches extraction. Via resistance is priced on both sides and not fitted. The table is then
-frozen and measured on layouts that it was not fitted on (runs/rc_table.rst, runs 11 and 12).
+on the layers. Resistance keeps the kit's ratio between the layers of each pair, met1/met2 and
+met3/met4, and each pair takes one factor per corner, fitted by least squares of the relative
+error so that the estimated wire delay of the 4,000 signal nets of largest pin span of each
+layout matches extraction. The placement values are fitted on the same nets. Pin span is set by
+the placement alone, so neither side's error chooses these nets, whereas nets chosen by their
+estimated or extracted delay are those whose error runs one way. The 4,000 widest nets reach
+down to about 175 um, the span of nearly all compared nets (below), and include nets under the
+long-net length, which run on met1 and met2. Via resistance is priced on both sides and not
+fitted. The fit also gives the ceiling of each source layout at each check corner: the largest
+share of its compared nets within 10% that any two resistance factors give. A ceiling far below
+95% means that the route topology, not the table, limits the target. The table is then frozen
+and measured on layouts that it was not fitted on (runs/rc_table.rst, runs 11 and 12).
 
 The compared delay is the wire delay of a net: for a net with one driver pin and at least one
 load pin, the largest late delay, over its load pins and over rise and fall, of the timer's

@@ -45,4 +45,30 @@ set spef [file join $probe_dir placement.spef]
 estimate_parasitics -placement -spef_file $spef
 puts $manifest "placement\t-\t$spef"
 close $manifest
-puts "dump_net_layers: [llength $layers] layers and the placement in $probe_dir"
+
+# Pin span: the half perimeter of the pins' bounding box, as the long-net rule measures it
+set spans [open [file join $probe_dir span.tsv] w]
+puts $spans "net\tspan_um"
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  puts $spans [format "%s\t%.3f" [$net getName] [microns $span]]
+}
+close $spans
+puts "dump_net_layers: [llength $layers] layers, the placement and the pin spans in $probe_dir"

@@ -105,13 +105,15 @@ $(2)/wires_route.txt: $(2)/layout.id flow/wire_layers.tcl
 	@$$(call rc_session,flow/wire_layers.tcl,$(2)/wires_route.log,RC_DB=$(1)/11_route.odb \
 	    RC_ROUTE=detailed_route RC_WIRES=$$@)
 
-# Length of each net by layer as the estimates see it, for the fit
+# Length of each net by layer as the estimates see it, and the span of its pins, for the fit
 $(2)/probes/probes.tsv: $(2)/layout.id flow/dump_net_layers.tcl
 	@mkdir -p $(2)/probes
 	@echo "rc: probes of the estimate, log in $(2)/dump_net_layers.log"
 	@$$(call rc_session,flow/dump_net_layers.tcl,$(2)/dump_net_layers.log,RC_DB=$(1)/10_grt.odb \
 	    RC_CORNER=$(RC_SETUP_CORNER) RC_LAYERS="$(RC_LAYERS)" RC_PROBE_DIR=$(2)/probes)
-	@test -s $$@
+	@test -s $$@ && test -s $(2)/probes/span.tsv
+
+$(2)/probes/span.tsv: $(2)/probes/probes.tsv ;
 
 $(2)/worst_%.tsv: $(2)/nets_%.tsv ;
 $(2)/slacks_%.tsv: $(2)/nets_routed_%.tsv ;
@@ -156,6 +158,20 @@ $(foreach layout,$(RC_ALL_LAYOUTS),\
 # and then all of it, so that the thin layers and the others get a factor each. The layouts used
 # the table that flow/layer_rc.tcl holds inline or sources, or the candidate given.
 RC_TRIAL := $(RC_FIT_DIR)/trial.tcl
+
+# The factors are fitted on the nets of largest pin span of each layout, which neither side's
+# error chooses. The correlation's nets span about 160 um and more, and the 4,000 widest of about
+# 58,000 signal nets reach down to about 175 um, so that a fifth of them run below the long-net
+# length and set the met1/met2 factor. The 3,000 widest stop near 200 um, where every net is held
+# to met3/met4.
+RC_FIT_NETS ?= 4000
+RC_FIT_CLOCK_NETS ?= 500
+
+# The kit's table, which the report shows beside the fitted one: OpenRCX on probe wires with the
+# kit's rules, inline in flow/layer_rc.tcl at the commit given
+RC_KIT_COMMIT := a3009f0
+RC_KIT := $(RC_FIT_DIR)/kit.tcl
+
 RC_FITS := $(RC_FIT_DIR)/fits.json
 RC_INLINE_TABLE = $(shell grep -l '^set layer_rc {' flow/layer_rc.tcl)
 RC_BASIS = $(or $(RC_ESTIMATE_TABLE),$(RC_INLINE_TABLE),flow/layer_rc_fitted.tcl)
@@ -179,6 +195,12 @@ $(RC_TRIAL): $(RC_FIT_DIR)/layouts.sha256 $(RC_BASIS) flow/rc_fit.py flow/rc_tab
 
 $(RC_FITS): $(RC_TRIAL) ;
 
+$(RC_KIT):
+	@mkdir -p $(dir $@)
+	git show $(RC_KIT_COMMIT):flow/layer_rc.tcl > $@.new
+	grep -q '^set layer_rc {' $@.new
+	mv $@.new $@
+
 $(foreach layout,$(RC_FIT_LAYOUTS),\
     $(foreach corner,$(RC_CORNERS),\
         $(foreach trial,$(RC_FIT_TRIALS),\
@@ -186,17 +208,51 @@ $(foreach layout,$(RC_FIT_LAYOUTS),\
                 $(layout)/10_grt.odb,$(call rc_trial_parasitics,$(trial)),$(RC_TRIAL),\
                 RC_TABLE=$(RC_TRIAL) RC_RULES=$(call rc_rules,$(corner)) $(call rc_trial_variables,$(trial)))))))
 
-RC_FIT_INPUTS = $(RC_FITS) $(foreach layout,$(RC_FIT_LAYOUTS),$(foreach corner,$(RC_CORNERS),\
-    $(call rc_dir,$(layout))/nets_routed_$(corner).tsv \
-    $(foreach trial,$(RC_FIT_TRIALS),$(call rc_fit_dir,$(layout))/nets_$(trial)_$(corner).tsv)))
+# The ceiling of each layout compares with its routed layout before the ECO, as the correlation does
+RC_FIT_INPUTS = $(RC_FITS) $(RC_KIT) $(foreach layout,$(RC_FIT_LAYOUTS),$(call rc_dir,$(layout))/probes/span.tsv \
+    $(foreach corner,$(RC_CHECK_CORNERS),$(call rc_dir,$(layout))/nets_route_$(corner).tsv) \
+    $(foreach corner,$(RC_CORNERS),$(call rc_dir,$(layout))/nets_routed_$(corner).tsv \
+        $(foreach trial,$(RC_FIT_TRIALS),$(call rc_fit_dir,$(layout))/nets_$(trial)_$(corner).tsv)))
+
+# The layouts' files, with the span file ($(2)) or the routed layout's net delays ($(3)) of layout
+# $(1) replaced for a bad input
+rc_fit_layouts = $(foreach layout,$(RC_FIT_LAYOUTS),--layout $(call rc_id,$(layout)) \
+    '$(call rc_fit_dir,$(layout))/nets_{kind}_{corner}.tsv' '$(call rc_dir,$(layout))/nets_routed_{corner}.tsv' \
+    $(or $(if $(filter $(layout),$(1)),$(2)),$(call rc_dir,$(layout))/probes/span.tsv) \
+    '$(or $(if $(filter $(layout),$(1)),$(3)),$(call rc_dir,$(layout))/nets_route_{corner}.tsv)')
+RC_FIT_RESISTANCE = $(PYTHON) flow/rc_fit.py resistance --fits $(RC_FITS) --thin-layers '$(RC_THIN_LAYERS)' \
+    --fit-nets $(RC_FIT_NETS) --clock-nets $(RC_FIT_CLOCK_NETS) --compared-nets $(RC_WORST_NETS) \
+    --tolerance $(RC_DELAY_TOLERANCE) --check-corners '$(RC_CHECK_CORNERS)' --kit $(RC_KIT) \
+    --kit-source 'flow/layer_rc.tcl at $(RC_KIT_COMMIT)' --commit '$(RC_COMMIT)'
 
 rc-fit: $(RC_FIT_INPUTS)
 	@mkdir -p $(dir $(RC_FITTED) $(RC_FIT_REPORT))
-	$(PYTHON) flow/rc_fit.py resistance --fits $(RC_FITS) $(foreach layout,$(RC_FIT_LAYOUTS),\
-	    --layout $(call rc_id,$(layout)) '$(call rc_fit_dir,$(layout))/nets_{kind}_{corner}.tsv' \
-	    '$(call rc_dir,$(layout))/nets_routed_{corner}.tsv') --thin-layers '$(RC_THIN_LAYERS)' \
-	    --delay-nets $(RC_WORST_NETS) --commit '$(RC_COMMIT)' \
+	$(RC_FIT_RESISTANCE) $(call rc_fit_layouts) \
 	    --tcl $(RC_FITTED) --csv $(RC_FIT_REPORT).csv --rst $(RC_FIT_REPORT).rst
+
+# The fit must fail on a bad input: more nets asked for than a layout has, the first layout's pin
+# spans cut short, its routed layout's net delays missing, and its routed net delays cut to a
+# hundredth, which puts the ceiling beyond the factors tried
+RC_FIT_BAD = $(RC_FIT_DIR)/bad
+RC_FIT_FIRST = $(firstword $(RC_FIT_LAYOUTS))
+rc_fit_bad = if $(RC_FIT_RESISTANCE) $(2) --tcl $(RC_FIT_BAD)/$(1).tcl --csv $(RC_FIT_BAD)/$(1).csv \
+    --rst $(RC_FIT_BAD)/$(1).rst > $(RC_FIT_BAD)/$(1).log 2>&1; then cat $(RC_FIT_BAD)/$(1).log; \
+    echo "rc-fit-fail: the fit passed on the bad input $(1)"; exit 1; fi; cat $(RC_FIT_BAD)/$(1).log
+
+.PHONY: rc-fit-fail
+rc-fit-fail: $(RC_FIT_INPUTS)
+	@mkdir -p $(RC_FIT_BAD)
+	$(call rc_fit_bad,few,$(call rc_fit_layouts) --fit-nets 100000)
+	grep 'FAIL .*only [0-9]* signal nets are alike in estimate and extraction, 100000 needed' $(RC_FIT_BAD)/few.log
+	head -n $(RC_FIT_NETS) $(call rc_dir,$(RC_FIT_FIRST))/probes/span.tsv > $(RC_FIT_BAD)/span_cut.tsv
+	$(call rc_fit_bad,span,$(call rc_fit_layouts,$(RC_FIT_FIRST),$(RC_FIT_BAD)/span_cut.tsv))
+	grep 'FAIL .*span_cut.tsv: [0-9]* of [0-9]* estimated nets have no pin span' $(RC_FIT_BAD)/span.log
+	$(call rc_fit_bad,missing,$(call rc_fit_layouts,$(RC_FIT_FIRST),,$(RC_FIT_BAD)/missing_{corner}.tsv))
+	grep 'FAIL .*missing_$(RC_SETUP_CORNER).tsv: missing' $(RC_FIT_BAD)/missing.log
+	$(foreach corner,$(RC_CHECK_CORNERS),awk -F'\t' -v OFS='\t' 'NR > 1 {$$2 = sprintf("%.7f", $$2 / 100)} {print}' \
+	    $(call rc_dir,$(RC_FIT_FIRST))/nets_route_$(corner).tsv > $(RC_FIT_BAD)/scaled_$(corner).tsv;)
+	$(call rc_fit_bad,scaled,$(call rc_fit_layouts,$(RC_FIT_FIRST),,$(RC_FIT_BAD)/scaled_{corner}.tsv))
+	grep 'FAIL .*the ceiling of layout .* lies on the edge of the factors tried' $(RC_FIT_BAD)/scaled.log
 
 # Correlation of LAYOUT_DIR after global route with its routed layout before the ECO, at the
 # setup and the hold corner, and how the worst nets' wire moves between layers on the way. The

@@ -25,6 +25,9 @@ ABSENT_SHARE = 0.01
 # Nets of this length or more judge the capacitance fit
 LONG_NET_UM = 100
 
+# Factors that the ceiling tries, relative to the trial table
+CEILING_GRID = np.exp(np.linspace(np.log(1 / 16), np.log(16), 241))
+
 FitError = InputError
 
 
@@ -143,6 +146,17 @@ def read_clock_nets(path):
     return {net for net, (_, clock, _) in read_net_delays(path).items() if clock}
 
 
+def read_spans(path):
+    """Net -> half perimeter of its pins' bounding box (um), with the database's escapes removed."""
+    spans = {}
+    for number, row in enumerate(read_tsv(path, ["net", "span_um"]), 2):
+        try:
+            spans[row["net"].replace("\\", "")] = float(row["span_um"])
+        except ValueError:
+            raise FitError(f"{path}:{number}: unparsed span '{row['span_um']}'") from None
+    return spans
+
+
 def nnls(matrix, target):
     """Least squares with coefficients of zero or more (Lawson and Hanson)."""
     cols = matrix.shape[1]
@@ -248,12 +262,15 @@ def basis_wire(basis_layers, basis_wire, rules, kind, share, layers):
     return sum(basis_layers[rules][layer][0] * weight for layer, weight in zip(layers, share))
 
 
-def slowest(nets, target, count, layout_of):
-    """The count nets of largest target of each layout."""
+def widest(nets, span, count, layout_of, what):
+    """The count nets of largest pin span of each layout."""
     chosen = []
     for layout in sorted(set(layout_of.values())):
         mine = [net for net in nets if layout_of[net] == layout]
-        chosen += sorted(mine, key=lambda net: -target[net])[:count]
+        if len(mine) < count:
+            raise FitError(f"layout {layout}: only {len(mine)} {what} nets are alike in estimate and extraction, "
+                           f"{count} needed")
+        chosen += sorted(mine, key=lambda net: -span[net])[:count]
     return chosen
 
 
@@ -295,7 +312,7 @@ def fit_layer_factors(nets, trial, thin0, base, target, groups):
               "thick": np.array([thin0[net] - base[net] for net in nets]) / goal}
     for name, slope in slopes.items():
         if np.abs(slope).max() < 1e-6:
-            raise FitError(f"the wire delays of the worst nets do not depend on the {' '.join(groups[name])} "
+            raise FitError(f"the wire delays of the fitted nets do not depend on the {' '.join(groups[name])} "
                            "resistance")
     matrix = np.column_stack([slopes["thin"], slopes["thick"]])
     values = nnls(matrix, 1 - offset)
@@ -319,12 +336,11 @@ def fit_layer_factors(nets, trial, thin0, base, target, groups):
     return factors, stats, comparison
 
 
-def fit_resistance(corner, layouts, count, groups):
+def fit_resistance(corner, layouts, count, clock_count, groups):
     """Factors on the thin and the other layers' resistance after global route and on the signal
-    and clock wire at placement, each from the nets of largest extracted wire delay of every
-    layout."""
+    and clock wire at placement, each from the nets of largest pin span of every layout."""
     delays = {kind: {} for kind in ("grt", "grt_thin0", "grt_wire0", "place", "place_signal0", "place_clock0")}
-    routed, clock, layout_of = {}, {}, {}
+    routed, clock, layout_of, span = {}, {}, {}, {}
     for layout in layouts:
         extracted = read_net_delays(layout["extracted"].format(corner=corner))
         trials = {kind: read_net_delays(layout["delays"].format(kind=kind, corner=corner)) for kind in delays}
@@ -332,8 +348,11 @@ def fit_resistance(corner, layouts, count, groups):
         if absent > ABSENT_SHARE * len(trials["grt"]):
             raise FitError(f"{layout['extracted'].format(corner=corner)}: {absent} of {len(trials['grt'])} "
                            "estimated nets are not in it")
+        absent = sum(net not in layout["spans"] for net in trials["grt"])
+        if absent > ABSENT_SHARE * len(trials["grt"]):
+            raise FitError(f"{layout['span']}: {absent} of {len(trials['grt'])} estimated nets have no pin span")
         for net, (delay, is_clock, pins) in extracted.items():
-            if delay <= 0 or any(net not in trial for trial in trials.values()):
+            if delay <= 0 or net not in layout["spans"] or any(net not in trial for trial in trials.values()):
                 continue
             if trials["grt"][net][2] != pins:
                 continue
@@ -341,17 +360,15 @@ def fit_resistance(corner, layouts, count, groups):
             routed[key] = delay
             clock[key] = is_clock
             layout_of[key] = layout["id"]
+            span[key] = layout["spans"][net]
             for kind, trial in trials.items():
                 delays[kind][key] = trial[net][0]
 
-    signal_nets = [key for key in routed if not clock[key]]
-    clock_nets = [key for key in routed if clock[key]]
-    if len(signal_nets) < count * len(layouts):
-        raise FitError(f"{corner}: only {len(signal_nets)} signal nets are alike in estimate and extraction")
-    signal_worst = slowest(signal_nets, routed, count, layout_of)
-    clock_worst = slowest(clock_nets, routed, count, layout_of)
-    if len(clock_worst) < CLOCK_NETS_MIN:
-        raise FitError(f"{corner}: only {len(clock_worst)} clock nets are alike in estimate and extraction")
+    try:
+        signal_worst = widest([key for key in routed if not clock[key]], span, count, layout_of, "signal")
+        clock_worst = widest([key for key in routed if clock[key]], span, clock_count, layout_of, "clock")
+    except FitError as error:
+        raise FitError(f"{corner}: {error}") from None
 
     try:
         factors, stats, comparison = fit_layer_factors(signal_worst, delays["grt"], delays["grt_thin0"],
@@ -364,6 +381,44 @@ def fit_resistance(corner, layouts, count, groups):
         if factors[name] is None and name != "clock":
             raise FitError(f"{corner}: the {name} wire delays do not depend on the {name} resistance")
     return factors, stats, comparison
+
+
+def ceiling(corner, layout, count, tolerance, factors):
+    """The largest share of the compared nets of one layout within the tolerance that any pair of
+    factors on the thin and the other layers' resistance gives. The compared nets are the count
+    nets of largest estimated wire delay with the trial table whose pins are alike in the routed
+    layout before the ECO, as the correlation takes them, and stay the same over the grid."""
+    trials = {kind: read_net_delays(layout["delays"].format(kind=kind, corner=corner))
+              for kind in ("grt", "grt_thin0", "grt_wire0")}
+    routed = read_net_delays(layout["compared"].format(corner=corner))
+    compared = []
+    for net in sorted(trials["grt"], key=lambda net: -trials["grt"][net][0]):
+        if len(compared) == count:
+            break
+        if net in routed and routed[net][2] == trials["grt"][net][2] and all(net in trial for trial in trials.values()):
+            compared.append(net)
+    if len(compared) < count:
+        raise FitError(f"{corner}: only {len(compared)} estimated nets of layout {layout['id']} reach the routed "
+                       "layout unchanged")
+    goal = np.array([routed[net][0] for net in compared])
+    if not (goal > 0).all():
+        raise FitError(f"{corner}: a compared net of layout {layout['id']} has no extracted wire delay")
+    base = np.array([trials["grt_wire0"][net][0] for net in compared]) / goal
+    thin = np.array([trials["grt"][net][0] - trials["grt_thin0"][net][0] for net in compared]) / goal
+    thick = np.array([trials["grt_thin0"][net][0] - trials["grt_wire0"][net][0] for net in compared]) / goal
+
+    shares = np.array([np.mean(np.abs(base[:, None] + k * thin[:, None] + CEILING_GRID[None, :] * thick[:, None]
+                                      - 1) <= tolerance + 1e-9, axis=0) for k in CEILING_GRID])
+    best = np.unravel_index(np.argmax(shares), shares.shape)
+    if 0 in best or len(CEILING_GRID) - 1 in best:
+        raise FitError(f"{corner}: the ceiling of layout {layout['id']} lies on the edge of the factors tried")
+
+    def share(thin_factor, thick_factor):
+        return float(np.mean(np.abs(base + thin_factor * thin + thick_factor * thick - 1) <= tolerance + 1e-9))
+    return {"layout": layout["id"], "nets": count, "clock_nets": sum(trials["grt"][net][1] for net in compared),
+            "ceiling": float(shares[best]), "thin": float(CEILING_GRID[best[0]]),
+            "thick": float(CEILING_GRID[best[1]]), "trial": share(1.0, 1.0),
+            "fitted": share(factors["thin"], factors["thick"])}
 
 
 def write_tcl(path, layer_rc, wire_rc, header):
@@ -397,25 +452,29 @@ def ratio_text(value):
 def write_reports(csv_path, rst_path, saved, table, wires, header):
     corner_rules, layers, groups = saved["corner_rules"], saved["layers"], saved["groups"]
     thin, thick = "/".join(groups["thin"]), "/".join(groups["thick"])
-    basis, basis_wires = saved["basis"], saved["basis_wire"]
+    basis, basis_wires, kit = saved["basis"], saved["basis_wire"], saved["kit"]
     label = " ".join(f"{layout['id']}" for layout in saved["layouts"])
+    tolerance = f"{saved['tolerance'] * 100:.0f}%"
     with open(csv_path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["layouts", "measured_at", "corner", "rules", "wire", "resistance_kohm_per_um",
                          "capacitance_pf_per_um", "before_resistance_kohm_per_um",
-                         "before_capacitance_pf_per_um", "length_share"])
+                         "before_capacitance_pf_per_um", "kit_resistance_kohm_per_um", "kit_capacitance_pf_per_um",
+                         "length_share"])
         for fit in saved["fits"]:
             rules = corner_rules[fit["corner"]]
             for index, layer in enumerate(layers):
-                new, old = table[rules][layer], basis[rules].get(layer)
+                new, old, given = table[rules][layer], basis[rules].get(layer), kit[rules].get(layer)
                 writer.writerow([label, saved["commit"], fit["corner"], rules, layer, f"{new[0]:.4e}",
                                  f"{new[1]:.4e}", f"{old[0]:.4e}" if old else "", f"{old[1]:.4e}" if old else "",
+                                 f"{given[0]:.4e}" if given else "", f"{given[1]:.4e}" if given else "",
                                  f"{fit['layer']['layer_share'][index]:.3f}"])
             for kind in WIRES:
                 new = wires[rules][kind]
                 old = basis_wires[rules][kind] if basis_wires else None
                 writer.writerow([label, saved["commit"], fit["corner"], rules, f"{kind} wire", f"{new[0]:.4e}",
-                                 f"{new[1]:.4e}", f"{old[0]:.4e}" if old else "", f"{old[1]:.4e}" if old else "", ""])
+                                 f"{new[1]:.4e}", f"{old[0]:.4e}" if old else "", f"{old[1]:.4e}" if old else "",
+                                 "", "", ""])
 
     lines = rst_title("Fitted wire RC")
     lines += paragraph("Generated by flow/rc_fit.py.", *header)
@@ -425,9 +484,17 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         "(ground, fringe and coupling) to those lengths, over the nets of all layouts. Resistance keeps the",
         f"ratio between the layers of the table before within each of two groups, {thin} and {thick}, and",
         "each group takes a factor per corner. The two factors are fitted together, by non-negative least",
-        f"squares of the relative error, so that the estimated wire delay of the {saved['delay_nets']} signal",
-        "nets of largest extracted wire delay of each layout matches extraction. Via resistance is priced",
-        "on both sides and is not fitted.")
+        f"squares of the relative error, so that the estimated wire delay of the {saved['fit_nets']:,} signal",
+        "nets of largest pin span (half the perimeter of the pins' bounding box) of each layout matches",
+        "extraction. Via resistance is priced on both sides and is not fitted.")
+    lines += paragraph(
+        "The nets are chosen by pin span because it is fixed by the placement alone. Nets chosen by",
+        "their extracted or their estimated delay are those whose error runs one way, since the per-net",
+        "error spreads far wider than 10%, and a factor fitted on them takes up that choice. The",
+        "correlation compares the nets of largest estimated delay, which are long: on these layouts",
+        "95% of them span about 160 um or more. The nets of largest span reach down to that span, and",
+        "they include the nets under the long-net length, which are free to run on",
+        f"{thin}, so that both factors are set.")
     lines += paragraph(
         "The groups take a factor each because a single factor on all layers prices the nets that run",
         f"mostly on {thin} differently from those that run mostly on {thick}, as the comparison under",
@@ -437,7 +504,22 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         "At placement the estimate prices a net by one value per micron of its estimated length. Clock",
         "nets, found in the timer as the nets that the clock network drives, are fitted apart from signal",
         "nets and are left out of the layer fit. Capacitance is fitted as for the layers, and resistance by",
-        "a factor as above, on the clock nets of largest extracted wire delay for the clock wire.")
+        f"a factor as above, on the {saved['clock_nets']:,} clock nets of largest pin span of each layout",
+        "for the clock wire.")
+    lines += paragraph(
+        f"The kit's values are those of the table before any fit ({saved['kit_source']}): OpenRCX on",
+        "200 um probe wires with the kit's min, nom and max rules, the mean of a lone wire and one between",
+        "two taken tracks. The fit starts from the table that the layouts were built with (before).")
+    lines += paragraph(
+        f"The ceiling of a layout is the largest share of its {saved['compared_nets']} compared nets within",
+        f"{tolerance} that any pair of factors on {thin} and {thick} resistance gives, the capacitance",
+        "being held at its fitted values. The compared nets are those of the correlation, the nets of",
+        "largest estimated wire delay with the trial table whose pins reach the routed layout before",
+        "the ECO unchanged, against that layout's extraction, and they are held fixed over the factors",
+        "tried. A net's estimated delay is linear in the two factors, so the trial timings give it at",
+        "every pair. Where the ceiling lies far below the target share, the error is in the route",
+        "topology that the estimate assumes and no per-layer table can meet the target. Where it lies",
+        "near, the table is the lever.")
     lines += paragraph("Values are in ohm and fF per micron.")
     for fit in saved["fits"]:
         corner = fit["corner"]
@@ -447,15 +529,19 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         rows = []
         for index, layer in enumerate(layers):
             new, old = table[rules][layer], basis[rules].get(layer, (0.0, 0.0))
+            given = kit[rules].get(layer)
             rows.append([layer, f"{fit['layer']['layer_share'][index] * 100:.1f}%", f"{new[0] * 1e3:.4f}",
-                         f"{old[0] * 1e3:.4f}", f"{new[1] * 1e3:.4f}", f"{old[1] * 1e3:.4f}"])
+                         f"{given[0] * 1e3:.4f}" if given else "", f"{new[0] / given[0]:.2f}" if given else "",
+                         f"{old[0] * 1e3:.4f}", f"{new[1] * 1e3:.4f}", f"{given[1] * 1e3:.4f}" if given else "",
+                         f"{old[1] * 1e3:.4f}"])
         for kind in WIRES:
             new = wires[rules][kind]
             old = basis_wires[rules][kind] if basis_wires else None
-            rows.append([f"{kind} wire at placement", "", f"{new[0] * 1e3:.4f}",
-                         f"{old[0] * 1e3:.4f}" if old else "from the layers",
-                         f"{new[1] * 1e3:.4f}", f"{old[1] * 1e3:.4f}" if old else "from the layers"])
-        lines += rst_table(["wire", "share of signal wire", "R fitted", "R before", "C fitted", "C before"], rows)
+            rows.append([f"{kind} wire at placement", "", f"{new[0] * 1e3:.4f}", "", "",
+                         f"{old[0] * 1e3:.4f}" if old else "from the layers", f"{new[1] * 1e3:.4f}", "",
+                         f"{old[1] * 1e3:.4f}" if old else "from the layers"])
+        lines += rst_table(["wire", "share of signal wire", "R fitted", "R kit", "R fitted / kit", "R before",
+                            "C fitted", "C kit", "C before"], rows)
 
         rows = []
         for kind, what in (("layer", "layers after global route"), ("signal", "signal wire at placement"),
@@ -478,7 +564,7 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
             else:
                 rows.append([name, f"{factor:.3f}", f"{stats['nets']:,}", percent(stats["within_10"]),
                              ratio_text(stats["median"])])
-        lines += paragraph("Resistance factors, with the wire delay of the nets that set them. Both layer",
+        lines += paragraph("Resistance factors on the trial table, with the wire delay of the nets that set them. Both layer",
                            "factors are set by all of those nets together, and each is shown on the nets that",
                            "run mostly on its layers:")
         lines += rst_table(["wire", "factor", "nets", "within 10%", "median ratio"], rows)
@@ -494,6 +580,17 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
                            "place of the two:")
         lines += rst_table(["nets", "count", "within 10%, two factors", "median ratio, two factors",
                             "within 10%, one factor", "median ratio, one factor"], rows)
+        if fit["ceilings"]:
+            rows = []
+            for result in fit["ceilings"]:
+                rows.append([result["layout"], f"{result['nets']} ({result['clock_nets']} clock)",
+                             percent(result["trial"]), percent(result["fitted"]), percent(result["ceiling"]),
+                             f"{table[rules][groups['thin'][0]][0] / fit['factors']['thin'] * result['thin'] * 1e3:.4f}",
+                             f"{table[rules][groups['thick'][0]][0] / fit['factors']['thick'] * result['thick'] * 1e3:.4f}"])
+            lines += paragraph(f"Compared nets within {tolerance} of the routed layout before the ECO, with the trial",
+                               "table, with the fitted table and at the ceiling, and the resistance of the ceiling:")
+            lines += rst_table(["layout", "compared nets", "trial", "fitted", "ceiling", f"R {thin} at ceiling",
+                                f"R {thick} at ceiling"], rows)
         if fit["factors"]["clock"] is None:
             lines += paragraph("The estimate's clock net delays do not depend on the clock wire resistance, so",
                                "the clock wire keeps the resistance that the trial started from.")
@@ -556,7 +653,7 @@ def capacitance_step(args):
 def resistance_step(args):
     saved = json.loads(Path(args.fits).read_text())
     corner_rules = saved["corner_rules"]
-    layouts = layout_specs(args.layout, ["id", "delays", "extracted"])
+    layouts = layout_specs(args.layout, ["id", "delays", "extracted", "span", "compared"])
     if [layout["id"] for layout in layouts] != [layout["id"] for layout in saved["layouts"]]:
         raise FitError(f"{args.fits}: fitted on {' '.join(layout['id'] for layout in saved['layouts'])}, "
                        f"net delays given for {' '.join(layout['id'] for layout in layouts)}")
@@ -568,13 +665,28 @@ def resistance_step(args):
     if not thin or not set(thin) < set(saved["layers"]):
         raise FitError(f"--thin-layers '{args.thin_layers}' must be some of the layers {' '.join(saved['layers'])}, "
                        "not all")
+    check_corners = args.check_corners.split()
+    fitted_corners = [fit["corner"] for fit in saved["fits"]]
+    if not check_corners or not set(check_corners) <= set(fitted_corners):
+        raise FitError(f"--check-corners '{args.check_corners}' must be some of the fitted corners "
+                       f"{' '.join(fitted_corners)}")
+    if args.fit_nets < args.compared_nets:
+        raise FitError(f"--fit-nets {args.fit_nets} is fewer than the {args.compared_nets} compared nets")
+    saved["kit"], _ = read_table(args.kit, corner_rules.values())
+    saved["kit_source"] = args.kit_source
+    for layout in layouts:
+        layout["spans"] = read_spans(layout["span"])
     table_layers = list(next(iter(table.values())))
     groups = {"thin": thin, "thick": [layer for layer in table_layers if layer not in thin]}
     saved["groups"] = groups
     for fit in saved["fits"]:
         rules = corner_rules[fit["corner"]]
         fit["factors"], fit["factor_stats"], fit["layer_comparison"] = fit_resistance(
-            fit["corner"], layouts, args.delay_nets, groups)
+            fit["corner"], layouts, args.fit_nets, args.clock_nets, groups)
+        fit["ceilings"] = []
+        if fit["corner"] in check_corners:
+            fit["ceilings"] = [ceiling(fit["corner"], layout, args.compared_nets, args.tolerance, fit["factors"])
+                               for layout in layouts]
         table[rules] = {layer: (r * fit["factors"]["thin" if layer in thin else "thick"], c)
                         for layer, (r, c) in table[rules].items()}
         for kind in WIRES:
@@ -582,7 +694,8 @@ def resistance_step(args):
             resistance, capacitance = wires[rules][kind]
             wires[rules][kind] = (resistance * factor, capacitance)
     saved["commit"] = args.commit
-    saved["delay_nets"] = args.delay_nets
+    saved["fit_nets"], saved["clock_nets"] = args.fit_nets, args.clock_nets
+    saved["compared_nets"], saved["tolerance"] = args.compared_nets, args.tolerance
     layouts_text = ", ".join(f"{layout['id']} ({layout['folder']})" for layout in saved["layouts"])
     header = [f"Fitted to the extraction of layouts {layouts_text}, measured at {args.commit}."]
     write_tcl(args.tcl, table, wires, header)
@@ -595,6 +708,11 @@ def resistance_step(args):
         factors = " ".join(f"{'/'.join(groups.get(kind, [kind]))} {'-' if value is None else f'{value:.3f}'}"
                            for kind, value in fit["factors"].items())
         print(f"rc_fit: {fit['corner']} ohm/fF per um {values}; resistance factors {factors}")
+        for result in fit["ceilings"]:
+            print(f"rc_fit: {fit['corner']} layout {result['layout']} within {args.tolerance * 100:.0f}% on "
+                  f"{result['fitted'] * 100:.1f}% of its {result['nets']} compared nets with the table, ceiling "
+                  f"{result['ceiling'] * 100:.1f}% at factors {result['thin']:.3f} and {result['thick']:.3f} "
+                  "of the trial")
 
 
 def main():
@@ -612,12 +730,23 @@ def main():
     cap.add_argument("--fits", required=True, help="JSON of the fit to write")
     res = sub.add_parser("resistance", help="fit the resistance factors and write the table")
     res.add_argument("--fits", required=True)
-    res.add_argument("--layout", nargs=3, action="append", required=True, metavar=("ID", "DELAYS", "EXTRACTED"),
-                     help="layout id, its trial net delays with {kind} and {corner} in the name, and its "
-                          "extracted net delays with {corner} in the name")
+    res.add_argument("--layout", nargs=5, action="append", required=True,
+                     metavar=("ID", "DELAYS", "EXTRACTED", "SPAN", "COMPARED"),
+                     help="layout id, its trial net delays with {kind} and {corner} in the name, its "
+                          "extracted net delays with {corner} in the name, the pin span of its nets, and "
+                          "the net delays of its routed layout before the ECO with {corner} in the name")
     res.add_argument("--thin-layers", required=True,
                      help="layers whose resistance takes a factor of its own, apart from the other layers'")
-    res.add_argument("--delay-nets", type=int, required=True, help="nets of each layout that set a factor")
+    res.add_argument("--fit-nets", type=int, required=True,
+                     help="signal nets of largest pin span of each layout that set the factors")
+    res.add_argument("--clock-nets", type=int, required=True,
+                     help="clock nets of largest pin span of each layout that set the clock wire factor")
+    res.add_argument("--compared-nets", type=int, required=True,
+                     help="nets of largest estimated wire delay that the correlation compares")
+    res.add_argument("--tolerance", type=float, required=True, help="relative error that counts as within")
+    res.add_argument("--check-corners", required=True, help="corners of the correlation, for the ceiling")
+    res.add_argument("--kit", required=True, help="Tcl file with the kit's table")
+    res.add_argument("--kit-source", required=True, help="where the kit's table comes from, for the report")
     res.add_argument("--commit", required=True)
     res.add_argument("--tcl", required=True)
     res.add_argument("--csv", required=True)
