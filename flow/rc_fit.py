@@ -520,6 +520,15 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         "every pair. Where the ceiling lies far below the target share, the error is in the route",
         "topology that the estimate assumes and no per-layer table can meet the target. Where it lies",
         "near, the table is the lever.")
+    if saved["resistance"] == "kit":
+        lines += paragraph(
+            "The table takes the kit's resistance on every layer, and the fitted factors are shown beside",
+            "it only. Fitted to the delay of any population, the two factors take up the error of the",
+            "route's topology, which the ceiling below shows to be far wider than 10%: they price",
+            f"{thin} under the kit and {thick} over it, which no wire has. The kit's resistance is what",
+            "extraction applies to each micron of wire, and with it the clock nets, which run almost",
+            "wholly on the upper layers and whose capacitance the fit meets, come out near their",
+            "extraction.")
     lines += paragraph("Values are in ohm and fF per micron.")
     for fit in saved["fits"]:
         corner = fit["corner"]
@@ -530,18 +539,19 @@ def write_reports(csv_path, rst_path, saved, table, wires, header):
         for index, layer in enumerate(layers):
             new, old = table[rules][layer], basis[rules].get(layer, (0.0, 0.0))
             given = kit[rules].get(layer)
+            fitted = fit["fitted_resistance"][layer]
             rows.append([layer, f"{fit['layer']['layer_share'][index] * 100:.1f}%", f"{new[0] * 1e3:.4f}",
-                         f"{given[0] * 1e3:.4f}" if given else "", f"{new[0] / given[0]:.2f}" if given else "",
-                         f"{old[0] * 1e3:.4f}", f"{new[1] * 1e3:.4f}", f"{given[1] * 1e3:.4f}" if given else "",
-                         f"{old[1] * 1e3:.4f}"])
+                         f"{fitted * 1e3:.4f}", f"{given[0] * 1e3:.4f}" if given else "",
+                         f"{fitted / given[0]:.2f}" if given else "", f"{old[0] * 1e3:.4f}", f"{new[1] * 1e3:.4f}",
+                         f"{given[1] * 1e3:.4f}" if given else "", f"{old[1] * 1e3:.4f}"])
         for kind in WIRES:
             new = wires[rules][kind]
             old = basis_wires[rules][kind] if basis_wires else None
-            rows.append([f"{kind} wire at placement", "", f"{new[0] * 1e3:.4f}", "", "",
+            rows.append([f"{kind} wire at placement", "", f"{new[0] * 1e3:.4f}", f"{new[0] * 1e3:.4f}", "", "",
                          f"{old[0] * 1e3:.4f}" if old else "from the layers", f"{new[1] * 1e3:.4f}", "",
                          f"{old[1] * 1e3:.4f}" if old else "from the layers"])
-        lines += rst_table(["wire", "share of signal wire", "R fitted", "R kit", "R fitted / kit", "R before",
-                            "C fitted", "C kit", "C before"], rows)
+        lines += rst_table(["wire", "share of signal wire", "R table", "R fitted", "R kit", "R fitted / kit",
+                            "R before", "C table", "C kit", "C before"], rows)
 
         rows = []
         for kind, what in (("layer", "layers after global route"), ("signal", "signal wire at placement"),
@@ -687,17 +697,27 @@ def resistance_step(args):
         if fit["corner"] in check_corners:
             fit["ceilings"] = [ceiling(fit["corner"], layout, args.compared_nets, args.tolerance, fit["factors"])
                                for layout in layouts]
-        table[rules] = {layer: (r * fit["factors"]["thin" if layer in thin else "thick"], c)
-                        for layer, (r, c) in table[rules].items()}
+        fit["fitted_resistance"] = {layer: r * fit["factors"]["thin" if layer in thin else "thick"]
+                                    for layer, (r, c) in table[rules].items()}
+        if args.resistance == "kit":
+            missing = [layer for layer in table[rules] if layer not in saved["kit"][rules]]
+            if missing:
+                raise FitError(f"{args.kit}: no {rules} resistance for {' '.join(missing)}")
+            table[rules] = {layer: (saved["kit"][rules][layer][0], c) for layer, (r, c) in table[rules].items()}
+        else:
+            table[rules] = {layer: (fit["fitted_resistance"][layer], c) for layer, (r, c) in table[rules].items()}
         for kind in WIRES:
             factor = fit["factors"][kind] or 1.0
             resistance, capacitance = wires[rules][kind]
             wires[rules][kind] = (resistance * factor, capacitance)
     saved["commit"] = args.commit
+    saved["resistance"] = args.resistance
     saved["fit_nets"], saved["clock_nets"] = args.fit_nets, args.clock_nets
     saved["compared_nets"], saved["tolerance"] = args.compared_nets, args.tolerance
     layouts_text = ", ".join(f"{layout['id']} ({layout['folder']})" for layout in saved["layouts"])
-    header = [f"Fitted to the extraction of layouts {layouts_text}, measured at {args.commit}."]
+    header = [f"Fitted to the extraction of layouts {layouts_text}, measured at {args.commit}.",
+              "Layer resistance is the kit's, capacitance and the placement wire are fitted."
+              if args.resistance == "kit" else "Layer resistance and capacitance are fitted."]
     write_tcl(args.tcl, table, wires, header)
     write_reports(args.csv, args.rst, saved, table, wires, header)
     for fit in saved["fits"]:
@@ -747,6 +767,8 @@ def main():
     res.add_argument("--check-corners", required=True, help="corners of the correlation, for the ceiling")
     res.add_argument("--kit", required=True, help="Tcl file with the kit's table")
     res.add_argument("--kit-source", required=True, help="where the kit's table comes from, for the report")
+    res.add_argument("--resistance", choices=("fit", "kit"), required=True,
+                     help="the layer resistance that the table takes: the fitted factors or the kit's")
     res.add_argument("--commit", required=True)
     res.add_argument("--tcl", required=True)
     res.add_argument("--csv", required=True)
