@@ -660,6 +660,15 @@ def capacitance_step(args):
               f"{fit['layer']['within_10'] * 100:.1f}% of the long nets")
 
 
+def source_note(folder):
+    """How a source layout was built, from the note that its make target leaves."""
+    note = Path(folder) / "source.txt"
+    if not note.is_file():
+        return ""
+    fields = dict(line.split("\t", 1) for line in note.read_text().splitlines() if "\t" in line)
+    return f", {fields.get('target', 'no target')} at {fields.get('commit', 'no commit')}"
+
+
 def resistance_step(args):
     saved = json.loads(Path(args.fits).read_text())
     corner_rules = saved["corner_rules"]
@@ -714,7 +723,8 @@ def resistance_step(args):
     saved["resistance"] = args.resistance
     saved["fit_nets"], saved["clock_nets"] = args.fit_nets, args.clock_nets
     saved["compared_nets"], saved["tolerance"] = args.compared_nets, args.tolerance
-    layouts_text = ", ".join(f"{layout['id']} ({layout['folder']})" for layout in saved["layouts"])
+    layouts_text = ", ".join(f"{layout['id']} ({layout['folder']}{source_note(layout['folder'])})"
+                             for layout in saved["layouts"])
     header = [f"Fitted to the extraction of layouts {layouts_text}, measured at {args.commit}.",
               "Layer resistance is the kit's, capacitance and the placement wire are fitted."
               if args.resistance == "kit" else "Layer resistance and capacitance are fitted."]
