@@ -13,11 +13,12 @@ make command line. A second block sets its values in its own copy of flow/block.
 no script.
 
 No test of these build scripts is written. vdisp's own runs are the evidence that they work.
-The set-up's lists are behind every layout and the sign-off (Run 09: sign-off of the release),
-and the fit, the correlation and the margins were measured on vdisp's layouts (Run 06:
-estimates fitted to the extraction, margins, Run 08: port buffers, repair rounds, ECO stage and
-final layout, and Run 11: the router keeps the estimate's layers). In Run 06 each check of the
-RC and margin scripts was also seen to fail on a bad input, with ``make rc-checks-fail``.
+The set-up's lists are behind every layout and the sign-off (Run 20: sign-off of release 1.1).
+The fit was made on three source layouts and measured on four others (Run 18: RC table fitted on
+the widest nets), the margins were set on four source layouts (Run 19: stage margins from the
+finished netlist), and the sign-off run confirmed both. Each check of the RC and margin scripts
+was seen to fail on a bad input, with ``make rc-checks-fail``, ``make rc-fit-fail`` and ``make
+stage-margins-fails``.
 
 Order of work
 =============

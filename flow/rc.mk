@@ -170,7 +170,7 @@ RC_KIT_COMMIT := a3009f0
 # The table takes the kit's layer resistance. Fitted to delay, the two factors took up the route's
 # topology, at 0.67 and 1.36 times the kit on the thin and the upper layers, and measured worse on
 # a layout that they were not fitted on (runs 18 and 19).
-RC_FIT_RESISTANCE := kit
+RC_TABLE_RESISTANCE := kit
 RC_KIT := $(RC_FIT_DIR)/kit.tcl
 
 RC_FITS := $(RC_FIT_DIR)/fits.json
@@ -224,7 +224,7 @@ rc_fit_layouts = $(foreach layout,$(RC_FIT_LAYOUTS),--layout $(call rc_id,$(layo
 RC_FIT_RESISTANCE = $(PYTHON) flow/rc_fit.py resistance --fits $(RC_FITS) --thin-layers '$(RC_THIN_LAYERS)' \
     --fit-nets $(RC_FIT_NETS) --clock-nets $(RC_FIT_CLOCK_NETS) --compared-nets $(RC_WORST_NETS) \
     --tolerance $(RC_DELAY_TOLERANCE) --check-corners '$(RC_CHECK_CORNERS)' --kit $(RC_KIT) \
-    --kit-source 'flow/layer_rc.tcl at $(RC_KIT_COMMIT)' --resistance $(RC_FIT_RESISTANCE) --commit '$(RC_COMMIT)'
+    --kit-source 'flow/layer_rc.tcl at $(RC_KIT_COMMIT)' --resistance $(RC_TABLE_RESISTANCE) --commit '$(RC_COMMIT)'
 
 rc-fit: $(RC_FIT_INPUTS)
 	@mkdir -p $(dir $(RC_FITTED) $(RC_FIT_REPORT))
