@@ -469,15 +469,24 @@ non-negative least-squares fit of the extracted capacitance of every signal net 
 on the layers. Resistance keeps the kit's ratio between the layers of each pair, met1/met2 and
 met3/met4, and each pair takes one factor per corner, fitted by least squares of the relative
 error so that the estimated wire delay of the 4,000 signal nets of largest pin span of each
-layout matches extraction. The placement values are fitted on the same nets. Pin span is set by
-the placement alone, so neither side's error chooses these nets, whereas nets chosen by their
-estimated or extracted delay are those whose error runs one way. The 4,000 widest nets reach
-down to about 175 um, the span of nearly all compared nets (below), and include nets under the
-long-net length, which run on met1 and met2. Via resistance is priced on both sides and not
-fitted. The fit also gives the ceiling of each source layout at each check corner: the largest
-share of its compared nets within 10% that any two resistance factors give. A ceiling far below
-95% means that the route topology, not the table, limits the target. The table is then frozen
-and measured on layouts that it was not fitted on (runs/rc_table.rst, runs 11 and 12).
+layout matches extraction. The placement values are fitted on the same nets. Via resistance is
+priced on both sides and not fitted.
+
+Pin span is set by the placement alone, so neither side's error chooses these nets, whereas nets
+chosen by their estimated or extracted delay are those whose error runs one way. The 4,000
+widest nets reach down to about 175 um, the span of nearly all compared nets (below), and
+include nets under the long-net length, which run on met1 and met2. Fitted so, the factors price
+met1/met2 at about 0.66 and met3/met4 at about 1.37 times the kit's values. Fitted on the nets of
+largest extracted delay, as up to release 1.0, they came out at 0.88 and 2.5 times, which priced
+the clock nets, almost wholly on met3/met4, at twice their extraction. No wire has either set of
+values: a factor fitted to delay takes up the error of the route's topology on the nets that set
+it. The kit's values themselves measured worse than the fitted factors on layouts that neither
+was fitted on (run 18).
+
+The fit also gives the ceiling of each source layout at each check corner: the largest share of
+its compared nets within 10% that any two resistance factors give. It lies between 22% and 27% on
+the source layouts, far below 95%, so the route topology, not the table, limits the target
+(runs/rc_table.rst). The table is then frozen and measured on layouts that it was not fitted on.
 
 The compared delay is the wire delay of a net: for a net with one driver pin and at least one
 load pin, the largest late delay, over its load pins and over rise and fall, of the timer's

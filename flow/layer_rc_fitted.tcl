@@ -3,14 +3,14 @@
 # build/sources/rc_table/source.txt at e6c38e2), d29fe61d (build/sources/rc_low, make
 # build/sources/rc_low/source.txt at e6c38e2), 86946a16 (build/sources/rc_mid, make
 # build/sources/rc_mid/source.txt at e6c38e2), measured at f99c731.
-# Layer resistance is the kit's, capacitance and the placement wire are fitted.
+# Layer resistance and capacitance are fitted.
 
 # Per micron of wire estimated after global route, by layer and by the rules of each
 # corner: resistance in kohm/um and capacitance in pF/um
 set layer_rc {
-  max {met1 {1.6660e-03 1.6535e-04} met2 {1.6660e-03 1.5556e-04} met3 {2.3260e-04 2.0922e-04} met4 {2.3260e-04 1.7065e-04}}
-  nom {met1 {1.2390e-03 1.5597e-04} met2 {1.2390e-03 1.3672e-04} met3 {1.7120e-04 1.9569e-04} met4 {1.7120e-04 1.5456e-04}}
-  min {met1 {9.3740e-04 1.3777e-04} met2 {9.3740e-04 1.2434e-04} met3 {1.2720e-04 1.7027e-04} met4 {1.2720e-04 1.4047e-04}}
+  max {met1 {1.1038e-03 1.6535e-04} met2 {1.1038e-03 1.5556e-04} met3 {3.1798e-04 2.0922e-04} met4 {3.1798e-04 1.7065e-04}}
+  nom {met1 {8.7718e-04 1.5597e-04} met2 {8.7718e-04 1.3672e-04} met3 {2.5305e-04 1.9569e-04} met4 {2.5305e-04 1.5456e-04}}
+  min {met1 {6.8403e-04 1.3777e-04} met2 {6.8403e-04 1.2434e-04} met3 {2.0850e-04 1.7027e-04} met4 {2.0850e-04 1.4047e-04}}
 }
 
 # Per micron of wire estimated at placement, for signal and clock nets
