@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it. E
 the failing case, its severity, the fix, and the test or run that covers it. Rows R1 to R11 come
 from the first review of the plan, and S1 to S4 from a second reading of the plan against the
 requirements. Rows T1 to T7 come from the review of this revision against the released layout
-and its run records. Their fixes are in the specification, the integration notes and the flow,
+and its run records, and U1 to U6 from the review of release 1.0's RC and margin tables. Their fixes are in the specification, the integration notes and the flow,
 and where no run has covered one yet, the row names the check or make target that will. A test
 name is a run of the top-level testbench (``+test=NAME``), and a check name is a sign-off check
 or one of the project's own scripts.
@@ -195,3 +195,56 @@ or one of the project's own scripts.
      - These nets are counted in the gap and channel budgets, and the east U banks get a strip
        at the die's east end.
      - global-route overflow (run 10); sign-off's electrical check (run 14)
+   * - U1
+     - The RC table was fitted on the 500 nets of largest extracted delay of one layout and
+       compared on the 500 of largest estimated delay. With a per-net ratio from 0.75 to 1.98,
+       each choice favours nets whose error runs its own way (median 1.188 on one, 0.859 on the
+       other), and met3/met4 resistance came out at 1.93 times the table before it.
+     - serious
+     - The factors are fitted on the 4,000 nets of largest pin span of each of three layouts,
+       shown beside the kit's values, and measured on layouts that they were not fitted on. The
+       ceiling of any two-factor table is 22 to 27%, so the target stays in signoff/pending.
+     - ``make rc-fit`` and ``make rc-correlate`` (runs 18, 19 and 20)
+   * - U2
+     - The guides held 1.74 times the routed met1/met2 on the worst nets, and clock nets were
+       estimated at about twice their extraction.
+     - serious
+     - Clock nets: their resistance was priced at 2.48 times the kit on met3/met4; the new
+       fit takes 1.37 times. Extra met1/met2: on short nets not held to met3/met4, which are the
+       best estimated group; left, since only a route change moves it.
+     - run 18 (net-by-net comparison on run 15's layout)
+   * - U3
+     - The drift of a stage took in what later stages and the ECO changed, so the placement row
+       followed the margin that the stage had repaired to (0.02 to 1.11 ns for margins of 0.40
+       to 1.23 ns), and the statistic was the noisiest one, the largest of 200.
+     - serious
+     - Each stage's view is timed on the finished netlist against sign-off's extraction, over
+       the worst endpoints of both, with a 95th-percentile statistic and a prediction-bound
+       guard over four source layouts built with margins from 0.40 to 1.60 ns. The
+       detailed-route row covers the flow's extraction against sign-off's, since each ECO round
+       is judged on its own extraction.
+     - ``make stage-margins`` and ``make stage-margins-check`` (runs 17, 19 and 20)
+   * - U4
+     - Placement and clock-tree margins of 1.23 and 0.95 ns made the early stages over-repair.
+     - minor
+     - The new table sets them from the drift of the views alone; area and power before and
+       after are recorded.
+     - runs 19 and 20
+   * - U5
+     - At release the mutants check counts the design's own bench alone, where the reset term of
+       the voter's clock-gate enable survives.
+     - minor
+     - None within the rules: from any state that a reset reaches, the mutant gives the same
+       port behaviour, and a check on the gate's enable inside the design is refused by the
+       sign-off command's design check. The power-up run from eight random starts kills it, and
+       the release bar (85%) is met with 29 of 30.
+     - mutants check (run 21); tb/README.rst
+   * - U6
+     - The tables named their sources by build folder and hash, one "measured at d0aa54a+changes";
+       the hand-off notes cited run 09 as the release's sign-off; the ECO's balance loop was
+       written twice and measured the balance in a stage where it acts on nothing.
+     - minor
+     - Source layouts are built by make targets from a committed flow and leave a note of their
+       commit, which both tables name. The balance step is one procedure, measured only where
+       it acts.
+     - flow/sources.mk, runs/rc_table.rst, runs/stage_margins.rst
