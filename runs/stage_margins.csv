@@ -1,25 +1,33 @@
-layout,folder,measured_at,stage,check,corner,endpoints,drift_mean_ns,drift_p95_ns,drift_max_ns,worst_endpoint,guard_ns,margin_ns
-59863571,build/lay45f,d0aa54a+changes,place,setup,ss_100C_1v60,200,0.0709,0.1847,0.3155,u_dp.cost[14][13]$_DFFE_PP_/D,0.6042,1.230
-dda68b35,build/lay45g,d0aa54a+changes,place,setup,ss_100C_1v60,200,-2.3162,-0.1785,0.0163,u_dp.moved[46][16]$_DFFE_PP_/D,0.6042,1.230
-4e8852f6,build/layout_run14,d0aa54a+changes,place,setup,ss_100C_1v60,200,-0.1011,0.4170,0.6205,u_dp.moved[6][17]$_DFFE_PP_/D,0.6042,1.230
-59863571,build/lay45f,d0aa54a+changes,place,hold,ff_n40C_1v95,200,0.0021,0.0664,0.1200,u_vhist.u_bank3.rd_data[9]$_DFFE_PP_/SCD,0.0500,0.170
-dda68b35,build/lay45g,d0aa54a+changes,place,hold,ff_n40C_1v95,200,-0.0110,0.0597,0.0700,u_regs.held_data[1]$_SDFFE_PP0P_/D,0.0500,0.170
-4e8852f6,build/layout_run14,d0aa54a+changes,place,hold,ff_n40C_1v95,200,-0.0079,0.0487,0.0844,u_dp.g_state[26].g_below.took_below$_DFFE_PP_/SCD,0.0500,0.170
-59863571,build/lay45f,d0aa54a+changes,cts,setup,ss_100C_1v60,200,-0.1799,-0.0385,0.1237,u_dp.cost[14][13]$_DFFE_PP_/D,0.4126,0.950
-dda68b35,build/lay45g,d0aa54a+changes,cts,setup,ss_100C_1v60,200,0.0905,0.3458,0.5363,u_dp.moved[54][16]$_DFFE_PP_/D,0.4126,0.950
-4e8852f6,build/layout_run14,d0aa54a+changes,cts,setup,ss_100C_1v60,200,-0.1301,0.1862,0.4458,u_dp.moved[53][16]$_DFFE_PP_/D,0.4126,0.950
-59863571,build/lay45f,d0aa54a+changes,cts,hold,ff_n40C_1v95,200,-0.0282,0.0248,0.0512,u_seq.frame_move_cost[6]$_SDFFE_PP0P_/D,0.0252,0.080
-dda68b35,build/lay45g,d0aa54a+changes,cts,hold,ff_n40C_1v95,200,-0.0619,0.0187,0.0274,u_regs.held_data[1]$_SDFFE_PP0P_/D,0.0252,0.080
-4e8852f6,build/layout_run14,d0aa54a+changes,cts,hold,ff_n40C_1v95,200,-0.0599,0.0089,0.0260,u_dp.moved[48][12]$_DFFE_PP_/SCD,0.0252,0.080
-59863571,build/lay45f,d0aa54a+changes,grt,setup,ss_100C_1v60,200,-0.0448,0.0172,0.1229,m_res_tdata[0],0.0721,0.230
-dda68b35,build/lay45g,d0aa54a+changes,grt,setup,ss_100C_1v60,200,-0.0072,0.1354,0.1485,u_packer.queue[1][7]$_DFFE_PP_/D,0.0721,0.230
-4e8852f6,build/layout_run14,d0aa54a+changes,grt,setup,ss_100C_1v60,200,-0.0508,0.0630,0.0764,u_packer.index[8]$_SDFFE_PP0P_/D,0.0721,0.230
-59863571,build/lay45f,d0aa54a+changes,grt,hold,ff_n40C_1v95,200,-0.0044,0.0214,0.0670,u_dp.bp_wr_addr[8]$_SDFF_PP0_/SCD,0.0532,0.130
-dda68b35,build/lay45g,d0aa54a+changes,grt,hold,ff_n40C_1v95,200,-0.0321,0.0088,0.0138,u_regs.cfg_vote_min[7]$_SDFFE_PP0P_/D,0.0532,0.130
-4e8852f6,build/layout_run14,d0aa54a+changes,grt,hold,ff_n40C_1v95,200,-0.0033,0.0232,0.0336,u_dp.moved[36][4]$_DFFE_PP_/SCD,0.0532,0.130
-59863571,build/lay45f,d0aa54a+changes,drt,setup,ss_100C_1v60,200,-0.0903,0.0310,0.0499,m_res_tlast,0.0081,0.070
-dda68b35,build/lay45g,d0aa54a+changes,drt,setup,ss_100C_1v60,200,-0.0636,0.0130,0.0579,u_dp.moved[37][17]$_DFFE_PP_/D,0.0081,0.070
-4e8852f6,build/layout_run14,d0aa54a+changes,drt,setup,ss_100C_1v60,200,-0.0868,0.0413,0.0580,u_packer.queue[0][3]$_DFFE_PP_/D,0.0081,0.070
-59863571,build/lay45f,d0aa54a+changes,drt,hold,ff_n40C_1v95,200,0.0044,0.0158,0.0459,u_seq.frame_move_cost[6]$_SDFFE_PP0P_/D,0.0280,0.080
-dda68b35,build/lay45g,d0aa54a+changes,drt,hold,ff_n40C_1v95,200,-0.0422,0.0149,0.0179,u_regs.clockgate$_25/GATE,0.0280,0.080
-4e8852f6,build/layout_run14,d0aa54a+changes,drt,hold,ff_n40C_1v95,200,0.0040,0.0153,0.0224,u_vhist.c_byte_source[19]$_SDFF_PP0_/SCD,0.0280,0.080
+layout,folder,source,stage,check,corner,population,drift_mean_ns,drift_statistic_ns,drift_max_ns,worst_endpoint,guard_ns,margin_ns
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,place,setup,ss_100C_1v60,268,0.2543,0.5745,0.7254,m_res_tdata[10],0.3977,1.140
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,place,setup,ss_100C_1v60,282,0.2182,0.6785,1.0159,m_res_tdata[9],0.3977,1.140
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,place,setup,ss_100C_1v60,345,0.4260,0.9339,1.1923,u_uhist.saturated$_SDFF_PP0_/D,0.3977,1.140
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,place,setup,ss_100C_1v60,312,0.3170,0.7434,0.9031,u_uhist.a_read[3]$_SDFF_PP0_/D,0.3977,1.140
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,place,hold,ff_n40C_1v95,384,0.0388,0.1589,0.2067,u_regs.cfg_obst_min[6]$_SDFFE_PP0P_/D,0.0210,0.200
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,place,hold,ff_n40C_1v95,393,0.0578,0.1774,0.2850,u_dp.moved[0][17]$_DFFE_PP_/SCD,0.0210,0.200
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,place,hold,ff_n40C_1v95,383,0.0360,0.1671,0.2006,u_regs.second_response$_SDFF_PP0_/D,0.0210,0.200
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,place,hold,ff_n40C_1v95,383,0.0379,0.1729,0.2044,u_regs.cfg_obst_min[6]$_SDFFE_PP0P_/D,0.0210,0.200
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,cts,setup,ss_100C_1v60,266,-0.0183,0.2290,0.3613,m_res_tdata[10],0.2679,0.590
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,cts,setup,ss_100C_1v60,262,-0.0237,0.2276,0.5418,m_res_tdata[9],0.2679,0.590
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,cts,setup,ss_100C_1v60,291,0.1189,0.4292,0.6376,u_uhist.saturated$_SDFF_PP0_/D,0.2679,0.590
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,cts,setup,ss_100C_1v60,293,0.0903,0.3701,0.4706,u_uhist.a_read[3]$_SDFF_PP0_/D,0.2679,0.590
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,cts,hold,ff_n40C_1v95,272,0.0080,0.0313,0.0615,u_vhist.c_clear$_SDFF_PP0_/SCD,0.0168,0.050
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,cts,hold,ff_n40C_1v95,280,0.0158,0.0422,0.1463,u_dp.moved[2][14]$_DFFE_PP_/SCD,0.0168,0.050
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,cts,hold,ff_n40C_1v95,260,0.0069,0.0294,0.0480,u_regs.cfg_line_min[8]$_SDFFE_PP1P_/D,0.0168,0.050
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,cts,hold,ff_n40C_1v95,265,0.0087,0.0283,0.0448,u_regs.cfg_conf_min[6]$_SDFFE_PP0P_/D,0.0168,0.050
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,grt,setup,ss_100C_1v60,227,-0.0325,0.0421,0.1397,m_res_tdata[10],0.0441,0.100
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,grt,setup,ss_100C_1v60,221,-0.0316,0.0398,0.3146,m_res_tdata[1],0.0441,0.100
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,grt,setup,ss_100C_1v60,222,-0.0139,0.0760,0.1617,u_dp.bp_rd_addr[0]$_SDFF_PP0_/D,0.0441,0.100
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,grt,setup,ss_100C_1v60,232,-0.0228,0.0474,0.1372,u_dp.data_cost[30][8]$_DFFE_PP_/D,0.0441,0.100
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,261,-0.0026,0.0133,0.0226,u_dp.moved[51][17]$_DFFE_PP_/SCD,0.0101,0.030
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,255,-0.0038,0.0197,0.0770,u_dp.moved[2][14]$_DFFE_PP_/SCD,0.0101,0.030
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,261,-0.0019,0.0147,0.0348,u_seq.frame_short_line$_SDFFE_PP0P_/SCD,0.0101,0.030
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,256,-0.0060,0.0105,0.0212,u_dp.prior[0][9]$_DFF_P_/SCD,0.0101,0.030
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_dp.moved[10][14]$_DFFE_PP_/D,0.0291,0.040
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_uhist.a_read[3]$_SDFF_PP0_/D,0.0291,0.040
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_colscan.clockgate$_10/GATE,0.0291,0.040
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,drt,setup,ss_100C_1v60,237,-0.0466,0.0221,0.0407,m_res_tvalid,0.0291,0.040
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_packer.f2_first$_SDFF_PP0_/SCD,0.0125,0.020
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_dp.cost[51][1]$_DFFE_PP_/SCD,0.0125,0.020
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_dp.moved[46][11]$_DFFE_PP_/SCD,0.0125,0.020
+95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,224,0.0022,0.0095,0.0143,u_colscan.reach_row[37][1]$_DFFE_PP_/SCD,0.0125,0.020
