@@ -550,13 +550,16 @@ of the tree's latency from the gate to the registers that drive the enable, whic
 1 ns at ss_100C_1v60 once the tree is built. They have over 2 ns of slack at placement, and the
 clock-tree row covers them.
 
-The detailed-route stage is timed on the same extraction as sign-off, so its row covers only what
-the flow's extraction misses: the fill and decap cells placed after the ECO's last round, and any
-difference between the two extractions. The ECO's own changes need no margin of their own,
-because each ECO round extracts its new wires and judges them before the next one. A round never
-ends on an estimate.
+The detailed-route stage, and each ECO stage after it, starts from OpenRCX's extraction of its
+routed database, run apart as sign-off runs it. The ECO's own changes are never left on an
+estimate: each round extracts its new wires and judges them before the next one. Those in-round
+extractions are the place-and-route tool's own, which differ from OpenRCX run apart, so the
+detailed-route row covers the difference between the parasitics of the ECO's last judgement and
+sign-off's extraction of the same wires. It is zero where the final ECO stage found nothing to
+repair, and was 22 ps of setup on the one source layout where that stage rerouted four nets
+(run 19).
 
-The table is set from three or more source layouts of the final flow, each built by its make
+The table is set from four source layouts of the final flow, each built by its make
 target from a commit (flow/sources.mk). They differ in the placement and clock-tree setup rows
 that they were built with, from 0.40 to 1.60 ns, which shows whether a row follows the margin that
 its layout was repaired to. The margin is the upper 95% prediction bound of the statistic on a
