@@ -212,11 +212,19 @@ wire by the layers.
    is and with the layer resistance at a millionth, and placement as it is and with the signal
    or the clock wire resistance at a millionth. A resistance of 0 would leave the earlier value
    in place. It also times the final layout with its SPEF.
-5. ``flow/rc_fit.py resistance`` sets one factor per corner on the layers, on the signal wire
-   and on the clock wire, from the wire delay of the RC_WORST_NETS nets of each layout with the
-   largest extracted delay. Delay is linear in the resistance once the capacitance is fixed, so
-   the two timings give the delay at any factor. It writes RC_FITTED and RC_FIT_REPORT (``.csv``
-   and ``.rst``).
+5. ``flow/rc_fit.py resistance`` sets two factors per corner on the layers, one on RC_THIN_LAYERS
+   and one on the others, and one each on the signal and the clock wire at placement, from the
+   wire delay of the RC_FIT_NETS signal nets (RC_FIT_CLOCK_NETS clock nets) of largest pin span of
+   each layout, which neither side's error chooses (``probes/span.tsv``). Delay is linear in the
+   resistance once the capacitance is fixed, so the timings give the delay at any factor. With
+   RC_TABLE_RESISTANCE = ``kit`` the table takes the kit's layer resistance instead and shows the
+   factors beside it. The report also gives each layout's ceiling: the best share of its compared
+   nets within RC_DELAY_TOLERANCE that any two layer factors give. It writes RC_FITTED and
+   RC_FIT_REPORT (``.csv`` and ``.rst``), and names each source layout's make target and commit.
+
+The kit's table, which the report shows beside the fitted one, is flow/layer_rc.tcl at
+RC_KIT_COMMIT. ``make rc-fit-fail`` shows the fit failing on bad inputs (too many nets asked for,
+a span file cut short, a missing routed delay file, and a ceiling on the edge of the factors).
 
 The trial starts from the table that the layouts were built with: RC_ESTIMATE_TABLE if given,
 else a table inline in flow/layer_rc.tcl, else flow/layer_rc_fitted.tcl. The fit keeps that
