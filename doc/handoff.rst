@@ -369,6 +369,9 @@ layout by the hash of its databases and SPEFs and by the commit that measured it
      - the margin check on bad inputs
      - the bad inputs and their logs under LAYOUT_DIR's ``drift/bad/``, and fails when the check
        passes one of them
+   * - rc-fit-fail
+     - the fit on bad inputs
+     - the bad inputs and their logs under RC_FIT_DIR, and fails when the fit passes one of them
    * - rc-checks-fail
      - the correlation on bad inputs
      - the bad inputs and their logs under the measurement folder's ``bad/``, and fails when a
