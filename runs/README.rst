@@ -165,3 +165,30 @@ halos and the channels).
      - none over capacity
      - 0
      - as run 15
+   * - 17 stage-margin views on three source layouts
+     - e6c38e2
+     - extraction, with sign-off's extraction of each
+     - +1.016 to +1.218 ns (final stage)
+     - 0
+     - +0.090 to +0.113 ns (final stage)
+     - none over capacity
+     - 0 (router)
+     - see record
+   * - 18 RC table fitted on the widest nets, three tables measured
+     - f99c731, a9f9c87
+     - extraction
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - 19 margin table from four source layouts
+     - a9f9c87
+     - extraction, with sign-off's extraction of each
+     - +1.217 to +1.653 ns (final stage)
+     - 0
+     - +0.081 to +0.123 ns (final stage)
+     - none over capacity
+     - 0 (router)
+     - 3.179 to 3.194 mm2 with macros after the clock tree
