@@ -546,9 +546,9 @@ next stage, which times the design again with a closer view and repairs it, and 
 ECO, whose rounds are each judged on the OpenRCX extraction of their own wires.
 
 The placement row leaves out the enable checks of the clock gates. With ideal clocks they see none
-of the tree's latency from the gate to the registers that drive the enable, which costs them about
-1 ns at ss_100C_1v60 once the tree is built. They have over 2 ns of slack at placement, and the
-clock-tree row covers them.
+of the tree's latency from the gate to the registers that drive the enable, which costs them 1 to
+3.5 ns at ss_100C_1v60 once the tree is built. They have over 2.5 ns of slack at placement on
+every source layout, and the clock-tree row covers them.
 
 The detailed-route stage, and each ECO stage after it, starts from OpenRCX's extraction of its
 routed database, run apart as sign-off runs it. The ECO's own changes are never left on an
