@@ -1,9 +1,9 @@
-layout,folder,measured_at,stage,check,corner,drift_max_ns,worst_endpoint,margin_ns,table_layouts,verdict
-091ca76b,build/layout,c69a045,place,setup,ss_100C_1v60,1.1105,u_packer.issued[1]$_SDFFE_PP0P_/D,1.230,4e8852f6 59863571 dda68b35,PASS
-091ca76b,build/layout,c69a045,place,hold,ff_n40C_1v95,0.0819,u_dp.cost[1][6]$_DFFE_PP_/SCD,0.170,4e8852f6 59863571 dda68b35,PASS
-091ca76b,build/layout,c69a045,cts,setup,ss_100C_1v60,0.6989,u_packer.index[2]$_SDFFE_PP0P_/D,0.950,4e8852f6 59863571 dda68b35,PASS
-091ca76b,build/layout,c69a045,cts,hold,ff_n40C_1v95,0.0256,u_vhist.c_write[1]$_SDFF_PP0_/SCD,0.080,4e8852f6 59863571 dda68b35,PASS
-091ca76b,build/layout,c69a045,grt,setup,ss_100C_1v60,0.1911,u_packer.queue[0][7]$_DFFE_PP_/D,0.230,4e8852f6 59863571 dda68b35,PASS
-091ca76b,build/layout,c69a045,grt,hold,ff_n40C_1v95,0.0404,u_dp.moved[2][16]$_DFFE_PP_/SCD,0.130,4e8852f6 59863571 dda68b35,PASS
-091ca76b,build/layout,c69a045,drt,setup,ss_100C_1v60,0.0926,u_packer.queue[0][26]$_DFFE_PP_/D,0.070,4e8852f6 59863571 dda68b35,FAIL
-091ca76b,build/layout,c69a045,drt,hold,ff_n40C_1v95,0.0190,u_dp.prior[9][8]$_DFF_P_/SCD,0.080,4e8852f6 59863571 dda68b35,PASS
+layout,folder,measured_at,stage,check,corner,population,drift_statistic_ns,drift_max_ns,worst_endpoint,margin_ns,table_layouts,verdict
+1396393a,build/layout,d89e365,place,setup,ss_100C_1v60,292,0.7095,0.7444,u_uhist.a_bank[1]$_SDFF_PP0_/D,1.140,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,place,hold,ff_n40C_1v95,395,0.1666,0.2421,u_dp.moved[2][14]$_DFFE_PP_/SCD,0.200,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,cts,setup,ss_100C_1v60,301,0.3588,0.4214,u_uhist.a_bank[1]$_SDFF_PP0_/D,0.590,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,cts,hold,ff_n40C_1v95,240,0.0412,0.1262,u_dp.moved[2][14]$_DFFE_PP_/SCD,0.050,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,grt,setup,ss_100C_1v60,208,0.0161,0.1167,m_res_tdata[0],0.100,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,grt,hold,ff_n40C_1v95,243,0.0114,0.0302,u_vhist.u_bank2.rd_data[11]$_DFFE_PP_/SCD,0.030,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,drt,setup,ss_100C_1v60,200,0.0000,0.0000,u_packer.queue[0][5]$_DFFE_PP_/D,0.040,0f7729ed 95284453 9fe930ea c28ae869,PASS
+1396393a,build/layout,d89e365,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,u_dp.moved[41][16]$_DFFE_PP_/SCD,0.020,0f7729ed 95284453 9fe930ea c28ae869,PASS
