@@ -202,8 +202,9 @@ or one of the project's own scripts.
        other), and met3/met4 resistance came out at 1.93 times the table before it.
      - serious
      - The factors are fitted on the 4,000 nets of largest pin span of each of three layouts,
-       shown beside the kit's values, and measured on layouts that they were not fitted on. The
-       ceiling of any two-factor table is 22 to 27%, so the target stays in signoff/pending.
+       shown beside the kit's values, and measured on layouts that they were not fitted on
+       (22.8% and 21.0% on the sign-off run, worst paths within 150 ps). The ceiling of any
+       two-factor table is 22 to 27%, so the target stays in signoff/pending.
      - ``make rc-fit`` and ``make rc-correlate`` (runs 18, 19 and 20)
    * - U2
      - The guides held 1.74 times the routed met1/met2 on the worst nets, and clock nets were
@@ -227,8 +228,9 @@ or one of the project's own scripts.
    * - U4
      - Placement and clock-tree margins of 1.23 and 0.95 ns made the early stages over-repair.
      - minor
-     - The new table sets them from the drift of the views alone; area and power before and
-       after are recorded.
+     - The new table sets them from the drift of the views alone, at 1.14 and 0.59 ns. Against
+       release 1.0, standard-cell area rose by 1.0% and power fell by 0.1%, and on four source
+       layouts area did not follow the margins, so the over-repair was small.
      - runs 19 and 20
    * - U5
      - At release the mutants check counts the design's own bench alone, where the reset term of
