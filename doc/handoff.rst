@@ -15,8 +15,8 @@ no script.
 No test of these build scripts is written. vdisp's own runs are the evidence that they work.
 The set-up's lists are behind every layout and the sign-off (Run 20: sign-off of release 1.1).
 The fit was made on three source layouts and measured on four others (Run 18: RC table fitted on
-the widest nets), the margins were set on four source layouts (Run 19: stage margins from the
-finished netlist), and the sign-off run confirmed both. Each check of the RC and margin scripts
+the widest nets), the margins were set on four source layouts (Run 19: stage margins from
+four layouts), and the sign-off run confirmed the margin table and measured the RC table. Each check of the RC and margin scripts
 was seen to fail on a bad input, with ``make rc-checks-fail``, ``make rc-fit-fail`` and ``make
 stage-margins-fails``.
 
@@ -466,9 +466,8 @@ What follows from vdisp's own layout does not.
 RC table on two floorplans
 ==========================
 
-vdisp's frozen table was fitted on one layout of the 45% outline (2a534064, with every long net
-held to met3/met4) and measured with make rc-correlate on layouts that it was not fitted on
-(run 12):
+vdisp's table was fitted on three layouts of the 45% outline (run 18, every long net held to
+met3/met4) and measured with make rc-correlate on layouts that it was not fitted on:
 
 .. list-table::
    :header-rows: 1
@@ -477,18 +476,21 @@ held to met3/met4) and measured with make rc-correlate on layouts that it was no
      - within 10%, ss / ff
      - median ratio, ss / ff
      - worst slack apart, setup / hold
-   * - 45% outline, this flow (build/lay45f)
-     - 23.2% / 18.4%
-     - 1.212 / 1.247
-     - -84 / 0 ps
+   * - 45% outline, this flow (run 20, the sign-off run)
+     - 22.8% / 21.0%
+     - 0.989 / 0.996
+     - -53 / +3 ps
+   * - 45% outline, this flow (run 19, four margin source layouts)
+     - 18.0 to 20.6% / 19.2 to 20.0%
+     - 0.89 to 0.94 / 0.90 to 0.93
+     - -98 to 0 / -15 to +47 ps
    * - first outline, first release's flow (run 09's layout)
-     - 28.6% / 31.0%
-     - 0.898 / 0.929
-     - -1,016 / -56 ps
+     - 7.8% / 9.0%
+     - 0.676 / 0.702
+     - -925 / -52 ps
 
-The sign-off run's own figures are in the README. On the first outline the share within 10% is
-alike, but the worst setup path is estimated a nanosecond low, because that layout's router
-moved long nets between met1/met2 and met3/met4 freely. The table therefore carries only to a
-layout routed under the same long-net rule, and it does not carry to another block: a new block
-refits it on its own extraction with make rc-fit, on a layout of its own flow and floorplan,
-and measures it on another. The first outline could not be rebuilt with this flow (run 10).
+On the first outline the estimate runs a third low and the worst setup path is estimated nearly
+a nanosecond low, because that layout's router moved long nets between met1/met2 and met3/met4
+freely. The table therefore carries only to a layout routed under the same long-net rule, and it
+does not carry to another block: a new block refits it on its own extraction with make rc-fit,
+on layouts of its own flow and floorplan, and measures it on another. The first outline could not be rebuilt with this flow (run 10).

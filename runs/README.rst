@@ -192,3 +192,12 @@ halos and the channels).
      - none over capacity
      - 0 (router)
      - 3.179 to 3.194 mm2 with macros after the clock tree
+   * - 20 sign-off of release 1.1, clean clone
+     - d89e365
+     - sign-off PASS; own checks: RC correlation share missed, margin table confirmed
+     - +1.632 ns (sign-off)
+     - 0
+     - +0.034 ns (sign-off)
+     - none over capacity
+     - 0
+     - 0.572 mm2 placed, 48.6% with macros (sign-off), 44.91% at the floorplan
