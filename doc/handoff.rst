@@ -493,4 +493,5 @@ On the first outline the estimate runs a third low and the worst setup path is e
 a nanosecond low, because that layout's router moved long nets between met1/met2 and met3/met4
 freely. The table therefore carries only to a layout routed under the same long-net rule, and it
 does not carry to another block: a new block refits it on its own extraction with make rc-fit,
-on layouts of its own flow and floorplan, and measures it on another. The first outline could not be rebuilt with this flow (run 10).
+on layouts of its own flow and floorplan, and measures it on others. The first outline could
+not be rebuilt with this flow (run 10).

@@ -7,10 +7,13 @@ fabric on its north edge. This page gives what the chip level must provide and w
 from the block. Port behaviour is in the interface specification, and the block's own floorplan,
 grid and corners are in the design specification.
 
-Every figure names the run that made it. Run 15 is ``make signoff`` from a clean checkout at
-commit c69a045, which runs the flow from the committed files to GDS on the 45% outline, the
-sign-off command on the routed block and the project's own checks on it. The sign-off command's
-verdict on run 15 is SIGNOFF PASS (see What was run).
+Every figure names the run that made it. Run 20 is ``make signoff`` from a clean checkout at
+commit d89e365 (release 1.1), which runs the flow from the committed files to GDS on the 45%
+outline, the sign-off command on the routed block and the project's own checks on it. The
+sign-off command's verdict on run 20 is SIGNOFF PASS (see What was run). Run 15 made release
+1.0 with the same floorplan, pin and grid scripts: its pin positions, which the tables below
+give, are those of run 20 to the last digit (the PINS sections of the two final DEFs are the
+same).
 
 Outline and pins
 ================
@@ -114,12 +117,12 @@ between the clk and axil_clk ports must stay within 100 ps in either direction a
 corner. The block's constraints add those 100 ps to the setup and hold uncertainty of every
 path between the two clocks, so a chip that meets the limit needs no further margin for the
 crossing. The two trees inside the block are balanced against each other from the ports. In run
-15 the middle of the clk register spread lies 97 ps after that of axil_clk at ss_100C_1v60,
-112 ps at tt_025C_1v80 and 76 ps at ff_n40C_1v95.
+20 the middle of the clk register spread lies 24 ps after that of axil_clk at ss_100C_1v60,
+87 ps at tt_025C_1v80 and 59 ps at ff_n40C_1v95.
 
 Insertion delay from the clock ports to the register clock pins, with the block's 5% derates,
-from the clock reports of run 15's layout (``make layout-clocks`` within ``make signoff``, which
-rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 15's figures.
+from the clock reports of run 20's layout (``make layout-clocks`` within ``make signoff``, which
+rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 20's figures.
 
 .. list-table::
    :header-rows: 1
@@ -129,23 +132,23 @@ rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 15's 
      - axil_clk, earliest to latest register
      - clock tree path in the timing model, clk / axil_clk
    * - ss_100C_1v60
-     - 3.95 to 4.99 ns
-     - 4.11 to 4.64 ns
-     - 4.09 to 4.67 ns / 4.29 to 4.38 ns
+     - 3.37 to 4.40 ns
+     - 3.62 to 4.10 ns
+     - 3.47 to 4.11 ns / 3.75 to 3.85 ns
    * - tt_025C_1v80
-     - 2.21 to 2.75 ns
-     - 2.23 to 2.51 ns
-     - 2.29 to 2.58 ns / 2.32 to 2.37 ns
+     - 1.89 to 2.46 ns
+     - 1.96 to 2.21 ns
+     - 1.95 to 2.30 ns / 2.04 to 2.07 ns
    * - ff_n40C_1v95
-     - 1.48 to 1.82 ns
-     - 1.48 to 1.67 ns
-     - 1.53 to 1.71 ns / 1.54 to 1.58 ns
+     - 1.27 to 1.62 ns
+     - 1.30 to 1.46 ns
+     - 1.31 to 1.52 ns / 1.35 to 1.37 ns
 
 The last column is the models' min_clock_tree_path and max_clock_tree_path for a rising clock
-at a clock port slew of 0 (views of run 15's layout). They are not the register spread of the
+at a clock port slew of 0 (views of run 20's layout). They are not the register spread of the
 reports, and they were not compared with them. A chip that balances its clock tree against the
-block should take the latency of the models that it times with. The clk port presents 10.4 to
-10.7 fF and axil_clk 3.5 to 3.6 fF (run 15's models, by corner).
+block should take the latency of the models that it times with. The clk port presents 10.0 to
+10.3 fF and axil_clk 5.9 to 6.7 fF (run 20's models, by corner).
 
 Port timing
 ===========
@@ -221,9 +224,9 @@ clock runs. They are timed as data, with the input budget of their interface.
 Either reset may be asserted alone at any time, and the two may be released in either order.
 At power-up both must be held low while both clocks run. The reset check from an unknown state
 held both low for 8 clk cycles, released them after an axil_clk edge and found no unknown
-control output in the 1,200 cycles after (``make check-reset`` within run 15, on the RTL and the
-synthesized netlist, at commit c69a045). A shorter reset was not simulated. Each reset alone is
-covered by the bench's core_reset and axil_reset cases, which passed in run 15's sign-off.
+control output in the 1,200 cycles after (``make check-reset`` within run 20, on the RTL and the
+synthesized netlist, at commit d89e365). A shorter reset was not simulated. Each reset alone is
+covered by the bench's core_reset and axil_reset cases, which passed in run 20's sign-off.
 
 Supplies
 ========
@@ -233,7 +236,7 @@ Supplies
 
    * - net
      - pins
-     - straps (run 15)
+     - straps (run 20)
    * - vccd1
      - met5 horizontal straps, full die width
      - 54, 1.6 um wide, at a 27.145 um pitch, the first centred at y = 26.600 um
@@ -246,7 +249,7 @@ LEF each net has one pin made of its straps, with a 1.6 x 1.6 um square at eithe
 must feed both nets at the west and the east end of every met5 strap. Sign-off's IR check was
 fed the same way, at 216 points 1.0 um in from the die edge at both ends of every strap. These
 points are generated from the grid stage into sign-off's configuration, and the feed-point check
-of run 15 found them to be those of its grid. The block's static IR figure therefore is the
+of run 20 found them to be those of its grid. The block's static IR figure therefore is the
 block's share of the drop. The chip grid's drop to the strap ends comes on top and must be
 budgeted at the chip level against the chip's own limit.
 
@@ -257,14 +260,14 @@ budgeted at the chip level against the chip's own limit.
      - value
      - run
    * - static IR drop, vccd1, fed at both ends of its 54 straps
-     - 0.51% (9.19 mV), worst at u_bp.u_macro, against the specification's 3%
-     - 15
+     - 0.51% (9.18 mV), worst at u_bp.u_macro, against the specification's 3%
+     - 20
    * - static IR drop, vssd1, fed at both ends of its 54 straps
-     - 0.41% (7.47 mV), worst at u_vhist.u_bank1.u_macro, against the specification's 3%
-     - 15
+     - 0.41% (7.45 mV), worst at u_vhist.u_bank1.u_macro, against the specification's 3%
+     - 20
    * - power, func workload at tt_025C_1v80
-     - 93.4 mW, of which the nine SRAMs 84.9 mW
-     - 15
+     - 93.2 mW, of which the nine SRAMs 84.9 mW
+     - 20
 
 The drop is sign-off's static analysis with ideal supplies at the feed points, on the power
 above. Like the power, it is an estimate (see SRAM estimates).
@@ -283,7 +286,7 @@ Scan
 ====
 
 Eight chains run from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk flops and chain 7
-the axil_clk flops. In run 15 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
+the axil_clk flops. In run 20 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
 Every clock gate is transparent while scan_en is high, and the SRAMs are deselected. In shift
 both clocks run at 50 ns with scan_en high.
 
@@ -311,7 +314,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the routed block and writes its views to ``build/views``, then reads
-them against each other (``make layout-views-compare``). In run 15 ``make signoff`` wrote the
+them against each other (``make layout-views-compare``). In run 20 ``make signoff`` wrote the
 views of the routed layout as part of the flow.
 
 .. list-table::
@@ -350,15 +353,14 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make handoff`` ran in run 15's clone after the release run (run 16) had finished, and rebuilt
-nothing of the layout (the final database and GDS kept their times). Its comparison
-(``make layout-views-compare``, flow/compare_views.py) passed on run 15's views: 174 signal and
-2 supply pins alike in the LEF, the netlists and the three models (38 on met2 south, 136 on met2
-north, vccd1 and vssd1 as met5 pins on the east and west edges), and 1,776 port values of the
-models within 10 ps of the block's own port timing. The largest differences were 0.1 ps on
-setup and hold, and 7.3 ps (late, m_res_tvalid at ss_100C_1v60) and 7.7 ps (early, scan_out[1]
-at ss_100C_1v60) on output delays, with the models' output delays taken times the SDC's derates.
-The table below gives what the comparison reads and what it requires.
+``make layout-views-compare`` ran in run 20's clone after ``make signoff``, on the views that the
+flow had written, and rebuilt nothing of the layout. The comparison (flow/compare_views.py)
+passed: 174 signal and 2 supply pins alike in the LEF, the netlists and the three models (38 on
+met2 south, 136 on met2 north, vccd1 and vssd1 as met5 pins on the east and west edges), and
+1,776 port values of the models within 10 ps of the block's own port timing. The largest
+differences were 0.2 ps on setup and hold, and 5.3 ps (late, m_res_tdata[17] at tt_025C_1v80)
+and 7.4 ps (early, m_res_tlast at ss_100C_1v60) on output delays, with the models' output delays
+taken times the SDC's derates. The table below gives what the comparison reads and what it requires.
 
 .. list-table::
    :header-rows: 1
@@ -399,26 +401,28 @@ What was run
      - result
      - run
    * - the sign-off command on the routed block
-     - SIGNOFF PASS, with 28 checks passed, LVS among them (10 of 10 items). Setup +1.352 ns
-       at ss_100C_1v60 and hold +0.093 ns at ff_n40C_1v95 (+0.433 ns at ss_100C_1v60), both
-       func, and 0 DRC markers. The lock was not applicable in the clone, and the record was
-       written, not compared
-     - 15
+     - SIGNOFF PASS, with 29 checks passed, the lock and LVS among them (10 of 10 items). Setup
+       +1.632 ns at ss_100C_1v60 and hold +0.034 ns at ff_n40C_1v95 (+0.262 ns at
+       ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
+     - 20
+   * - the sign-off command's release bars on the same layout
+     - RELEASE_LINE
+     - 21
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
      - pass
-     - 15
+     - 20
    * - reset from an unknown state, on the RTL and the synthesized netlist
      - pass
-     - 15
+     - 20
    * - floorplan checks, feed points against the grid
      - pass
-     - 15
+     - 20
    * - clock insertion delay at every corner
      - the table above
-     - 15
+     - 20
    * - views against each other and against the block's port timing
      - pass, 174 signal and 2 supply pins, 1,776 port values within 10 ps
-     - 15
+     - 20
 
 The LVS extraction of the sign-off command needs HOME set, because the layout editor reads its
 start-up file from there. Without it the extraction stopped at start-up (run 14). DRC ran
@@ -431,10 +435,8 @@ Not run:
 * the drop of a chip grid to the strap ends, electromigration and dynamic drop,
 * any SRAM figure at a corner other than typical.
 
-Two of the project's own checks in run 15 failed, and neither touches the figures above. The RC
-correlation after global route found 23.0% of the 500 worst nets within 10% at ss_100C_1v60 and
-19.4% at ff_n40C_1v95, against 95%, and its worst setup slack was estimated 166 ps above the
-extracted one, against a limit of 150 ps. The stage-margin check found a setup drift of
-0.0926 ns at detailed route, against its margin of 0.070 ns. Both compare the flow's figures at
-earlier stages with the extracted layout, which the sign-off figures come from.
-The block's own open items stand in the README.
+One of the project's own checks in run 20 failed, and it does not touch the figures above. The
+RC correlation after global route found 22.8% of the 500 worst nets within 10% at ss_100C_1v60
+and 21.0% at ff_n40C_1v95, against 95%. It compares the flow's estimate at global route with the
+extracted layout, which the sign-off figures come from. The block's own open items stand in the
+README.
