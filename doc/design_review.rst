@@ -6,10 +6,11 @@ The plan was reviewed before design work by working concrete cases through it. E
 the failing case, its severity, the fix, and the test or run that covers it. Rows R1 to R11 come
 from the first review of the plan, and S1 to S4 from a second reading of the plan against the
 requirements. Rows T1 to T7 come from the review of this revision against the released layout
-and its run records, and U1 to U6 from the review of release 1.0's RC and margin tables. Their fixes are in the specification, the integration notes and the flow,
-and where no run has covered one yet, the row names the check or make target that will. A test
-name is a run of the top-level testbench (``+test=NAME``), and a check name is a sign-off check
-or one of the project's own scripts.
+and its run records, and U1 to U6 from the review of release 1.0's RC and margin tables. Their
+fixes are in the specification, the integration notes and the flow, and where no run has covered
+one yet, the row names the check or make target that will. A test name is a run of the top-level
+testbench (``+test=NAME``), and a check name is a sign-off check or one of the project's own
+scripts.
 
 .. list-table::
    :header-rows: 1

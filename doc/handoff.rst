@@ -12,13 +12,13 @@ values stand in flow/block.mk, and the layouts and reports that a run measures a
 make command line. A second block sets its values in its own copy of flow/block.mk and changes
 no script.
 
-No test of these build scripts is written. vdisp's own runs are the evidence that they work.
-The set-up's lists are behind every layout and the sign-off (Run 20: sign-off of release 1.1).
-The fit was made on three source layouts and measured on four others (Run 18: RC table fitted on
-the widest nets), the margins were set on four source layouts (Run 19: stage margins from
-four layouts), and the sign-off run confirmed the margin table and measured the RC table. Each check of the RC and margin scripts
-was seen to fail on a bad input, with ``make rc-checks-fail``, ``make rc-fit-fail`` and ``make
-stage-margins-fails``.
+No test of these build scripts is written. vdisp's own runs are the evidence that they work. The
+set-up's lists are behind every layout and the sign-off (Run 20: sign-off of release 1.1). The
+fit was made on three source layouts and measured on four others (Run 18: RC table fitted on the
+widest nets), the margins were set on four source layouts (Run 19: stage margins from four
+layouts), and the sign-off run confirmed the margin table and measured the RC table. Each check
+of the RC and margin scripts was seen to fail on a bad input, with ``make rc-checks-fail``,
+``make rc-fit-fail`` and ``make stage-margins-fails``.
 
 Order of work
 =============

@@ -406,7 +406,8 @@ What was run
        ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
      - 20
    * - the sign-off command's release bars on the same layout
-     - RELEASE_LINE
+     - SIGNOFF PASS, 30 checks passed, the lock and the recorded figures compared; the mutants
+       check counts the design's own bench alone, 29 of 30
      - 21
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
      - pass

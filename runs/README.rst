@@ -201,3 +201,12 @@ halos and the channels).
      - none over capacity
      - 0
      - 0.572 mm2 placed, 48.6% with macros (sign-off), 44.91% at the floorplan
+   * - 21 release 1.1, ``--release`` on run 20's layout
+     - d7c0f68
+     - sign-off PASS (release bars)
+     - +1.632 ns (sign-off)
+     - 0
+     - +0.034 ns (sign-off)
+     - none over capacity
+     - 0
+     - as run 20
