@@ -531,7 +531,7 @@ database:
      - estimate of global routes made afresh on the final placement
    * - detailed route
      - propagated
-     - the OpenRCX extraction that the ECO judged its last round on
+     - the parasitics that the ECO judged its last round on
 
 The reference is sign-off's own extraction of the same layout, timed in the same way. The drift of
 an endpoint is the view's slack less the reference slack, setup at ss_100C_1v60 and hold at

@@ -51,7 +51,7 @@ def read_slacks(path, check, corner):
 
 
 def worst(slacks, count):
-    return set(sorted(slacks, key=slacks.get)[:count])
+    return set(sorted(slacks, key=lambda endpoint: (slacks[endpoint], endpoint))[:count])
 
 
 def nearest_rank(values, share):
@@ -75,7 +75,8 @@ def measure(layout, args, corners):
             excluded = args.exclude.get(stage, [])
             common = {endpoint: view[endpoint] for endpoint in view if endpoint in reference
                       and not any(fnmatch.fnmatchcase(endpoint, pattern) for pattern in excluded)}
-            population = worst(common, args.endpoints) | worst({e: reference[e] for e in common}, args.endpoints)
+            # Sorted, so that a tie for the largest drift names the same endpoint in every run
+            population = sorted(worst(common, args.endpoints) | worst({e: reference[e] for e in common}, args.endpoints))
             drifts = {endpoint: common[endpoint] - reference[endpoint] for endpoint in population}
             measured[(stage, check)] = {
                 "population": len(drifts),
@@ -136,7 +137,7 @@ def build(layouts, measured, args, corners):
         "Each source is a finished layout. Its netlist and placement are timed as each stage times its",
         "own: placement with ideal clocks and the placement estimate, the clock tree with propagated",
         "clocks and the placement estimate, global route with routes made afresh and their estimate, and",
-        "the detailed-route stage with the OpenRCX parasitics that the ECO last judged on. Sign-off's own",
+        "the detailed-route stage with the parasitics that the ECO last judged on. Sign-off's own",
         f"extraction of the same layout is the reference, setup at {setup} and hold at {hold}. The drift",
         "of an endpoint is the view's slack less sign-off's, so a positive drift is optimism of the view.",
         "Since every view times the same netlist, no repair of a later stage moves it.")

@@ -23,11 +23,11 @@ c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt a
 0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,255,-0.0038,0.0197,0.0770,u_dp.moved[2][14]$_DFFE_PP_/SCD,0.0101,0.030
 9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,261,-0.0019,0.0147,0.0348,u_seq.frame_short_line$_SDFFE_PP0P_/SCD,0.0101,0.030
 95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,grt,hold,ff_n40C_1v95,256,-0.0060,0.0105,0.0212,u_dp.prior[0][9]$_DFF_P_/SCD,0.0101,0.030
-c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_dp.moved[10][14]$_DFFE_PP_/D,0.0291,0.040
-0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_uhist.a_read[3]$_SDFF_PP0_/D,0.0291,0.040
-9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_colscan.clockgate$_10/GATE,0.0291,0.040
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[10],0.0291,0.040
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[0],0.0291,0.040
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_cg_colscan.u_gate/GATE,0.0291,0.040
 95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,drt,setup,ss_100C_1v60,237,-0.0466,0.0221,0.0407,m_res_tvalid,0.0291,0.040
-c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_packer.f2_first$_SDFF_PP0_/SCD,0.0125,0.020
-0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_dp.cost[51][1]$_DFFE_PP_/SCD,0.0125,0.020
-9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_dp.moved[46][11]$_DFFE_PP_/SCD,0.0125,0.020
+c28ae869,build/sources/margin_table,make build/sources/margin_table/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_bp.rd_data[4]$_DFFE_PP_/SCD,0.0125,0.020
+0f7729ed,build/sources/margin_low,make build/sources/margin_low/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_colscan.reach_row[46][6]$_DFFE_PP_/SCD,0.0125,0.020
+9fe930ea,build/sources/margin_mid,make build/sources/margin_mid/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_colscan.bp_rd_addr[8]$_SDFFE_PP0P_/SCD,0.0125,0.020
 95284453,build/sources/margin_high,make build/sources/margin_high/source.txt at a9f9c87,drt,hold,ff_n40C_1v95,224,0.0022,0.0095,0.0143,u_colscan.reach_row[37][1]$_DFFE_PP_/SCD,0.0125,0.020
