@@ -13,8 +13,8 @@ MARGIN_VIEWS := $(MARGIN_STAGES) $(MARGIN_REFERENCE)
 MARGIN_COVERAGE := 0.95
 
 # Placement times ideal clocks, so a clock gate's enable check sees none of the tree's latency
-# from the gate to the registers that drive the enable, about 1 ns at the slow corner. Those
-# checks have over 2 ns of slack at placement, and the clock-tree row covers them.
+# from the gate to the registers that drive the enable, 1 to 3.5 ns at the slow corner. Those
+# checks have over 2.5 ns of slack at placement, and the clock-tree row covers them.
 MARGIN_EXCLUDE := place:$(CLOCK_GATE_ENABLES)
 MARGIN_TABLE ?= runs/stage_margins
 MARGIN_REPORT ?= runs/stage_margins_check
@@ -28,9 +28,11 @@ drift_view = $(if $(filter drt,$(1)),spef:$$$$(awk -v corner=$(3) '$$$$1 == corn
 drift_inputs = $(if $(filter drt,$(1)),$(2)/reports/final_judged.tsv,$(if $(filter signoff,$(1)),\
     $(2)/signoff/parasitics.done))
 
-# A layout's id is the hash of its final database, and its source note says what built it
+# A layout's id is the hash of its final database, and its source note says what built it. The
+# id waits for the database, so that no view times a final database that make is about to
+# build again.
 define margin_layout
-$(call drift_dir,$(1))/layout.id: FORCE
+$(call drift_dir,$(1))/layout.id: $(1)/final.odb FORCE
 	@mkdir -p $(call drift_dir,$(1))
 	@test -s $(1)/final.odb || { echo "margins: $(1)/final.odb is missing; these targets build no layout"; exit 1; }
 	@sha256sum $(1)/final.odb | cut -c1-8 > $$@.new
