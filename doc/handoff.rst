@@ -301,10 +301,10 @@ layout flow's settings and flow/layout_setup.tcl. Each session writes a log besi
      - writes
    * - flow/rc_timing.tcl
      - RC_DB, RC_CORNER, RC_SDC, and RC_PARASITICS (``placement``, ``global_routing`` or
-       ``spef:FILE``). Optionally RC_CHECK (setup or hold), RC_ENDPOINTS, and RC_TABLE with
+       ``spef:FILE``). Optionally RC_CHECK (setup or hold) and RC_TABLE with
        RC_RULES and the scales RC_LAYER_R_SCALE, RC_SIGNAL_R_SCALE and RC_CLOCK_R_SCALE.
      - RC_NETS, with each net's wire delay, wire capacitance, clock flag, driver and loads.
-       Optionally RC_WORST (the worst path) and RC_SLACKS (slack of each listed endpoint).
+       Optionally RC_WORST (the worst path).
    * - flow/dump_net_layers.tcl
      - RC_DB, RC_CORNER, RC_LAYERS, RC_PROBE_DIR
      - one SPEF for each layer with 1 fF/um on that layer alone, one for placement, and

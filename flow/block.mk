@@ -55,6 +55,5 @@ RC_SLACK_TOLERANCE := 0.150
 # Enable pins of the clock gates, whose checks the placement row of the stage margins leaves out
 CLOCK_GATE_ENABLES := */GATE
 
-# Worst endpoints of each timing view that the stage margins take, and of each stage's slack
-# report, which must write as many
+# Worst endpoints of each timing view that a stage-margin row takes
 RC_MARGIN_ENDPOINTS := 200

@@ -27,15 +27,11 @@ RC_FIT_DIR ?= build/rc_fit
 # before it is committed
 RC_ESTIMATE_TABLE ?=
 
-# A layout folder as the layout flow leaves it. The stage reports list the worst endpoints of
-# each stage, and the margins take each stage's drift to the reference stage's extraction.
-RC_STAGES := place cts grt drt
-RC_REFERENCE := final
+# Files of a layout folder that the measurements read, as the layout flow leaves them
 RC_CHECK_CORNERS := $(RC_SETUP_CORNER) $(RC_HOLD_CORNER)
 RC_LAYOUT_FILES := 10_grt.odb 11_route.odb final.odb \
     $(foreach corner,$(RC_CHECK_CORNERS),parasitics_route/$(corner).spef) \
-    $(foreach corner,$(RC_CORNERS),parasitics/$(corner).spef) \
-    $(foreach stage,$(RC_STAGES) $(RC_REFERENCE),slack_$(stage).tsv)
+    $(foreach corner,$(RC_CORNERS),parasitics/$(corner).spef)
 
 rc_dir = $(if $(RC_OUT),$(RC_OUT)/$(notdir $(patsubst %/,%,$(1))),$(1)/rc)
 rc_fit_dir = $(RC_FIT_DIR)/$(notdir $(patsubst %/,%,$(1)))
@@ -69,8 +65,7 @@ RC_ESTIMATE_VARIABLES = $(if $(RC_ESTIMATE_TABLE),RC_TABLE=$(RC_ESTIMATE_TABLE) 
 RC_TIMING_INPUTS := flow/rc_timing.tcl flow/layout_setup.tcl flow/layer_rc.tcl $(RC_SDC)
 
 # The layout being measured. Its id is the hash of its databases and SPEFs under their names in
-# the folder, so that a copied layout keeps its id and a layout whose stage reports were written
-# again is still the same layout. These steps rerun when any of its files changes, and never
+# the folder, so that a copied layout keeps its id. These steps rerun when any of its files changes, and never
 # build it, because a layout run takes minutes and may be under way in another session.
 define rc_layout
 $(2)/layout.sha256: FORCE
@@ -81,16 +76,10 @@ $(2)/layout.sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(2)/layout.id: $(2)/layout.sha256
-	grep -v '  slack_' $$< | sha256sum | cut -c1-8 > $$@
+	sha256sum < $$< | cut -c1-8 > $$@
 
 $(2)/table.sha256: FORCE
 	$$(call content_stamp,$$@,$(RC_TABLE_FILES))
-
-# Endpoints that any stage report lists
-$(2)/endpoints.txt: $(2)/layout.id
-	awk -F'\t' 'FNR > 1 {print $$$$3}' $(foreach stage,$(RC_STAGES) $(RC_REFERENCE),$(1)/slack_$(stage).tsv) \
-	    | sort -u > $$@
-	test -s $$@
 
 # Wire length by net and layer of the global and of the detailed route
 $(2)/wires_grt.txt: $(2)/layout.id flow/wire_layers.tcl
@@ -112,7 +101,6 @@ $(2)/probes/probes.tsv: $(2)/layout.id flow/dump_net_layers.tcl
 $(2)/probes/span.tsv: $(2)/probes/probes.tsv ;
 
 $(2)/worst_%.tsv: $(2)/nets_%.tsv ;
-$(2)/slacks_%.tsv: $(2)/nets_routed_%.tsv ;
 endef
 
 # Net delays of one database at one corner: net delay file, layout, corner, database,
@@ -128,17 +116,13 @@ endef
 
 $(foreach layout,$(RC_ALL_LAYOUTS),$(eval $(call rc_layout,$(layout),$(call rc_dir,$(layout)))))
 
-# Extracted: the final layout at every corner, with the slack of every listed endpoint at the
-# check corners, and the routed layout before the ECO with its own extraction, which has the
+# Extracted: the final layout at every corner, and the routed layout before the ECO with its own extraction, which has the
 # netlist of global route but for the router's antenna diodes. Estimated: global route with the
 # table in use.
 $(foreach layout,$(RC_ALL_LAYOUTS),\
     $(foreach corner,$(RC_CORNERS),\
         $(eval $(call rc_timing,$(call rc_dir,$(layout))/nets_routed_$(corner).tsv,$(layout),$(corner),\
-            $(layout)/final.odb,spef:$(layout)/parasitics/$(corner).spef,\
-            $(if $(call rc_check,$(corner)),$(call rc_dir,$(layout))/endpoints.txt),\
-            $(if $(call rc_check,$(corner)),RC_ENDPOINTS=$(call rc_dir,$(layout))/endpoints.txt \
-                RC_SLACKS=$(call rc_dir,$(layout))/slacks_$(corner).tsv))))\
+            $(layout)/final.odb,spef:$(layout)/parasitics/$(corner).spef)))\
     $(foreach corner,$(RC_CHECK_CORNERS),\
         $(eval $(call rc_timing,$(call rc_dir,$(layout))/nets_route_$(corner).tsv,$(layout),$(corner),\
             $(layout)/11_route.odb,spef:$(layout)/parasitics_route/$(corner).spef,,\

@@ -1,4 +1,4 @@
-# Wire delay of every net, and slack at listed endpoints, of one database at one corner
+# Wire delay of every net of one database at one corner
 
 set corner $::env(RC_CORNER)
 set lib_corners [list $corner]
@@ -124,29 +124,4 @@ if {$worst_file ne ""} {
   puts $out [format "%s\t%s\t%s\t%.4f" $check $corner [get_full_name [[$path_end vertex] pin]] \
     [sta::time_sta_ui [$path_end slack]]]
   close $out
-}
-
-# Slack of each listed endpoint, the worst over its paths
-set endpoints [env_or RC_ENDPOINTS ""]
-if {$endpoints ne ""} {
-  set in [open $endpoints]
-  set out [open $::env(RC_SLACKS) w]
-  puts $out "check\tcorner\tendpoint\tslack_ns"
-  set written 0
-  foreach name [split [string trim [read $in]] "\n"] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] != 1} {
-      puts $out [format "%s\t%s\t%s\t%s" $check $corner $name missing]
-      continue
-    }
-    set slack [get_property $pin slack_$delay]
-    puts $out [format "%s\t%s\t%s\t%.4f" $check $corner $name $slack]
-    incr written
-  }
-  close $in
-  close $out
-  puts "rc_timing: $written endpoints in $::env(RC_SLACKS)"
 }
