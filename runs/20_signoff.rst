@@ -105,6 +105,16 @@ Each part of the new margin check was then seen to fail on a bad input, on this 
 ``make stage-margins-fails``: the largest margin cut to zero, the clock-tree rows left out, a
 source layout of the table (margin_table), and a view cut to 499 endpoints.
 
+Rebuilt
+=======
+
+After the release, ``make stage-margins-check`` in a second build folder, whose layout was older,
+rebuilt the layout from the committed files at 8 threads. It came out as run 20's layout to the
+last bit (layout id 1396393a), and the check gave run 20's eight figures again. A first try there
+failed six rows by up to 0.63 ns, because the placement, clock-tree and global-route views had
+timed the folder's earlier final database before make built the new one; the margin id now
+waits for the final database (commit a818e00).
+
 Not checked
 ===========
 
