@@ -111,7 +111,7 @@ Rebuilt
 After the release, ``make stage-margins-check`` in a second build folder, whose layout was older,
 rebuilt the layout from the committed files at 8 threads. It came out as run 20's layout to the
 last bit (layout id 1396393a), and the check gave run 20's eight figures again. A first try there
-failed six rows by up to 0.63 ns, because the placement, clock-tree and global-route views had
+failed four rows by up to 0.63 ns, because the placement, clock-tree and global-route views had
 timed the folder's earlier final database before make built the new one; the margin id now
 waits for the final database (commit a818e00).
 
