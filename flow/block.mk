@@ -57,3 +57,8 @@ CLOCK_GATE_ENABLES := */GATE
 
 # Worst endpoints of each timing view that a stage-margin row takes
 RC_MARGIN_ENDPOINTS := 200
+
+# Probes of the estimate taken apart: each wire layer with its metal number in the kit's
+# extraction rules (metal 1 there is li1), and the via layers
+RC_PROBE_METALS := met1=2 met2=3 met3=4 met4=5
+RC_PROBE_VIAS := mcon via via2 via3

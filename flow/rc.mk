@@ -5,7 +5,8 @@
 
 # Block values, from flow/block.mk. Without them the targets would run with empty arguments.
 RC_BLOCK_VARIABLES := RC_CORNERS RC_CORNER_RULES RC_SETUP_CORNER RC_HOLD_CORNER RC_LAYERS RC_THIN_LAYERS \
-    RC_SDC RC_WORST_NETS RC_DELAY_TOLERANCE RC_NET_SHARE RC_SLACK_TOLERANCE RC_MARGIN_ENDPOINTS
+    RC_SDC RC_WORST_NETS RC_DELAY_TOLERANCE RC_NET_SHARE RC_SLACK_TOLERANCE RC_MARGIN_ENDPOINTS RC_PROBE_METALS \
+    RC_PROBE_VIAS
 $(foreach name,$(RC_BLOCK_VARIABLES),$(if $(strip $($(name))),,$(error rc: $(name) is not set; flow/block.mk sets it)))
 $(foreach corner,$(RC_CORNERS),$(if $(filter $(corner)=%,$(RC_CORNER_RULES)),,\
     $(error rc: no extraction rules for $(corner) in RC_CORNER_RULES)))
@@ -286,3 +287,121 @@ rc-checks-fail: $(RC_CORRELATE_INPUTS)
 	! $(RC_CORRELATE) --extracted '$(call rc_bad_files,missing,$(RC_BAD))' \
 	    --worst-extracted $(call rc_files,worst_route) > $(RC_BAD)/correlate_missing.log 2>&1
 	grep 'FAIL .*missing_$(RC_SETUP_CORNER).tsv: missing' $(RC_BAD)/correlate_missing.log
+
+# The estimate taken apart on the nets that the correlation compares, at the setup corner
+# (runs/rc_substitution): each wire and via layer's part of the path from the driver to the
+# worst load, in the estimate and in OpenRCX's extraction of the routed layout before the ECO,
+# by probes that double one layer's resistance; then the routed layout's parts put in place of
+# the estimate's one at a time, and the nets timed again from the estimate's own SPEF so
+# scaled.
+RC_SUBSTITUTION_REPORT ?= $(RC_REPORTS)/rc_substitution
+RC_TRACE_REPORT ?= $(RC_REPORTS)/rc_trace
+RC_PROBE_DIR = $(RC_DIR)/probes_$(RC_SETUP_CORNER)
+RC_SUBSTITUTE_DIR = $(RC_DIR)/substitute_$(RC_SETUP_CORNER)
+RC_SETUP_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.$(call rc_rules,$(RC_SETUP_CORNER)).calibre
+RC_PROBE_WIRES := $(foreach item,$(RC_PROBE_METALS),$(firstword $(subst =, ,$(item))))
+RC_SUBSTITUTE_STEPS := estimate length vias capacitance resistance only_vias only_capacitance \
+    only_resistance
+
+$(RC_PROBE_DIR)/estimate/probes.tsv: $(RC_DIR)/layout.id $(RC_DIR)/table.sha256 flow/rc_probe_estimate.tcl \
+    flow/layout_setup.tcl flow/layer_rc.tcl $(RC_SDC)
+	@mkdir -p $(dir $@)
+	@echo "rc: probes of the estimate, log in $(dir $@)probes.log"
+	@$(call rc_session,flow/rc_probe_estimate.tcl,$(dir $@)probes.log,RC_DB=$(LAYOUT_DIR)/10_grt.odb \
+	    RC_CORNER=$(RC_SETUP_CORNER) PROBE_DIR=$(dir $@) PROBE_VIAS="$(RC_PROBE_VIAS)")
+
+# One OpenRCX session a probe, since OpenRCX keeps the via resistance of its first extraction
+$(RC_PROBE_DIR)/extraction/rules/metal%.rules: $(RC_SETUP_RULES) flow/rc_probe_rules.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/rc_probe_rules.py $< $* 2 $@ > $@.log || { cat $@.log; exit 1; }
+
+rc_probe_rules_of = $(if $(filter base $(RC_PROBE_VIAS),$(1)),$(RC_SETUP_RULES),$(RC_PROBE_DIR)/extraction/rules/metal$(patsubst $(1)=%,%,$(filter $(1)=%,$(RC_PROBE_METALS))).rules)
+define rc_probe_extraction
+$(RC_PROBE_DIR)/extraction/$(1).spef: $(RC_DIR)/layout.id $(call rc_probe_rules_of,$(1)) flow/rc_probe_extract.tcl \
+    flow/via_resistance.tcl
+	@mkdir -p $$(dir $$@)
+	@echo "rc: extraction probe $(1), log in $$(basename $$@).log"
+	@env $$(LAYOUT_FILES) PROBE_DEF=$(LAYOUT_DIR)/11_route.def PROBE_RULES=$(call rc_probe_rules_of,$(1)) \
+	    PROBE_VIA=$(filter $(1),$(RC_PROBE_VIAS)) PROBE_SPEF=$$@ \
+	    $$(LAYOUT_OPENROAD) -no_init -threads 4 -exit flow/rc_probe_extract.tcl > $$(basename $$@).log 2>&1 \
+	    || { tail -n 30 $$(basename $$@).log; exit 1; }
+endef
+$(foreach probe,base $(RC_PROBE_WIRES) $(RC_PROBE_VIAS),$(eval $(call rc_probe_extraction,$(probe))))
+
+$(RC_PROBE_DIR)/extraction/probes.tsv: $(foreach probe,base $(RC_PROBE_WIRES) $(RC_PROBE_VIAS),$(RC_PROBE_DIR)/extraction/$(probe).spef)
+	@printf 'probe\tspef\n' > $@.new
+	@for spef in $^; do printf '%s\t%s\n' $$(basename $$spef .spef) $$spef >> $@.new; done
+	@mv $@.new $@
+
+RC_SUBSTITUTE = $(PYTHON) flow/rc_substitute.py --corner $(RC_SETUP_CORNER) \
+    --estimated $(RC_DIR)/nets_grt_$(RC_SETUP_CORNER).tsv --extracted $(RC_DIR)/nets_route_$(RC_SETUP_CORNER).tsv \
+    --nets $(RC_WORST_NETS) --tolerance $(RC_DELAY_TOLERANCE) --wires '$(RC_PROBE_METALS)' --vias '$(RC_PROBE_VIAS)' \
+    --table '$(RC_TABLE_FILES)' --rules $(call rc_rules,$(RC_SETUP_CORNER)) \
+    --extraction-rules $(RC_SETUP_RULES) --via-ohms flow/via_resistance.tcl \
+    --estimate-probes $(RC_PROBE_DIR)/estimate/probes.tsv --extraction-probes $(RC_PROBE_DIR)/extraction/probes.tsv \
+    --layout "layout $(call rc_id,$(LAYOUT_DIR)) ($(LAYOUT_DIR)), measured at $(RC_COMMIT)"
+RC_SUBSTITUTE_INPUTS = $(RC_DIR)/nets_grt_$(RC_SETUP_CORNER).tsv $(RC_DIR)/nets_route_$(RC_SETUP_CORNER).tsv \
+    $(RC_PROBE_DIR)/estimate/probes.tsv $(RC_PROBE_DIR)/extraction/probes.tsv flow/rc_substitute.py flow/spef.py \
+    flow/rc_tables.py flow/rc_correlate.py
+
+$(RC_SUBSTITUTE_DIR)/parts.tsv: $(RC_SUBSTITUTE_INPUTS)
+	$(RC_SUBSTITUTE) prepare --out $(dir $@)
+
+$(foreach step,$(RC_SUBSTITUTE_STEPS),$(RC_SUBSTITUTE_DIR)/$(step).spef): $(RC_SUBSTITUTE_DIR)/parts.tsv ;
+
+$(foreach step,$(RC_SUBSTITUTE_STEPS),$(eval $(call rc_timing,$(RC_SUBSTITUTE_DIR)/nets_$(step).tsv,$(LAYOUT_DIR),\
+    $(RC_SETUP_CORNER),$(LAYOUT_DIR)/10_grt.odb,spef:$(RC_SUBSTITUTE_DIR)/$(step).spef,$(RC_SUBSTITUTE_DIR)/$(step).spef)))
+
+.PHONY: rc-substitute rc-trace rc-substitute-fail
+rc-substitute: $(foreach step,$(RC_SUBSTITUTE_STEPS),$(RC_SUBSTITUTE_DIR)/nets_$(step).tsv)
+	@mkdir -p $(dir $(RC_SUBSTITUTION_REPORT))
+	$(RC_SUBSTITUTE) report --out $(RC_SUBSTITUTE_DIR) --csv $(RC_SUBSTITUTION_REPORT).csv \
+	    --rst $(RC_SUBSTITUTION_REPORT).rst
+
+# Three nets of the compared ones, named on the command line with what each stands for, traced
+# from their guides to their extraction (runs/rc_trace)
+RC_TRACE_NETS ?=
+RC_TRACE_KINDS ?=
+$(RC_SUBSTITUTE_DIR)/guides.tsv: $(RC_DIR)/layout.id flow/rc_guides.tcl
+	@test -n "$(RC_TRACE_NETS)" || { echo "rc: give RC_TRACE_NETS, the nets to trace"; exit 1; }
+	@$(call rc_session,flow/rc_guides.tcl,$(basename $@).log,RC_DB=$(LAYOUT_DIR)/10_grt.odb \
+	    RC_TRACE_NETS="$(RC_TRACE_NETS)" RC_GUIDES=$@)
+
+rc-trace: $(RC_SUBSTITUTE_DIR)/parts.tsv $(RC_SUBSTITUTE_DIR)/guides.tsv $(RC_DIR)/wires_grt.txt $(RC_DIR)/wires_route.txt
+	@test -n "$(RC_TRACE_KINDS)" || { echo "rc: give RC_TRACE_KINDS, what each traced net stands for"; exit 1; }
+	@mkdir -p $(dir $(RC_TRACE_REPORT))
+	$(RC_SUBSTITUTE) trace --out $(RC_SUBSTITUTE_DIR) --trace-nets "$(RC_TRACE_NETS)" --trace-kinds "$(RC_TRACE_KINDS)" \
+	    --guides $(RC_SUBSTITUTE_DIR)/guides.tsv --wires-estimated $(RC_DIR)/wires_grt.txt \
+	    --wires-extracted $(RC_DIR)/wires_route.txt --rst $(RC_TRACE_REPORT).rst
+
+# The substitution must fail on bad inputs: an extraction probe that lacks a compared net, an
+# estimate that its own SPEF no longer gives back, parts of other nets, and a traced net that is
+# not compared
+RC_SUBSTITUTE_BAD = $(RC_SUBSTITUTE_DIR)/bad
+rc_substitute_bad = if $(RC_SUBSTITUTE) $(2) > $(RC_SUBSTITUTE_BAD)/$(1).log 2>&1; then cat $(RC_SUBSTITUTE_BAD)/$(1).log; \
+    echo "rc-substitute-fail: the substitution passed on the bad input $(1)"; exit 1; fi; cat $(RC_SUBSTITUTE_BAD)/$(1).log
+
+rc-substitute-fail: $(foreach step,$(RC_SUBSTITUTE_STEPS),$(RC_SUBSTITUTE_DIR)/nets_$(step).tsv)
+	@rm -rf $(RC_SUBSTITUTE_BAD) && mkdir -p $(RC_SUBSTITUTE_BAD)/probes $(RC_SUBSTITUTE_BAD)/steps
+	awk -F'\t' 'NR == 2 {print $$1; exit}' $(RC_SUBSTITUTE_DIR)/parts.tsv > $(RC_SUBSTITUTE_BAD)/first_net.txt
+	awk -v net="$$(cat $(RC_SUBSTITUTE_BAD)/first_net.txt)" '/^\*D_NET/ {skip = 0} \
+	    /^\*[0-9]+ / && $$2 == net {id = $$1} /^\*D_NET/ && $$2 == id {skip = 1} !skip {print}' \
+	    $(RC_PROBE_DIR)/extraction/via3.spef > $(RC_SUBSTITUTE_BAD)/probes/via3.spef
+	sed 's|$(RC_PROBE_DIR)/extraction/via3.spef|$(RC_SUBSTITUTE_BAD)/probes/via3.spef|' \
+	    $(RC_PROBE_DIR)/extraction/probes.tsv > $(RC_SUBSTITUTE_BAD)/probes/probes.tsv
+	$(call rc_substitute_bad,probe,prepare --out $(RC_SUBSTITUTE_BAD)/prepare \
+	    --extraction-probes $(RC_SUBSTITUTE_BAD)/probes/probes.tsv)
+	grep 'FAIL .*via3.spef: 1 of $(RC_WORST_NETS) nets are missing' $(RC_SUBSTITUTE_BAD)/probe.log
+	cp $(RC_SUBSTITUTE_DIR)/parts.tsv $(RC_SUBSTITUTE_DIR)/nets_*.tsv $(RC_SUBSTITUTE_BAD)/steps/
+	awk -F'\t' -v OFS='\t' 'NR > 1 {$$2 = sprintf("%.5f", $$2 * 1.01)} {print}' \
+	    $(RC_SUBSTITUTE_DIR)/nets_estimate.tsv > $(RC_SUBSTITUTE_BAD)/steps/nets_estimate.tsv
+	$(call rc_substitute_bad,readback,report --out $(RC_SUBSTITUTE_BAD)/steps)
+	grep 'FAIL the estimate timed from its own SPEF differs from the estimate by up to' $(RC_SUBSTITUTE_BAD)/readback.log
+	cp $(RC_SUBSTITUTE_DIR)/nets_estimate.tsv $(RC_SUBSTITUTE_BAD)/steps/
+	head -n 100 $(RC_SUBSTITUTE_DIR)/parts.tsv > $(RC_SUBSTITUTE_BAD)/steps/parts.tsv
+	$(call rc_substitute_bad,parts,report --out $(RC_SUBSTITUTE_BAD)/steps)
+	grep 'FAIL .*parts.tsv: not the compared nets' $(RC_SUBSTITUTE_BAD)/parts.log
+	$(call rc_substitute_bad,trace,trace --out $(RC_SUBSTITUTE_DIR) --trace-nets no_such_net --trace-kinds none \
+	    --guides $(RC_SUBSTITUTE_BAD)/none.tsv --wires-estimated $(RC_DIR)/wires_grt.txt \
+	    --wires-extracted $(RC_DIR)/wires_route.txt --rst $(RC_SUBSTITUTE_BAD)/trace.rst)
+	grep 'FAIL trace: no_such_net not among the compared nets' $(RC_SUBSTITUTE_BAD)/trace.log

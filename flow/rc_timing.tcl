@@ -88,9 +88,9 @@ if {$delay ne ""} {
 
 # Nets with one driver: the largest wire delay from the driver to a load, the wire capacitance,
 # whether the clock network reaches the driver, and the pins, by which later steps' changes are
-# told
+# told, and the load of the largest delay
 set out [open $::env(RC_NETS) w]
-puts $out "net\twire_delay_ns\twire_cap_pf\tclock\tdriver\tloads"
+puts $out "net\twire_delay_ns\twire_cap_pf\tclock\tdriver\tloads\tworst_load"
 set written 0
 set clock_nets 0
 foreach net [get_nets *] {
@@ -100,16 +100,22 @@ foreach net [get_nets *] {
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads] == 0} continue
   set worst 0.0
+  set worst_load [lindex $loads 0]
   foreach load $loads {
     foreach edge [get_timing_edges -from $driver -to $load] {
-      set worst [expr {max($worst, [get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+      set delay_edge [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+      if {$delay_edge > $worst} {
+        set worst $delay_edge
+        set worst_load $load
+      }
     }
   }
   set clock [expr {[llength [get_property $driver clocks]] > 0}]
   incr clock_nets $clock
   set names [lsort [lmap load $loads {get_full_name $load}]]
-  puts $out [format "%s\t%.5f\t%.6f\t%d\t%s\t%s" [get_full_name $net] $worst \
-    [get_property $net wire_capacitance] $clock [get_full_name $driver] [join $names " "]]
+  puts $out [format "%s\t%.5f\t%.6f\t%d\t%s\t%s\t%s" [get_full_name $net] $worst \
+    [get_property $net wire_capacitance] $clock [get_full_name $driver] [join $names " "] \
+    [get_full_name $worst_load]]
   incr written
 }
 close $out
