@@ -26,6 +26,7 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 routing_hook
 global_route -congestion_report_file [file join $reports congestion_grt.rpt] -verbose
+hold_route_layers
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -43,6 +44,7 @@ set_dont_use $::env(HOLD_CELLS)
 legalize
 routing_hook
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
+hold_route_layers
 
 # Antennas, with the SRAM's run-time LEF that gives its inputs a gate area
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
@@ -54,6 +56,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 legalize
 routing_hook
 global_route -end_incremental
+hold_route_layers
 check_antennas -report_file [file join $reports antenna_grt.rpt]
 
 estimate_parasitics -global_routing

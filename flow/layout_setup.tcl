@@ -109,6 +109,91 @@ proc routing_hook {} {
   puts "routing: [llength $nets] nets over $::env(LONG_NET_LENGTH) um kept on $::env(LONG_NET_LAYERS)"
 }
 
+# Global routing gives way to congestion by leaving a long net's layers: on one layout it put
+# 30,000 um of long nets' guides on met1, which the detailed router, held to the layers, routes
+# on met3 and met4. So after each global route the long nets' wire below their layers goes up
+# to the layer of the same direction among them, with vias at both ends, and the estimates
+# price it where it will be routed. Called on a loaded database, it takes its guides.
+proc hold_route_layers {} {
+  set held [long_nets $::env(LONG_NET_LENGTH)]
+  lassign [split $::env(LONG_NET_LAYERS) -] low high
+  set tech [ord::get_db_tech]
+  set order {}
+  set target [dict create]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend order [$layer getName]
+  }
+  set first [lsearch $order $low]
+  set last [lsearch $order $high]
+  if {$first < 0 || $last < $first} {
+    error "hold_route_layers: no layer range $::env(LONG_NET_LAYERS)"
+  }
+  foreach name [lrange $order $first $last] {
+    set direction [[$tech findLayer $name] getDirection]
+    if {![dict exists $target $direction]} {
+      dict set target $direction $name
+    }
+  }
+
+  close [file tempfile routes routes.txt]
+  write_global_route_segments $routes
+  set in [open $routes]
+  set lines [split [read $in] "\n"]
+  close $in
+  set is_held [dict create]
+  foreach net $held {
+    dict set is_held $net 1
+  }
+  set out {}
+  set moved 0
+  set index 0
+  set count [llength $lines]
+  while {$index < $count} {
+    set net [lindex $lines $index]
+    if {$net eq ""} {
+      incr index
+      continue
+    }
+    if {[lindex $lines [expr {$index + 1}]] ne "("} {
+      error "hold_route_layers: unparsed route of $net in $routes"
+    }
+    lappend out $net "("
+    incr index 2
+    set ends {}
+    while {[set line [lindex $lines $index]] ne ")"} {
+      if {$index >= $count} {
+        error "hold_route_layers: route of $net in $routes has no end"
+      }
+      incr index
+      lassign $line x0 y0 layer0 x1 y1 layer1
+      set from [lsearch $order $layer0]
+      if {[dict exists $is_held $net] && $layer0 eq $layer1 && $from < $first && ($x0 != $x1 || $y0 != $y1)} {
+        set up [dict get $target [expr {$y0 == $y1 ? "HORIZONTAL" : "VERTICAL"}]]
+        lappend out "$x0 $y0 $up $x1 $y1 $up"
+        lappend ends [list $x0 $y0 $from [lsearch $order $up]] [list $x1 $y1 $from [lsearch $order $up]]
+        incr moved
+      } else {
+        lappend out $line
+      }
+    }
+    foreach end [lsort -unique $ends] {
+      lassign $end x y from to
+      for {set level $from} {$level < $to} {incr level} {
+        lappend out "$x $y [lindex $order $level] $x $y [lindex $order [expr {$level + 1}]]"
+      }
+    }
+    lappend out ")"
+    incr index
+  }
+  set handle [open $routes w]
+  puts $handle [join $out "\n"]
+  close $handle
+  read_global_route_segments $routes
+  file delete $routes
+  puts "routing: $moved global-route segments of long nets moved up to $::env(LONG_NET_LAYERS)"
+}
+
 # One clock buffer at the root of a tree, at the root's first load, to balance clk against
 # axil_clk
 proc add_balance_buffer {clock name} {

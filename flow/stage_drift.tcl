@@ -32,6 +32,7 @@ switch -glob $view {
     }
     routing_hook
     global_route
+    hold_route_layers
     estimate_parasitics -global_routing
   }
   spef:* {
