@@ -15,11 +15,13 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 # Content stamps
 # A stage depends on a file that holds the hashes of its inputs and its settings. The file is
-# rewritten only when that content changes, so stages rerun on content and never on dates.
+# rewritten only when that content changes, so stages rerun on content and never on dates. Its
+# draft has the shell's process number in its name, since source layouts built side by side
+# stamp the same shared inputs.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)' && sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ echo '$(3)' && sha256sum $(2); } > $(1).new.$$$$ && \
+	    if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 all: synth
