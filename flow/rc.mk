@@ -141,11 +141,12 @@ $(foreach layout,$(RC_ALL_LAYOUTS),\
 RC_TRIAL := $(RC_FIT_DIR)/trial.tcl
 
 # The factors are fitted on the nets of largest pin span of each layout, which neither side's
-# error chooses. The correlation's nets span about 160 um and more, and the 4,000 widest of about
-# 58,000 signal nets reach down to about 175 um, so that a fifth of them run below the long-net
-# length and set the met1/met2 factor. The 3,000 widest stop near 200 um, where every net is held
-# to met3/met4.
-RC_FIT_NETS ?= 4000
+# error chooses. The correlation's nets are nearly all held to met3/met4, and the widest nets
+# reach below the long-net length far enough that about a fifth of them run on met1/met2 and set
+# that pair's factor: 6,500 of about 58,000 signal nets reach down to about 175 um. Once the long
+# nets' global routes were kept on their layers, the 4,000 widest held no net under 230 um and
+# left the met1/met2 factor to pin access alone (run 23).
+RC_FIT_NETS ?= 6500
 RC_FIT_CLOCK_NETS ?= 500
 
 # The kit's table, which the report shows beside the fitted one: OpenRCX on probe wires with the

@@ -262,6 +262,11 @@ def basis_wire(basis_layers, basis_wire, rules, kind, share, layers):
     return sum(basis_layers[rules][layer][0] * weight for layer, weight in zip(layers, share))
 
 
+# Smallest delay change, in ns, by which a net counts as priced by a wire: one step of the net
+# delay tables
+PRICED_DELAY = 1e-5
+
+
 def widest(nets, span, count, layout_of, what):
     """The count nets of largest pin span of each layout."""
     chosen = []
@@ -284,6 +289,10 @@ def fit_factor(nets, trial, base, target):
     offset = np.array([base[net] for net in nets]) / goal
     if np.abs(slope).max() < 1e-6:
         return None, None
+    unpriced = float(np.mean(np.abs(slope) < 1e-6))
+    if unpriced > 0.5:
+        raise FitError(f"the wire delays of {unpriced * 100:.0f}% of the fitted nets do not depend on the "
+                       "resistance that is fitted")
     factor = float(np.sum(slope * (1 - offset)) / np.sum(slope * slope))
     if not factor > 0:
         raise FitError(f"a resistance factor comes out at {factor}")
@@ -375,9 +384,20 @@ def fit_resistance(corner, layouts, count, clock_count, groups):
                                                        delays["grt_wire0"], routed, groups)
     except FitError as error:
         raise FitError(f"{corner}: {error}") from None
-    for name, nets, trial, base in (("signal", signal_worst, "place", "place_signal0"),
-                                    ("clock", clock_worst, "place", "place_clock0")):
-        factors[name], stats[name] = fit_factor(nets, delays[trial], delays[base], routed)
+    # Placement prices a held net by its layers, not by the signal wire, so each placement
+    # wire is fitted on the widest nets whose estimate it sets
+    for name, is_clock, count_of, base in (("signal", False, count, "place_signal0"),
+                                           ("clock", True, clock_count, "place_clock0")):
+        priced = [key for key in routed if clock[key] == is_clock
+                  and delays["place"][key] - delays[base][key] > PRICED_DELAY]
+        if not priced and name == "clock":
+            factors[name], stats[name] = None, None
+            continue
+        try:
+            nets = widest(priced, span, count_of, layout_of, f"{name} nets priced by the {name} wire at placement")
+        except FitError as error:
+            raise FitError(f"{corner}: {error}") from None
+        factors[name], stats[name] = fit_factor(nets, delays["place"], delays[base], routed)
         if factors[name] is None and name != "clock":
             raise FitError(f"{corner}: the {name} wire delays do not depend on the {name} resistance")
     return factors, stats, comparison
