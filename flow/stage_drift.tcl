@@ -30,6 +30,17 @@ switch -glob $view {
     foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
       set_global_routing_layer_adjustment $layer $adjustment
     }
+    # A full global route leaves the pins of antenna diodes to the detailed router, and the long
+    # nets' routes are read back only with every pin covered, so this view takes the diodes off
+    # their nets, about 1 fF each
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+    }
     routing_hook
     global_route
     hold_route_layers
