@@ -459,6 +459,14 @@ every repair after them; the list is made again after each repair, since a net t
 splits or creates keeps no layers of its own. Pin access still uses met1 and met2. The
 detailed router runs without timing, so that it moves no net between layers by its slack.
 
+The global router keeps these layers only as far as congestion lets it. In the crowded rows
+under the north SRAMs it put long nets on met1, which the detailed router, held to the layers,
+routed on met3 and met4 all the same; on the release 1.1 layout 139 of the 500 compared nets
+(below) had 23,600 um of met1 on their estimated path and 900 um routed (run 22). After every
+global route, each long net's wire below met3 therefore moves up to the held layer of the same
+direction, with vias down to the old layer at both ends, so that the estimates and the repairs
+price it where it will be routed and the guides lead the detailed router there.
+
 Wire RC table
 -------------
 
@@ -468,25 +476,28 @@ OpenRCX extraction of layouts of this flow and floorplan. Capacitance of each la
 non-negative least-squares fit of the extracted capacitance of every signal net to its lengths
 on the layers. Resistance keeps the kit's ratio between the layers of each pair, met1/met2 and
 met3/met4, and each pair takes one factor per corner, fitted by least squares of the relative
-error so that the estimated wire delay of the 4,000 signal nets of largest pin span of each
-layout matches extraction. The placement values are fitted on the same nets. Via resistance is
-priced on both sides and not fitted.
+error so that the estimated wire delay of the 6,500 signal nets of largest pin span of each
+layout matches extraction. Placement prices a held net by its layers, so each placement wire is
+fitted on the widest nets whose estimate it sets. Via resistance is priced on both sides and not
+fitted.
 
 Pin span is set by the placement alone, so neither side's error chooses these nets, whereas nets
-chosen by their estimated or extracted delay are those whose error runs one way. The 4,000
-widest nets reach down to about 175 um, the span of nearly all compared nets (below), and
-include nets under the long-net length, which run on met1 and met2. Fitted so, the factors price
-met1/met2 at about 0.66 and met3/met4 at about 1.37 times the kit's values. Fitted on the nets of
-largest extracted delay, as up to release 1.0, they came out at 0.88 and 2.5 times, which priced
-the clock nets, almost wholly on met3/met4, at twice their extraction. No wire has either set of
-values: a factor fitted to delay takes up the error of the route's topology on the nets that set
-it. The kit's values themselves measured worse than the fitted factors on layouts that neither
-was fitted on (run 18).
+chosen by their estimated or extracted delay are those whose error runs one way. The 6,500
+widest nets reach down to about 175 um, the span of nearly all compared nets (below), and about
+a sixth of them lie under the long-net length and run on met1 and met2, which sets that pair's
+factor. Fitted so, at ss_100C_1v60, the factors price met1/met2 at 0.59 and met3/met4 at 1.43
+times the kit's values (run 23). Neither is a property of the wire. Taken apart net by net (run
+22), the detailed route hops between met3 tracks through met4 about every 37 um and runs 18%
+longer on met3/met4 than the estimate, which the met3/met4 factor prices on average, and the
+estimate of a short net is longer on met1 than its route, which the met1/met2 factor prices.
 
 The fit also gives the ceiling of each source layout at each check corner: the largest share of
-its compared nets within 10% that any two resistance factors give. It lies between 22% and 27% on
-the source layouts, far below 95%, so the route topology, not the table, limits the target
-(runs/rc_table.rst). The table is then frozen and measured on layouts that it was not fitted on.
+its compared nets within 10% that any two resistance factors give. It lies between 26% and 31% on
+the source layouts (runs/rc_table.rst). The limit is the spread of the hops from net to net: with
+each compared net's extracted resistance and capacitance put on the estimate's own network, 72%
+of the nets are within 10% on the release 1.1 layout, and no per-layer table can follow the hops
+(runs/rc_substitution_run20.rst). The table is then
+frozen and measured on layouts that it was not fitted on.
 
 The compared delay is the wire delay of a net: for a net with one driver pin and at least one
 load pin, the largest late delay, over its load pins and over rise and fall, of the timer's
