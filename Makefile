@@ -116,7 +116,7 @@ signoff-run: layout-final
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --record
 
 signoff-own: check-reset check-latency check-scan check-equiv layout-check power-sources-check layout-clocks \
-    rc-correlate stage-margins-check
+    rc-correlate rc-substitute stage-margins-check
 
 # Continuous integration: function, the flow through placement, its proof and its checks
 .PHONY: ci ci-steps
