@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through it. E
 the failing case, its severity, the fix, and the test or run that covers it. Rows R1 to R11 come
 from the first review of the plan, and S1 to S4 from a second reading of the plan against the
 requirements. Rows T1 to T7 come from the review of this revision against the released layout
-and its run records, and U1 to U6 from the review of release 1.0's RC and margin tables. Their
+and its run records, U1 to U6 from the review of release 1.0's RC and margin tables, and V1 and
+V2 from the review of release 1.1's RC correlation. Their
 fixes are in the specification, the integration notes and the flow, and where no run has covered
 one yet, the row names the check or make target that will. A test name is a run of the top-level
 testbench (``+test=NAME``), and a check name is a sign-off check or one of the project's own
@@ -251,3 +252,26 @@ scripts.
        commit, which both tables name. The balance step is one procedure, measured only where
        it acts.
      - flow/sources.mk, runs/rc_table.rst, runs/stage_margins.rst
+   * - V1
+     - The open RC row named the route's per-net topology as the limit, but nothing told a net's
+       error from its length, layers, vias, coupling or branches.
+     - serious
+     - Probes by layer in the estimate and in OpenRCX, and a substitution table on the compared
+       nets. Resistance to the worst load is the part (60.2% within 10% when it alone is
+       extracted, 22.8% as estimated). Within it, 139 held nets had 23,600 um of met1 on their
+       estimated path that global route had put there under congestion (900 um routed), and the
+       detailed route hops between met3 tracks through met4 (30 via3 cuts a path at the median,
+       8 estimated). With each net's extracted resistance and capacitance on the estimate's own
+       network the share is 72.2%, the limit of any estimate on the global route's network.
+     - ``make rc-substitute``, ``make rc-trace`` (run 22); the same on the sign-off layout (run 24)
+   * - V2
+     - The fitted resistance was 0.66 and 1.37 times the kit's per micron, which absorbed the
+       estimate's per-net errors and gave 7.8% and -925 ps on the first outline.
+     - serious
+     - After every global route the held nets' met1/met2 wire goes up to met3/met4, where the
+       detailed router puts it. The refit (6,500 widest nets, since the 4,000 widest were all
+       held) gives 0.59 and 1.43 times the kit at ss: met3/met4 prices the hops on average (1.9
+       times the kit per estimated micron on the compared nets), met1/met2 the short nets' longer
+       estimate. It bought no share: 16.8% to 23.0% on four layouts it was not fitted on, with a
+       median ratio near 0.8, so the row stays open.
+     - ``make rc-fit``, ``make rc-correlate`` (run 23), sign-off run (run 24)

@@ -90,3 +90,75 @@ kit's values:
 
 On the fit's own sources the table gives 18.6% to 24.2% within 10% at ss and 19.4% to 20.8% at
 ff, against two-factor ceilings of 26.2% to 30.8% and 26.0% to 27.8%.
+
+Measured on layouts it was not fitted on
+========================================
+
+``make rc-correlate`` on the four stage-margin source layouts, built with this table (at
+f148ef2), and on run 09's layout of the first outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - within 10%, ss / ff
+     - median ratio, ss / ff
+     - worst slack apart, setup / hold
+   * - margin_table
+     - 18.0% / 17.2%
+     - 0.812 / 0.781
+     - +94 / -1 ps
+   * - margin_low
+     - 18.6% / 16.8%
+     - 0.791 / 0.766
+     - +16 / -4 ps
+   * - margin_mid
+     - 23.0% / 20.0%
+     - 0.816 / 0.778
+     - +111 / +3 ps
+   * - margin_high
+     - 21.0% / 18.6%
+     - 0.815 / 0.792
+     - +4 / -2 ps
+   * - first outline (run 09's layout)
+     - 1.2% / 2.4%
+     - 0.423 / 0.466
+     - -1,449 / -68 ps
+
+Release 1.1's table gave 18.0% to 20.6% at ss on its four margin sources, with medians of 0.89 to
+0.94. The change bought no share: the estimate no longer prices held nets on met1, but without
+that error the fit's population sets the met3/met4 factor below what the compared nets need, so
+their median falls to about 0.8, and the hops still spread the ratio. The 95th percentile of the
+ratio fell from 1.72 (run 20) to 1.27 to 1.32. On the first outline, whose router moved long nets
+freely, the estimate now moves their met1 up to met3/met4 where that router did not, and runs
+low by more than half.
+
+Stage margins
+=============
+
+``make stage-drifts`` and ``make stage-margins`` on the four margin sources (runs/stage_margins.rst,
+df05c0c), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - this table
+     - release 1.1
+   * - placement setup / hold
+     - 0.89 / 0.23
+     - 1.14 / 0.20
+   * - clock tree setup / hold
+     - 0.43 / 0.13
+     - 0.59 / 0.05
+   * - global route setup / hold
+     - 0.17 / 0.05
+     - 0.10 / 0.03
+   * - detailed route setup / hold
+     - 0 / 0
+     - 0.04 / 0.02
+
+The global-route row grew with the estimate's lower median on long nets. The detailed-route row
+is 0 because every source's last ECO round judged its wires on OpenRCX's extraction of the final
+layout, which is sign-off's. The first run of the stage-margin views stopped on the uncovered
+diode pins (above) and ran again at 6ecfff5.

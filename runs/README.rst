@@ -210,3 +210,21 @@ halos and the channels).
      - none over capacity
      - 0
      - as run 20
+   * - 22 the estimate taken apart on run 20's layout, router settings tried
+     - 662025d
+     - probes, substitution table, detailed route again on run 20's netlist
+     - see record
+     -
+     -
+     - none over capacity
+     - 0 (router, each trial)
+     -
+   * - 23 long nets' global routes kept on their layers, both tables set again
+     - 51a6efd to df05c0c
+     - seven source layouts to extraction
+     - +1.28 to +1.82 ns (final stage)
+     - 0
+     - +0.026 to +0.063 ns
+     - none over capacity
+     - 0 (router)
+     - see record
