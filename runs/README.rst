@@ -228,3 +228,12 @@ halos and the channels).
      - none over capacity
      - 0 (router)
      - see record
+   * - 24 sign-off of release 1.2, clean clone
+     - f2e4576
+     - sign-off PASS; own checks: RC correlation share and the global-route setup margin missed
+     - +1.830 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - none over capacity
+     - 0
+     - 0.569 mm2 placed, 48.5% with macros (sign-off), 44.91% at the floorplan
