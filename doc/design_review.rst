@@ -272,6 +272,6 @@ scripts.
        detailed router puts it. The refit (6,500 widest nets, since the 4,000 widest were all
        held) gives 0.59 and 1.43 times the kit at ss: met3/met4 prices the hops on average (1.9
        times the kit per estimated micron on the compared nets), met1/met2 the short nets' longer
-       estimate. It bought no share: 16.8% to 23.0% on four layouts it was not fitted on, with a
-       median ratio near 0.8, so the row stays open.
+       estimate. It bought no share: 16.8% to 23.0% on four layouts it was not fitted on and
+       20.0% (ss) on the sign-off run, with a median ratio near 0.8, so the row stays open.
      - ``make rc-fit``, ``make rc-correlate`` (run 23), sign-off run (run 24)

@@ -13,12 +13,12 @@ make command line. A second block sets its values in its own copy of flow/block.
 no script.
 
 No test of these build scripts is written. vdisp's own runs are the evidence that they work. The
-set-up's lists are behind every layout and the sign-off (Run 20: sign-off of release 1.1). The
-fit was made on three source layouts and measured on four others (Run 18: RC table fitted on the
-widest nets), the margins were set on four source layouts (Run 19: stage margins from four
-layouts), and the sign-off run confirmed the margin table and measured the RC table. Each check
-of the RC and margin scripts was seen to fail on a bad input, with ``make rc-checks-fail``,
-``make rc-fit-fail`` and ``make stage-margins-fails``.
+set-up's lists are behind every layout and the sign-off (Run 24: sign-off of release 1.2). The
+fit was made on three source layouts and measured on four others, and the margins were set on
+four source layouts (Run 23: long nets' global routes kept on their layers), and the sign-off
+run confirmed the margin table and measured the RC table. Each check of the RC and margin
+scripts was seen to fail on a bad input, with ``make rc-checks-fail``, ``make rc-fit-fail``,
+``make rc-substitute-fail`` and ``make stage-margins-fails``.
 
 Order of work
 =============
@@ -179,6 +179,16 @@ box) to LONG_NET_LAYERS (met3-met4). They do so before global route, before deta
 after each repair, and make the list again each time, since a net that a repair splits or
 creates keeps no layers of its own. Pin access still uses met1 and met2.
 
+The global router keeps those layers only as far as congestion lets it, and the detailed router
+keeps them always (Run 22). After every global route, ``hold_route_layers`` in
+flow/layout_setup.tcl therefore moves the long nets' wire below their layers up to the held
+layer of the same direction, with vias at both ends, in the routes that the estimates, the
+repairs and the incremental guides read. Every script that estimates from global routes calls
+it: the routing stages, the stage reports, flow/rc_timing.tcl, flow/dump_net_layers.tcl,
+flow/rc_probe_estimate.tcl and the global-route view of flow/stage_drift.tcl. A route is read
+back only with every pin covered, and a fresh global route of a finished layout leaves antenna
+diodes' pins uncovered, so that view takes the diodes off their nets first.
+
 The rule goes through the routing hook under tools/, which the stages take from ROUTE_HOOK.
 ``routing_hook`` in flow/layout_setup.tcl sources it, finds the long nets (``long_nets``) and
 hands them to the hook's own command for net layers. The hook also runs the detailed router
@@ -216,7 +226,11 @@ wire by the layers.
    and one on the others, and one each on the signal and the clock wire at placement, from the
    wire delay of the RC_FIT_NETS signal nets (RC_FIT_CLOCK_NETS clock nets) of largest pin span of
    each layout, which neither side's error chooses (``probes/span.tsv``). Delay is linear in the
-   resistance once the capacitance is fixed, so the timings give the delay at any factor. With
+   resistance once the capacitance is fixed, so the timings give the delay at any factor.
+   Placement prices a held net by its layers, so each placement wire takes the widest nets whose
+   placement delay depends on it, and the fit stops when most of its nets do not. RC_FIT_NETS
+   (6,500) is chosen so that about a sixth of the widest nets lie under LONG_NET_LENGTH and set
+   the met1/met2 factor; a new block counts its spans again. With
    RC_TABLE_RESISTANCE = ``kit`` the table takes the kit's layer resistance instead and shows the
    factors beside it. The report also gives each layout's ceiling: the best share of its compared
    nets within RC_DELAY_TOLERANCE that any two layer factors give. It writes RC_FITTED and
@@ -256,6 +270,23 @@ The report also shows, from flow/wire_layers.tcl, how the worst nets' wire moves
 RC_THIN_LAYERS and the other layers from global to detailed route, and says whether the layout
 was built with the table that the estimate takes here. It writes RC_REPORT (``.csv`` and
 ``.rst``) and fails on a miss, on a missing file, and on a table line that it cannot parse.
+
+The estimate taken apart
+========================
+
+``make rc-substitute`` tells which part of the estimate is wrong on the compared nets of
+LAYOUT_DIR, at RC_SETUP_CORNER. flow/rc_probe_estimate.tcl and flow/rc_probe_extract.tcl probe the
+estimate and OpenRCX (one session a probe, since OpenRCX keeps the via resistance of its first
+extraction), each doubling one layer of RC_PROBE_METALS or RC_PROBE_VIAS, and the difference of a
+net's path resistance from the driver to its worst load is that layer's part.
+flow/rc_substitute.py then puts the routed parts in place of the estimate's one at a time in the
+estimate's own SPEF, and the nets are timed again. It writes RC_SUBSTITUTION_REPORT, and fails
+on a probe that lacks a compared net, on an estimate that its own SPEF does not give back within
+0.02 ps, and on parts of other nets (``make rc-substitute-fail``). ``make rc-trace`` with
+RC_TRACE_NETS and RC_TRACE_KINDS follows named compared nets from their guides to their
+extraction (RC_TRACE_REPORT). On this block the resistance to the worst load is the part that
+matters, and its net-to-net spread comes from the detailed router's via3 hops (Run 22; Run 24:
+sign-off of release 1.2).
 
 Stage margins
 =============
@@ -466,8 +497,9 @@ What follows from vdisp's own layout does not.
 RC table on two floorplans
 ==========================
 
-vdisp's table was fitted on three layouts of the 45% outline (run 18, every long net held to
-met3/met4) and measured with make rc-correlate on layouts that it was not fitted on:
+vdisp's table was fitted on three layouts of the 45% outline (run 23, every long net held to
+met3/met4 in both routers and in the estimate) and measured with make rc-correlate on layouts
+that it was not fitted on:
 
 .. list-table::
    :header-rows: 1
@@ -476,22 +508,23 @@ met3/met4) and measured with make rc-correlate on layouts that it was not fitted
      - within 10%, ss / ff
      - median ratio, ss / ff
      - worst slack apart, setup / hold
-   * - 45% outline, this flow (run 20, the sign-off run)
-     - 22.8% / 21.0%
-     - 0.989 / 0.996
-     - -53 / +3 ps
-   * - 45% outline, this flow (run 19, four margin source layouts)
-     - 18.0 to 20.6% / 19.2 to 20.0%
-     - 0.89 to 0.94 / 0.90 to 0.93
-     - -98 to 0 / -15 to +47 ps
+   * - 45% outline, this flow (run 24, the sign-off run)
+     - 20.0% / 18.2%
+     - 0.812 / 0.780
+     - +103 / +5 ps
+   * - 45% outline, this flow (run 23, four margin source layouts)
+     - 18.0 to 23.0% / 16.8 to 20.0%
+     - 0.79 to 0.82 / 0.77 to 0.79
+     - +16 to +111 / -4 to +3 ps
    * - first outline, first release's flow (run 09's layout)
-     - 7.8% / 9.0%
-     - 0.676 / 0.702
-     - -925 / -52 ps
+     - 1.2% / 2.4%
+     - 0.423 / 0.466
+     - -1,449 / -68 ps
 
-On the first outline the estimate runs a third low and the worst setup path is estimated nearly
-a nanosecond low, because that layout's router moved long nets between met1/met2 and met3/met4
-freely. The table therefore carries only to a layout routed under the same long-net rule, and it
-does not carry to another block: a new block refits it on its own extraction with make rc-fit,
-on layouts of its own flow and floorplan, and measures it on others. The first outline could
-not be rebuilt with this flow (run 10).
+On the first outline the estimate runs more than half low and the worst setup path is estimated
+1.4 ns low: that layout's router moved long nets between met1/met2 and met3/met4 freely, and the
+estimate now moves their global-route met1 up to met3/met4 where that router left it. The table
+and the estimate therefore carry only to a layout routed under the same long-net rule, and they
+do not carry to another block: a new block refits the table on its own extraction with make
+rc-fit, on layouts of its own flow and floorplan, and measures it on others. The first outline
+could not be rebuilt with this flow (run 10).

@@ -495,9 +495,11 @@ The fit also gives the ceiling of each source layout at each check corner: the l
 its compared nets within 10% that any two resistance factors give. It lies between 26% and 31% on
 the source layouts (runs/rc_table.rst). The limit is the spread of the hops from net to net: with
 each compared net's extracted resistance and capacitance put on the estimate's own network, 72%
-of the nets are within 10% on the release 1.1 layout, and no per-layer table can follow the hops
-(runs/rc_substitution_run20.rst). The table is then
-frozen and measured on layouts that it was not fitted on.
+of the nets are within 10% on the release 1.1 layout (runs/rc_substitution_run20.rst) and 79% on
+the release 1.2 layout (run 24, runs/rc_substitution.rst), and no per-layer table can follow the
+hops. On the release 1.2 layout the compared paths hold 3,852 via3 cuts in the estimate and 14,094
+routed, and the routed vias alone lift the share from 20% to 52%. The table is then frozen and
+measured on layouts that it was not fitted on.
 
 The compared delay is the wire delay of a net: for a net with one driver pin and at least one
 load pin, the largest late delay, over its load pins and over rise and fall, of the timer's

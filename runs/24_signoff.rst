@@ -208,8 +208,7 @@ miss does not touch timing closure, but the row is not confirmed.
 The sources were built at f148ef2 before the table was set, so their global-route stage repaired
 with release 1.1's margin of 0.10 ns, while this layout repaired with 0.17 ns; which paths end up
 worst differs with it. The table would need source layouts built with it, and a further
-confirming run, to be trusted at this stage. That was not done in this release: the four margin
-sources were built again at this commit after the run (run 24, Sources again below).
+confirming run, to be trusted at this stage. That was not done in this release.
 
 ``make signoff`` ended with exit status 2, from these two checks.
 
