@@ -237,3 +237,12 @@ halos and the channels).
      - none over capacity
      - 0
      - 0.569 mm2 placed, 48.5% with macros (sign-off), 44.91% at the floorplan
+   * - 26 stage-margin sources built again with release 1.2's table
+     - f2e4576, e4fe2b2
+     - four source layouts to extraction, with sign-off's extraction of each
+     - see record
+     -
+     -
+     - none over capacity
+     - 0 (router)
+     - table not committed
