@@ -580,4 +580,7 @@ further layout, from the sources' mean and standard deviation (Student's t), rou
 Hold is not repaired at placement, where clocks are still ideal, so that row is measured and
 recorded only. The sign-off run is built with the table and confirms it: its own statistic must lie
 within the margin on every row, and a source layout cannot confirm its own table
-(runs/stage_margins.rst).
+(runs/stage_margins.rst). The release 1.2 sign-off run (run 24) confirmed seven rows and missed
+the global-route setup row, 0.190 ns against 0.170 ns: the 95th percentile of about 220
+endpoints is the eleventh largest drift, so one group of paths decides it, and four sources
+built again with the table gave 0.04 to 0.19 ns on that row (run 26). The row stays open.

@@ -206,9 +206,11 @@ packer and the clock gates' enables. The paths keep 1.76 ns of setup slack at si
 miss does not touch timing closure, but the row is not confirmed.
 
 The sources were built at f148ef2 before the table was set, so their global-route stage repaired
-with release 1.1's margin of 0.10 ns, while this layout repaired with 0.17 ns; which paths end up
-worst differs with it. The table would need source layouts built with it, and a further
-confirming run, to be trusted at this stage. That was not done in this release.
+with release 1.1's margin of 0.10 ns, while this layout repaired with 0.17 ns. Run 26 built the
+four sources again with this table: one of them gives 0.120 ns with the same global-route
+margin, and the four spread from 0.04 to 0.19 ns, so the statistic follows whichever group of
+paths drifts most on a layout, and four layouts of one table did not sample that spread. No
+table set from them was taken into the flow in this release.
 
 ``make signoff`` ended with exit status 2, from these two checks.
 
