@@ -411,6 +411,10 @@ What was run
        +1.830 ns at ss_100C_1v60 and hold +0.090 ns at ff_n40C_1v95 (+0.430 ns at
        ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
      - 24
+   * - the sign-off command's release bars on the same layout
+     - SIGNOFF PASS, 30 checks passed, the lock and the recorded figures compared; the mutants
+       check counts the design's own bench alone, 29 of 30
+     - 25
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
      - pass
      - 24

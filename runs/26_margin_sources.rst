@@ -77,7 +77,7 @@ Table from these sources
      - 0 / 0
      - 0 / 0
 
-Every setup row and the clock-tree hold row grow. This table was not committed and no layout
-was built with it. Run 24's layout is one of its sources and cannot confirm it; a sign-off run
-built with it would be the confirming run, and its own repair would again move which paths are
-worst. The open row in signoff/pending stays as run 24 measured it.
+Every setup row and the clock-tree hold row grow. This table was not taken into the flow. Run
+24's layout is one of its sources and cannot confirm it; run 27 built one layout with it, on
+which all eight rows held. A sign-off run built with it would be the confirming run. The open
+row in signoff/pending stays as run 24 measured it.

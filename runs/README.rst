@@ -246,3 +246,21 @@ halos and the channels).
      - none over capacity
      - 0 (router)
      - table not committed
+   * - 25 release 1.2, ``--release`` on run 24's layout
+     - e4fe2b2
+     - sign-off PASS (release bars)
+     - +1.830 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - none over capacity
+     - 0
+     - as run 24
+   * - 27 one layout built with run 26's margin table, its margin check
+     - 9ac4af1 (flow of f2e4576)
+     - extraction, with sign-off's extraction; all eight margin rows confirmed
+     - +1.550 ns (final stage)
+     - 0
+     - +0.066 ns (final stage)
+     - none over capacity
+     - 0 (router)
+     - table not taken into the flow
