@@ -7,7 +7,7 @@ folder and HOME set to an empty folder: synthesis, the layout flow to GDS with t
 the margin table of run 23 and long nets' global routes kept on their layers,
 ``signoff run signoff/vdisp.toml --record``, then the own checks on the same layout (layout id
 8b60696c, RC id fd5ff292, in build/layout of the clone). It ran from 13:24 to 15:15 UTC: synthesis
-and the layout flow took 8 minutes at 4 threads, the sign-off command 74 minutes (its DRC 33),
+and the layout flow took 8 minutes at 8 threads, the sign-off command 74 minutes (its DRC 33),
 and the own checks 25. The layout is none of the tables' source layouts. A first start of the
 same run was cut off when its machine was shut down; it had reached the same flow figures
 (setup +1.761 ns, hold +0.090 ns) before the stop.

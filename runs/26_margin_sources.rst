@@ -16,7 +16,7 @@ layout built with another table needs a confirming sign-off run of its own.
 
 margin_table, built with the committed table and no rows overridden, came out as run 24's
 layout to the last bit (layout id 8b60696c), so the flow repeats exactly from a clean build
-folder and a source folder alike.
+folder at 8 threads and a source folder at 4 threads alike.
 
 Global-route setup
 ==================
