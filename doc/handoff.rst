@@ -17,8 +17,8 @@ set-up's lists are behind every layout and the sign-off (Run 24: sign-off of rel
 fit was made on three source layouts and measured on four others, and the margins were set on
 four source layouts (Run 23: long nets' global routes kept on their layers). The sign-off run
 measured the RC table and confirmed seven of the margin table's eight rows; it missed the
-global-route setup row by 20 ps, and four sources built again with the table spread three times
-as wide on that row (Run 26: stage-margin sources built again with release 1.2's table), so four
+global-route setup row by 20 ps, and four sources built again with the table spread over four
+times as wide on that row (Run 26: stage-margin sources built again with release 1.2's table), so four
 sources can be too few for a row that one group of paths decides. Each check of the RC and margin
 scripts was seen to fail on a bad input, with ``make rc-checks-fail``, ``make rc-fit-fail``,
 ``make rc-substitute-fail`` and ``make stage-margins-fails``.
