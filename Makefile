@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all tech synth flow-sdc model-test ci FORCE
+.PHONY: all tech synth flow-sdc model-test flow-test ci FORCE
 
 PYTHON := python3
 
@@ -89,6 +89,10 @@ include checks/checks.mk
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
+# The long nets' bounded move and the path trace, on small inputs and on bad ones
+flow-test:
+	$(PYTHON) -m unittest flow/test_held_routes.py
+
 # Sign-off, in parts while working; each part writes to its own folder
 SIGNOFF := signoff run signoff/vdisp.toml
 SIGNOFF_THREADS := 8
@@ -124,7 +128,7 @@ signoff-own: check-reset check-latency check-scan check-equiv layout-check power
 ci:
 	$(MAKE) CHECK_LAYOUT_STAGE=7_repair ci-steps
 
-ci-steps: model-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails power-sources-check \
+ci-steps: model-test flow-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails power-sources-check \
     signoff-early check-reset check-latency check-scan check-equiv check-own-fails
 
 FORCE:

@@ -12,7 +12,6 @@ file mkdir $reports
 
 # Route only a layout that is close: global routing already stops on overflow, and timing on the
 # global routes must be within the floor
-hold_route_layers
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

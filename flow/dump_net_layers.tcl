@@ -4,7 +4,6 @@ set lib_corners [list $::env(RC_CORNER)]
 source [file join [file dirname [info script]] layout_setup.tcl]
 read_db $::env(RC_DB)
 
-hold_route_layers
 set probe_dir $::env(RC_PROBE_DIR)
 file mkdir $probe_dir
 

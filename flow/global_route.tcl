@@ -21,6 +21,11 @@ foreach net [$block getNets] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Each move of the long nets' wire reports its gcell usage before and after it
+set held_dir [file join $reports held_routes]
+file delete -force $held_dir
+measure_route_tracks
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -35,6 +35,10 @@ LONG_NET_LENGTH ?= 200
 # Target density of global placement
 PLACE_DENSITY ?= 0.30
 
+# How far the long nets' wire below their layers is moved up after global route: within each
+# gcell edge's physical tracks (tracks), or all of it (none, release 1.2's move)
+HELD_ROUTE_BOUND ?= tracks
+
 # Global-route capacity kept back on each layer for the detailed router's pin access
 GRT_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
 
@@ -61,6 +65,7 @@ LAYOUT_SETTINGS = \
     GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
     LONG_NET_LENGTH=$(LONG_NET_LENGTH) \
     LONG_NET_LAYERS=met3-met4 \
+    HELD_ROUTE_BOUND=$(HELD_ROUTE_BOUND) \
     SLEW_MARGIN=25 \
     CAP_MARGIN=15 \
     DIODE_CELL=sky130_fd_sc_hd__diode_2 \
@@ -80,7 +85,8 @@ LAYOUT_FILES = \
     SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
     SDC_FILE=$(FLOW_SDC) \
     RCX_RULES_DIR=$(RCX_RULES_DIR) \
-    RESULTS_DIR=$(LAYOUT_DIR)
+    RESULTS_DIR=$(LAYOUT_DIR) \
+    PYTHON=$(PYTHON)
 
 LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)" \
     HOLD_CELLS="$(TECH_HOLD_CELLS)" CLOCK_CELLS="$(TECH_CLOCK_CELLS)" CTS_HOOK=$(LAYOUT_CTS_HOOK) \
@@ -90,7 +96,7 @@ LAYOUT_ENV = $(LAYOUT_SETTINGS) $(LAYOUT_FILES) DONT_USE_CELLS="$(TECH_DONT_USE)
 # settings or its inputs changes, and a database that comes out the same stops the rerun there.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(2) FORCE
-	$$(call content_stamp,$$@,flow/layout_setup.tcl $$(LAYER_RC) flow/$(3).tcl $(2),$$(LAYOUT_ENV) $(4))
+	$$(call content_stamp,$$@,flow/layout_setup.tcl flow/held_routes.py $$(LAYER_RC) flow/$(3).tcl $(2),$$(LAYOUT_ENV) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -n "$$(PNR)" || { echo "layout: PNR, the place-and-route command, is not set"; exit 1; }
@@ -252,7 +258,7 @@ layout-extract: $(SPEF_DIR)/extract.done
 # Slack by stage: setup at the slow corner and hold at the fast one, each in a session of its own
 # with one corner loaded, by the functional constraints. Format in flow/report_stage.tcl.
 REPORT_SDC := constraints/vdisp_func.sdc
-REPORT_INPUTS = flow/report_stage.tcl flow/layout_setup.tcl $(LAYER_RC) $(REPORT_SDC)
+REPORT_INPUTS = flow/report_stage.tcl flow/layout_setup.tcl flow/held_routes.py $(LAYER_RC) $(REPORT_SDC)
 layout_report = env $(LAYOUT_ENV) REPORT_SDC=$(REPORT_SDC) REPORT_DB=$(1) \
     REPORT_STAGE=$(2) REPORT_CORNER=$(3) REPORT_PARASITICS=$(4) REPORT_NETS=$(5) \
     $(PNR) flow/report_stage.tcl > $(LAYOUT_DIR)/reports/$(2)_$(3).log 2>&1 \
@@ -391,6 +397,22 @@ runs/clock_tree.csv: $(CLOCK_REPORTS) flow/clock_report.py
 	$(PYTHON) flow/clock_report.py --out $@ $(CLOCK_REPORTS)
 
 layout-clocks: runs/clock_tree.csv
+
+# The long nets' move in the global-route stage: usage over the router's adjusted capacity and
+# over the physical tracks before and after each call, the worst edges, and a picture of the
+# usage after the last call
+.PHONY: held-routes-report
+HELD_REPORT ?= runs/held_routes
+HELD_DIR = $(LAYOUT_DIR)/reports/held_routes
+
+held-routes-report: $(LAYOUT_DIR)/10_grt.odb flow/held_routes.py
+	@test -s $(HELD_DIR)/moves.tsv || { echo "held-routes-report: no moves in $(HELD_DIR)"; exit 1; }
+	last=$$(tail -n 1 $(HELD_DIR)/moves.tsv | cut -f1) && \
+	$(PYTHON) flow/held_routes.py summary --report $(HELD_DIR)/usage.tsv --moves $(HELD_DIR)/moves.tsv \
+	    --last $(HELD_DIR)/$${last}_usage.tsv --source "the global-route stage of layout $(LAYOUT_DIR) \
+	    (HELD_ROUTE_BOUND $(HELD_ROUTE_BOUND)) at $$(git rev-parse --short HEAD)" \
+	    --title "Long nets' move in global route" --csv $(HELD_REPORT).csv --rst $(HELD_REPORT).rst && \
+	$(PYTHON) flow/held_routes.py picture --usage $(HELD_DIR)/$${last}_usage.tsv --out $(HELD_REPORT).png
 
 # Feed points of sign-off's IR check: both ends of every met5 strap, from the grid stage, written
 # into the sign-off configuration. The check reruns the script on a copy and fails on a difference.

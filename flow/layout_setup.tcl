@@ -113,9 +113,130 @@ proc routing_hook {} {
 # 30,000 um of long nets' guides on met1, which the detailed router, held to the layers, routes
 # on met3 and met4. So after each global route the long nets' wire below their layers goes up
 # to the layer of the same direction among them, with vias at both ends, and the estimates
-# price it where it will be routed. Called on a loaded database, it takes its guides.
+# price it where it will be routed. The router does not count the moved wire, so a gcell edge
+# takes it only while its usage stays within its physical tracks (HELD_ROUTE_BOUND tracks);
+# the rest stays where the router put it. flow/held_routes.py makes the move and reports each
+# call's usage before and after it. HELD_ROUTE_BOUND none moves every segment, as release 1.2
+# did, and only measures. It runs after each global route of a session, whose grid the router
+# has just saved; a stage's database keeps the moved routes as its guides, so scripts that load
+# it time those without a move of their own.
+
+# The router's grid: gcell bounds, and by layer each gcell's track count and usage, which is its
+# wires and what is blocked, as the last global route saved them
+proc write_route_grid {file} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "write_route_grid: the database has no gcell grid"
+  }
+  set tech [ord::get_db_tech]
+  set out [open $file w]
+  puts $out "x\t[join [$grid getGridX] ,]"
+  puts $out "y\t[join [$grid getGridY] ,]"
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  foreach name [route_layers] {
+    set layer [$tech findLayer $name]
+    puts $out "layer\t$name\t[$layer getDirection]"
+    for {set j 0} {$j < $rows} {incr j} {
+      set caps {}
+      set uses {}
+      for {set i 0} {$i < $columns} {incr i} {
+        lappend caps [expr {int([$grid getCapacity $layer $i $j])}]
+        lappend uses [expr {int([$grid getUsage $layer $i $j])}]
+      }
+      puts $out "cap\t$name\t$j\t[join $caps ,]"
+      puts $out "use\t$name\t$j\t[join $uses ,]"
+    }
+  }
+  close $out
+}
+
+# Signal routing layers from MIN_ROUTING_LAYER to MAX_ROUTING_LAYER
+proc route_layers {} {
+  set order {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend order [$layer getName]
+    }
+  }
+  set first [lsearch $order $::env(MIN_ROUTING_LAYER)]
+  set last [lsearch $order $::env(MAX_ROUTING_LAYER)]
+  if {$first < 0 || $last < $first} {
+    error "route_layers: no layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+  }
+  return [lrange $order $first $last]
+}
+
+# Where the move's files go: a folder that the script names, or one of the session's own
+proc held_dir {} {
+  if {![info exists ::held_dir]} {
+    set tmp [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    set ::held_dir [file join $tmp held_routes_[pid]]
+  }
+  file mkdir $::held_dir
+  return $::held_dir
+}
+
+# The physical tracks of each gcell edge: a global route with every layer adjustment at zero,
+# whose saved usage less its own wires is what macros and the power grid block. Run before the
+# adjustments are set; the next global route replaces its routes.
+proc measure_route_tracks {} {
+  set dir [held_dir]
+  foreach layer [route_layers] {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  global_route
+  write_route_grid [file join $dir tracks_grid.tsv]
+  write_global_route_segments [file join $dir tracks_routes.txt]
+  exec $::env(PYTHON) [file join $::flow_dir held_routes.py] tracks --grid [file join $dir tracks_grid.tsv] \
+    --routes [file join $dir tracks_routes.txt] --out [file join $dir tracks.tsv] >@ stdout 2>@ stderr
+  file delete [file join $dir tracks_grid.tsv] [file join $dir tracks_routes.txt]
+  set ::route_tracks [file join $dir tracks.tsv]
+}
+
 proc hold_route_layers {} {
-  set held [long_nets $::env(LONG_NET_LENGTH)]
+  if {![info exists ::held_calls]} {
+    set ::held_calls 0
+  }
+  set tag "call[incr ::held_calls]"
+  set dir [held_dir]
+  set routes [file join $dir ${tag}_routed.txt]
+  set moved [file join $dir ${tag}_held.txt]
+  set held [file join $dir ${tag}_nets.txt]
+  set grid [file join $dir ${tag}_grid.tsv]
+  write_global_route_segments $routes
+  set out [open $held w]
+  puts $out [join [long_nets $::env(LONG_NET_LENGTH)] "\n"]
+  close $out
+  write_route_grid $grid
+  set tracks [expr {[info exists ::route_tracks] ? $::route_tracks : [file join $dir no_tracks.tsv]}]
+  set common [list --grid $grid --routes $routes --tracks $tracks --order [join [route_layers] ,] \
+    --dbu [[ord::get_db_tech] getDbUnitsPerMicron] --tag $tag --report [file join $dir usage.tsv] \
+    --moves [file join $dir moves.tsv] --usage [file join $dir ${tag}_usage.tsv]]
+  switch $::env(HELD_ROUTE_BOUND) {
+    tracks {
+      exec $::env(PYTHON) [file join $::flow_dir held_routes.py] move {*}$common --held $held \
+        --layers $::env(LONG_NET_LAYERS) --out $moved >@ stdout 2>@ stderr
+    }
+    none {
+      if {[move_held_segments $routes $held $moved] > 0} {
+        exec $::env(PYTHON) [file join $::flow_dir held_routes.py] measure {*}$common --moved $moved \
+          >@ stdout 2>@ stderr
+      }
+    }
+    default {
+      error "hold_route_layers: HELD_ROUTE_BOUND is '$::env(HELD_ROUTE_BOUND)', not tracks or none"
+    }
+  }
+  read_global_route_segments $moved
+  file delete $routes $moved $held $grid
+}
+
+# Release 1.2's move, without bound: every held segment below the layers goes up
+proc move_held_segments {file held_file moved_file} {
+  set in [open $held_file]
+  set held [split [string trim [read $in]] "\n"]
+  close $in
   lassign [split $::env(LONG_NET_LAYERS) -] low high
   set tech [ord::get_db_tech]
   set order {}
@@ -136,9 +257,7 @@ proc hold_route_layers {} {
     }
   }
 
-  close [file tempfile routes routes.txt]
-  write_global_route_segments $routes
-  set in [open $routes]
+  set in [open $file]
   set lines [split [read $in] "\n"]
   close $in
   set is_held [dict create]
@@ -156,14 +275,14 @@ proc hold_route_layers {} {
       continue
     }
     if {[lindex $lines [expr {$index + 1}]] ne "("} {
-      error "hold_route_layers: unparsed route of $net in $routes"
+      error "hold_route_layers: unparsed route of $net in $file"
     }
     lappend out $net "("
     incr index 2
     set ends {}
     while {[set line [lindex $lines $index]] ne ")"} {
       if {$index >= $count} {
-        error "hold_route_layers: route of $net in $routes has no end"
+        error "hold_route_layers: route of $net in $file has no end"
       }
       incr index
       lassign $line x0 y0 layer0 x1 y1 layer1
@@ -186,12 +305,11 @@ proc hold_route_layers {} {
     lappend out ")"
     incr index
   }
-  set handle [open $routes w]
+  set handle [open $moved_file w]
   puts $handle [join $out "\n"]
   close $handle
-  read_global_route_segments $routes
-  file delete $routes
   puts "routing: $moved global-route segments of long nets moved up to $::env(LONG_NET_LAYERS)"
+  return $moved
 }
 
 # One clock buffer at the root of a tree, at the root's first load, to balance clk against

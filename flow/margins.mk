@@ -20,7 +20,7 @@ MARGIN_TABLE ?= runs/stage_margins
 MARGIN_REPORT ?= runs/stage_margins_check
 MARGIN_TCL ?= flow/stage_margins.tcl
 MARGIN_SDC := constraints/vdisp_func.sdc
-MARGIN_INPUTS := flow/stage_drift.tcl flow/layout_setup.tcl $(LAYER_RC) $(MARGIN_SDC)
+MARGIN_INPUTS := flow/stage_drift.tcl flow/layout_setup.tcl flow/held_routes.py $(LAYER_RC) $(MARGIN_SDC)
 
 drift_dir = $(1)/drift
 drift_view = $(if $(filter drt,$(1)),spef:$$$$(awk -v corner=$(3) '$$$$1 == corner {print $$$$2}' \

@@ -63,7 +63,7 @@ rc_session = env $(LAYOUT_ENV) RC_SDC=$(RC_SDC) $(3) $(RC_SESSION) $(1) > $(2) 2
 # The table that the estimates take
 RC_TABLE_FILES := flow/layer_rc.tcl flow/layer_rc_fitted.tcl $(RC_ESTIMATE_TABLE)
 RC_ESTIMATE_VARIABLES = $(if $(RC_ESTIMATE_TABLE),RC_TABLE=$(RC_ESTIMATE_TABLE) RC_RULES=$(call rc_rules,$(1)))
-RC_TIMING_INPUTS := flow/rc_timing.tcl flow/layout_setup.tcl flow/layer_rc.tcl $(RC_SDC)
+RC_TIMING_INPUTS := flow/rc_timing.tcl flow/layout_setup.tcl flow/held_routes.py flow/layer_rc.tcl $(RC_SDC)
 
 # The layout being measured. Its id is the hash of its databases and SPEFs under their names in
 # the folder, so that a copied layout keeps its id. These steps rerun when any of its files changes, and never
@@ -305,7 +305,7 @@ RC_SUBSTITUTE_STEPS := estimate length vias capacitance resistance only_vias onl
     only_resistance
 
 $(RC_PROBE_DIR)/estimate/probes.tsv: $(RC_DIR)/layout.id $(RC_DIR)/table.sha256 flow/rc_probe_estimate.tcl \
-    flow/layout_setup.tcl flow/layer_rc.tcl $(RC_SDC)
+    flow/layout_setup.tcl flow/held_routes.py flow/layer_rc.tcl $(RC_SDC)
 	@mkdir -p $(dir $@)
 	@echo "rc: probes of the estimate, log in $(dir $@)probes.log"
 	@$(call rc_session,flow/rc_probe_estimate.tcl,$(dir $@)probes.log,RC_DB=$(LAYOUT_DIR)/10_grt.odb \

@@ -12,7 +12,6 @@ read_sdc $::env(RC_SDC)
 set_propagated_clock [all_clocks]
 source [file join $flow_dir layer_rc.tcl]
 
-hold_route_layers
 set rules [dict get $corner_rules $corner]
 set out_dir $::env(PROBE_DIR)
 file mkdir $out_dir

@@ -34,7 +34,6 @@ switch -glob $parasitics {
     estimate_parasitics -placement
   }
   global_routing {
-    hold_route_layers
     estimate_parasitics -global_routing
   }
   extraction {
