@@ -110,3 +110,28 @@ stage-margins-fails: $(call margin_files,$(LAYOUT_DIR) $(MARGIN_SOURCE))
 	! $(MARGINS) --layout bad $(LAYOUT_DIR) bad '$(MARGIN_BAD)/views/{view}_{corner}.tsv' --check $(MARGIN_TABLE).csv \
 	    > $(MARGIN_BAD)/views.log 2>&1
 	grep 'FAIL .*endpoints, 1000 or more expected' $(MARGIN_BAD)/views.log
+
+# One path traced arc by arc at the setup corner in the global-route stage's own view (its
+# database, routes and move), in the global-route view as the margin check builds it, and in
+# sign-off's extraction. The stage's database precedes the ECO rounds, so a cell that they add
+# shows as absent there.
+.PHONY: path-trace
+TRACE_FROM ?= rst_n
+TRACE_TO ?= u_dp.write_data[27]$$_SDFF_PP0_/D
+TRACE_OUT ?= runs/path_trace
+TRACE_DIR := $(call drift_dir,$(LAYOUT_DIR))/trace
+trace_view = env $(LAYOUT_ENV) DRIFT_DB=$(1) DRIFT_SDC=$(MARGIN_SDC) DRIFT_CORNER=$(RC_SETUP_CORNER) DRIFT_VIEW=$(2) \
+    DRIFT_OUT=$(TRACE_DIR)/$(3).tsv DRIFT_TRACE=$(TRACE_DIR)/pairs.txt DRIFT_TRACE_OUT=$(TRACE_DIR)/$(3).json \
+    $(RC_SESSION) flow/stage_drift.tcl > $(TRACE_DIR)/$(3).log 2>&1 || { tail -n 30 $(TRACE_DIR)/$(3).log; exit 1; }
+
+path-trace: $(call drift_dir,$(LAYOUT_DIR))/layout.id $(LAYOUT_DIR)/signoff/parasitics.done $(MARGIN_INPUTS) \
+    flow/path_trace.py
+	@mkdir -p $(TRACE_DIR) $(dir $(TRACE_OUT))
+	@printf '%s\t%s\n' '$(TRACE_FROM)' '$(TRACE_TO)' > $(TRACE_DIR)/pairs.txt
+	@echo "trace: $(TRACE_FROM) to $(TRACE_TO), logs in $(TRACE_DIR)"
+	@$(call trace_view,$(LAYOUT_DIR)/10_grt.odb,stage,stage)
+	@$(call trace_view,$(LAYOUT_DIR)/final.odb,grt,grt)
+	@$(call trace_view,$(LAYOUT_DIR)/final.odb,spef:$(LAYOUT_DIR)/signoff/parasitics/$(RC_SETUP_CORNER).spef,signoff)
+	$(PYTHON) flow/path_trace.py --title "Path trace of layout $$(cat $(call drift_dir,$(LAYOUT_DIR))/layout.id)" \
+	    --view stage $(TRACE_DIR)/stage.json --view grt $(TRACE_DIR)/grt.json --view signoff $(TRACE_DIR)/signoff.json \
+	    --csv $(TRACE_OUT).csv --rst $(TRACE_OUT).rst

@@ -23,27 +23,16 @@ switch -glob $view {
     estimate_parasitics -placement
   }
   grt {
-    # Global routes made afresh on the finished netlist and placement, with the settings of the
-    # global-route stage. The router ignores the detailed wires that are there.
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    # A full global route leaves the pins of antenna diodes to the detailed router, and the long
-    # nets' routes are read back only with every pin covered, so this view takes the diodes off
-    # their nets, about 1 fF each
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} continue
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-        }
-      }
-    }
-    routing_hook
-    global_route
-    hold_route_layers
+    # The global routes that the database keeps as its guides: the global-route stage's own,
+    # after the long nets' move, and those that the later repair rounds routed again. A global
+    # route run on a routed database routes no net (release 1.2's view ran one, which timed these
+    # same guides, with the antenna diodes taken off their nets), so this view is the stage's
+    # timing on the finished netlist.
+    estimate_parasitics -global_routing
+  }
+  stage {
+    # The global-route stage's own routes, as its database keeps them after the long nets'
+    # move, which the detailed-route stage times too
     estimate_parasitics -global_routing
   }
   spef:* {
@@ -67,6 +56,53 @@ foreach endpoint [sta::endpoints] {
   incr written
 }
 close $out
+
+# Paths to trace arc by arc: one 'from to' pair a line, each reported in full with its clocks
+if {[info exists ::env(DRIFT_TRACE)] && $::env(DRIFT_TRACE) ne ""} {
+  set in [open $::env(DRIFT_TRACE)]
+  set pairs [split [string trim [read $in]] "\n"]
+  close $in
+  set trace $::env(DRIFT_TRACE_OUT)
+  file delete $trace
+  set pins [dict create]
+  foreach endpoint [sta::endpoints] {
+    dict set pins [get_full_name $endpoint] $endpoint
+  }
+  foreach pair $pairs {
+    lassign $pair from to
+    if {![dict exists $pins $to]} {
+      error "stage_drift: no endpoint $to"
+    }
+    set pin [dict get $pins $to]
+    set ends [find_timing_paths -from [get_ports $from] -to $pin -path_delay $delay]
+    if {![llength $ends]} {
+      error "stage_drift: no path from $from to $to"
+    }
+    report_checks -from [get_ports $from] -to $pin -path_delay $delay -format full_clock_expanded \
+      -fields {slew capacitance input_pins nets fanout} -digits 5 -no_line_splits >> $trace
+
+    # The data path's nets: held to the long nets' layers or not, and their wire by layer in the
+    # database's global routes and, where it has them, its detailed routes
+    set nets {}
+    foreach point [get_property [lindex $ends 0] points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne "" && [get_full_name $net] ni $nets} {
+        lappend nets [get_full_name $net]
+      }
+    }
+    set long [long_nets $::env(LONG_NET_LENGTH)]
+    set out [open $trace.nets w]
+    puts $out "net\theld"
+    foreach net $nets {
+      puts $out "$net\t[expr {$net in $long}]"
+    }
+    close $out
+    set routed [expr {[ord::get_db_block] ne "NULL" && [llength [[[ord::get_db_block] findNet [lindex $nets end]] getWire]] \
+      && [[[ord::get_db_block] findNet [lindex $nets end]] getWire] ne "NULL"}]
+    report_wire_length -net [get_nets $nets] -global_route {*}[expr {$routed ? "-detailed_route" : ""}] \
+      -verbose -file $trace.wires
+  }
+}
 if {$written == 0} {
   error "stage_drift: no constrained endpoints"
 }
