@@ -218,8 +218,9 @@ rc-fit: $(RC_FIT_INPUTS)
 	    --tcl $(RC_FITTED) --csv $(RC_FIT_REPORT).csv --rst $(RC_FIT_REPORT).rst
 
 # The fit must fail on a bad input: more nets asked for than a layout has, the first layout's pin
-# spans cut short, its routed layout's net delays missing, and its routed net delays cut to a
-# hundredth, which puts the ceiling beyond the factors tried
+# spans cut short, its routed layout's net delays missing, its routed net delays cut to a
+# hundredth, where no pair of factors tried brings a net within the tolerance, and its routed
+# net delays times ten, whose best share the factors reach only on their edge
 RC_FIT_BAD = $(RC_FIT_DIR)/bad
 RC_FIT_FIRST = $(firstword $(RC_FIT_LAYOUTS))
 rc_fit_bad = if $(RC_FIT_RESISTANCE) $(2) --tcl $(RC_FIT_BAD)/$(1).tcl --csv $(RC_FIT_BAD)/$(1).csv \
@@ -240,6 +241,10 @@ rc-fit-fail: $(RC_FIT_INPUTS)
 	    $(call rc_dir,$(RC_FIT_FIRST))/nets_route_$(corner).tsv > $(RC_FIT_BAD)/scaled_$(corner).tsv;)
 	$(call rc_fit_bad,scaled,$(call rc_fit_layouts,$(RC_FIT_FIRST),,$(RC_FIT_BAD)/scaled_{corner}.tsv))
 	grep 'FAIL .*the ceiling of layout .* lies on the edge of the factors tried' $(RC_FIT_BAD)/scaled.log
+	$(foreach corner,$(RC_CHECK_CORNERS),awk -F'\t' -v OFS='\t' 'NR > 1 {$$2 = sprintf("%.7f", $$2 * 10)} {print}' \
+	    $(call rc_dir,$(RC_FIT_FIRST))/nets_route_$(corner).tsv > $(RC_FIT_BAD)/stretched_$(corner).tsv;)
+	$(call rc_fit_bad,stretched,$(call rc_fit_layouts,$(RC_FIT_FIRST),,$(RC_FIT_BAD)/stretched_{corner}.tsv))
+	grep 'FAIL .*the ceiling of layout .* lies on the edge of the factors tried$$' $(RC_FIT_BAD)/stretched.log
 
 # Correlation of LAYOUT_DIR after global route with its routed layout before the ECO, at the
 # setup and the hold corner, and how the worst nets' wire moves between layers on the way. The

@@ -429,9 +429,21 @@ def ceiling(corner, layout, count, tolerance, factors):
 
     shares = np.array([np.mean(np.abs(base[:, None] + k * thin[:, None] + CEILING_GRID[None, :] * thick[:, None]
                                       - 1) <= tolerance + 1e-9, axis=0) for k in CEILING_GRID])
-    best = np.unravel_index(np.argmax(shares), shares.shape)
-    if 0 in best or len(CEILING_GRID) - 1 in best:
+    # The ceiling must be reached inside the grid: where it is reached on the edge alone, or where
+    # no pair of factors brings a compared net within the tolerance, a factor beyond the grid may do
+    # better. Where the share is flat, as when a layer pair carries little of the compared nets'
+    # delay, the inside reaches it too; of the factors that reach it, the one nearest the trial
+    # table is reported.
+    top = shares.max()
+    last = len(CEILING_GRID) - 1
+    inside = [(i, j) for i, j in zip(*np.nonzero(shares == top)) if 0 < i < last and 0 < j < last]
+    if top == 0:
+        raise FitError(f"{corner}: the ceiling of layout {layout['id']} lies on the edge of the factors tried "
+                       "(no pair of them brings a compared net within the tolerance)")
+    if not inside:
         raise FitError(f"{corner}: the ceiling of layout {layout['id']} lies on the edge of the factors tried")
+    centre = (len(CEILING_GRID) - 1) / 2
+    best = min(inside, key=lambda ij: ((ij[0] - centre) ** 2 + (ij[1] - centre) ** 2, ij))
 
     def share(thin_factor, thick_factor):
         return float(np.mean(np.abs(base + thin_factor * thin + thick_factor * thick - 1) <= tolerance + 1e-9))
