@@ -185,12 +185,34 @@ creates keeps no layers of its own. Pin access still uses met1 and met2.
 The global router keeps those layers only as far as congestion lets it, and the detailed router
 keeps them always (Run 22). After every global route, ``hold_route_layers`` in
 flow/layout_setup.tcl therefore moves the long nets' wire below their layers up to the held
-layer of the same direction, with vias at both ends, in the routes that the estimates, the
-repairs and the incremental guides read. Every script that estimates from global routes calls
-it: the routing stages, the stage reports, flow/rc_timing.tcl, flow/dump_net_layers.tcl,
-flow/rc_probe_estimate.tcl and the global-route view of flow/stage_drift.tcl. A route is read
-back only with every pin covered, and a fresh global route of a finished layout leaves antenna
-diodes' pins uncovered, so that view takes the diodes off their nets first.
+layer of the same direction, with vias at both ends of each moved run, in the routes that the
+estimates, the repairs and the incremental guides read. It runs in the global-route stage after
+each of its three global routes; a stage's database keeps the moved routes as its guides, so
+every script that loads a routed stage (the later stages, the stage reports, the RC and margin
+measurements) times those without a move of its own.
+
+The router does not count the moved wire, so the move has a limit: the tracks. flow/held_routes.py
+counts each gcell edge's usage as the router does and knows two capacities, from the router's
+saved grid: the adjusted capacity that the router plans with (its track count less what is blocked
+on the stage's own route, the layer adjustments included), and the physical tracks (the same on
+a route with every layer adjustment at zero, which ``measure_route_tracks`` makes once before the
+stage's first global route). A held segment goes up only in runs of edges whose target layer still
+has a free physical track, counting what has moved before it, longest segments first; the rest
+stays where the router put it, and the estimate prices it there. On vdisp the unbounded move of
+release 1.2 put about 1,100 met3 edges over their physical tracks, along the SRAMs' pin rows; the
+bounded one puts none, keeps about half of the held wire below met3/met4 where it was, and adds
+usage over the adjusted capacity only, as the router's own last iterations do (Run 29).
+HELD_ROUTE_BOUND=none gives release 1.2's move and only measures it.
+
+A new block checks the edit on its own global-route stage: each call writes
+``reports/held_routes/usage.tsv`` (edges and tracks over each capacity, by layer, routed and after
+the move), ``moves.tsv`` (segments, runs moved, length moved and kept) and the usage after it.
+``make held-routes-report`` turns them into a table, the worst edges with their place, and a
+picture. The counts of the routed state must equal the router's own report of edges over the
+adjusted capacity, which shows that the grid was read right; the stage stops if a move puts an
+edge over its physical tracks, or if the saved grid does not match the routes. A block whose
+held wire is kept in large part has met3/met4 too full for its long-net length: holding nets from
+100 um on vdisp kept four times as much (Run 30).
 
 The rule goes through the routing hook under tools/, which the stages take from ROUTE_HOOK.
 ``routing_hook`` in flow/layout_setup.tcl sources it, finds the long nets (``long_nets``) and
@@ -241,7 +263,12 @@ wire by the layers.
 
 The kit's table, which the report shows beside the fitted one, is flow/layer_rc.tcl at
 RC_KIT_COMMIT. ``make rc-fit-fail`` shows the fit failing on bad inputs (too many nets asked for,
-a span file cut short, a missing routed delay file, and a ceiling on the edge of the factors).
+a span file cut short, a missing routed delay file, routed delays at a hundredth, where no pair of
+factors tried brings a net within the tolerance, and routed delays times ten, whose best share the
+factors reach only on their edge). The ceiling must be reached inside the factors tried; where the
+share is flat up to an edge, as when met1/met2 carry about 1% of the compared nets' delay (run
+31), the inside reaches it too, and of the factors that reach it the report gives those nearest
+the trial table.
 
 The trial starts from the table that the layouts were built with: RC_ESTIMATE_TABLE if given,
 else a table inline in flow/layer_rc.tcl, else flow/layer_rc_fitted.tcl. The fit keeps that
@@ -297,8 +324,9 @@ Stage margins
 The margins are measured on finished layouts, so that no later repair moves them. ``make
 stage-drifts MARGIN_LAYOUTS="A B C"`` times the final database of each layout once for each
 stage's view (flow/stage_drift.tcl): placement with ideal clocks and the placement estimate, the
-clock tree with propagated clocks and the same estimate, global route with routes made afresh on
-the final placement and their estimate, and the detailed-route stage with the SPEF that the ECO
+clock tree with propagated clocks and the same estimate, global route with the estimate of the
+global routes that the final database keeps as its guides (the stage's own after the long nets'
+move, and the repair rounds'), and the detailed-route stage with the SPEF that the ECO
 read for its last judgement (``reports/final_judged.tsv``). The reference is sign-off's own
 extraction of the layout, from ``signoff run --only parasitics -D layout=A`` into ``A/signoff``.
 Every view writes the slack of every constrained endpoint, setup at RC_SETUP_CORNER and hold at

@@ -541,7 +541,8 @@ database:
      - placement estimate
    * - global route
      - propagated
-     - estimate of global routes made afresh on the final placement
+     - estimate of the global routes that the final database keeps: the global-route stage's
+       own, after the long nets' move, and those that the repair rounds routed again
    * - detailed route
      - propagated
      - the parasitics that the ECO judged its last round on

@@ -9,6 +9,14 @@ area. A utilisation marked "with macros" counts every instance over the core, as
 and the others count standard cells over the placeable core (the core less the macros, their
 halos and the channels).
 
+Overflow: up to run 22 the column gives the global router's own report, "none over capacity"
+where it ended with no gcell edge short of tracks. From run 23 the long nets' move after each
+global route adds wire that the router does not count; from run 28 the column gives the first
+global route's edges over the router's adjusted capacity (all within the physical tracks) and,
+after the first move, the tracks over the adjusted capacity that the router's own warning gives
+and, where measured (flow/held_routes.py, run 29), the edges over the physical tracks. The
+logs of run 23's layouts were not kept, so its overflow after the move is not known.
+
 .. list-table::
    :header-rows: 1
 
@@ -225,7 +233,7 @@ halos and the channels).
      - +1.28 to +1.82 ns (final stage)
      - 0
      - +0.026 to +0.063 ns
-     - none over capacity
+     - first route none short of tracks; after the move not measured (logs not kept)
      - 0 (router)
      - see record
    * - 24 sign-off of release 1.2, clean clone
@@ -234,7 +242,7 @@ halos and the channels).
      - +1.830 ns (sign-off)
      - 0
      - +0.090 ns (sign-off)
-     - none over capacity
+     - first route 3,637 edges over adjusted capacity; after the move 9,773 tracks over it and 1,235 edges over physical tracks (run 29)
      - 0
      - 0.569 mm2 placed, 48.5% with macros (sign-off), 44.91% at the floorplan
    * - 26 stage-margin sources built again with release 1.2's table
@@ -243,7 +251,7 @@ halos and the channels).
      - see record
      -
      -
-     - none over capacity
+     - first route 1,824 to 3,637 edges over adjusted capacity; after the move 7,262 to 9,773 tracks over it (router's warning)
      - 0 (router)
      - table not committed
    * - 25 release 1.2, ``--release`` on run 24's layout
@@ -252,7 +260,7 @@ halos and the channels).
      - +1.830 ns (sign-off)
      - 0
      - +0.090 ns (sign-off)
-     - none over capacity
+     - as run 24
      - 0
      - as run 24
    * - 27 one layout built with run 26's margin table, its margin check
@@ -261,6 +269,33 @@ halos and the channels).
      - +1.550 ns (final stage)
      - 0
      - +0.066 ns (final stage)
-     - none over capacity
+     - first route 3,639 edges over adjusted capacity; after the move 9,842 tracks over it (router's warning)
      - 0 (router)
      - table not taken into the flow
+   * - 28 release 1.2's global-route drift traced arc by arc
+     - 0dcc6b1 (layout 8b60696c rebuilt), 8e148e5
+     - trace of rst_n to u_dp.write_data[27] in the stage's view, the margin view and sign-off
+     - +2.041 ns on the path (view), +1.821 ns (sign-off)
+     -
+     -
+     - as run 24
+     -
+     - as run 24
+   * - 29 the long nets' move measured against the router's tracks, and bounded
+     - 7c3ebad
+     - global route of run 24's tree with release 1.2's move and with the bounded move; detailed route of the bounded one
+     - +1.79 ns (global-route stage, both)
+     - 0
+     - +0.10 ns (global-route stage, both)
+     - release 1.2's move: 1,041 to 1,235 edges over physical tracks; bounded: none, 3,868 edges over adjusted capacity after the last move
+     - 0 (router, bounded)
+     -
+   * - 30 nets over 100 um held, judged at global route
+     - 7c3ebad with LONG_NET_LENGTH=100
+     - global route; rejected there
+     - +1.74 ns (global-route stage)
+     - 0
+     -
+     - none over physical tracks; 11,015 edges over adjusted capacity after the last move, 76,424 um kept on met1/met2
+     -
+     -
