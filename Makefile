@@ -120,7 +120,7 @@ signoff-run: layout-final
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --record
 
 signoff-own: check-reset check-latency check-scan check-equiv layout-check power-sources-check layout-clocks \
-    rc-correlate rc-substitute stage-margins-check
+    rc-correlate rc-substitute stage-margins-check held-routes-report
 
 # Continuous integration: function, the flow through placement, its proof and its checks
 .PHONY: ci ci-steps
