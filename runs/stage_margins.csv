@@ -1,33 +1,33 @@
 layout,folder,source,stage,check,corner,population,drift_mean_ns,drift_statistic_ns,drift_max_ns,worst_endpoint,guard_ns,margin_ns
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,place,setup,ss_100C_1v60,261,0.1415,0.6988,1.0362,m_res_tdata[31],0.2390,0.890
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,place,setup,ss_100C_1v60,294,0.2619,0.6267,0.6621,u_colscan.bp_wr_data[5]$_SDFF_PP0_/D,0.2390,0.890
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,place,setup,ss_100C_1v60,281,0.1612,0.5238,0.6079,u_packer.queue[0][23]$_DFFE_PP_/D,0.2390,0.890
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,place,setup,ss_100C_1v60,324,0.3371,0.7277,0.7932,u_uhist.a_read[1]$_SDFF_PP0_/D,0.2390,0.890
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,place,hold,ff_n40C_1v95,389,0.0647,0.1973,0.2931,u_intake.in_data[2]$_SDFF_PP0_/D,0.0343,0.230
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,place,hold,ff_n40C_1v95,387,0.0635,0.1797,0.3063,u_vhist.a_byte[1]$_SDFF_PP0_/SCD,0.0343,0.230
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,place,hold,ff_n40C_1v95,392,0.0749,0.2049,0.3296,u_dp.moved[26][16]$_DFFE_PP_/SCD,0.0343,0.230
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,place,hold,ff_n40C_1v95,391,0.0582,0.1786,0.3370,u_dp.moved[26][16]$_DFFE_PP_/SCD,0.0343,0.230
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,cts,setup,ss_100C_1v60,237,-0.0818,0.2526,0.5791,m_res_tdata[31],0.2077,0.430
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,cts,setup,ss_100C_1v60,265,0.0314,0.2309,0.2683,u_colscan.bp_wr_data[5]$_SDFF_PP0_/D,0.2077,0.430
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,cts,setup,ss_100C_1v60,262,-0.0857,0.1005,0.3387,m_res_tdata[0],0.2077,0.430
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,cts,setup,ss_100C_1v60,249,0.1034,0.2777,0.3170,u_cg_hough.u_gate/GATE,0.2077,0.430
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,cts,hold,ff_n40C_1v95,265,0.0177,0.0495,0.1355,u_dp.moved[20][16]$_DFFE_PP_/SCD,0.0686,0.130
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,cts,hold,ff_n40C_1v95,261,0.0180,0.0567,0.1504,u_vhist.a_byte[1]$_SDFF_PP0_/SCD,0.0686,0.130
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,cts,hold,ff_n40C_1v95,288,0.0258,0.0980,0.1980,u_dp.moved[26][16]$_DFFE_PP_/SCD,0.0686,0.130
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,cts,hold,ff_n40C_1v95,253,0.0176,0.0382,0.1842,u_dp.moved[26][16]$_DFFE_PP_/SCD,0.0686,0.130
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,grt,setup,ss_100C_1v60,220,-0.0288,0.1105,0.3632,m_res_tdata[6],0.0390,0.170
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,grt,setup,ss_100C_1v60,233,0.0397,0.1453,0.1707,u_uhist.clockgate$_4/GATE,0.0390,0.170
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,grt,setup,ss_100C_1v60,237,0.0283,0.1325,0.1614,u_packer.section[1]$_SDFFE_PP0P_/D,0.0390,0.170
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,grt,setup,ss_100C_1v60,208,0.0351,0.1223,0.2074,u_vhist.clockgate$_1/GATE,0.0390,0.170
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,grt,hold,ff_n40C_1v95,232,0.0023,0.0141,0.0529,u_uhist.image_older[13]$_DFF_P_/D,0.0262,0.050
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,grt,hold,ff_n40C_1v95,236,0.0013,0.0238,0.0585,u_vhist.a_byte[1]$_SDFF_PP0_/SCD,0.0262,0.050
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,grt,hold,ff_n40C_1v95,249,0.0050,0.0361,0.0757,u_dp.moved[26][16]$_DFFE_PP_/SCD,0.0262,0.050
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,grt,hold,ff_n40C_1v95,236,-0.0024,0.0161,0.0451,u_hough.count_high[25][7]$_SDFF_PP0_/SCD,0.0262,0.050
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[0],0.0000,0.000
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_cg_colscan.u_gate/GATE,0.0000,0.000
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[0],0.0000,0.000
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[13],0.0000,0.000
-8f2d8f26,build/sources/margin_table,make build/sources/margin_table/source.txt at f148ef2,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_bp.rd_data[9]$_DFFE_PP_/SCD,0.0000,0.000
-0754cce8,build/sources/margin_low,make build/sources/margin_low/source.txt at f148ef2,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_colscan.bp_wr_data[27]$_SDFF_PP0_/SCD,0.0000,0.000
-7de76617,build/sources/margin_mid,make build/sources/margin_mid/source.txt at f148ef2,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_dp.best_cost[0]$_SDFFE_PP1P_/SCD,0.0000,0.000
-fc3195fe,build/sources/margin_high,make build/sources/margin_high/source.txt at f148ef2,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_bp.rd_data[16]$_DFFE_PP_/SCD,0.0000,0.000
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,place,setup,ss_100C_1v60,320,0.2391,0.6298,0.7906,u_dp.bp_rd_addr[1]$_SDFF_PP0_/D,0.2830,0.950
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,place,setup,ss_100C_1v60,286,0.2585,0.6868,0.7152,u_packer.queue[1][1]$_DFFE_PP_/D,0.2830,0.950
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,place,setup,ss_100C_1v60,295,0.1647,0.5375,0.8337,m_res_tdata[21],0.2830,0.950
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,place,setup,ss_100C_1v60,333,0.3580,0.7945,0.8372,u_uhist.saturated$_SDFF_PP0_/D,0.2830,0.950
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,place,hold,ff_n40C_1v95,395,0.0618,0.1943,0.2085,u_dp.cost[28][16]$_DFFE_PP_/SCD,0.0179,0.210
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,place,hold,ff_n40C_1v95,391,0.0628,0.1877,0.2332,u_vhist.u_bank3.rd_data[10]$_DFFE_PP_/SCD,0.0179,0.210
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,place,hold,ff_n40C_1v95,392,0.0557,0.1795,0.2734,u_seq.frame_conf_min[3]$_SDFF_PP0_/D,0.0179,0.210
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,place,hold,ff_n40C_1v95,389,0.0642,0.1933,0.2805,u_dp.v_word[48]$_DFF_P_/D,0.0179,0.210
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,cts,setup,ss_100C_1v60,293,0.0142,0.2435,0.5792,u_vhist.clockgate$_2/GATE,0.2862,0.590
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,cts,setup,ss_100C_1v60,280,0.0128,0.3570,0.3678,u_packer.queue[0][27]$_DFFE_PP_/D,0.2862,0.590
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,cts,setup,ss_100C_1v60,281,-0.0406,0.1838,0.3517,m_res_tdata[21],0.2862,0.590
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,cts,setup,ss_100C_1v60,289,0.1467,0.4248,0.4436,u_uhist.saturated$_SDFF_PP0_/D,0.2862,0.590
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,cts,hold,ff_n40C_1v95,255,0.0200,0.0517,0.0917,u_dp.bp_wr_mask[3]$_SDFF_PP0_/SCD,0.0525,0.120
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,cts,hold,ff_n40C_1v95,268,0.0173,0.0664,0.1041,u_dp.cost[5][15]$_DFFE_PP_/SCD,0.0525,0.120
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,cts,hold,ff_n40C_1v95,258,0.0173,0.0467,0.0874,u_seq.frame_conf_min[3]$_SDFF_PP0_/D,0.0525,0.120
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,cts,hold,ff_n40C_1v95,260,0.0230,0.0912,0.1435,u_intake.pix_bank[1]$_SDFF_PP0_/SCD,0.0525,0.120
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,grt,setup,ss_100C_1v60,229,-0.0012,0.1147,0.4860,u_vhist.clockgate$_2/GATE,0.0448,0.170
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,grt,setup,ss_100C_1v60,212,0.0039,0.1118,0.1194,u_packer.queue[1][32]$_DFFE_PP_/D,0.0448,0.170
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,grt,setup,ss_100C_1v60,237,0.0202,0.1486,0.1586,u_packer.section[0]$_SDFFE_PP0P_/D,0.0448,0.170
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,grt,setup,ss_100C_1v60,213,0.0708,0.1185,0.2143,u_uhist.a_read[3]$_SDFF_PP0_/D,0.0448,0.170
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,grt,hold,ff_n40C_1v95,230,-0.0004,0.0178,0.0344,u_dp.bp_wr_mask[3]$_SDFF_PP0_/SCD,0.0143,0.040
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,grt,hold,ff_n40C_1v95,236,-0.0008,0.0220,0.0383,u_dp.bp_wr_mask[3]$_SDFF_PP0_/SCD,0.0143,0.040
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,grt,hold,ff_n40C_1v95,238,-0.0018,0.0155,0.0389,u_dp.bp_wr_mask[3]$_SDFF_PP0_/SCD,0.0143,0.040
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,grt,hold,ff_n40C_1v95,239,0.0001,0.0279,0.0806,u_dp.bp_wr_mask[3]$_SDFF_PP0_/SCD,0.0143,0.040
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[10],0.0351,0.050
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,u_cg_dp.u_gate/GATE,0.0351,0.050
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,drt,setup,ss_100C_1v60,228,-0.0650,0.0267,0.0529,m_res_tuser,0.0351,0.050
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,drt,setup,ss_100C_1v60,200,0.0000,0.0000,0.0000,m_res_tdata[13],0.0351,0.050
+7d7cea60,build/sources/margin_table,make build/sources/margin_table/source.txt at 637e4a0,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_colscan.bp_wr_data[22]$_SDFF_PP0_/SCD,0.0162,0.020
+1e60e1b7,build/sources/margin_low,make build/sources/margin_low/source.txt at 637e4a0,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_colscan.bp_wr_data[19]$_SDFF_PP0_/SCD,0.0162,0.020
+db507dc7,build/sources/margin_mid,make build/sources/margin_mid/source.txt at 637e4a0,drt,hold,ff_n40C_1v95,230,0.0035,0.0123,0.0358,u_seq.frame_conf_min[3]$_SDFF_PP0_/D,0.0162,0.020
+19e38805,build/sources/margin_high,make build/sources/margin_high/source.txt at 637e4a0,drt,hold,ff_n40C_1v95,200,0.0000,0.0000,0.0000,u_colscan.bp_wr_data[19]$_SDFF_PP0_/SCD,0.0162,0.020
