@@ -136,8 +136,10 @@ def build(layouts, measured, args, corners):
     text += paragraph(
         "Each source is a finished layout. Its netlist and placement are timed as each stage times its",
         "own: placement with ideal clocks and the placement estimate, the clock tree with propagated",
-        "clocks and the placement estimate, global route with routes made afresh and their estimate, and",
-        "the detailed-route stage with the parasitics that the ECO last judged on. Sign-off's own",
+        "clocks and the placement estimate, global route with the estimate of the global routes that the",
+        "final database keeps (the global-route stage's own after the long nets' move, and those that the",
+        "repair rounds routed again), and the detailed-route stage with the parasitics that the ECO last",
+        "judged on. Sign-off's own",
         f"extraction of the same layout is the reference, setup at {setup} and hold at {hold}. The drift",
         "of an endpoint is the view's slack less sign-off's, so a positive drift is optimism of the view.",
         "Since every view times the same netlist, no repair of a later stage moves it.")
