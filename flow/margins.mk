@@ -128,7 +128,7 @@ path-trace: $(call drift_dir,$(LAYOUT_DIR))/layout.id $(LAYOUT_DIR)/signoff/para
     flow/path_trace.py
 	@mkdir -p $(TRACE_DIR) $(dir $(TRACE_OUT))
 	@printf '%s\t%s\n' '$(TRACE_FROM)' '$(TRACE_TO)' > $(TRACE_DIR)/pairs.txt
-	@echo "trace: $(TRACE_FROM) to $(TRACE_TO), logs in $(TRACE_DIR)"
+	@echo 'trace: $(TRACE_FROM) to $(TRACE_TO), logs in $(TRACE_DIR)'
 	@$(call trace_view,$(LAYOUT_DIR)/10_grt.odb,stage,stage)
 	@$(call trace_view,$(LAYOUT_DIR)/final.odb,grt,grt)
 	@$(call trace_view,$(LAYOUT_DIR)/final.odb,spef:$(LAYOUT_DIR)/signoff/parasitics/$(RC_SETUP_CORNER).spef,signoff)
