@@ -7,8 +7,10 @@ import sys
 from pathlib import Path
 
 CHAINS = 8
-# Single-input cells that a chain may pass between two flops, and whether each inverts
-PASS_CELL = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv|bufinv)_\d+$")
+# Single-input cells that a chain may pass between two flops, and whether each inverts: the
+# buffers, inverters and every delay cell that the hold repair may use (the technology set-up's
+# hold list holds clkdlybuf4s* and dlygate4sd*)
+PASS_CELL = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|bufinv)_\d+$")
 INVERTING = ("inv", "clkinv", "bufinv")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
