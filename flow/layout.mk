@@ -409,8 +409,8 @@ held-routes-report: $(LAYOUT_DIR)/10_grt.odb flow/held_routes.py
 	@test -s $(HELD_DIR)/moves.tsv || { echo "held-routes-report: no moves in $(HELD_DIR)"; exit 1; }
 	last=$$(tail -n 1 $(HELD_DIR)/moves.tsv | cut -f1) && \
 	$(PYTHON) flow/held_routes.py summary --report $(HELD_DIR)/usage.tsv --moves $(HELD_DIR)/moves.tsv \
-	    --last $(HELD_DIR)/$${last}_usage.tsv --source "the global-route stage of layout $(LAYOUT_DIR) \
-	    (HELD_ROUTE_BOUND $(HELD_ROUTE_BOUND)) at $$(git rev-parse --short HEAD)" \
+	    --last $(HELD_DIR)/$${last}_usage.tsv \
+	    --source "the global-route stage of layout $(LAYOUT_DIR) (HELD_ROUTE_BOUND $(HELD_ROUTE_BOUND)) at $$(git rev-parse --short HEAD)" \
 	    --title "Long nets' move in global route" --csv $(HELD_REPORT).csv --rst $(HELD_REPORT).rst && \
 	$(PYTHON) flow/held_routes.py picture --usage $(HELD_DIR)/$${last}_usage.tsv --out $(HELD_REPORT).png
 
