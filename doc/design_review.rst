@@ -6,8 +6,9 @@ The plan was reviewed before design work by working concrete cases through it. E
 the failing case, its severity, the fix, and the test or run that covers it. Rows R1 to R11 come
 from the first review of the plan, and S1 to S4 from a second reading of the plan against the
 requirements. Rows T1 to T7 come from the review of this revision against the released layout
-and its run records, U1 to U6 from the review of release 1.0's RC and margin tables, and V1 and
-V2 from the review of release 1.1's RC correlation. Their
+and its run records, U1 to U6 from the review of release 1.0's RC and margin tables, V1 and
+V2 from the review of release 1.1's RC correlation, and W1 and W2 from the review of release
+1.2's margin row and long-net move. Their
 fixes are in the specification, the integration notes and the flow, and where no run has covered
 one yet, the row names the check or make target that will. A test name is a run of the top-level
 testbench (``+test=NAME``), and a check name is a sign-off check or one of the project's own
@@ -275,3 +276,29 @@ scripts.
        estimate. It bought no share: 16.8% to 23.0% on four layouts it was not fitted on and
        20.0% (ss) on the sign-off run, with a median ratio near 0.8, so the row stays open.
      - ``make rc-fit``, ``make rc-correlate`` (run 23), sign-off run (run 24)
+   * - W1
+     - The long nets' move after each global route added wire that the router did not count;
+       the incremental routes warned of about 9,800 tracks over the adjusted capacity, while the
+       run records gave "none over capacity" and the hand-off guide gave the edit no limit. On
+       release 1.2's sign-off layout it put 1,041 to 1,235 gcell edges over their physical
+       tracks, on met3 along the SRAMs' pin rows.
+     - serious
+     - The move counts usage as the router does against the physical tracks (a route with no
+       layer adjustment) and moves a segment only in runs of edges with a free track; each call
+       reports its usage over both capacities before and after it. The run records give the
+       overflow after the move, and the hand-off guide the edit's limit and how a new block
+       checks it.
+     - ``make flow-test``, ``make held-routes-report`` (run 29; sign-off layout, run 33)
+   * - W2
+     - The global-route setup margin row was missed on the sign-off run (0.190 against 0.170 ns)
+       by one group of paths, u_dp.write_data from rst_n, and no record traced which arcs
+       drift.
+     - serious
+     - Traced arc by arc (run 28): the margin check's view times the stage's own routes (it ran
+       a global route that routes nothing on a routed database, now removed), and the 0.22 ns
+       come from the estimate's pricing of the path's nets (held nets' via3 hops, short nets'
+       met1 that the router puts on met3) and of the clock tree, the open RC item's cause, not
+       from a change that the stage did not time. Holding shorter nets was rejected at global
+       route (run 30). The table is set from source layouts of the release 1.3 flow.
+     - ``make path-trace`` (run 28); margin table (run 32); margin check on the sign-off
+       layout (run 33)

@@ -7,14 +7,15 @@ fabric on its north edge. This page gives what the chip level must provide and w
 from the block. Port behaviour is in the interface specification, and the block's own floorplan,
 grid and corners are in the design specification.
 
-Every figure names the run that made it. Run 24 is ``make signoff`` from a clean checkout at
-commit f2e4576 (release 1.2), which runs the flow from the committed files to GDS on the 45%
+Every figure names the run that made it. Run 33 is ``make signoff`` from a clean checkout at
+commit bff6e2b (release 1.3), which runs the flow from the committed files to GDS on the 45%
 outline, the sign-off command on the routed block and the project's own checks on it. The
-sign-off command's verdict on run 24 is SIGNOFF PASS (see What was run). Runs 15 and 20 made
-releases 1.0 and 1.1 with the same floorplan, pin and grid scripts: the pin positions, which the
-tables below give from run 15, were those of run 20 to the last digit (the PINS sections of the
-two final DEFs are the same), and run 24 places them with the same scripts; its DEF's PINS
-section was not compared with theirs.
+sign-off command's verdict on run 33 is SIGNOFF PASS (see What was run). Runs 15, 20 and 24 made
+releases 1.0, 1.1 and 1.2 with the same floorplan, pin and grid scripts: the pin positions, which
+the tables below give from run 15, were those of run 20 to the last digit (the PINS sections of
+the two final DEFs are the same). The PINS section of run 33's final DEF is the same as that of
+the grid stage of release 1.2's flow, rebuilt in run 29 on the way to a clock-tree database that
+hashes as run 24's; run 24's own DEF was not kept.
 
 Outline and pins
 ================
@@ -118,14 +119,15 @@ between the clk and axil_clk ports must stay within 100 ps in either direction a
 corner. The block's constraints add those 100 ps to the setup and hold uncertainty of every
 path between the two clocks, so a chip that meets the limit needs no further margin for the
 crossing. The two trees inside the block are balanced against each other from the ports. In run
-24 the middle of the clk register spread lies 76 ps after that of axil_clk at ss_100C_1v60,
-115 ps at tt_025C_1v80 and 79 ps at ff_n40C_1v95; sign-off's mean register arrival is 3.823 ns
-for clk and 3.707 ns for axil_clk at ss_100C_1v60. Run 24's first ECO stage found clk 0.322 ns
-after axil_clk at ss_100C_1v60 and put one balance buffer (clkbuf_4) at the axil_clk root.
+33 the middle of the clk register spread lies 101 ps after that of axil_clk at ss_100C_1v60,
+104 ps at tt_025C_1v80 and 56 ps at ff_n40C_1v95; sign-off's mean register arrival is 4.422 ns
+for clk and 4.343 ns for axil_clk at ss_100C_1v60. The clock-tree stage of run 33 put 15 balance
+buffers (clkbuf_4) in a chain at the axil_clk root, and its first ECO stage found clk 0.080 ns
+after axil_clk at ss_100C_1v60 and added none.
 
 Insertion delay from the clock ports to the register clock pins, with the block's 5% derates,
-from the clock reports of run 24's layout (``make layout-clocks`` within ``make signoff``, which
-rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 24's figures.
+from the clock reports of run 33's layout (``make layout-clocks`` within ``make signoff``, which
+rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 33's figures.
 
 .. list-table::
    :header-rows: 1
@@ -135,26 +137,27 @@ rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 24's 
      - axil_clk, earliest to latest register
      - clock tree path in the timing model, clk / axil_clk
    * - ss_100C_1v60
-     - 3.33 to 4.22 ns
-     - 3.45 to 3.94 ns
-     - 3.43 to 3.94 ns / 3.42 to 3.54 ns
+     - 3.99 to 4.89 ns
+     - 4.09 to 4.59 ns
+     - 4.09 to 4.54 ns / 4.12 to 4.18 ns
    * - tt_025C_1v80
-     - 1.87 to 2.35 ns
-     - 1.86 to 2.13 ns
-     - 1.93 to 2.20 ns / 1.85 to 1.91 ns
+     - 2.22 to 2.69 ns
+     - 2.22 to 2.49 ns
+     - 2.27 to 2.50 ns / 2.23 to 2.27 ns
    * - ff_n40C_1v95
-     - 1.25 to 1.55 ns
-     - 1.23 to 1.41 ns
-     - 1.29 to 1.45 ns / 1.23 to 1.27 ns
+     - 1.47 to 1.76 ns
+     - 1.46 to 1.65 ns
+     - 1.50 to 1.64 ns / 1.48 to 1.51 ns
 
 The last column is the models' min_clock_tree_path and max_clock_tree_path for a rising clock
-at a clock port slew of 0 (views of run 24's layout). They are not the register spread of the
+at a clock port slew of 0 (views of run 33's layout). They are not the register spread of the
 reports, and they were not compared with them. A chip that balances its clock tree against the
-block should take the latency of the models that it times with. The clk port presents 9.9 to
-10.2 fF and axil_clk 32.5 to 38.0 fF (run 24's models, by corner). The axil_clk port's net runs
-from its pin on the north edge (x = 2,078.5 um) to the balance buffer at (2,182.7, 1,297.4) um,
-about 300 um, with 34.8 fF at ss_100C_1v60 in the block's SPEF; in release 1.1, which had no
-balance buffer, it presented 5.9 to 6.7 fF.
+block should take the latency of the models that it times with. The clk port presents 16.5 to
+17.9 fF and axil_clk 27.9 to 32.1 fF (run 33's models, by corner). The axil_clk port's net runs
+from its pin on the north edge (x = 2,078.4 um) to the first balance buffer at (2,074.7, 1,331.8)
+um, about 160 um, with 28.8 fF at ss_100C_1v60 in sign-off's extraction; release 1.2 presented
+32.5 to 38.0 fF with its balance buffer about 300 um from the pin, and release 1.1, which had no
+balance buffer, 5.9 to 6.7 fF.
 
 Port timing
 ===========
@@ -230,9 +233,9 @@ clock runs. They are timed as data, with the input budget of their interface.
 Either reset may be asserted alone at any time, and the two may be released in either order.
 At power-up both must be held low while both clocks run. The reset check from an unknown state
 held both low for 8 clk cycles, released them after an axil_clk edge and found no unknown
-control output in the 1,200 cycles after (``make check-reset`` within run 24, on the RTL and the
-synthesized netlist, at commit f2e4576). A shorter reset was not simulated. Each reset alone is
-covered by the bench's core_reset and axil_reset cases, which passed in run 24's sign-off.
+control output in the 1,200 cycles after (``make check-reset`` within run 33, on the RTL and the
+synthesized netlist, at commit bff6e2b). A shorter reset was not simulated. Each reset alone is
+covered by the bench's core_reset and axil_reset cases, which passed in run 33's sign-off.
 
 Supplies
 ========
@@ -242,7 +245,7 @@ Supplies
 
    * - net
      - pins
-     - straps (run 24)
+     - straps (run 33)
    * - vccd1
      - met5 horizontal straps, full die width
      - 54, 1.6 um wide, at a 27.145 um pitch, the first centred at y = 26.600 um
@@ -255,7 +258,7 @@ LEF each net has one pin made of its straps, with a 1.6 x 1.6 um square at eithe
 must feed both nets at the west and the east end of every met5 strap. Sign-off's IR check was
 fed the same way, at 216 points 1.0 um in from the die edge at both ends of every strap. These
 points are generated from the grid stage into sign-off's configuration, and the feed-point check
-of run 24 found them to be those of its grid. The block's static IR figure therefore is the
+of run 33 found them to be those of its grid. The block's static IR figure therefore is the
 block's share of the drop. The chip grid's drop to the strap ends comes on top and must be
 budgeted at the chip level against the chip's own limit.
 
@@ -292,7 +295,7 @@ Scan
 ====
 
 Eight chains run from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk flops and chain 7
-the axil_clk flops. In run 24 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
+the axil_clk flops. In run 33 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
 Every clock gate is transparent while scan_en is high, and the SRAMs are deselected. In shift
 both clocks run at 50 ns with scan_en high.
 
@@ -320,7 +323,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the routed block and writes its views to ``build/views``, then reads
-them against each other (``make layout-views-compare``). In run 24 ``make signoff`` wrote the
+them against each other (``make layout-views-compare``). In run 33 ``make signoff`` wrote the
 views of the routed layout as part of the flow.
 
 .. list-table::
@@ -359,14 +362,13 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make handoff`` ran in run 24's clone after ``make signoff``, on the views that the flow had
+``make handoff`` ran in run 33's clone after ``make signoff``, on the views that the flow had
 written, and rebuilt nothing of the layout. The comparison (flow/compare_views.py) passed: 174
 signal and 2 supply pins alike in the LEF, the netlists and the three models (38 on met2 south,
 136 on met2 north, vccd1 and vssd1 as met5 pins on the east and west edges), and 1,776 port
-values of the models within 10 ps of the block's own port timing. The largest differences were
-0.2 ps on setup and hold, and 7.0 ps (late, m_res_tlast at ss_100C_1v60) and 7.1 ps (early,
-scan_out[6] at ss_100C_1v60) on output delays, with the models' output delays taken times the
-SDC's derates. The table below gives what the comparison reads and what it requires.
+values of the models within 10 ps of the block's own port timing, the largest on output delays
+(5.1 ps late, m_res_tdata[6] at ss_100C_1v60), with the models' output delays taken times the
+SDC's derates (run 24: 7.0 and 7.1 ps). The table below gives what the comparison reads and what it requires.
 
 .. list-table::
    :header-rows: 1
@@ -408,28 +410,27 @@ What was run
      - run
    * - the sign-off command on the routed block
      - SIGNOFF PASS, with 29 checks passed, the lock and LVS among them (10 of 10 items). Setup
-       +1.830 ns at ss_100C_1v60 and hold +0.090 ns at ff_n40C_1v95 (+0.430 ns at
+       +1.832 ns at ss_100C_1v60 and hold +0.083 ns at ff_n40C_1v95 (+0.480 ns at
        ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
-     - 24
+     - 33
    * - the sign-off command's release bars on the same layout
-     - SIGNOFF PASS, 30 checks passed, the lock and the recorded figures compared; the mutants
-       check counts the design's own bench alone, 29 of 30
-     - 25
+     - see runs/34_release.rst
+     - 34
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
-     - pass
-     - 24
+     - pass (the scan flush after the trace fix of b4755a4, on the same netlist)
+     - 33
    * - reset from an unknown state, on the RTL and the synthesized netlist
      - pass
-     - 24
+     - 33
    * - floorplan checks, feed points against the grid
      - pass
-     - 24
+     - 33
    * - clock insertion delay at every corner
      - the table above
-     - 24
+     - 33
    * - views against each other and against the block's port timing
      - pass, 174 signal and 2 supply pins, 1,776 port values within 10 ps
-     - 24
+     - 33
 
 The LVS extraction of the sign-off command needs HOME set, because the layout editor reads its
 start-up file from there. Without it the extraction stopped at start-up (run 14). DRC ran
@@ -442,9 +443,9 @@ Not run:
 * the drop of a chip grid to the strap ends, electromigration and dynamic drop,
 * any SRAM figure at a corner other than typical.
 
-Two of the project's own checks in run 24 failed, and neither touches the figures above. The
-RC correlation after global route found 20.0% of the 500 worst nets within 10% at ss_100C_1v60
-and 18.2% at ff_n40C_1v95, against 95%; it compares the flow's estimate at global route with the
-extracted layout, which the sign-off figures come from. The stage-margin check found the global
-route's setup view 0.190 ns optimistic against a margin of 0.170 ns, on paths that keep 1.76 ns
-of slack at sign-off. The block's own open items stand in the README.
+Two of the project's own checks in run 33 failed at first, and neither touches the figures
+above. The RC correlation after global route found 14.2% of the 500 worst nets within 10% at
+ss_100C_1v60 and 14.0% at ff_n40C_1v95, against 95%; it compares the flow's estimate at global
+route with the extracted layout, which the sign-off figures come from. The scan flush's chain
+trace stopped at a delay buffer that it did not know; with the trace fixed it passed on the same
+netlist. The block's own open items stand in the README.

@@ -467,6 +467,15 @@ global route, each long net's wire below met3 therefore moves up to the held lay
 direction, with vias down to the old layer at both ends, so that the estimates and the repairs
 price it where it will be routed and the guides lead the detailed router there.
 
+The global router does not count the moved wire, and along the SRAMs' pin rows met3 has no room
+for it: on the release 1.2 layout the move put about 1,100 met3 gcell edges over their physical
+tracks (run 29). The move is therefore bounded by the tracks. It counts each gcell edge's usage
+as the router does, against the physical tracks that a global route with no layer adjustment
+leaves free of macros and the power grid, and moves a segment up only in runs of edges that still
+have a free track, longest segments first. The rest stays where the router put it and is priced
+there; on vdisp that is about half of the long nets' wire below met3 (19,000 um after the last
+global route, run 29), which the detailed router still routes on met3 and met4 as far as it can.
+
 Wire RC table
 -------------
 
@@ -485,21 +494,24 @@ Pin span is set by the placement alone, so neither side's error chooses these ne
 chosen by their estimated or extracted delay are those whose error runs one way. The 6,500
 widest nets reach down to about 175 um, the span of nearly all compared nets (below), and about
 a sixth of them lie under the long-net length and run on met1 and met2, which sets that pair's
-factor. Fitted so, at ss_100C_1v60, the factors price met1/met2 at 0.59 and met3/met4 at 1.43
-times the kit's values (run 23). Neither is a property of the wire. Taken apart net by net (run
+factor. Fitted so, at ss_100C_1v60, the factors price met1/met2 at 0.61 and met3/met4 at 1.39
+times the kit's values (run 31; 0.59 and 1.43 in run 23, before the move was bounded). Neither is a
+property of the wire. Taken apart net by net (run
 22), the detailed route hops between met3 tracks through met4 about every 37 um and runs 18%
 longer on met3/met4 than the estimate, which the met3/met4 factor prices on average, and the
 estimate of a short net is longer on met1 than its route, which the met1/met2 factor prices.
 
 The fit also gives the ceiling of each source layout at each check corner: the largest share of
-its compared nets within 10% that any two resistance factors give. It lies between 26% and 31% on
-the source layouts (runs/rc_table.rst). The limit is the spread of the hops from net to net: with
-each compared net's extracted resistance and capacitance put on the estimate's own network, 72%
-of the nets are within 10% on the release 1.1 layout (runs/rc_substitution_run20.rst) and 79% on
-the release 1.2 layout (run 24, runs/rc_substitution.rst), and no per-layer table can follow the
-hops. On the release 1.2 layout the compared paths hold 3,852 via3 cuts in the estimate and 14,094
-routed, and the routed vias alone lift the share from 20% to 52%. The table is then frozen and
-measured on layouts that it was not fitted on.
+its compared nets within 10% that any two resistance factors give. It lies between 28% and 34%
+on the source layouts of release 1.3 (runs/rc_table.rst). The limit is the spread of the hops
+from net to net: with each compared net's extracted resistance and capacitance put on the
+estimate's own network, 72% of the nets are within 10% on the release 1.1 layout
+(runs/rc_substitution_run20.rst), 79% on the release 1.2 layout (run 24,
+runs/rc_substitution_run24.rst) and 77% on the release 1.3 layout (run 33,
+runs/rc_substitution.rst), and no per-layer table can follow the hops. On the release 1.3 layout
+the compared paths hold 4,071 via3 cuts in the estimate and 16,641 routed, and the routed vias
+alone lift the share from 14% to 49%. The table is then frozen and measured on layouts that it
+was not fitted on.
 
 The compared delay is the wire delay of a net: for a net with one driver pin and at least one
 load pin, the largest late delay, over its load pins and over rise and fall, of the timer's
@@ -583,5 +595,16 @@ recorded only. The sign-off run is built with the table and confirms it: its own
 within the margin on every row, and a source layout cannot confirm its own table
 (runs/stage_margins.rst). The release 1.2 sign-off run (run 24) confirmed seven rows and missed
 the global-route setup row, 0.190 ns against 0.170 ns: the 95th percentile of about 220
-endpoints is the eleventh largest drift, so one group of paths decides it, and four sources
-built again with the table gave 0.04 to 0.19 ns on that row (run 26). The row stays open.
+endpoints is the eleventh largest drift, so one group of paths decides it.
+
+That group, the rst_n input into u_dp.write_data, was traced arc by arc (run 28). The margin
+check's global-route view timed exactly what the global-route stage had timed, and the 0.22 ns
+came from the estimate's pricing: the held nets' via3 hops, which the global route does not
+carry, short nets that the global route puts on met1 and the detailed router on met3, and the
+clock tree's wires. That is the cause of the open RC item, not one that the flow controls in
+this release; holding nets from 100 um instead of 200 um was tried and rejected at global route
+(run 30). The release 1.3 table is therefore set from four source layouts of its own flow, with
+the bounded move of the long nets and the RC table fitted on it (run 32). On those sources the
+global-route setup statistic spreads from 0.112 to 0.149 ns, and the traced group drifts 0.05 to
+0.10 ns. The release 1.3 sign-off layout, built with that table and none of its sources,
+confirms all eight rows (run 33): global-route setup 0.109 ns against 0.17 ns.

@@ -299,3 +299,30 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - none over physical tracks; 11,015 edges over adjusted capacity after the last move, 76,424 um kept on met1/met2
      -
      -
+   * - 31 RC table fitted again on three source layouts of the bounded move
+     - 8e148e5 (sources), 0290630, 637e4a0
+     - three source layouts to extraction, fit
+     - +1.26 to +1.83 ns (final stage)
+     - 0
+     -
+     - none over physical tracks
+     - 0 (router)
+     - see record
+   * - 32 margin table set from four source layouts of the release 1.3 flow
+     - 637e4a0 (sources), bff6e2b
+     - four source layouts to extraction, with sign-off's extraction of each
+     - +1.24 to +1.79 ns (final stage)
+     - 0
+     -
+     - none over physical tracks
+     - 0 (router)
+     - see record
+   * - 33 sign-off of release 1.3, clean clone
+     - bff6e2b
+     - sign-off PASS; own checks: all pass but the RC correlation share
+     - +1.832 ns (sign-off)
+     - 0
+     - +0.083 ns (sign-off)
+     - first route 3,762 edges over adjusted capacity; after the last move 3,991 edges over it and none over physical tracks
+     - 0
+     - 0.574 mm2 placed, 48.6% with macros (sign-off), 44.91% at the floorplan
