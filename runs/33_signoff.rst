@@ -39,6 +39,20 @@ netlists with the RTL, floorplan, feed points, clock report, the stage-margin ch
 move report passed. The margin check's report was written again in the clone with the report
 text of ae4277f (figures unchanged), so it names the commit as bff6e2b with changes.
 
+From the run's log and the scan flush run again:
+
+.. code-block:: text
+
+   reset_x: PASS (RTL: no unknown control output in 1200 cycles; 0.4 s)
+   latency: PASS (RTL: pixel to histogram write in 5 edges (least 5), limit 6; 0.2 s)
+   trace: FAIL (chain 5 after flop u_dp.cost[1][15]$_DFFE_PP_ (position 21) reaches nothing, ...)
+   scan_flush: PASS (chains of 1054, 1055, 1055, 1055, 1055, 1055, 1055, 129 flops flushed; 4.4 s)
+   equiv: PASS (build/checks/layout/final.v with scan, scan_en held at 0 equal to the RTL; ...)
+   rc_correlate: FAIL ss_100C_1v60 share within 10%: 14.2% of the 500 worst nets (19 clock nets), ...
+   rc_correlate: PASS ss_100C_1v60 worst setup slack: 1.840 ns estimated ..., difference +5 ps, limit 150 ps
+   stage_margins: PASS grt setup: drift statistic 0.1093 ns within its margin of 0.170 ns (...)
+   held_routes: summary of 3 calls in runs/held_routes.rst
+
 ``make handoff`` and ``make path-trace`` then ran in the same clone on the same layout: the views
 comparison passed (174 signal and 2 supply pins, 1,776 port values within 10 ps; largest output
 difference 5.1 ps).
