@@ -287,7 +287,8 @@ scripts.
        layer adjustment) and moves a segment only in runs of edges with a free track; each call
        reports its usage over both capacities before and after it. The run records give the
        overflow after the move, and the hand-off guide the edit's limit and how a new block
-       checks it.
+       checks it. About half of the held wire then stays on met1/met2 in the estimate, which
+       cost the RC share 4 to 6 points on the sign-off layout (run 33).
      - ``make flow-test``, ``make held-routes-report`` (run 29; sign-off layout, run 33)
    * - W2
      - The global-route setup margin row was missed on the sign-off run (0.190 against 0.170 ns)
@@ -297,7 +298,7 @@ scripts.
      - Traced arc by arc (run 28): the margin check's view times the stage's own routes (it ran
        a global route that routes nothing on a routed database, now removed), and the 0.22 ns
        come from the estimate's pricing of the path's nets (held nets' via3 hops, short nets'
-       met1 that the router puts on met3) and of the clock tree, the open RC item's cause, not
+       met1 that the detailed router puts on met3) and of the clock tree, the open RC item's cause, not
        from a change that the stage did not time. Holding shorter nets was rejected at global
        route (run 30). The table is set from source layouts of the release 1.3 flow.
      - ``make path-trace`` (run 28); margin table (run 32); margin check on the sign-off
