@@ -414,7 +414,8 @@ What was run
        ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
      - 33
    * - the sign-off command's release bars on the same layout
-     - see runs/34_release.rst
+     - SIGNOFF PASS, 30 checks passed, the lock and the recorded figures compared; the mutants
+       check counts the design's own bench alone, 29 of 30
      - 34
    * - scan flush of all eight chains, equivalence of the final netlist with the RTL
      - pass (the scan flush after the trace fix of b4755a4, on the same netlist)

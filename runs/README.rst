@@ -326,3 +326,12 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - first route 3,762 edges over adjusted capacity; after the last move 3,991 edges over it and none over physical tracks
      - 0
      - 0.574 mm2 placed, 48.6% with macros (sign-off), 44.91% at the floorplan
+   * - 34 release 1.3, ``--release`` on run 33's layout
+     - 5da87bf
+     - sign-off PASS (release bars)
+     - +1.832 ns (sign-off)
+     - 0
+     - +0.083 ns (sign-off)
+     - as run 33
+     - 0
+     - as run 33
