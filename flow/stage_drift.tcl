@@ -22,17 +22,14 @@ switch -glob $view {
   cts {
     estimate_parasitics -placement
   }
-  grt {
-    # The global routes that the database keeps as its guides: the global-route stage's own,
-    # after the long nets' move, and those that the later repair rounds routed again. A global
-    # route run on a routed database routes no net (release 1.2's view ran one, which timed these
-    # same guides, with the antenna diodes taken off their nets), so this view is the stage's
-    # timing on the finished netlist.
-    estimate_parasitics -global_routing
-  }
+  grt -
   stage {
-    # The global-route stage's own routes, as its database keeps them after the long nets'
-    # move, which the detailed-route stage times too
+    # The global routes that the database keeps as its guides. On a final database (grt) they
+    # are the global-route stage's own, after the long nets' move, and those that the later
+    # repair rounds routed again; on the stage's own database (stage) they are what that stage
+    # and the detailed-route stage timed. A global route run on a routed database routes no net
+    # (release 1.2's view ran one, which timed these same guides, with the antenna diodes taken
+    # off their nets), so the grt view is the stage's timing on the finished netlist.
     estimate_parasitics -global_routing
   }
   spef:* {
