@@ -178,7 +178,14 @@ In a taken frame a beat is *counted* into both histograms when all of these hold
 
 * its row is below 960 and its column below 1,280,
 * s_disp_tdata[7] (invalid) is 0,
-* its confidence s_disp_tdata[15:8] is at least CONF_MIN.
+* its confidence s_disp_tdata[15:8] is at least CONF_MIN,
+* its disparity bin D / 2 is not 0, that is its disparity D (s_disp_tdata[6:0]) is 2 or more.
+
+A beat of bin 0 (D = 0 or D = 1) holds the far field, the sky and the matcher's weakest matches
+in textureless regions. It is never counted: it updates no bin, sets no flag (SATURATED
+included), adds nothing to the V or U sum, and does not delay or change the counting of the
+beats after it. It still takes its place in the row and the column, so its end of line ends its
+row, and the end of line of row 959 ends counting, as for any other beat.
 
 A counted beat with disparity D, row Y and column X adds one to bin (Y / 8, D / 2) of the V
 histogram and to bin (X / 10, D / 2) of the U histogram (integer division). Bins count to 255
@@ -330,7 +337,7 @@ is ignored with OKAY.
      - INFO
      - RO
      - VOTE_LANES
-     - [3:0] number of Hough vote lanes, [15:8] 0x01 (interface version)
+     - [3:0] number of Hough vote lanes, [15:8] 0x02 (interface version)
 
 CTRL and the five thresholds and costs (CONF_MIN to OBST_MIN) live in the AXI4-Lite domain and
 are reset by axil_rst_n. STATUS, FRAME_COUNT, DROPPED_FRAMES and ERROR live in the core domain
@@ -399,3 +406,13 @@ AXI4-Lite reset (axil_rst_n low, sampled on axil_clk):
   CTRL.ENABLE is 0.
 * The core's counters and flags are unchanged, and no ERROR bit is cleared by the reset.
 * A request presented in the first cycle after the reset ends is accepted on the next edge.
+
+Interface versions
+==================
+
+INFO[15:8] gives the interface version that this document specifies, 0x02. Version 1 (INFO[15:8]
+0x01, the block of release 1.3 and earlier) differed in one rule only: a beat of disparity bin 0
+(D = 0 or D = 1) was counted like any other, into bin (Y / 8, 0) of the V histogram and bin
+(X / 10, 0) of the U histogram, so it added to the V and U sums and could set SATURATED. Ports,
+registers, timing, resets, the packet's layout and every other counting rule are the same in
+both versions.
