@@ -82,6 +82,7 @@ synth: $(SYNTH_NETLIST)
 include flow/rc.mk
 include flow/sources.mk
 include flow/margins.mk
+include flow/eco1.mk
 
 # Own checks
 include checks/checks.mk

@@ -608,3 +608,158 @@ the bounded move of the long nets and the RC table fitted on it (run 32). On tho
 global-route setup statistic spreads from 0.112 to 0.149 ns, and the traced group drifts 0.05 to
 0.10 ns. The release 1.3 sign-off layout, built with that table and none of its sources,
 confirms all eight rows (run 33): global-route setup 0.109 ns against 0.17 ns.
+
+ECO 1: interface version 2
+==========================
+
+Interface version 2 stops counting beats of disparity bin 0 and sets INFO[15:8] to 0x02
+(interface specification, sections Pixel stream and Interface versions). Release 1.3 is frozen,
+so the change is made as a functional ECO on its routed database. The RTL change is two lines:
+the intake's counted-beat flag pix_valid gains the term ``disparity_bin != 0``, and the INFO
+constant changes. Because pix_valid is the only way a beat reaches the two histograms, a
+bin-0 beat then starts no read, write, forward, sum or flag, while the row and column counters
+and the end-of-frame logic, which never read pix_valid, are untouched. No port, register,
+flop, clock or reset changes.
+
+Where the change lands
+----------------------
+
+The ECO stage (flow/eco1.tcl) finds every object by query on the release database and stops
+when a query matches no object or more than one. A register is found by its RTL name, which
+synthesis keeps ahead of its own suffix, and must be a flip-flop. A port is found by name and
+must end on exactly one input buffer, whose output net is the tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - query
+     - use
+   * - pix_valid
+     - register u_intake.pix_valid
+     - its D net is the old next state; D moves to the new one
+   * - disparity bin
+     - registers u_intake.in_data[1] to [6]
+     - Q nets, the registered disparity bits 1 to 6 (the bin)
+   * - INFO read data
+     - registers u_regs.s_axil_rdata[8] and [9]
+     - D nets are the old next states; both D pins move
+   * - read handshake
+     - register u_regs.s_axil_arready, port s_axil_arvalid
+     - arready's Q net, arvalid's buffered net
+   * - read address
+     - ports s_axil_araddr[7:2]
+     - the buffered nets; INFO is word 11 (address 0x2C)
+
+Cells and nets
+--------------
+
+Seven cells are added and three D pins are moved. No cell is removed or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - type
+     - function
+   * - eco1_bin_low
+     - or3_1
+     - in_data[1] | in_data[2] | in_data[3]
+   * - eco1_bin_high
+     - or3_1
+     - in_data[4] | in_data[5] | in_data[6]
+   * - eco1_pix_valid
+     - o21a_1
+     - (bin_low | bin_high) & old pix_valid D, to pix_valid D
+   * - eco1_info_address
+     - and4bb_1
+     - ~araddr[7] & ~araddr[6] & araddr[5] & araddr[3]
+   * - eco1_info_read
+     - and4b_1
+     - ~araddr[4] & araddr[2] & arvalid & arready
+   * - eco1_rdata8
+     - a21boi_1
+     - ~(info_address & info_read) & old rdata[8] D, to rdata[8] D
+   * - eco1_rdata9
+     - a31o_1
+     - (info_address & info_read & old rdata[8] D) | old rdata[9] D, to rdata[9] D
+
+On a taken INFO read, release 1.3's rdata[8] next state is 1 out of reset and 0 in reset, since
+its INFO bit 8 was 1 and the register resets to 0. Bit 9 therefore takes the old bit 8 in place
+of axil_rst_n, which keeps the patch off the reset tree, and both bits have exactly the new
+RTL's next state for every input. The rdata registers sit behind synthesis's clock gate, which
+opens on a taken read and in reset, so their D pins only matter then. The new gates lie in the
+D cones only: each patched register keeps its scan data and enable pins, so the chains and the
+shift are unchanged.
+
+Where the cells go
+------------------
+
+A new cell takes the run of fill cells nearest its register, within 60 um, on the site grid of
+its row and in the row's orientation. The fill cells that it covers are removed and the rest of
+their width is filled again with fill and decap cells, so no released cell moves. The fill_1
+cells that keep a tie cell's npc spacing are never taken. The plan below is the stage's own
+search with ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the ECO
+was first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - origin (um)
+     - orientation
+     - from its register
+     - fill taken
+   * - eco1_bin_low
+     - 2150.04, 1068.96
+     - MX
+     - 3.0 um
+     - 1 released
+   * - eco1_bin_high
+     - 2150.04, 1063.52
+     - MX
+     - 3.0 um
+     - 1 released
+   * - eco1_pix_valid
+     - 2147.28, 1068.96
+     - MX
+     - 5.0 um
+     - 2 new, of eco1_bin_low's refill
+   * - eco1_info_address
+     - 2089.32, 1419.84
+     - R0
+     - 6.1 um
+     - 1 released
+   * - eco1_info_read
+     - 2093.46, 1422.56
+     - MX
+     - 5.7 um
+     - 1 released
+   * - eco1_rdata8
+     - 2089.32, 1430.72
+     - R0
+     - 7.0 um
+     - 2 released
+   * - eco1_rdata9
+     - 2097.14, 1422.56
+     - MX
+     - 2.7 um
+     - 1 released, 1 new of eco1_info_read's refill
+
+Predicted figures
+-----------------
+
+* Cells added: 7 logic cells and 7 fill cells (FILLER_eco1_*). Cells removed: 7 fill cells
+  (FILLER_391_4656, FILLER_389_4656, FILLER_520_4529, FILLER_521_4540, FILLER_524_4530,
+  FILLER_524_4536, FILLER_521_4552). Cells moved or resized: none.
+* Nets rerouted: the 17 existing nets whose pins change (in_data[1] to [6], the three old D
+  nets, the six buffered araddr nets, arvalid's and arready's) and the 7 new nets, 24 in all.
+  No other net is rerouted.
+* Timing: each new path is one or two gates. On the release the nearest existing hold path,
+  s_axil_araddr[5] into the rdata registers through the same input buffer and three gates, has
+  0.22 ns of slack at ff_n40C_1v95, so no hold cell is predicted. Setup on these paths has
+  several nanoseconds to spare.
+* No antenna diode is predicted: the longest new net is under 20 um.
+
+signoff/vdisp_eco1.toml holds these predictions as goals. Whether the sign-off figures count
+fill cells and new nets is not stated, so each bound spans both readings.

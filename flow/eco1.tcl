@@ -1,0 +1,276 @@
+# Functional ECO 1 on the released routed database: a beat of disparity bin 0 is no longer
+# counted, and INFO[15:8] reads 0x02 (interface version 2). With ECO1_PLAN set, the script only
+# finds the objects, chooses the sites and prints the plan.
+
+set lib_corners {ss_100C_1v60 ff_n40C_1v95}
+source [file join [file dirname [info script]] layout_setup.tcl]
+read_db $::env(ECO1_START)
+set block [ord::get_db_block]
+set plan_only [expr {[info exists ::env(ECO1_PLAN)] && $::env(ECO1_PLAN) ne "0"}]
+set out_dir $::env(ECO1_DIR)
+file mkdir $out_dir
+
+# Queries
+# Each query must match exactly one object, so that a renamed or duplicated register stops the
+# ECO instead of patching the wrong cell.
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc register_cell {register} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [plain_name [$inst getName]]
+    if {($name eq $register || [string first "$register\$" $name] == 0)
+        && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco1: query for register $register matched [llength $found] cells"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco1: [plain_name [$inst getName]]/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+# The net that an input port's buffer drives
+proc port_buffer_net {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco1: query for port $port matched no port"
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isCoreAutoPlaceable]} {
+    error "eco1: port $port does not end on exactly one buffer ([llength $loads] loads)"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set outputs {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+    error "eco1: the buffer of port $port has no single output net"
+  }
+  return [[lindex $outputs 0] getNet]
+}
+
+set pix_valid [register_cell u_intake.pix_valid]
+set rdata8 [register_cell {u_regs.s_axil_rdata[8]}]
+set rdata9 [register_cell {u_regs.s_axil_rdata[9]}]
+set arready [register_cell u_regs.s_axil_arready]
+foreach bit {1 2 3 4 5 6} {
+  set bin_bit($bit) [pin_net [register_cell "u_intake.in_data\[$bit\]"] Q]
+}
+foreach bit {2 3 4 5 6 7} {
+  set address($bit) [port_buffer_net "s_axil_araddr\[$bit\]"]
+}
+set arvalid [port_buffer_net s_axil_arvalid]
+set pix_valid_d [pin_net $pix_valid D]
+set rdata8_d [pin_net $rdata8 D]
+set rdata9_d [pin_net $rdata9 D]
+set arready_q [pin_net $arready Q]
+
+# Patch
+# Cell, master, target register, and input pin to net; a net given as a name is a new one
+set patch [list \
+  eco1_bin_low sky130_fd_sc_hd__or3_1 $pix_valid \
+    [list A $bin_bit(1) B $bin_bit(2) C $bin_bit(3) X eco1_bin_low] \
+  eco1_bin_high sky130_fd_sc_hd__or3_1 $pix_valid \
+    [list A $bin_bit(4) B $bin_bit(5) C $bin_bit(6) X eco1_bin_high] \
+  eco1_pix_valid sky130_fd_sc_hd__o21a_1 $pix_valid \
+    [list A1 eco1_bin_low A2 eco1_bin_high B1 $pix_valid_d X eco1_pix_valid_d] \
+  eco1_info_address sky130_fd_sc_hd__and4bb_1 $rdata8 \
+    [list A_N $address(7) B_N $address(6) C $address(5) D $address(3) X eco1_info_address] \
+  eco1_info_read sky130_fd_sc_hd__and4b_1 $rdata8 \
+    [list A_N $address(4) B $address(2) C $arvalid D $arready_q X eco1_info_read] \
+  eco1_rdata8 sky130_fd_sc_hd__a21boi_1 $rdata8 \
+    [list A1 eco1_info_address A2 eco1_info_read B1_N $rdata8_d Y eco1_rdata8_d] \
+  eco1_rdata9 sky130_fd_sc_hd__a31o_1 $rdata9 \
+    [list A1 eco1_info_address A2 eco1_info_read A3 $rdata8_d B1 $rdata9_d X eco1_rdata9_d]]
+
+# The registers' D pins move to the new nets
+set rewired [list $pix_valid eco1_pix_valid_d $rdata8 eco1_rdata8_d $rdata9 eco1_rdata9_d]
+
+# Free sites
+# A new cell goes on the run of fill cells nearest its register, so that no released cell
+# moves. The fill_1 cells on both sides of a tie cell keep its npc spacing and are not taken.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_orient([$row_box yMin]) [$row getOrient]
+  set row_start([$row_box yMin]) [$row_box xMin]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+array set fills {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match FILLER_* $name] || [string match FILLER_tie_* $name]} continue
+  set box [$inst getBBox]
+  lappend fills([$box yMin]) [list [$box xMin] [$box xMax] $name]
+}
+foreach y [array names fills] {
+  set fills($y) [lsort -integer -index 0 $fills($y)]
+}
+
+proc fill_runs {y} {
+  set runs {}
+  set run {}
+  foreach fill $::fills($y) {
+    if {[llength $run] > 0 && [lindex $fill 0] == [lindex $run 1]} {
+      lset run 1 [lindex $fill 1]
+      lset run 2 [concat [lindex $run 2] [list $fill]]
+    } else {
+      if {[llength $run] > 0} {
+        lappend runs $run
+      }
+      set run [list [lindex $fill 0] [lindex $fill 1] [list $fill]]
+    }
+  }
+  if {[llength $run] > 0} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+# The site nearest the target on a run of fill in the rows within 60 um, as x y cost and the
+# fill cells it covers
+proc free_site {width target_x target_y} {
+  set best {}
+  set reach [dbu 60]
+  foreach y [array names ::fills] {
+    set dy [expr {abs($y + $::row_height / 2 - $target_y)}]
+    if {$dy > $reach} continue
+    foreach run [fill_runs $y] {
+      lassign $run run_start run_end run_fills
+      if {$run_end - $run_start < $width} continue
+      set offset [expr {$::row_start($y) % $::site_width}]
+      set x [expr {round(double($target_x - $width / 2 - $offset) / $::site_width) * $::site_width + $offset}]
+      set x [expr {min(max($x, $run_start), $run_end - $width)}]
+      set cost [expr {abs($x + $width / 2 - $target_x) + $dy}]
+      if {[llength $best] == 0 || $cost < [lindex $best 2]} {
+        set covered {}
+        foreach fill $run_fills {
+          if {[lindex $fill 1] > $x && [lindex $fill 0] < $x + $width} {
+            lappend covered $fill
+          }
+        }
+        set best [list $x $y $cost $covered]
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    error "eco1: no run of fill within 60 um of ([microns $target_x], [microns $target_y])"
+  }
+  return $best
+}
+
+# Gaps left beside a new cell get fill again, widest cells first
+set fill_masters {}
+foreach name {decap_12 decap_8 decap_6 decap_4 decap_3 fill_2 fill_1} {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+  lappend fill_masters [list [expr {[$master getWidth] / $site_width}] $master]
+}
+
+proc gap_fill {start end y} {
+  set cells {}
+  set x $start
+  while {$x < $end} {
+    set sites [expr {($end - $x) / $::site_width}]
+    foreach entry $::fill_masters {
+      lassign $entry width master
+      if {$width <= $sites} break
+    }
+    lappend cells [list $x $master]
+    set x [expr {$x + $width * $::site_width}]
+  }
+  return $cells
+}
+
+set removed_fills {}
+set added_fills [dict create]
+set fill_count 0
+set sites {}
+foreach {name master_name register pins} $patch {
+  set master [[ord::get_db] findMaster $master_name]
+  set box [$register getBBox]
+  set target_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set target_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [free_site [$master getWidth] $target_x $target_y] x y cost covered
+  set left [lindex $covered 0 0]
+  set right [lindex $covered end 1]
+  set gaps [concat [gap_fill $left $x $y] [gap_fill [expr {$x + [$master getWidth]}] $right $y]]
+  dict set sites $name [list $master $x $y]
+
+  # The chosen fill leaves the free list, and the new fill joins it. New fill that a later cell
+  # takes again is never made.
+  set taken 0
+  set retaken 0
+  foreach fill $covered {
+    if {[dict exists $added_fills [lindex $fill 2]]} {
+      set added_fills [dict remove $added_fills [lindex $fill 2]]
+      incr retaken
+    } else {
+      lappend removed_fills [lindex $fill 2]
+      incr taken
+    }
+  }
+  set kept {}
+  foreach fill $fills($y) {
+    if {[lsearch -exact $covered $fill] < 0} {
+      lappend kept $fill
+    }
+  }
+  foreach gap $gaps {
+    lassign $gap gap_x gap_master
+    set gap_name FILLER_eco1_[incr fill_count]
+    dict set added_fills $gap_name [list $gap_x $y $gap_master]
+    lappend kept [list $gap_x [expr {$gap_x + [$gap_master getWidth]}] $gap_name]
+  }
+  set fills($y) [lsort -integer -index 0 $kept]
+  puts [format "eco1: %s (%s) at (%.2f, %.2f) %s, %.1f um from %s, on %d released and %d new fill cells, %d new fill" \
+          $name $master_name [microns $x] [microns $y] $row_orient($y) [microns $cost] \
+          [plain_name [$register getName]] $taken $retaken [llength $gaps]]
+}
+
+# Nets whose pins change: every existing net in the patch, and the new ones
+set changed_nets {}
+foreach {name master_name register pins} $patch {
+  foreach {pin net} $pins {
+    if {[string match eco1_* $net]} {
+      set net_name $net
+    } else {
+      set net_name [plain_name [$net getName]]
+    }
+    if {[lsearch -exact $changed_nets $net_name] < 0} {
+      lappend changed_nets $net_name
+    }
+  }
+}
+set new_nets [llength [lsearch -all -glob $changed_nets eco1_*]]
+puts "eco1: plan: [expr {[llength $patch] / 4}] logic cells added, [llength $removed_fills] fill cells\
+  removed, [dict size $added_fills] fill cells added, 0 cells moved"
+puts "eco1: plan: [llength $changed_nets] nets rerouted ($new_nets new, [expr {[llength $changed_nets] - $new_nets}]\
+  with new or changed pins): [join $changed_nets {, }]"
+puts "eco1: plan: fill removed: [join $removed_fills {, }]"
+set out [open [file join $out_dir plan.tsv] w]
+puts $out "kind\tname"
+foreach name $removed_fills {
+  puts $out "fill_removed\t$name"
+}
+foreach net $changed_nets {
+  puts $out "net\t$net"
+}
+close $out
+if {$plan_only} {
+  exit
+}
