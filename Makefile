@@ -82,10 +82,12 @@ synth: $(SYNTH_NETLIST)
 include flow/rc.mk
 include flow/sources.mk
 include flow/margins.mk
-include flow/eco1.mk
 
 # Own checks
 include checks/checks.mk
+
+# ECO 1 of release 1.3
+include flow/eco1.mk
 
 model-test:
 	$(PYTHON) -m unittest model.test_model

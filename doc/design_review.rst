@@ -8,7 +8,9 @@ from the first review of the plan, and S1 to S4 from a second reading of the pla
 requirements. Rows T1 to T7 come from the review of this revision against the released layout
 and its run records, U1 to U6 from the review of release 1.0's RC and margin tables, V1 and
 V2 from the review of release 1.1's RC correlation, and W1 and W2 from the review of release
-1.2's margin row and long-net move. Their
+1.2's margin row and long-net move. Rows E1 to E8 come from the review of the ECO 1 plan
+(interface version 2), made before the patch was written, and X1 from release 1.4's read-back
+of release 1.3. Their
 fixes are in the specification, the integration notes and the flow, and where no run has covered
 one yet, the row names the check or make target that will. A test name is a run of the top-level
 testbench (``+test=NAME``), and a check name is a sign-off check or one of the project's own
@@ -303,3 +305,68 @@ scripts.
        route (run 30). The table is set from source layouts of the release 1.3 flow.
      - ``make path-trace`` (run 28); margin table (run 32); margin check on the sign-off
        layout (run 33)
+   * - E1
+     - The first plan placed the OR gates of the bin next to pix_valid, while bits 1 to 4 and 6
+       are registered about 640 to 720 um south of it. Five flop outputs would each have driven
+       110 to 145 fF of new wire, over an sdfxtp_1's 0.1025 pF limit and the SDC's 0.5 ns slew,
+       and any repair buffer or diode would have broken the frozen fill list and the goals.
+     - serious
+     - The OR of the five far bits is made next to their registers (eco1_bin_low, eco1_bin_far)
+       and sent north on one net from an or3_4; bit 5, registered beside pix_valid, joins at
+       the o21a. Each cell goes nearest the centre of the cells that it connects to. The cell
+       table, the sites, the frozen fill list and the goals were set again from the revised
+       plan before the ECO was first run.
+     - ``make eco1-plan``; the ECO's first run; electrical and antenna on the ECO layout
+       (sign-off run)
+   * - E2
+     - The reference model, bench and cases were still at version 1: bin_table() counted bin 0,
+       and the bench required INFO[15:8] = 0x01, also on the read made with rst_n low. The
+       ECO's bench would fail with "INFO reads 00000206", and no version 2 reference covered
+       a bin-0 beat in the forwarding window, at the end of row 959, or beside a saturated bin.
+     - serious
+     - The ECO patch changes the model, its unit tests, the case generator and the bench
+       (written from the interface specification by an engineer other than the RTL change's
+       author). Directed cases: bin 0 between two beats of one word, bin 0 beside bin 1 at one
+       and two beats in both orders, a bin-0 end of line in row 959, bin-0 beats onto bins that
+       would have saturated, and INFO in core reset and in the regs run. The cases are
+       generated again from the copy's model.
+     - bench of vdisp_eco1.toml (``make eco1-function``, CI); ``make eco1-bench-cross``
+   * - E3
+     - The hold prediction reasoned from a three-gate path, while the new ones have two:
+       the araddr[2] and araddr[3] taps skip the inverters of every existing path, and arvalid
+       and arready reach the rdata D pins directly, launched on the free clock and captured
+       behind the clock gate. The release's register-block hold slacks are 0.10 to 0.14 ns.
+     - minor
+     - The ECO stage times the three patched endpoints after routing at ff_n40C_1v95 and
+       ss_100C_1v60 on its own extraction, and a hold miss there gets a delay cell on the
+       changed cone only; none is predicted.
+     - the ECO's first run; slack on the ECO layout (sign-off run)
+   * - E4
+     - The port query accepted any cell as a port's buffer, so an inverting input cell would
+       have been tapped unnoticed.
+     - minor
+     - The query requires the port to drive exactly one pin, of a sky130_fd_sc_hd__buf_* cell.
+     - ``make eco1-plan``; equivalence on the ECO layout
+   * - E5
+     - The 60 um reach of the site search bounded the row distance only.
+     - minor
+     - Both the x and the y distance are bounded.
+     - ``make eco1-plan``
+   * - E6
+     - The patched rdata D pins equal the new RTL only where the clock gate is open, so a
+       register-by-register proof must take the gate's enable into the next state.
+     - note
+     - Sign-off's equivalence compares next states with clock gates as enables, and the own
+       proof runs in functional mode (scan_en held at 0) against the copy's RTL.
+     - equiv of vdisp_eco1.toml; ``make eco1-equiv``
+   * - E7
+     - "24 nets rerouted" assumes that the router rips up no neighbour.
+     - note
+     - The goal on nets_rerouted is the plan's figure; a miss is recorded with its cause.
+     - frozen of vdisp_eco1.toml (sign-off run)
+   * - E8
+     - Stored scan capture expectations would change for pix_valid and rdata[8] and [9].
+     - note
+     - The project stores no capture patterns. The scan flush traces the chains from the
+       netlist and shifts through them, and is run on the ECO layout.
+     - scan flush on the ECO layout (``make eco1-own``)

@@ -654,7 +654,9 @@ must end on exactly one input buffer, whose output net is the tap.
 Cells and nets
 --------------
 
-Seven cells are added and three D pins are moved. No cell is removed or resized.
+Seven cells are added and three D pins are moved. No cell is removed or resized. Bits 1 to 4
+and 6 of the bin are registered about 640 um south of pix_valid and bit 5 beside it, so the OR
+of the five far bits is made next to their registers and sent north on one net from an or3_4.
 
 .. list-table::
    :header-rows: 1
@@ -665,12 +667,12 @@ Seven cells are added and three D pins are moved. No cell is removed or resized.
    * - eco1_bin_low
      - or3_1
      - in_data[1] | in_data[2] | in_data[3]
-   * - eco1_bin_high
-     - or3_1
-     - in_data[4] | in_data[5] | in_data[6]
+   * - eco1_bin_far
+     - or3_4
+     - bin_low | in_data[4] | in_data[6]
    * - eco1_pix_valid
      - o21a_1
-     - (bin_low | bin_high) & old pix_valid D, to pix_valid D
+     - (bin_far | in_data[5]) & old pix_valid D, to pix_valid D
    * - eco1_info_address
      - and4bb_1
      - ~araddr[7] & ~araddr[6] & araddr[5] & araddr[3]
@@ -695,12 +697,12 @@ shift are unchanged.
 Where the cells go
 ------------------
 
-A new cell takes the run of fill cells nearest its register, within 60 um, on the site grid of
-its row and in the row's orientation. The fill cells that it covers are removed and the rest of
-their width is filled again with fill and decap cells, so no released cell moves. The fill_1
-cells that keep a tie cell's npc spacing are never taken. The plan below is the stage's own
-search with ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the ECO
-was first run.
+A new cell takes the run of fill cells nearest the centre of the cells that it connects to (its
+registers and port buffers), within 60 um in x and in y, on the site grid of its row and in the
+row's orientation. The fill cells that it covers are removed and the rest of their width is
+filled again with fill and decap cells, so no released cell moves. The fill_1 cells that keep a
+tie cell's npc spacing are never taken. The plan below is the stage's own search with
+ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the ECO was first run.
 
 .. list-table::
    :header-rows: 1
@@ -708,58 +710,78 @@ was first run.
    * - cell
      - origin (um)
      - orientation
-     - from its register
+     - from the centre
      - fill taken
+     - new fill
    * - eco1_bin_low
-     - 2150.04, 1068.96
+     - 2087.48, 427.04
      - MX
-     - 3.0 um
-     - 1 released
-   * - eco1_bin_high
-     - 2150.04, 1063.52
-     - MX
-     - 3.0 um
-     - 1 released
-   * - eco1_pix_valid
-     - 2147.28, 1068.96
-     - MX
-     - 5.0 um
-     - 2 new, of eco1_bin_low's refill
-   * - eco1_info_address
-     - 2089.32, 1419.84
+     - 1.7 um
+     - 2 released
+     - 1
+   * - eco1_bin_far
+     - 2090.70, 435.20
      - R0
-     - 6.1 um
+     - 1.7 um
+     - 2 released
+     - 2
+   * - eco1_pix_valid
+     - 2149.58, 1068.96
+     - MX
+     - 2.7 um
      - 1 released
+     - 1
+   * - eco1_info_address
+     - 2034.58, 1455.20
+     - MX
+     - 2.0 um
+     - 2 released
+     - 4
    * - eco1_info_read
+     - 2055.28, 1457.92
+     - R0
+     - 0.6 um
+     - 1 released
+     - 2
+   * - eco1_rdata8
      - 2093.46, 1422.56
      - MX
-     - 5.7 um
+     - 5.2 um
      - 1 released
-   * - eco1_rdata8
-     - 2089.32, 1430.72
-     - R0
-     - 7.0 um
-     - 2 released
+     - 1
    * - eco1_rdata9
      - 2097.14, 1422.56
      - MX
      - 2.7 um
-     - 1 released, 1 new of eco1_info_read's refill
+     - 1 released, 1 new
+     - 3
 
 Predicted figures
 -----------------
 
-* Cells added: 7 logic cells and 7 fill cells (FILLER_eco1_*). Cells removed: 7 fill cells
-  (FILLER_391_4656, FILLER_389_4656, FILLER_520_4529, FILLER_521_4540, FILLER_524_4530,
-  FILLER_524_4536, FILLER_521_4552). Cells moved or resized: none.
+* Cells added: 7 logic cells and 13 fill cells (FILLER_eco1_*). Cells removed: 10 fill cells
+  (FILLER_155_4519, FILLER_155_4531, FILLER_158_4525, FILLER_158_4537, FILLER_391_4656,
+  FILLER_533_4405, FILLER_533_4417, FILLER_534_4456, FILLER_521_4540, FILLER_521_4552). Cells
+  moved or resized: none.
 * Nets rerouted: the 17 existing nets whose pins change (in_data[1] to [6], the three old D
   nets, the six buffered araddr nets, arvalid's and arready's) and the 7 new nets, 24 in all.
   No other net is rerouted.
-* Timing: each new path is one or two gates. On the release the nearest existing hold path,
-  s_axil_araddr[5] into the rdata registers through the same input buffer and three gates, has
-  0.22 ns of slack at ff_n40C_1v95, so no hold cell is predicted. Setup on these paths has
-  several nanoseconds to spare.
-* No antenna diode is predicted: the longest new net is under 20 um.
+* Timing: the new paths are one or two gates. The nearest existing hold path, s_axil_araddr[5]
+  into the rdata registers through the same input buffer and three gates, has 0.22 ns of slack
+  at ff_n40C_1v95 on the release; the new paths are a gate shorter and arvalid and arready now
+  reach the rdata D pins in two gates, so about 0.1 ns of hold slack is expected and no hold
+  cell is predicted. The stage times the new endpoints after routing and stops on a miss.
+  eco1_bin_far drives about 640 um, which an or3_4 does within the 0.5 ns slew limit. Setup
+  on these paths has several nanoseconds to spare.
+* Antenna: the 640 um net is held to met3 and met4 as every net over 200 um is, and ends on one
+  o21a input. No diode is predicted; the stage checks antennas after routing and stops on a
+  violation.
 
 signoff/vdisp_eco1.toml holds these predictions as goals. Whether the sign-off figures count
 fill cells and new nets is not stated, so each bound spans both readings.
+
+The plan was reviewed before the patch was written, by working six cases through it: a bin-0
+beat between two counted beats of one word, bin 0 beside bin 1 at one and two beats, a bin-0
+end of line in row 959, the sums and SATURATED, scan shift, and an INFO read in core reset. The
+logic passed all six, since a bin-0 beat now goes through the histogram pipeline as an invalid
+beat does. The faults found are rows E1 to E8 of the design review.

@@ -1,14 +1,142 @@
-# ECO 1 of release 1.3: the patched copy of the sources, and the functional ECO on the routed
-# database of the release
+# ECO 1 of release 1.3: the patched copy of the sources, its synthesis, and the functional ECO
+# on the routed database of the release, with its GDS, netlist, parasitics and checks
 
 ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
 ECO1_LAYOUT := $(ECO1_DIR)/layout
 ECO1_START ?= $(LAYOUT_DIR)/final.odb
+ECO1_PATCH := eco/eco1.patch
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
-.PHONY: eco1-plan
+.PHONY: eco1-bench-cross eco1-query-fails eco1-synth eco1-sources eco1-plan eco1-layout eco1-signoff eco1-own eco1-function eco1-test
 
+# Patched copy
+# The copy holds what the patch may touch and what runs from it: RTL, bench, model, the case
+# generator and the own checks. Its cases are generated again from its own model.
+ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v model/*.py) \
+    tests/cases/gen_cases.py $(wildcard checks/*.py checks/*/*.py checks/*/*.sv tools/checks/*)
+ECO1_COPIED := $(ECO1_SRC)/copied.done
+
+$(ECO1_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$@,$(ECO1_SOURCES) $(ECO1_PATCH) flow/eco1_design.py,)
+
+$(ECO1_COPIED): $(ECO1_DIR)/sources.sha256
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
+	patch -p1 -d $(ECO1_SRC) --fuzz=0 --no-backup-if-mismatch -i $(abspath $(ECO1_PATCH))
+	cd $(ECO1_SRC) && $(PYTHON) tests/cases/gen_cases.py > gen_cases.log
+	$(PYTHON) flow/eco1_design.py --source $(ECO1_SRC)/design.json --prefix $(ECO1_SRC) --out $(ECO1_DESIGN)
+	touch $@
+
+$(ECO1_DESIGN) $(ECO1_RTL_FILES): $(ECO1_COPIED)
+
+eco1-sources: $(ECO1_COPIED)
+
+include tools/eco1.mk
+
+# Plan: the queries and the sites, without a change
 eco1-plan: $(ECO1_START) flow/eco1.tcl
 	@mkdir -p $(ECO1_LAYOUT)
-	env $(LAYOUT_ENV) ECO1_START=$(ECO1_START) ECO1_DIR=$(ECO1_LAYOUT) ECO1_PLAN=1 $(PNR) flow/eco1.tcl \
+	@env $(LAYOUT_ENV) ECO1_START=$(ECO1_START) ECO1_DIR=$(ECO1_LAYOUT) ECO1_PLAN=1 $(PNR) flow/eco1.tcl \
 	    > $(ECO1_LAYOUT)/plan.log 2>&1 || { tail -n 30 $(ECO1_LAYOUT)/plan.log; exit 1; }
 	grep '^eco1:' $(ECO1_LAYOUT)/plan.log
+
+# The ECO stage: the release's routed database with the patch, placed on fill and routed
+ECO1_ODB := $(ECO1_LAYOUT)/final.odb
+ECO1_DEF := $(ECO1_LAYOUT)/final.def
+
+$(ECO1_LAYOUT)/final.sha256: $(ECO1_START) FORCE
+	$(call content_stamp,$@,flow/eco1.tcl flow/layout_setup.tcl flow/via_resistance.tcl $(LAYER_RC) $(ECO1_START) \
+	    $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),$(LAYOUT_ENV))
+
+$(ECO1_ODB): $(ECO1_LAYOUT)/final.sha256
+	@echo "layout: ECO 1, log in $(ECO1_LAYOUT)/eco1.log"
+	@env $(LAYOUT_ENV) ECO1_START=$(ECO1_START) ECO1_DIR=$(ECO1_LAYOUT) $(PNR) flow/eco1.tcl \
+	    > $(ECO1_LAYOUT)/eco1.log 2>&1 || { tail -n 30 $(ECO1_LAYOUT)/eco1.log; exit 1; }
+	@grep '^eco1:' $(ECO1_LAYOUT)/eco1.log
+
+$(ECO1_DEF): $(ECO1_ODB) ;
+
+# GDS, parasitics and netlist of the ECO layout, made as the release's are
+ECO1_GDS := $(ECO1_LAYOUT)/vdisp.gds
+ECO1_SPEF_DIR := $(ECO1_LAYOUT)/parasitics
+ECO1_NETLIST := $(ECO1_DIR)/checks/layout/final.v
+
+$(ECO1_GDS): $(ECO1_DEF) flow/merge_gds.py $(KIT_GDS) $(KIT_LAYER_MAP) $(TECH_SRAM_LEF)
+	@echo "layout: ECO 1 GDS, log in $(ECO1_LAYOUT)/merge_gds.log"
+	@$(PYTHON) flow/merge_gds.py --def $(ECO1_DEF) \
+	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	        $(TECH_SRAM_LEF),--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS),--gds $(gds)) --map $(KIT_LAYER_MAP) --top vdisp --out $@ \
+	    > $(ECO1_LAYOUT)/merge_gds.log 2>&1 || { tail -n 30 $(ECO1_LAYOUT)/merge_gds.log; exit 1; }
+	@grep '^merge_gds:' $(ECO1_LAYOUT)/merge_gds.log
+
+$(ECO1_SPEF_DIR)/extract.done: $(ECO1_DEF) flow/extract.tcl flow/via_resistance.tcl $(RCX_RULES)
+	@echo "layout: ECO 1 extraction, log in $(ECO1_LAYOUT)/extract.log"
+	@$(call layout_extract,$(ECO1_DEF),$(ECO1_SPEF_DIR),$(CORNERS),$(ECO1_LAYOUT)/extract.log)
+	@touch $@
+
+$(ECO1_NETLIST): $(ECO1_DEF) checks/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	env CHECK_LEFS="$(PLATFORM_LEFS) $(TECH_SRAM_LEF)" CHECK_DEF=$(ECO1_DEF) CHECK_NETLIST=$@ \
+	    $(CHECK_OPENROAD) -no_init -no_splash -threads 4 -exit checks/write_netlist.tcl \
+	    > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
+	test -s $@
+
+# Picture of the ECO layout, with the new cells marked
+ECO1_PICTURE := $(ECO1_LAYOUT)/vdisp_eco1.png
+
+$(ECO1_PICTURE): $(ECO1_DEF) flow/eco1_picture.tcl
+	env $(LAYOUT_FILES) PICTURE_DEF=$(ECO1_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_OPENROAD) -no_init -exit flow/eco1_picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1 \
+	    || { tail -n 30 $(ECO1_LAYOUT)/picture.log; exit 1; }
+	test -s $@
+
+eco1-layout: $(ECO1_ODB) $(ECO1_GDS) $(ECO1_SPEF_DIR)/extract.done $(ECO1_NETLIST) $(ECO1_PICTURE)
+
+# Sign-off of the ECO layout under its own configuration
+ECO1_SIGNOFF := signoff run signoff/vdisp_eco1.toml
+
+eco1-function: $(ECO1_COPIED)
+	$(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco1_function
+
+eco1-signoff: eco1-layout $(ECO1_SYNTH_NETLIST)
+	$(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --record
+
+# Own checks of the ECO layout, run from the copy so that they read its RTL and benches
+ECO1_CHECKS := $(ECO1_DIR)/checks
+
+eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv
+	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --out $(ECO1_CHECKS)/reset_x/rtl
+	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --netlist $(ECO1_NETLIST) --out $(ECO1_CHECKS)/reset_x/layout
+	$(PYTHON) $(ECO1_SRC)/checks/latency/run_latency.py --out $(ECO1_CHECKS)/latency/rtl
+	$(PYTHON) $(ECO1_SRC)/checks/scan_flush/run_scan_flush.py --netlist $(ECO1_NETLIST) --out $(ECO1_CHECKS)/scan_flush/layout
+
+
+# The patched bench must fail on the release's RTL, and the release's bench on the patched RTL
+ECO1_CROSS := $(ECO1_DIR)/cross
+eco1_cross_design = $(PYTHON) flow/eco1_design.py --source design.json --prefix $(ECO1_SRC) $(1) --out $(2)
+
+eco1-bench-cross: $(ECO1_COPIED)
+	$(call eco1_cross_design,--rtl project --bench copy,$(ECO1_CROSS)/release_rtl.json)
+	$(call eco1_cross_design,--rtl copy --bench project,$(ECO1_CROSS)/release_bench.json)
+	! $(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --only bench -D design=$(ECO1_CROSS)/release_rtl.json \
+	    --out build/signoff/eco1_release_rtl > $(ECO1_CROSS)/release_rtl.log 2>&1
+	! $(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --only bench -D design=$(ECO1_CROSS)/release_bench.json \
+	    --out build/signoff/eco1_release_bench > $(ECO1_CROSS)/release_bench.log 2>&1
+	tail -n 5 $(ECO1_CROSS)/release_rtl.log $(ECO1_CROSS)/release_bench.log
+
+# A query that matches no cell must stop the ECO: the plan is run on the repaired placement with
+# the pix_valid register's name changed
+ECO1_BAD := $(ECO1_DIR)/bad
+
+eco1-query-fails: $(LAYOUT_DIR)/7_repair.odb
+	@mkdir -p $(ECO1_BAD)
+	sed -e 's/register_cell u_intake.pix_valid\]/register_cell u_intake.pix_valid_missing]/' \
+	    -e 's|\[file dirname \[info script\]\] layout_setup.tcl|flow/layout_setup.tcl|' flow/eco1.tcl > $(ECO1_BAD)/eco1.tcl
+	test "$$(grep -c 'pix_valid_missing' $(ECO1_BAD)/eco1.tcl)" = 1
+	@! env $(LAYOUT_ENV) ECO1_START=$(LAYOUT_DIR)/7_repair.odb ECO1_DIR=$(ECO1_BAD) ECO1_PLAN=1 \
+	    $(PNR) $(ECO1_BAD)/eco1.tcl > $(ECO1_BAD)/plan.log 2>&1
+	grep 'eco1: query for register u_intake.pix_valid_missing matched 0 cells' $(ECO1_BAD)/plan.log

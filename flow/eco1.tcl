@@ -40,27 +40,34 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
-# The net that an input port's buffer drives
-proc port_buffer_net {port} {
+# The buffer that an input port drives, which must be a plain non-inverting buffer
+proc port_buffer {port} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL"} {
     error "eco1: query for port $port matched no port"
   }
   set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isCoreAutoPlaceable]} {
-    error "eco1: port $port does not end on exactly one buffer ([llength $loads] loads)"
+  if {[llength $loads] != 1} {
+    error "eco1: port $port drives [llength $loads] pins, not one buffer"
   }
   set buffer [[lindex $loads 0] getInst]
+  if {![string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]]} {
+    error "eco1: port $port drives [[$buffer getMaster] getName], not a buffer"
+  }
+  return $buffer
+}
+
+proc output_net {inst} {
   set outputs {}
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $iterm
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
     }
   }
-  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
-    error "eco1: the buffer of port $port has no single output net"
+  if {[llength $outputs] != 1} {
+    error "eco1: [plain_name [$inst getName]] has [llength $outputs] output nets, not one"
   }
-  return [[lindex $outputs 0] getNet]
+  return [lindex $outputs 0]
 }
 
 set pix_valid [register_cell u_intake.pix_valid]
@@ -68,33 +75,42 @@ set rdata8 [register_cell {u_regs.s_axil_rdata[8]}]
 set rdata9 [register_cell {u_regs.s_axil_rdata[9]}]
 set arready [register_cell u_regs.s_axil_arready]
 foreach bit {1 2 3 4 5 6} {
-  set bin_bit($bit) [pin_net [register_cell "u_intake.in_data\[$bit\]"] Q]
+  set bin_register($bit) [register_cell "u_intake.in_data\[$bit\]"]
+  set bin_bit($bit) [pin_net $bin_register($bit) Q]
 }
 foreach bit {2 3 4 5 6 7} {
-  set address($bit) [port_buffer_net "s_axil_araddr\[$bit\]"]
+  set address_buffer($bit) [port_buffer "s_axil_araddr\[$bit\]"]
+  set address($bit) [output_net $address_buffer($bit)]
 }
-set arvalid [port_buffer_net s_axil_arvalid]
+set arvalid_buffer [port_buffer s_axil_arvalid]
+set arvalid [output_net $arvalid_buffer]
 set pix_valid_d [pin_net $pix_valid D]
 set rdata8_d [pin_net $rdata8 D]
 set rdata9_d [pin_net $rdata9 D]
 set arready_q [pin_net $arready Q]
 
 # Patch
-# Cell, master, target register, and input pin to net; a net given as a name is a new one
+# Cell, master, the cells whose centre it goes nearest, and input pin to net; a net given as a
+# name is a new one. Bits 1 to 4 and 6 of the bin are registered about 640 um south of
+# pix_valid, and bit 5 beside it, so the OR of the five far bits is made next to them and sent
+# north on one net from a strong driver.
 set patch [list \
-  eco1_bin_low sky130_fd_sc_hd__or3_1 $pix_valid \
+  eco1_bin_low sky130_fd_sc_hd__or3_1 [list $bin_register(1) $bin_register(2) $bin_register(3)] \
     [list A $bin_bit(1) B $bin_bit(2) C $bin_bit(3) X eco1_bin_low] \
-  eco1_bin_high sky130_fd_sc_hd__or3_1 $pix_valid \
-    [list A $bin_bit(4) B $bin_bit(5) C $bin_bit(6) X eco1_bin_high] \
-  eco1_pix_valid sky130_fd_sc_hd__o21a_1 $pix_valid \
-    [list A1 eco1_bin_low A2 eco1_bin_high B1 $pix_valid_d X eco1_pix_valid_d] \
-  eco1_info_address sky130_fd_sc_hd__and4bb_1 $rdata8 \
+  eco1_bin_far sky130_fd_sc_hd__or3_4 [list $bin_register(1) $bin_register(2) $bin_register(3) \
+      $bin_register(4) $bin_register(6)] \
+    [list A eco1_bin_low B $bin_bit(4) C $bin_bit(6) X eco1_bin_far] \
+  eco1_pix_valid sky130_fd_sc_hd__o21a_1 [list $pix_valid] \
+    [list A1 eco1_bin_far A2 $bin_bit(5) B1 $pix_valid_d X eco1_pix_valid_d] \
+  eco1_info_address sky130_fd_sc_hd__and4bb_1 [list $address_buffer(7) $address_buffer(6) \
+      $address_buffer(5) $address_buffer(3) $rdata8 $rdata9] \
     [list A_N $address(7) B_N $address(6) C $address(5) D $address(3) X eco1_info_address] \
-  eco1_info_read sky130_fd_sc_hd__and4b_1 $rdata8 \
+  eco1_info_read sky130_fd_sc_hd__and4b_1 [list $address_buffer(4) $address_buffer(2) $arvalid_buffer \
+      $arready $rdata8 $rdata9] \
     [list A_N $address(4) B $address(2) C $arvalid D $arready_q X eco1_info_read] \
-  eco1_rdata8 sky130_fd_sc_hd__a21boi_1 $rdata8 \
+  eco1_rdata8 sky130_fd_sc_hd__a21boi_1 [list $rdata8] \
     [list A1 eco1_info_address A2 eco1_info_read B1_N $rdata8_d Y eco1_rdata8_d] \
-  eco1_rdata9 sky130_fd_sc_hd__a31o_1 $rdata9 \
+  eco1_rdata9 sky130_fd_sc_hd__a31o_1 [list $rdata9] \
     [list A1 eco1_info_address A2 eco1_info_read A3 $rdata8_d B1 $rdata9_d X eco1_rdata9_d]]
 
 # The registers' D pins move to the new nets
@@ -142,7 +158,7 @@ proc fill_runs {y} {
   return $runs
 }
 
-# The site nearest the target on a run of fill in the rows within 60 um, as x y cost and the
+# The site nearest the target on a run of fill within 60 um in x and in y, as x y cost and the
 # fill cells it covers
 proc free_site {width target_x target_y} {
   set best {}
@@ -156,7 +172,9 @@ proc free_site {width target_x target_y} {
       set offset [expr {$::row_start($y) % $::site_width}]
       set x [expr {round(double($target_x - $width / 2 - $offset) / $::site_width) * $::site_width + $offset}]
       set x [expr {min(max($x, $run_start), $run_end - $width)}]
-      set cost [expr {abs($x + $width / 2 - $target_x) + $dy}]
+      set dx [expr {abs($x + $width / 2 - $target_x)}]
+      if {$dx > $reach} continue
+      set cost [expr {$dx + $dy}]
       if {[llength $best] == 0 || $cost < [lindex $best 2]} {
         set covered {}
         foreach fill $run_fills {
@@ -200,11 +218,17 @@ set removed_fills {}
 set added_fills [dict create]
 set fill_count 0
 set sites {}
-foreach {name master_name register pins} $patch {
+foreach {name master_name anchors pins} $patch {
   set master [[ord::get_db] findMaster $master_name]
-  set box [$register getBBox]
-  set target_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set target_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target_x 0
+  set target_y 0
+  foreach anchor $anchors {
+    set box [$anchor getBBox]
+    set target_x [expr {$target_x + ([$box xMin] + [$box xMax]) / 2}]
+    set target_y [expr {$target_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set target_x [expr {$target_x / [llength $anchors]}]
+  set target_y [expr {$target_y / [llength $anchors]}]
   lassign [free_site [$master getWidth] $target_x $target_y] x y cost covered
   set left [lindex $covered 0 0]
   set right [lindex $covered end 1]
@@ -237,14 +261,14 @@ foreach {name master_name register pins} $patch {
     lappend kept [list $gap_x [expr {$gap_x + [$gap_master getWidth]}] $gap_name]
   }
   set fills($y) [lsort -integer -index 0 $kept]
-  puts [format "eco1: %s (%s) at (%.2f, %.2f) %s, %.1f um from %s, on %d released and %d new fill cells, %d new fill" \
+  puts [format "eco1: %s (%s) at (%.2f, %.2f) %s, %.1f um from the centre of its %d neighbours, on %d released and %d new fill cells, %d new fill" \
           $name $master_name [microns $x] [microns $y] $row_orient($y) [microns $cost] \
-          [plain_name [$register getName]] $taken $retaken [llength $gaps]]
+          [llength $anchors] $taken $retaken [llength $gaps]]
 }
 
 # Nets whose pins change: every existing net in the patch, and the new ones
 set changed_nets {}
-foreach {name master_name register pins} $patch {
+foreach {name master_name anchors pins} $patch {
   foreach {pin net} $pins {
     if {[string match eco1_* $net]} {
       set net_name $net
