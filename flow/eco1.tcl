@@ -298,3 +298,106 @@ close $out
 if {$plan_only} {
   exit
 }
+
+# Timing and routing state of the release
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+source [file join $flow_dir via_resistance.tcl]
+global_route -start_incremental
+
+# Fill out, new fill in
+foreach name $removed_fills {
+  odb::dbInst_destroy [$block findInst $name]
+}
+proc place_new {name master x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient $::row_orient($y)
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+dict for {name entry} $added_fills {
+  lassign $entry x y master
+  place_new $name $master $x $y
+}
+
+# Cells and nets
+foreach {name master_name anchors pins} $patch {
+  lassign [dict get $sites $name] master x y
+  place_new $name $master $x $y
+}
+foreach net $changed_nets {
+  if {[string match eco1_* $net]} {
+    odb::dbNet_create $block $net
+  }
+}
+foreach {name master_name anchors pins} $patch {
+  set inst [$block findInst $name]
+  foreach {pin net} $pins {
+    if {[string match eco1_* $net]} {
+      set net [$block findNet $net]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+foreach {register net} $rewired {
+  set iterm [$register findITerm D]
+  $iterm disconnect
+  $iterm connect [$block findNet $net]
+}
+
+# Supplies of the new cells
+global_connect
+foreach {name master_name anchors pins} $patch {
+  foreach {pin supply} {VPWR vccd1 VPB vccd1 VGND vssd1 VNB vssd1} {
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $supply} {
+      error "eco1: $name/$pin is not on $supply"
+    }
+  }
+}
+check_placement
+
+# Routes of the changed nets only
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco1: net $name is missing after the edit"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+routing_hook
+global_route -end_incremental
+detailed_route -output_drc [file join $out_dir drc_eco1.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$::route_options
+check_antennas -report_file [file join $out_dir antenna_eco1.rpt]
+
+# Timing of the patched endpoints on their extracted routes
+foreach corner $lib_corners rules {max min} {
+  extract_parasitics -ext_model_file [file join $::env(RCX_RULES_DIR) rules.openrcx.sky130A.$rules.calibre]
+  set spef [file join $out_dir eco1_$corner.spef]
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
+set endpoints [get_pins -of_objects [get_nets {eco1_pix_valid_d eco1_rdata8_d eco1_rdata9_d}] -filter "direction == input"]
+report_checks -path_delay max -corner ss_100C_1v60 -through $endpoints -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -corner ff_n40C_1v95 -through $endpoints -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach pin $endpoints {
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts [format "eco1: %s setup %.3f ns, hold %.3f ns" [get_full_name $pin] $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    error "eco1: [get_full_name $pin] misses timing"
+  }
+}
+puts [format "eco1: setup %.3f ns, hold %.3f ns over the design" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+report_design_area
+write_db [file join $out_dir final.odb]
+write_def [file join $out_dir final.def]
+
