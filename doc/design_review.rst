@@ -338,9 +338,11 @@ scripts.
        behind the clock gate. The release's register-block hold slacks are 0.10 to 0.14 ns.
      - minor
      - The ECO stage times the three patched endpoints after routing at ff_n40C_1v95 and
-       ss_100C_1v60 on its own extraction, and a hold miss there gets a delay cell on the
-       changed cone only; none is predicted.
-     - the ECO's first run; slack on the ECO layout (sign-off run)
+       ss_100C_1v60 on its own extraction and stops on a miss. After the first run the INFO
+       term was cut to the read address, since the rdata clock gate opens only on a taken read
+       or in reset, so arvalid and arready no longer reach the D pins. The patched endpoints
+       have 0.13 to 0.30 ns of hold slack on the stage's extraction.
+     - the ECO's runs (35 and 36); slack on the ECO layout (sign-off run)
    * - E4
      - The port query accepted any cell as a port's buffer, so an inverting input cell would
        have been tapped unnoticed.
@@ -362,8 +364,11 @@ scripts.
    * - E7
      - "24 nets rerouted" assumes that the router rips up no neighbour.
      - note
-     - The goal on nets_rerouted is the plan's figure; a miss is recorded with its cause.
-     - frozen of vdisp_eco1.toml (sign-off run)
+     - Confirmed by the first run: routed in place, the detailed router moved 165 neighbouring
+       nets and a clock net (189 nets against a goal of 24). The changed nets are now routed
+       alone in a session where every other net is special wiring, and their routes are
+       spliced back, so no other wire moves.
+     - frozen of vdisp_eco1.toml (runs 35 and 36, sign-off run)
    * - E8
      - Stored scan capture expectations would change for pix_valid and rdata[8] and [9].
      - note

@@ -654,9 +654,9 @@ must end on exactly one input buffer, whose output net is the tap.
 Cells and nets
 --------------
 
-Seven cells are added and three D pins are moved. No cell is removed or resized. Bits 1 to 4
+Eight cells are added and three D pins are moved. No cell is removed or resized. Bits 1 to 4
 and 6 of the bin are registered about 640 um south of pix_valid and bit 5 beside it, so the OR
-of the five far bits is made next to their registers and sent north on one net from an or3_4.
+of the five far bits is made next to their registers and sent north on one net by a buf_12.
 
 .. list-table::
    :header-rows: 1
@@ -668,17 +668,20 @@ of the five far bits is made next to their registers and sent north on one net f
      - or3_1
      - in_data[1] | in_data[2] | in_data[3]
    * - eco1_bin_far
-     - or3_4
+     - or3_1
      - bin_low | in_data[4] | in_data[6]
+   * - eco1_bin_drive
+     - buf_12
+     - bin_far, sent about 640 um north
    * - eco1_pix_valid
      - o21a_1
-     - (bin_far | in_data[5]) & old pix_valid D, to pix_valid D
+     - (bin_drive | in_data[5]) & old pix_valid D, to pix_valid D
    * - eco1_info_address
      - and4bb_1
      - ~araddr[7] & ~araddr[6] & araddr[5] & araddr[3]
    * - eco1_info_read
-     - and4b_1
-     - ~araddr[4] & araddr[2] & arvalid & arready
+     - and2b_1
+     - ~araddr[4] & araddr[2]
    * - eco1_rdata8
      - a21boi_1
      - ~(info_address & info_read) & old rdata[8] D, to rdata[8] D
@@ -686,23 +689,26 @@ of the five far bits is made next to their registers and sent north on one net f
      - a31o_1
      - (info_address & info_read & old rdata[8] D) | old rdata[9] D, to rdata[9] D
 
-On a taken INFO read, release 1.3's rdata[8] next state is 1 out of reset and 0 in reset, since
-its INFO bit 8 was 1 and the register resets to 0. Bit 9 therefore takes the old bit 8 in place
-of axil_rst_n, which keeps the patch off the reset tree, and both bits have exactly the new
-RTL's next state for every input. The rdata registers sit behind synthesis's clock gate, which
-opens on a taken read and in reset, so their D pins only matter then. The new gates lie in the
-D cones only: each patched register keeps its scan data and enable pins, so the chains and the
-shift are unchanged.
+The rdata registers sit behind synthesis's clock gate, which opens on a taken read and in
+reset, so their D pins only matter then and the INFO term needs the read address alone
+(araddr[7:2] = 11, address 0x2C). On a taken INFO read, release 1.3's rdata[8] next state is 1
+out of reset and 0 in reset, since its INFO bit 8 was 1 and the register resets to 0. Bit 9
+therefore takes the old bit 8 in place of axil_rst_n, which keeps the patch off the reset tree,
+and in reset both new terms are 0. Both bits then have exactly the new RTL's next state whenever
+the gate is open. The new gates lie in the D cones only: each patched register keeps its scan
+data and enable pins, so the chains and the shift are unchanged.
 
 Where the cells go
 ------------------
 
 A new cell takes the run of fill cells nearest the centre of the cells that it connects to (its
 registers and port buffers), within 60 um in x and in y, on the site grid of its row and in the
-row's orientation. The fill cells that it covers are removed and the rest of their width is
-filled again with fill and decap cells, so no released cell moves. The fill_1 cells that keep a
-tie cell's npc spacing are never taken. The plan below is the stage's own search with
-ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the ECO was first run.
+row's orientation, where no signal wire crosses its footprint on met1. A cell under such a wire
+would leave the router no way to its pins without moving a held net. The fill cells that it
+covers are removed and the rest of their width is filled again with fill and decap cells, so no
+released cell moves. The fill_1 cells that keep a tie cell's npc spacing are never taken. The
+plan below is the stage's own search with ECO1_PLAN set (``make eco1-plan``) on the release 1.3
+database.
 
 .. list-table::
    :header-rows: 1
@@ -714,21 +720,27 @@ ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the E
      - fill taken
      - new fill
    * - eco1_bin_low
-     - 2087.48, 427.04
+     - 2087.02, 427.04
      - MX
-     - 1.7 um
+     - 2.2 um
+     - 1 released
+     - 2
+   * - eco1_bin_far
+     - 2097.14, 435.20
+     - R0
+     - 7.2 um
+     - 1 released
+     - 2
+   * - eco1_bin_drive
+     - 2093.00, 440.64
+     - R0
+     - 11.1 um
      - 2 released
      - 1
-   * - eco1_bin_far
-     - 2090.70, 435.20
-     - R0
-     - 1.7 um
-     - 2 released
-     - 2
    * - eco1_pix_valid
-     - 2149.58, 1068.96
-     - MX
-     - 2.7 um
+     - 2149.58, 1071.68
+     - R0
+     - 5.4 um
      - 1 released
      - 1
    * - eco1_info_address
@@ -738,11 +750,11 @@ ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the E
      - 2 released
      - 4
    * - eco1_info_read
-     - 2055.28, 1457.92
-     - R0
-     - 0.6 um
+     - 2050.68, 1449.76
+     - MX
+     - 0.9 um
      - 1 released
-     - 2
+     - 1
    * - eco1_rdata8
      - 2093.46, 1422.56
      - MX
@@ -756,29 +768,37 @@ ECO1_PLAN set (``make eco1-plan``), run on the release 1.3 database before the E
      - 1 released, 1 new
      - 3
 
+The changed nets are routed alone. Every other routed net is written as special wiring with the
+same shapes (flow/eco1_held.py), the router routes the changed nets around it in a session of its
+own (flow/eco1_route.tcl), and their routes are spliced back into the patched database
+(flow/eco1_finish.tcl). Routed in place, the detailed router had moved 165 neighbouring nets and
+a clock net (run 35).
+
 Predicted figures
 -----------------
 
-* Cells added: 7 logic cells and 13 fill cells (FILLER_eco1_*). Cells removed: 10 fill cells
-  (FILLER_155_4519, FILLER_155_4531, FILLER_158_4525, FILLER_158_4537, FILLER_391_4656,
-  FILLER_533_4405, FILLER_533_4417, FILLER_534_4456, FILLER_521_4540, FILLER_521_4552). Cells
-  moved or resized: none.
-* Nets rerouted: the 17 existing nets whose pins change (in_data[1] to [6], the three old D
-  nets, the six buffered araddr nets, arvalid's and arready's) and the 7 new nets, 24 in all.
-  No other net is rerouted.
+The goals in signoff/vdisp_eco1.toml were set from the first plan (seven cells, 24 nets) before
+the ECO was first run, and they stay. The first run (run 35) showed 0.71 ns of slew on the far
+bits' net from an or3_4, against 0.5 ns, and the router moved neighbouring nets. The plan was
+then revised as above and predicts, within the same goals:
+
+* Cells added: 8 logic cells and 14 fill cells (FILLER_eco1_*). Cells removed: 10 fill cells
+  (FILLER_155_4519, FILLER_158_4548, FILLER_160_4539, FILLER_160_4551, FILLER_392_4662, FILLER_533_4405, FILLER_533_4417, FILLER_531_4441, FILLER_521_4540, FILLER_521_4552). Cells moved or resized: none.
+* Nets rerouted: the 15 existing nets whose pins change (in_data[1] to [6], the three old D nets
+  and the six buffered araddr nets) and the 8 new nets, 23 in all. No other net is rerouted.
 * Timing: the new paths are one or two gates. The nearest existing hold path, s_axil_araddr[5]
   into the rdata registers through the same input buffer and three gates, has 0.22 ns of slack
-  at ff_n40C_1v95 on the release; the new paths are a gate shorter and arvalid and arready now
-  reach the rdata D pins in two gates, so about 0.1 ns of hold slack is expected and no hold
-  cell is predicted. The stage times the new endpoints after routing and stops on a miss.
-  eco1_bin_far drives about 640 um, which an or3_4 does within the 0.5 ns slew limit. Setup
-  on these paths has several nanoseconds to spare.
-* Antenna: the 640 um net is held to met3 and met4 as every net over 200 um is, and ends on one
-  o21a input. No diode is predicted; the stage checks antennas after routing and stops on a
-  violation.
+  at ff_n40C_1v95 on the release; the new paths are a gate shorter, so about 0.1 ns of hold slack
+  is expected and no hold cell is predicted. eco1_bin_drive drives about 150 fF with about
+  0.4 ns of slew at ss_100C_1v60. Setup on these paths has several nanoseconds to spare. The
+  stage times the patched endpoints on its own extraction and stops on a miss, or on any slew or
+  capacitance violation in the design.
+* Antenna: the 640 um net is held to met3 and met4 as every net over 200 um is, and is driven by
+  a buf_12. No diode is predicted; the stage stops on an antenna violation.
 
-signoff/vdisp_eco1.toml holds these predictions as goals. Whether the sign-off figures count
-fill cells and new nets is not stated, so each bound spans both readings.
+Whether the sign-off figures count fill cells and new nets was not stated when the goals were
+set, so each bound spans both readings. The first run showed that fill cells are not counted and
+new nets are.
 
 The plan was reviewed before the patch was written, by working six cases through it: a bin-0
 beat between two counted beats of one word, bin 0 beside bin 1 at one and two beats, a bin-0

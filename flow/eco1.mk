@@ -43,19 +43,31 @@ eco1-plan: $(ECO1_START) flow/eco1.tcl
 	    > $(ECO1_LAYOUT)/plan.log 2>&1 || { tail -n 30 $(ECO1_LAYOUT)/plan.log; exit 1; }
 	grep '^eco1:' $(ECO1_LAYOUT)/plan.log
 
-# The ECO stage: the release's routed database with the patch, placed on fill and routed
+# The ECO stage: the release's routed database with the patch placed on fill (flow/eco1.tcl), the
+# changed nets routed alone around every other net held as special wiring (flow/eco1_held.py,
+# flow/eco1_route.tcl), and the database written, checked and timed (flow/eco1_finish.tcl)
 ECO1_ODB := $(ECO1_LAYOUT)/final.odb
 ECO1_DEF := $(ECO1_LAYOUT)/final.def
+ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_held.py flow/eco1_route.tcl flow/eco1_finish.tcl flow/layout_setup.tcl \
+    flow/via_resistance.tcl $(LAYER_RC)
+eco1_step = env $(LAYOUT_ENV) ECO1_START=$(ECO1_START) ECO1_DIR=$(ECO1_LAYOUT) $(PNR) flow/$(1).tcl \
+    > $(ECO1_LAYOUT)/$(1).log 2>&1 || { tail -n 30 $(ECO1_LAYOUT)/$(1).log; exit 1; }
 
 $(ECO1_LAYOUT)/final.sha256: $(ECO1_START) FORCE
-	$(call content_stamp,$@,flow/eco1.tcl flow/layout_setup.tcl flow/via_resistance.tcl $(LAYER_RC) $(ECO1_START) \
-	    $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),$(LAYOUT_ENV))
+	$(call content_stamp,$@,$(ECO1_SCRIPTS) $(ECO1_START) $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),$(LAYOUT_ENV))
 
 $(ECO1_ODB): $(ECO1_LAYOUT)/final.sha256
-	@echo "layout: ECO 1, log in $(ECO1_LAYOUT)/eco1.log"
-	@env $(LAYOUT_ENV) ECO1_START=$(ECO1_START) ECO1_DIR=$(ECO1_LAYOUT) $(PNR) flow/eco1.tcl \
-	    > $(ECO1_LAYOUT)/eco1.log 2>&1 || { tail -n 30 $(ECO1_LAYOUT)/eco1.log; exit 1; }
+	@echo "layout: ECO 1, logs in $(ECO1_LAYOUT)"
+	@$(call eco1_step,eco1)
 	@grep '^eco1:' $(ECO1_LAYOUT)/eco1.log
+	$(PYTHON) flow/eco1_held.py hold --patched $(ECO1_LAYOUT)/patched.def --changed $(ECO1_LAYOUT)/changed_nets.txt \
+	    --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --out $(ECO1_LAYOUT)/held.def
+	@$(call eco1_step,eco1_route)
+	$(PYTHON) flow/eco1_held.py markers --drc $(ECO1_LAYOUT)/drc_eco1.rpt --changed $(ECO1_LAYOUT)/changed_nets.txt
+	$(PYTHON) flow/eco1_held.py splice --patched $(ECO1_LAYOUT)/patched.def --routed $(ECO1_LAYOUT)/routed.def \
+	    --changed $(ECO1_LAYOUT)/changed_nets.txt --out $(ECO1_LAYOUT)/spliced.def
+	@$(call eco1_step,eco1_finish)
+	@grep '^eco1:' $(ECO1_LAYOUT)/eco1_finish.log
 
 $(ECO1_DEF): $(ECO1_ODB) ;
 

@@ -73,7 +73,6 @@ proc output_net {inst} {
 set pix_valid [register_cell u_intake.pix_valid]
 set rdata8 [register_cell {u_regs.s_axil_rdata[8]}]
 set rdata9 [register_cell {u_regs.s_axil_rdata[9]}]
-set arready [register_cell u_regs.s_axil_arready]
 foreach bit {1 2 3 4 5 6} {
   set bin_register($bit) [register_cell "u_intake.in_data\[$bit\]"]
   set bin_bit($bit) [pin_net $bin_register($bit) Q]
@@ -82,36 +81,37 @@ foreach bit {2 3 4 5 6 7} {
   set address_buffer($bit) [port_buffer "s_axil_araddr\[$bit\]"]
   set address($bit) [output_net $address_buffer($bit)]
 }
-set arvalid_buffer [port_buffer s_axil_arvalid]
-set arvalid [output_net $arvalid_buffer]
 set pix_valid_d [pin_net $pix_valid D]
 set rdata8_d [pin_net $rdata8 D]
 set rdata9_d [pin_net $rdata9 D]
-set arready_q [pin_net $arready Q]
 
 # Patch
 # Cell, master, the cells whose centre it goes nearest, and input pin to net; a net given as a
 # name is a new one. Bits 1 to 4 and 6 of the bin are registered about 640 um south of
 # pix_valid, and bit 5 beside it, so the OR of the five far bits is made next to them and sent
-# north on one net from a strong driver.
+# north by a buf_12: about 150 fF of wire, on which an or3_4 gave 0.71 ns of slew at
+# ss_100C_1v60. The rdata registers load only while their clock gate is open, on a taken read
+# or in reset, so the INFO term needs the read address alone; in reset the old rdata[8] D is 0,
+# which clears both terms.
+set bin_registers [list $bin_register(1) $bin_register(2) $bin_register(3) $bin_register(4) $bin_register(6)]
 set patch [list \
   eco1_bin_low sky130_fd_sc_hd__or3_1 [list $bin_register(1) $bin_register(2) $bin_register(3)] \
-    [list A $bin_bit(1) B $bin_bit(2) C $bin_bit(3) X eco1_bin_low] \
-  eco1_bin_far sky130_fd_sc_hd__or3_4 [list $bin_register(1) $bin_register(2) $bin_register(3) \
-      $bin_register(4) $bin_register(6)] \
-    [list A eco1_bin_low B $bin_bit(4) C $bin_bit(6) X eco1_bin_far] \
+    [list A $bin_bit(1) B $bin_bit(2) C $bin_bit(3) X eco1_bin_low_x] \
+  eco1_bin_far sky130_fd_sc_hd__or3_1 $bin_registers \
+    [list A eco1_bin_low_x B $bin_bit(4) C $bin_bit(6) X eco1_bin_far_x] \
+  eco1_bin_drive sky130_fd_sc_hd__buf_12 $bin_registers \
+    [list A eco1_bin_far_x X eco1_bin_drive_x] \
   eco1_pix_valid sky130_fd_sc_hd__o21a_1 [list $pix_valid] \
-    [list A1 eco1_bin_far A2 $bin_bit(5) B1 $pix_valid_d X eco1_pix_valid_d] \
+    [list A1 eco1_bin_drive_x A2 $bin_bit(5) B1 $pix_valid_d X eco1_pix_valid_d] \
   eco1_info_address sky130_fd_sc_hd__and4bb_1 [list $address_buffer(7) $address_buffer(6) \
       $address_buffer(5) $address_buffer(3) $rdata8 $rdata9] \
-    [list A_N $address(7) B_N $address(6) C $address(5) D $address(3) X eco1_info_address] \
-  eco1_info_read sky130_fd_sc_hd__and4b_1 [list $address_buffer(4) $address_buffer(2) $arvalid_buffer \
-      $arready $rdata8 $rdata9] \
-    [list A_N $address(4) B $address(2) C $arvalid D $arready_q X eco1_info_read] \
+    [list A_N $address(7) B_N $address(6) C $address(5) D $address(3) X eco1_info_address_x] \
+  eco1_info_read sky130_fd_sc_hd__and2b_1 [list $address_buffer(4) $address_buffer(2) $rdata8 $rdata9] \
+    [list A_N $address(4) B $address(2) X eco1_info_read_x] \
   eco1_rdata8 sky130_fd_sc_hd__a21boi_1 [list $rdata8] \
-    [list A1 eco1_info_address A2 eco1_info_read B1_N $rdata8_d Y eco1_rdata8_d] \
+    [list A1 eco1_info_address_x A2 eco1_info_read_x B1_N $rdata8_d Y eco1_rdata8_d] \
   eco1_rdata9 sky130_fd_sc_hd__a31o_1 [list $rdata9] \
-    [list A1 eco1_info_address A2 eco1_info_read A3 $rdata8_d B1 $rdata9_d X eco1_rdata9_d]]
+    [list A1 eco1_info_address_x A2 eco1_info_read_x A3 $rdata8_d B1 $rdata9_d X eco1_rdata9_d]]
 
 # The registers' D pins move to the new nets
 set rewired [list $pix_valid eco1_pix_valid_d $rdata8 eco1_rdata8_d $rdata9 eco1_rdata9_d]
@@ -158,36 +158,113 @@ proc fill_runs {y} {
   return $runs
 }
 
-# The site nearest the target on a run of fill within 60 um in x and in y, as x y cost and the
-# fill cells it covers
+# Signal wires on met1 over the free sites: a new cell under one would leave the router no way to
+# its pins without moving a held net. Each box grows by a met1 spacing and is kept by row.
+set windows {}
+foreach {name master_name anchors pins} $patch {
+  foreach anchor $anchors {
+    set box [$anchor getBBox]
+    lappend windows [list [expr {[$box xMin] - [dbu 80]}] [expr {[$box yMin] - [dbu 80]}] \
+                       [expr {[$box xMax] + [dbu 80]}] [expr {[$box yMax] + [dbu 80]}]]
+  }
+}
+proc in_windows {x0 y0 x1 y1} {
+  foreach window $::windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
+      return 1
+    }
+  }
+  return 0
+}
+array set wires {}
+set met1 [[ord::get_db_tech] findLayer met1]
+set clearance [dbu 0.17]
+set shape [odb::new_dbShape]
+set walker [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  set box [$wire getBBox]
+  if {$box eq "NULL" || ![in_windows [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  odb::dbWireShapeItr_begin $walker $wire
+  while {[odb::dbWireShapeItr_next $walker $shape]} {
+    if {[odb::dbShape_isVia $shape]} {
+      set via [odb::dbShape_getTechVia $shape]
+      if {$via eq "NULL" || $met1 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+    } elseif {[odb::dbShape_getTechLayer $shape] ne $met1} {
+      continue
+    }
+    set x0 [expr {[odb::dbShape_xMin $shape] - $clearance}]
+    set x1 [expr {[odb::dbShape_xMax $shape] + $clearance}]
+    set y0 [expr {[odb::dbShape_yMin $shape] - $clearance}]
+    set y1 [expr {[odb::dbShape_yMax $shape] + $clearance}]
+    foreach y [array names fills] {
+      if {$y < $y1 && $y + $row_height > $y0} {
+        lappend wires($y) [list $x0 $x1]
+      }
+    }
+  }
+}
+
+# The site nearest the target on a run of fill within 60 um in x and in y and clear of met1
+# signal wires, as x y cost and the fill cells it covers
 proc free_site {width target_x target_y} {
   set best {}
   set reach [dbu 60]
   foreach y [array names ::fills] {
     set dy [expr {abs($y + $::row_height / 2 - $target_y)}]
     if {$dy > $reach} continue
+    set offset [expr {$::row_start($y) % $::site_width}]
+    set blocked [expr {[info exists ::wires($y)] ? $::wires($y) : {}}]
     foreach run [fill_runs $y] {
       lassign $run run_start run_end run_fills
       if {$run_end - $run_start < $width} continue
-      set offset [expr {$::row_start($y) % $::site_width}]
-      set x [expr {round(double($target_x - $width / 2 - $offset) / $::site_width) * $::site_width + $offset}]
-      set x [expr {min(max($x, $run_start), $run_end - $width)}]
-      set dx [expr {abs($x + $width / 2 - $target_x)}]
-      if {$dx > $reach} continue
-      set cost [expr {$dx + $dy}]
-      if {[llength $best] == 0 || $cost < [lindex $best 2]} {
-        set covered {}
-        foreach fill $run_fills {
-          if {[lindex $fill 1] > $x && [lindex $fill 0] < $x + $width} {
-            lappend covered $fill
+
+      # Stretches of the run between wires
+      set stretches [list [list $run_start $run_end]]
+      foreach wire $blocked {
+        lassign $wire wire_start wire_end
+        set next {}
+        foreach stretch $stretches {
+          lassign $stretch start end
+          if {$wire_end <= $start || $wire_start >= $end} {
+            lappend next $stretch
+            continue
+          }
+          if {$wire_start > $start} {
+            lappend next [list $start $wire_start]
+          }
+          if {$wire_end < $end} {
+            lappend next [list $wire_end $end]
           }
         }
-        set best [list $x $y $cost $covered]
+        set stretches $next
+      }
+      foreach stretch $stretches {
+        lassign $stretch start end
+        set first [expr {int(ceil(double($start - $offset) / $::site_width)) * $::site_width + $offset}]
+        set last [expr {int(floor(double($end - $width - $offset) / $::site_width)) * $::site_width + $offset}]
+        if {$first > $last} continue
+        set x [expr {round(double($target_x - $width / 2 - $offset) / $::site_width) * $::site_width + $offset}]
+        set x [expr {min(max($x, $first), $last)}]
+        set dx [expr {abs($x + $width / 2 - $target_x)}]
+        if {$dx > $reach} continue
+        set cost [expr {$dx + $dy}]
+        if {[llength $best] == 0 || $cost < [lindex $best 2]} {
+          set covered {}
+          foreach fill $run_fills {
+            if {[lindex $fill 1] > $x && [lindex $fill 0] < $x + $width} {
+              lappend covered $fill
+            }
+          }
+          set best [list $x $y $cost $covered]
+        }
       }
     }
   }
   if {[llength $best] == 0} {
-    error "eco1: no run of fill within 60 um of ([microns $target_x], [microns $target_y])"
+    error "eco1: no run of fill clear of met1 wires within 60 um of ([microns $target_x], [microns $target_y])"
   }
   return $best
 }
@@ -299,13 +376,6 @@ if {$plan_only} {
   exit
 }
 
-# Timing and routing state of the release
-set ::clock_tree_built 1
-load_timing
-set_propagated_clock [all_clocks]
-source [file join $flow_dir via_resistance.tcl]
-global_route -start_incremental
-
 # Fill out, new fill in
 foreach name $removed_fills {
   odb::dbInst_destroy [$block findInst $name]
@@ -359,7 +429,7 @@ foreach {name master_name anchors pins} $patch {
 }
 check_placement
 
-# Routes of the changed nets only
+# Changed nets lose their wires; the router sees every other net as fixed (flow/eco1_route.tcl)
 foreach name $changed_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -369,35 +439,8 @@ foreach name $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-routing_hook
-global_route -end_incremental
-detailed_route -output_drc [file join $out_dir drc_eco1.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$::route_options
-check_antennas -report_file [file join $out_dir antenna_eco1.rpt]
-
-# Timing of the patched endpoints on their extracted routes
-foreach corner $lib_corners rules {max min} {
-  extract_parasitics -ext_model_file [file join $::env(RCX_RULES_DIR) rules.openrcx.sky130A.$rules.calibre]
-  set spef [file join $out_dir eco1_$corner.spef]
-  write_spef $spef
-  read_spef -corner $corner $spef
-}
-set endpoints [get_pins -of_objects [get_nets {eco1_pix_valid_d eco1_rdata8_d eco1_rdata9_d}] -filter "direction == input"]
-report_checks -path_delay max -corner ss_100C_1v60 -through $endpoints -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay min -corner ff_n40C_1v95 -through $endpoints -group_path_count 3 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach pin $endpoints {
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  puts [format "eco1: %s setup %.3f ns, hold %.3f ns" [get_full_name $pin] $setup $hold]
-  if {$setup < 0 || $hold < 0} {
-    error "eco1: [get_full_name $pin] misses timing"
-  }
-}
-puts [format "eco1: setup %.3f ns, hold %.3f ns over the design" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-report_design_area
-write_db [file join $out_dir final.odb]
-write_def [file join $out_dir final.def]
-
+set out [open [file join $out_dir changed_nets.txt] w]
+puts $out [join $changed_nets \n]
+close $out
+write_db [file join $out_dir patched.odb]
+write_def [file join $out_dir patched.def]

@@ -22,7 +22,13 @@ set groups [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match eco1_* $name]} continue
-  set group [expr {[string match eco1_info* $name] || [string match eco1_rdata* $name] ? "regs" : "intake"}]
+  if {[string match eco1_bin_* $name]} {
+    set group bin
+  } elseif {[string match eco1_pix_* $name]} {
+    set group pixel
+  } else {
+    set group registers
+  }
   dict lappend groups $group $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -32,8 +38,8 @@ foreach inst [$block getInsts] {
   }
   gui::highlight_inst $name 1
 }
-if {[dict size $groups] != 2} {
-  error "picture: new cells of [dict size $groups] groups found, not 2"
+if {[dict size $groups] != 3} {
+  error "picture: new cells of [dict size $groups] groups found, not 3"
 }
 
 save_image -width 1200 {*}$options $::env(PICTURE)
