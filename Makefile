@@ -92,9 +92,10 @@ include flow/eco1.mk
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-# The long nets' bounded move and the path trace, on small inputs and on bad ones
+# The long nets' bounded move, the path trace and the ECO's held routes, on small inputs and on
+# bad ones
 flow-test:
-	$(PYTHON) -m unittest flow/test_held_routes.py
+	$(PYTHON) -m unittest flow/test_held_routes.py flow/test_eco1_held.py
 
 # Sign-off, in parts while working; each part writes to its own folder
 SIGNOFF := signoff run signoff/vdisp.toml
@@ -109,15 +110,17 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/7_repair.odb
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
-# Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the routed block,
-# read against each other and against the block's own port timing
-handoff: layout-final layout-views-compare
+# Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the released block,
+# the ECO 1 layout, read against each other and against the block's own port timing. Release
+# 1.3's views are made by layout-views-compare.
+handoff: eco1-views-compare
 
 # Full sign-off from the committed files: the whole flow to GDS with its repair rounds, the
-# command, and the own checks on the routed layout. -k runs every part and fails at the end if
-# any part failed.
+# command, and the own checks on the routed layout of release 1.3; then ECO 1 on that database,
+# its command run and its own checks, beside the release's. -k runs every part and fails at the
+# end if any part failed.
 signoff:
-	$(MAKE) -k CHECK_LAYOUT_STAGE=final signoff-run signoff-own
+	$(MAKE) -k -j 2 CHECK_LAYOUT_STAGE=final signoff-run signoff-own check-reset-layout eco1-signoff eco1-own
 
 signoff-run: layout-final
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --record
@@ -132,6 +135,7 @@ ci:
 	$(MAKE) CHECK_LAYOUT_STAGE=7_repair ci-steps
 
 ci-steps: model-test flow-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails power-sources-check \
-    signoff-early check-reset check-latency check-scan check-equiv check-own-fails
+    signoff-early check-reset check-latency check-scan check-equiv check-own-fails \
+    eco1-model-test eco1-function eco1-bench-cross eco1-query-fails eco1-power-sources-check
 
 FORCE:

@@ -22,6 +22,11 @@ check-reset: $(SYNTH_NETLIST)
 	$(PYTHON) checks/reset_x/run_reset_x.py --out $(CHECK_DIR)/reset_x/rtl
 	$(PYTHON) checks/reset_x/run_reset_x.py --netlist $(SYNTH_NETLIST) --out $(CHECK_DIR)/reset_x/synth
 
+# Reset from an all-X start on the layout's netlist
+.PHONY: check-reset-layout
+check-reset-layout: $(CHECK_LAYOUT_NETLIST)
+	$(PYTHON) checks/reset_x/run_reset_x.py --netlist $(CHECK_LAYOUT_NETLIST) --out $(CHECK_DIR)/reset_x/layout
+
 # Shift flush of every chain of the stitched layout
 check-scan: $(CHECK_LAYOUT_NETLIST)
 	$(PYTHON) checks/scan_flush/run_scan_flush.py --netlist $(CHECK_LAYOUT_NETLIST) \

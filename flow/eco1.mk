@@ -9,7 +9,7 @@ ECO1_PATCH := eco/eco1.patch
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
-.PHONY: eco1-bench-cross eco1-query-fails eco1-synth eco1-sources eco1-plan eco1-layout eco1-signoff eco1-own eco1-function eco1-test
+.PHONY: eco1-bench-cross eco1-query-fails eco1-synth eco1-sources eco1-model-test eco1-power-sources-check eco1-plan eco1-layout eco1-signoff eco1-own eco1-function eco1-test
 
 # Patched copy
 # The copy holds what the patch may touch and what runs from it: RTL, bench, model, the case
@@ -33,6 +33,10 @@ $(ECO1_COPIED): $(ECO1_DIR)/sources.sha256
 $(ECO1_DESIGN) $(ECO1_RTL_FILES): $(ECO1_COPIED)
 
 eco1-sources: $(ECO1_COPIED)
+
+# The copy's model against its own tests
+eco1-model-test: $(ECO1_COPIED)
+	cd $(ECO1_SRC) && $(PYTHON) -m unittest model.test_model
 
 include tools/eco1.mk
 
@@ -120,7 +124,7 @@ eco1-signoff: eco1-layout $(ECO1_SYNTH_NETLIST)
 # Own checks of the ECO layout, run from the copy so that they read its RTL and benches
 ECO1_CHECKS := $(ECO1_DIR)/checks
 
-eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv
+eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv eco1-power-sources-check
 	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --out $(ECO1_CHECKS)/reset_x/rtl
 	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --netlist $(ECO1_NETLIST) --out $(ECO1_CHECKS)/reset_x/layout
 	$(PYTHON) $(ECO1_SRC)/checks/latency/run_latency.py --out $(ECO1_CHECKS)/latency/rtl
@@ -138,7 +142,10 @@ eco1-bench-cross: $(ECO1_COPIED)
 	    --out build/signoff/eco1_release_rtl > $(ECO1_CROSS)/release_rtl.log 2>&1
 	! $(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --only bench -D design=$(ECO1_CROSS)/release_bench.json \
 	    --out build/signoff/eco1_release_bench > $(ECO1_CROSS)/release_bench.log 2>&1
-	tail -n 5 $(ECO1_CROSS)/release_rtl.log $(ECO1_CROSS)/release_bench.log
+	grep -oE 'BENCH FAIL: [0-9]+ errors in bin0_forward, bin0_no_saturated, bin0_sums' $(ECO1_CROSS)/release_rtl.log
+	grep -oE 'BENCH FAIL: [0-9]+ errors in bin0_eol_row959' $(ECO1_CROSS)/release_rtl.log
+	grep -oE 'BENCH FAIL: [0-9]+ errors in info_in_core_reset' $(ECO1_CROSS)/release_rtl.log
+	grep -oE 'ERROR \[edge [0-9]+\] INFO reads 00000206' $(ECO1_CROSS)/release_bench.log
 
 # A query that matches no cell must stop the ECO: the plan is run on the repaired placement with
 # the pix_valid register's name changed
@@ -152,3 +159,59 @@ eco1-query-fails: $(LAYOUT_DIR)/7_repair.odb
 	@! env $(LAYOUT_ENV) ECO1_START=$(LAYOUT_DIR)/7_repair.odb ECO1_DIR=$(ECO1_BAD) ECO1_PLAN=1 \
 	    $(PNR) $(ECO1_BAD)/eco1.tcl > $(ECO1_BAD)/plan.log 2>&1
 	grep 'eco1: query for register u_intake.pix_valid_missing matched 0 cells' $(ECO1_BAD)/plan.log
+
+# Hand-off views of the released block, which is the ECO layout from release 1.4 on: made and
+# read against each other as the release 1.3 views were (flow/layout.mk), from the ECO database
+ECO1_VIEWS := $(ECO1_DIR)/views
+ECO1_VIEW_INPUTS = flow/views.tcl flow/layout_setup.tcl $(ECO1_ODB)
+eco1_view = env $(LAYOUT_ENV) RESULTS_DIR=$(ECO1_LAYOUT) VIEW=$(1) VIEW_SDC=$(2) VIEWS_DIR=$(ECO1_VIEWS) \
+    SPEF_DIR=$(ECO1_SPEF_DIR) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(PNR) flow/views.tcl \
+    > $(ECO1_VIEWS)/$(subst :,_,$(1)).log 2>&1 || { tail -n 30 $(ECO1_VIEWS)/$(subst :,_,$(1)).log; exit 1; }
+
+$(ECO1_VIEWS)/vdisp.gds: $(ECO1_GDS)
+	@mkdir -p $(ECO1_VIEWS)
+	cp $< $@
+
+$(ECO1_VIEWS)/vdisp.lef $(ECO1_VIEWS)/vdisp.v $(ECO1_VIEWS)/vdisp_pg.v &: $(ECO1_VIEW_INPUTS)
+	@mkdir -p $(ECO1_VIEWS)
+	@$(call eco1_view,abstract,)
+
+$(ECO1_VIEWS)/vdisp_%.lib: $(ECO1_VIEW_INPUTS) $(VIEW_SDC) $(ECO1_SPEF_DIR)/extract.done
+	@mkdir -p $(ECO1_VIEWS)
+	@$(call eco1_view,liberty:$*,$(VIEW_SDC))
+
+$(ECO1_VIEWS)/vdisp_ports_%.tsv: $(ECO1_VIEW_INPUTS) $(VIEW_SDC) $(ECO1_SPEF_DIR)/extract.done
+	@mkdir -p $(ECO1_VIEWS)
+	@$(call eco1_view,ports:$*,$(VIEW_SDC))
+
+$(ECO1_VIEWS)/vdisp_%.sdc: $(ECO1_VIEW_INPUTS) constraints/vdisp_%.sdc $(ECO1_SPEF_DIR)/extract.done
+	@mkdir -p $(ECO1_VIEWS)
+	@$(call eco1_view,sdc:$*,constraints/vdisp_$*.sdc)
+
+$(ECO1_VIEWS)/%.spef: $(ECO1_SPEF_DIR)/extract.done
+	@mkdir -p $(ECO1_VIEWS)
+	cp $(ECO1_SPEF_DIR)/$*.spef $@
+
+ECO1_VIEW_FILES := $(ECO1_VIEWS)/vdisp.gds $(ECO1_VIEWS)/vdisp.lef $(ECO1_VIEWS)/vdisp.v $(ECO1_VIEWS)/vdisp_pg.v \
+    $(foreach corner,$(CORNERS),$(ECO1_VIEWS)/vdisp_$(corner).lib $(ECO1_VIEWS)/$(corner).spef \
+        $(ECO1_VIEWS)/vdisp_ports_$(corner).tsv) \
+    $(ECO1_VIEWS)/vdisp_func.sdc $(ECO1_VIEWS)/vdisp_shift.sdc
+
+.PHONY: eco1-views eco1-views-compare
+eco1-views: $(ECO1_VIEW_FILES)
+
+eco1-views-compare: $(ECO1_VIEW_FILES) flow/compare_views.py flow/setup_tech.py
+	$(PYTHON) flow/compare_views.py --lef $(ECO1_VIEWS)/vdisp.lef --netlist $(ECO1_VIEWS)/vdisp.v \
+	    --netlist-pg $(ECO1_VIEWS)/vdisp_pg.v --sdc $(ECO1_VIEWS)/vdisp_func.sdc \
+	    $(foreach corner,$(CORNERS),--liberty $(corner)=$(ECO1_VIEWS)/vdisp_$(corner).lib \
+	        --ports $(corner)=$(ECO1_VIEWS)/vdisp_ports_$(corner).tsv --spef $(corner)=$(ECO1_VIEWS)/$(corner).spef) \
+	    > $(ECO1_VIEWS)/compare.log 2>&1 || { cat $(ECO1_VIEWS)/compare.log; exit 1; }
+	cat $(ECO1_VIEWS)/compare.log
+
+# The ECO's sign-off configuration carries the release grid's feed points, checked as the
+# release's are
+eco1-power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
+	cp signoff/vdisp_eco1.toml $(ECO1_DIR)/power_config.toml
+	$(call power_sources,$(ECO1_DIR)/power_config.toml)
+	cmp signoff/vdisp_eco1.toml $(ECO1_DIR)/power_config.toml || \
+	    { echo "layout: the feed points in signoff/vdisp_eco1.toml are not those of this grid"; exit 1; }
