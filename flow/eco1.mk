@@ -104,11 +104,9 @@ $(ECO1_NETLIST): $(ECO1_DEF) checks/write_netlist.tcl
 # Picture of the ECO layout, with the new cells marked
 ECO1_PICTURE := $(ECO1_LAYOUT)/vdisp_eco1.png
 
-$(ECO1_PICTURE): $(ECO1_DEF) flow/eco1_picture.tcl
-	env $(LAYOUT_FILES) PICTURE_DEF=$(ECO1_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(LAYOUT_OPENROAD) -no_init -exit flow/eco1_picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1 \
-	    || { tail -n 30 $(ECO1_LAYOUT)/picture.log; exit 1; }
-	test -s $@
+$(ECO1_PICTURE): $(ECO1_DEF) flow/eco1_picture.py
+	$(PYTHON) flow/eco1_picture.py --def $(ECO1_DEF) --changed $(ECO1_LAYOUT)/changed_nets.txt \
+	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(TECH_SRAM_LEF),--lef $(lef)) --out $@
 
 eco1-layout: $(ECO1_ODB) $(ECO1_GDS) $(ECO1_SPEF_DIR)/extract.done $(ECO1_NETLIST) $(ECO1_PICTURE)
 
@@ -121,14 +119,17 @@ eco1-function: $(ECO1_COPIED)
 eco1-signoff: eco1-layout $(ECO1_SYNTH_NETLIST)
 	$(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --record
 
-# Own checks of the ECO layout, run from the copy so that they read its RTL and benches
+# Own checks of the ECO layout, run from the copy so that they read its RTL and benches; the copy's
+# simulations run in its folder, so paths are given whole
 ECO1_CHECKS := $(ECO1_DIR)/checks
 
 eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv eco1-power-sources-check
-	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --out $(ECO1_CHECKS)/reset_x/rtl
-	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --netlist $(ECO1_NETLIST) --out $(ECO1_CHECKS)/reset_x/layout
-	$(PYTHON) $(ECO1_SRC)/checks/latency/run_latency.py --out $(ECO1_CHECKS)/latency/rtl
-	$(PYTHON) $(ECO1_SRC)/checks/scan_flush/run_scan_flush.py --netlist $(ECO1_NETLIST) --out $(ECO1_CHECKS)/scan_flush/layout
+	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --out $(abspath $(ECO1_CHECKS)/reset_x/rtl)
+	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --netlist $(abspath $(ECO1_NETLIST)) \
+	    --out $(abspath $(ECO1_CHECKS)/reset_x/layout)
+	$(PYTHON) $(ECO1_SRC)/checks/latency/run_latency.py --out $(abspath $(ECO1_CHECKS)/latency/rtl)
+	$(PYTHON) $(ECO1_SRC)/checks/scan_flush/run_scan_flush.py --netlist $(abspath $(ECO1_NETLIST)) \
+	    --out $(abspath $(ECO1_CHECKS)/scan_flush/layout)
 
 
 # The patched bench must fail on the release's RTL, and the release's bench on the patched RTL
