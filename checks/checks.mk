@@ -25,7 +25,7 @@ check-reset: $(SYNTH_NETLIST)
 # Reset from an all-X start on the layout's netlist
 .PHONY: check-reset-layout
 check-reset-layout: $(CHECK_LAYOUT_NETLIST)
-	$(PYTHON) checks/reset_x/run_reset_x.py --netlist $(CHECK_LAYOUT_NETLIST) --out $(CHECK_DIR)/reset_x/layout
+	$(PYTHON) checks/reset_x/run_reset_x.py --stitched --netlist $(CHECK_LAYOUT_NETLIST) --out $(CHECK_DIR)/reset_x/layout
 
 # Shift flush of every chain of the stitched layout
 check-scan: $(CHECK_LAYOUT_NETLIST)

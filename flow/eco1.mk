@@ -125,7 +125,7 @@ ECO1_CHECKS := $(ECO1_DIR)/checks
 
 eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv eco1-power-sources-check
 	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --out $(abspath $(ECO1_CHECKS)/reset_x/rtl)
-	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --netlist $(abspath $(ECO1_NETLIST)) \
+	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --stitched --netlist $(abspath $(ECO1_NETLIST)) \
 	    --out $(abspath $(ECO1_CHECKS)/reset_x/layout)
 	$(PYTHON) $(ECO1_SRC)/checks/latency/run_latency.py --out $(abspath $(ECO1_CHECKS)/latency/rtl)
 	$(PYTHON) $(ECO1_SRC)/checks/scan_flush/run_scan_flush.py --netlist $(abspath $(ECO1_NETLIST)) \

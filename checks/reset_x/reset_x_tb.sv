@@ -100,7 +100,8 @@ module reset_x_tb;
       watch("s_axil_bvalid", s_axil_bvalid, cycle);
       watch("s_axil_arready", s_axil_arready, cycle);
       watch("s_axil_rvalid", s_axil_rvalid, cycle);
-      watch("scan_out", scan_out, cycle);
+      // A stitched chain ends on any flop, which need not have a reset
+      if (!$test$plusargs("stitched")) watch("scan_out", scan_out, cycle);
       checked_cycles++;
     end
 

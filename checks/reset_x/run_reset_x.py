@@ -28,6 +28,8 @@ BAD_INPUTS = {
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="a gate-level netlist instead of the RTL")
+    parser.add_argument("--stitched", action="store_true",
+                        help="the netlist's scan chains are stitched, so scan_out is not watched")
     parser.add_argument("--bad", choices=sorted(BAD_INPUTS), help="run a patched copy of the RTL")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
@@ -51,9 +53,11 @@ def main(argv=None):
             patched = simcheck.patch_copy(simcheck.ROOT / name, out / "bad" / Path(name).name, edits)
             design = [patched if path.name == patched.name else path for path in design]
             what = f"RTL with bad input {args.bad} ({patched})"
-        print(f"reset_x: {what}, both resets low for 8 clk cycles, then {WATCH_CYCLES} cycles watched")
+        print(f"reset_x: {what}, both resets low for 8 clk cycles, then {WATCH_CYCLES} cycles watched"
+              f"{', scan_out not watched' if args.stitched else ''}")
 
-        code, lines = simcheck.simulate("reset_x_tb", models + design + [bench], defines, out)
+        plusargs = ["+stitched"] if args.stitched else []
+        code, lines = simcheck.simulate("reset_x_tb", models + design + [bench], defines, out, plusargs)
     except simcheck.CheckError as error:
         return simcheck.report("reset_x", False, str(error), start)
 
