@@ -375,3 +375,13 @@ scripts.
      - The project stores no capture patterns. The scan flush traces the chains from the
        netlist and shifts through them, and is run on the ECO layout.
      - scan flush on the ECO layout (``make eco1-own``)
+   * - X1
+     - Release 1.3 was not shown in one run: in its clean-clone sign-off run (run 33) the scan
+       flush failed, and passed only after a fix to its chain trace (b4755a4), run again on the
+       same netlist outside that run.
+     - serious
+     - Release 1.4's ``make signoff`` runs from a clean clone of its release commit with an
+       emptied build folder and HOME set to an empty folder, and rebuilds release 1.3's layout,
+       signs it off with every own check, applies ECO 1 and signs the ECO layout off, all in
+       one run whose scripts are those of the commit.
+     - clean-clone sign-off run of release 1.4 (run 37)

@@ -319,6 +319,28 @@ that passes through them is an estimate:
    * - slew at the address and mask pins
      - the constraints' 0.5 ns in place of the macro's 0.04 ns table end
 
+Interface version 2
+===================
+
+Release 1.4 is release 1.3's routed block with ECO 1, which implements interface version 2
+(interface specification, section Interface versions). The ECO added eight cells on former fill
+sites and rerouted only the nets that it changed, so ports, pin shapes and order, the outline,
+the clock trees and the place of every released cell are those of release 1.3; the sign-off
+command's frozen check holds the ECO layout to that (run 37). The figures on this page are those
+of release 1.3 except where a row names a later run.
+
+For software the change is in what is counted:
+
+* INFO[15:8] reads 0x02. A driver that serves both versions should read it before it interprets
+  the histograms or the sums.
+* A beat of disparity 0 or 1 is never counted, so bin 0 of the V and U histograms stays at 0,
+  the V and U sums of the packet (words 2 and 3) leave those beats out, and such a beat never
+  sets SATURATED. In a scene with much sky or far field, the sums are lower than version 1 gave
+  by the number of qualified bin-0 beats.
+* Such a beat still takes its place in the row and column, so framing, the end of counting at the
+  960th end of line, the error flags other than SATURATED, the packet's layout and its timing
+  are as in version 1.
+
 Hand-off views
 ==============
 

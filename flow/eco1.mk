@@ -123,7 +123,7 @@ eco1-signoff: eco1-layout $(ECO1_SYNTH_NETLIST)
 # simulations run in its folder, so paths are given whole
 ECO1_CHECKS := $(ECO1_DIR)/checks
 
-eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv eco1-power-sources-check
+eco1-own: $(ECO1_NETLIST) $(ECO1_COPIED) eco1-equiv eco1-power-sources-check eco1-wire-report
 	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --out $(abspath $(ECO1_CHECKS)/reset_x/rtl)
 	$(PYTHON) $(ECO1_SRC)/checks/reset_x/run_reset_x.py --stitched --netlist $(abspath $(ECO1_NETLIST)) \
 	    --out $(abspath $(ECO1_CHECKS)/reset_x/layout)
@@ -216,3 +216,9 @@ eco1-power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
 	$(call power_sources,$(ECO1_DIR)/power_config.toml)
 	cmp signoff/vdisp_eco1.toml $(ECO1_DIR)/power_config.toml || \
 	    { echo "layout: the feed points in signoff/vdisp_eco1.toml are not those of this grid"; exit 1; }
+
+# Wire of the changed nets before and after the ECO; fails if any other net's routes moved
+.PHONY: eco1-wire-report
+eco1-wire-report: $(ECO1_DEF) $(LAYOUT_DIR)/final.def flow/eco1_wire.py
+	$(PYTHON) flow/eco1_wire.py --start $(LAYOUT_DIR)/final.def --final $(ECO1_DEF) \
+	    --changed $(ECO1_LAYOUT)/changed_nets.txt | tee $(ECO1_LAYOUT)/wire.txt
