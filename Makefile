@@ -117,9 +117,11 @@ handoff: eco1-views-compare
 
 # Full sign-off from the committed files: the whole flow to GDS with its repair rounds, the
 # command, and the own checks on the routed layout of release 1.3; then ECO 1 on that database,
-# its command run and its own checks, beside the release's. -k runs every part and fails at the
-# end if any part failed.
+# its command run and its own checks, beside the release's. Both layouts are built first, since
+# some own checks only read a layout and must not start before it. -k runs every part and fails
+# at the end if any part failed.
 signoff:
+	$(MAKE) CHECK_LAYOUT_STAGE=final layout-final eco1-layout
 	$(MAKE) -k -j 2 CHECK_LAYOUT_STAGE=final signoff-run signoff-own check-reset-layout eco1-signoff eco1-own
 
 signoff-run: layout-final

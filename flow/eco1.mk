@@ -8,6 +8,11 @@ ECO1_START ?= $(LAYOUT_DIR)/final.odb
 ECO1_PATCH := eco/eco1.patch
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_ODB := $(ECO1_LAYOUT)/final.odb
+ECO1_DEF := $(ECO1_LAYOUT)/final.def
+ECO1_GDS := $(ECO1_LAYOUT)/vdisp.gds
+ECO1_SPEF_DIR := $(ECO1_LAYOUT)/parasitics
+ECO1_NETLIST := $(ECO1_DIR)/checks/layout/final.v
 
 .PHONY: eco1-bench-cross eco1-query-fails eco1-synth eco1-sources eco1-model-test eco1-power-sources-check eco1-plan eco1-layout eco1-signoff eco1-own eco1-function eco1-test
 
@@ -50,8 +55,6 @@ eco1-plan: $(ECO1_START) flow/eco1.tcl
 # The ECO stage: the release's routed database with the patch placed on fill (flow/eco1.tcl), the
 # changed nets routed alone around every other net held as special wiring (flow/eco1_held.py,
 # flow/eco1_route.tcl), and the database written, checked and timed (flow/eco1_finish.tcl)
-ECO1_ODB := $(ECO1_LAYOUT)/final.odb
-ECO1_DEF := $(ECO1_LAYOUT)/final.def
 ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_held.py flow/eco1_route.tcl flow/eco1_finish.tcl flow/layout_setup.tcl \
     flow/via_resistance.tcl $(LAYER_RC)
 eco1_step = env $(LAYOUT_ENV) ECO1_START=$(ECO1_START) ECO1_DIR=$(ECO1_LAYOUT) $(PNR) flow/$(1).tcl \
@@ -76,9 +79,6 @@ $(ECO1_ODB): $(ECO1_LAYOUT)/final.sha256
 $(ECO1_DEF): $(ECO1_ODB) ;
 
 # GDS, parasitics and netlist of the ECO layout, made as the release's are
-ECO1_GDS := $(ECO1_LAYOUT)/vdisp.gds
-ECO1_SPEF_DIR := $(ECO1_LAYOUT)/parasitics
-ECO1_NETLIST := $(ECO1_DIR)/checks/layout/final.v
 
 $(ECO1_GDS): $(ECO1_DEF) flow/merge_gds.py $(KIT_GDS) $(KIT_LAYER_MAP) $(TECH_SRAM_LEF)
 	@echo "layout: ECO 1 GDS, log in $(ECO1_LAYOUT)/merge_gds.log"
@@ -116,7 +116,7 @@ ECO1_SIGNOFF := signoff run signoff/vdisp_eco1.toml
 eco1-function: $(ECO1_COPIED)
 	$(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco1_function
 
-eco1-signoff: eco1-layout $(ECO1_SYNTH_NETLIST)
+eco1-signoff: eco1-layout $(ECO1_SYNTH_NETLIST) $(ECO1_COPIED)
 	$(ECO1_SIGNOFF) -j $(SIGNOFF_THREADS) --record
 
 # Own checks of the ECO layout, run from the copy so that they read its RTL and benches; the copy's
