@@ -316,8 +316,8 @@ scripts.
        the o21a. Each cell goes nearest the centre of the cells that it connects to. The cell
        table, the sites, the frozen fill list and the goals were set again from the revised
        plan before the ECO was first run.
-     - ``make eco1-plan``; the ECO's first run; electrical and antenna on the ECO layout
-       (sign-off run)
+     - ``make eco1-plan``; the ECO's runs (35, 36); electrical and antenna on the ECO layout
+       (sign-off run 38)
    * - E2
      - The reference model, bench and cases were still at version 1: bin_table() counted bin 0,
        and the bench required INFO[15:8] = 0x01, also on the read made with rst_n low. The
@@ -330,7 +330,8 @@ scripts.
        and two beats in both orders, a bin-0 end of line in row 959, bin-0 beats onto bins that
        would have saturated, and INFO in core reset and in the regs run. The cases are
        generated again from the copy's model.
-     - bench of vdisp_eco1.toml (``make eco1-function``, CI); ``make eco1-bench-cross``
+     - bench of vdisp_eco1.toml (``make eco1-function``, CI; sign-off run 38); ``make
+       eco1-bench-cross``
    * - E3
      - The hold prediction reasoned from a three-gate path, while the new ones have two:
        the araddr[2] and araddr[3] taps skip the inverters of every existing path, and arvalid
@@ -342,7 +343,7 @@ scripts.
        term was cut to the read address, since the rdata clock gate opens only on a taken read
        or in reset, so arvalid and arready no longer reach the D pins. The patched endpoints
        have 0.13 to 0.30 ns of hold slack on the stage's extraction.
-     - the ECO's runs (35 and 36); slack on the ECO layout (sign-off run)
+     - the ECO's runs (35 and 36); slack on the ECO layout (sign-off run 38)
    * - E4
      - The port query accepted any cell as a port's buffer, so an inverting input cell would
        have been tapped unnoticed.
@@ -360,7 +361,7 @@ scripts.
      - note
      - Sign-off's equivalence compares next states with clock gates as enables, and the own
        proof runs in functional mode (scan_en held at 0) against the copy's RTL.
-     - equiv of vdisp_eco1.toml; ``make eco1-equiv``
+     - equiv of vdisp_eco1.toml; ``make eco1-equiv`` (sign-off run 38)
    * - E7
      - "24 nets rerouted" assumes that the router rips up no neighbour.
      - note
@@ -368,13 +369,13 @@ scripts.
        nets and a clock net (189 nets against a goal of 24). The changed nets are now routed
        alone in a session where every other net is special wiring, and their routes are
        spliced back, so no other wire moves.
-     - frozen of vdisp_eco1.toml (runs 35 and 36, sign-off run)
+     - frozen of vdisp_eco1.toml (runs 35 to 38)
    * - E8
      - Stored scan capture expectations would change for pix_valid and rdata[8] and [9].
      - note
      - The project stores no capture patterns. The scan flush traces the chains from the
        netlist and shifts through them, and is run on the ECO layout.
-     - scan flush on the ECO layout (``make eco1-own``)
+     - scan flush on the ECO layout (``make eco1-own``, sign-off run 38)
    * - X1
      - Release 1.3 was not shown in one run: in its clean-clone sign-off run (run 33) the scan
        flush failed, and passed only after a fix to its chain trace (b4755a4), run again on the
@@ -384,4 +385,5 @@ scripts.
        emptied build folder and HOME set to an empty folder, and rebuilds release 1.3's layout,
        signs it off with every own check, applies ECO 1 and signs the ECO layout off, all in
        one run whose scripts are those of the commit.
-     - clean-clone sign-off run of release 1.4 (run 37)
+     - clean-clone sign-off run of release 1.4 (run 38; run 37 before it failed on the order of
+       two own checks, which db558f6 fixed)

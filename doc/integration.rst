@@ -326,7 +326,7 @@ Release 1.4 is release 1.3's routed block with ECO 1, which implements interface
 (interface specification, section Interface versions). The ECO added eight cells on former fill
 sites and rerouted only the nets that it changed, so ports, pin shapes and order, the outline,
 the clock trees and the place of every released cell are those of release 1.3; the sign-off
-command's frozen check holds the ECO layout to that (run 37). The figures on this page are those
+command's frozen check holds the ECO layout to that (run 38). The figures on this page are those
 of release 1.3 except where a row names a later run.
 
 For software the change is in what is counted:
