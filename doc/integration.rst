@@ -7,7 +7,10 @@ fabric on its north edge. This page gives what the chip level must provide and w
 from the block. Port behaviour is in the interface specification, and the block's own floorplan,
 grid and corners are in the design specification.
 
-Every figure names the run that made it. Run 33 is ``make signoff`` from a clean checkout at
+Every figure names the run that made it. Run 38 is ``make signoff`` from a clean checkout at
+commit db558f6 (release 1.4): it rebuilds release 1.3's layout, signs it off, applies ECO 1 and
+signs the ECO layout off; the released block is the ECO layout, whose pins, outline and clock
+trees are release 1.3's. Run 33 is ``make signoff`` from a clean checkout at
 commit bff6e2b (release 1.3), which runs the flow from the committed files to GDS on the 45%
 outline, the sign-off command on the routed block and the project's own checks on it. The
 sign-off command's verdict on run 33 is SIGNOFF PASS (see What was run). Runs 15, 20 and 24 made
@@ -344,9 +347,11 @@ For software the change is in what is counted:
 Hand-off views
 ==============
 
-``make handoff`` builds the routed block and writes its views to ``build/views``, then reads
-them against each other (``make layout-views-compare``). In run 33 ``make signoff`` wrote the
-views of the routed layout as part of the flow.
+``make handoff`` builds the views of the released block, which from release 1.4 is the ECO 1
+layout (``build/eco1/layout``), writes them to ``build/eco1/views`` and reads them against each
+other (``make eco1-views-compare``). Release 1.3's views are made from its own layout under
+``build/views`` by ``make layout-views-compare``. The ECO changes no pin, so both sets have the
+same abstract pins; the netlists, models and SPEFs are the ECO layout's.
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +389,14 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make handoff`` ran in run 33's clone after ``make signoff``, on the views that the flow had
-written, and rebuilt nothing of the layout. The comparison (flow/compare_views.py) passed: 174
-signal and 2 supply pins alike in the LEF, the netlists and the three models (38 on met2 south,
-136 on met2 north, vccd1 and vssd1 as met5 pins on the east and west edges), and 1,776 port
-values of the models within 10 ps of the block's own port timing, the largest on output delays
-(5.1 ps late, m_res_tdata[6] at ss_100C_1v60), with the models' output delays taken times the
-SDC's derates (run 24: 7.0 and 7.1 ps). The table below gives what the comparison reads and what it requires.
+``make handoff`` ran in run 38's clone after ``make signoff`` and made the ECO layout's views
+from its database and extraction in about a minute, rebuilding nothing of the layout. The
+comparison (flow/compare_views.py) passed: 174 signal and 2 supply pins alike in the LEF, the
+netlists and the three models (38 on met2 south, 136 on met2 north, vccd1 and vssd1 as met5 pins
+on the east and west edges), and 1,776 port values of the models within 10 ps of the block's own
+port timing, the largest on output delays (7.4 ps early, m_res_tlast at ss_100C_1v60), with the
+models' output delays taken times the SDC's derates. Release 1.3's views passed the same
+comparison in run 33 (5.1 ps late, m_res_tdata[6]). The table below gives what the comparison reads and what it requires.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +436,19 @@ What was run
    * - check
      - result
      - run
+   * - the sign-off command on the ECO layout (``signoff/vdisp_eco1.toml``) and on release 1.3's
+       layout, from a clean clone
+     - SIGNOFF PASS on both, 30 and 29 checks passed, frozen and the ECO's goals among them. Setup
+       +1.832 ns and hold +0.083 ns on both; 0 DRC markers, LVS clean
+     - 38
+   * - the ECO's own checks: reset from an unknown state (copy's RTL, ECO netlist), latency, scan
+       flush, equivalence of the copy's netlist and of the ECO layout with the copy's RTL, wire
+       report
+     - pass
+     - 38
+   * - views of the ECO layout against each other and against its port timing
+     - pass, 174 signal and 2 supply pins, 1,776 port values within 10 ps
+     - 38
    * - the sign-off command on the routed block
      - SIGNOFF PASS, with 29 checks passed, the lock and LVS among them (10 of 10 items). Setup
        +1.832 ns at ss_100C_1v60 and hold +0.083 ns at ff_n40C_1v95 (+0.480 ns at

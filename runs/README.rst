@@ -335,3 +335,39 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - as run 33
      - 0
      - as run 33
+   * - 35 first run of ECO 1 on release 1.3's database
+     - 8e911c7
+     - ECO stage; frozen and goals only
+     - +3.384 ns at the patched endpoints (stage's extraction); 0.71 ns slew on the far bits' net
+     - 0
+     - +0.161 ns at the patched endpoints
+     - incremental route; 189 nets rerouted (goal 24)
+     - 0 (router)
+     - 7 cells added
+   * - 36 ECO 1 with held routes
+     - 9768698
+     - ECO stage, own checks of the copy; sign-off run stopped for memory during DRC
+     - +1.686 ns over the block, +3.399 ns at the patched endpoints (stage's extraction)
+     - 0
+     - +0.098 ns over the block, +0.128 ns at the patched endpoints
+     - 23 nets rerouted, no other route changed
+     - 0 on changed nets (router)
+     - 8 cells added, 574,122 um2 (sign-off)
+   * - 37 first clean-clone sign-off of release 1.4
+     - b89d21a
+     - both sign-off runs PASS; two own checks started before their inputs
+     - +1.832 ns (sign-off, both layouts)
+     - 0
+     - +0.083 ns (sign-off, both layouts)
+     - as runs 33 and 36
+     - 0
+     - as run 38
+   * - 38 sign-off of release 1.4, clean clone
+     - db558f6
+     - sign-off PASS on both layouts; own checks: all pass but the RC correlation share
+     - +1.832 ns (sign-off, both layouts)
+     - 0
+     - +0.083 ns (sign-off, both layouts)
+     - release 1.3's as run 33; ECO 23 nets rerouted, no other route changed
+     - 0
+     - 0.574 mm2 placed (574,046 and 574,122 um2), 48.6% with macros (sign-off)
