@@ -627,7 +627,9 @@ Where the change lands
 The ECO stage (flow/eco1.tcl) finds every object by query on the release database and stops
 when a query matches no object or more than one. A register is found by its RTL name, which
 synthesis keeps ahead of its own suffix, and must be a flip-flop. A port is found by name and
-must end on exactly one input buffer, whose output net is the tap.
+must drive exactly one pin, of a plain buffer (sky130_fd_sc_hd__buf_*), whose output net is the
+tap. ``make eco1-query-fails`` runs the plan with the pix_valid register's name changed and must
+see it stop.
 
 .. list-table::
    :header-rows: 1
@@ -644,9 +646,6 @@ must end on exactly one input buffer, whose output net is the tap.
    * - INFO read data
      - registers u_regs.s_axil_rdata[8] and [9]
      - D nets are the old next states; both D pins move
-   * - read handshake
-     - register u_regs.s_axil_arready, port s_axil_arvalid
-     - arready's Q net, arvalid's buffered net
    * - read address
      - ports s_axil_araddr[7:2]
      - the buffered nets; INFO is word 11 (address 0x2C)
@@ -783,7 +782,9 @@ bits' net from an or3_4, against 0.5 ns, and the router moved neighbouring nets.
 then revised as above and predicts, within the same goals:
 
 * Cells added: 8 logic cells and 14 fill cells (FILLER_eco1_*). Cells removed: 10 fill cells
-  (FILLER_155_4519, FILLER_158_4548, FILLER_160_4539, FILLER_160_4551, FILLER_392_4662, FILLER_533_4405, FILLER_533_4417, FILLER_531_4441, FILLER_521_4540, FILLER_521_4552). Cells moved or resized: none.
+  (FILLER_155_4519, FILLER_158_4548, FILLER_160_4539, FILLER_160_4551, FILLER_392_4662,
+  FILLER_533_4405, FILLER_533_4417, FILLER_531_4441, FILLER_521_4540, FILLER_521_4552). Cells
+  moved or resized: none.
 * Nets rerouted: the 15 existing nets whose pins change (in_data[1] to [6], the three old D nets
   and the six buffered araddr nets) and the 8 new nets, 23 in all. No other net is rerouted.
 * Timing: the new paths are one or two gates. The nearest existing hold path, s_axil_araddr[5]
@@ -798,7 +799,9 @@ then revised as above and predicts, within the same goals:
 
 Whether the sign-off figures count fill cells and new nets was not stated when the goals were
 set, so each bound spans both readings. The first run showed that fill cells are not counted and
-new nets are.
+new nets are. The sign-off run (run 38) measured 8 cells added, none removed, moved or resized,
+and 23 nets rerouted, with no other net's routes changed; the patched endpoints had 0.13 to
+0.30 ns of hold slack and no slew, capacitance or antenna violation was left.
 
 The plan was reviewed before the patch was written, by working six cases through it: a bin-0
 beat between two counted beats of one word, bin 0 beside bin 1 at one and two beats, a bin-0
