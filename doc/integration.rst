@@ -441,6 +441,10 @@ What was run
      - SIGNOFF PASS on both, 30 and 29 checks passed, frozen and the ECO's goals among them. Setup
        +1.832 ns and hold +0.083 ns on both; 0 DRC markers, LVS clean
      - 38
+   * - the sign-off command's release bars on both layouts, at the release commit 0d21e3a
+     - SIGNOFF PASS on both, 31 and 30 checks passed, the lock and all 17 recorded figures of
+       each compared; the mutants check counts each design's own bench alone, 29 of 30
+     - 39
    * - the ECO's own checks: reset from an unknown state (copy's RTL, ECO netlist), latency, scan
        flush, equivalence of the copy's netlist and of the ECO layout with the copy's RTL, wire
        report

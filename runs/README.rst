@@ -371,3 +371,12 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - release 1.3's as run 33; ECO 23 nets rerouted, no other route changed
      - 0
      - 0.574 mm2 placed (574,046 and 574,122 um2), 48.6% with macros (sign-off)
+   * - 39 release 1.4, ``--release`` of both configurations on run 38's layouts
+     - 0d21e3a
+     - sign-off PASS on both (release bars)
+     - +1.832 ns (sign-off, both layouts)
+     - 0
+     - +0.083 ns (sign-off, both layouts)
+     - as run 38
+     - 0
+     - as run 38
