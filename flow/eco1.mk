@@ -79,7 +79,6 @@ $(ECO1_ODB): $(ECO1_LAYOUT)/final.sha256
 $(ECO1_DEF): $(ECO1_ODB) ;
 
 # GDS, parasitics and netlist of the ECO layout, made as the release's are
-
 $(ECO1_GDS): $(ECO1_DEF) flow/merge_gds.py $(KIT_GDS) $(KIT_LAYER_MAP) $(TECH_SRAM_LEF)
 	@echo "layout: ECO 1 GDS, log in $(ECO1_LAYOUT)/merge_gds.log"
 	@$(PYTHON) flow/merge_gds.py --def $(ECO1_DEF) \
