@@ -79,25 +79,25 @@ class Counting(unittest.TestCase):
         self.assertEqual(flags, 0)
 
     def test_row_group_boundary(self):
-        # rows 7 and 8 -> groups 0 and 1, disparity 1 -> bin 0
-        beats = short_lines(7) + line([pixel(1)]) + line([pixel(1)])
+        # rows 7 and 8 -> groups 0 and 1, disparity 3 -> bin 1
+        beats = short_lines(7) + line([pixel(3)]) + line([pixel(3)])
         v_hist, u_hist, flags, _ = vm.count_frame(beats, Config())
-        self.assertEqual(v_hist[0][0], 1)
-        self.assertEqual(v_hist[1][0], 1)
-        self.assertEqual(u_hist[0][0], 2)
+        self.assertEqual(v_hist[0][1], 1)
+        self.assertEqual(v_hist[1][1], 1)
+        self.assertEqual(u_hist[0][1], 2)
         self.assertEqual(flags, vm.SHORT_LINE)
 
     def test_last_row_completes(self):
         # row 959 -> group 119; its end of line is the 960th and ends counting
         pixels = [BLANK] * 1280
-        pixels[0] = pixel(0)
+        pixels[0] = pixel(2)
         pixels[1279] = pixel(126)
         beats = short_lines(959) + line(pixels)
         v_hist, u_hist, flags, complete = vm.count_frame(beats, Config())
         self.assertTrue(complete)
-        self.assertEqual(v_hist[119][0], 1)
+        self.assertEqual(v_hist[119][1], 1)
         self.assertEqual(v_hist[119][63], 1)
-        self.assertEqual(u_hist[0][0], 1)
+        self.assertEqual(u_hist[0][1], 1)
         self.assertEqual(u_hist[127][63], 1)
         self.assertEqual(hist_sum(v_hist), 2)
         self.assertEqual(flags, vm.SHORT_LINE)
@@ -191,6 +191,51 @@ class Counting(unittest.TestCase):
         self.assertEqual(v_hist[0][20], 1)
         self.assertEqual(hist_sum(v_hist), 1)
         self.assertEqual(flags, 0)
+
+    def test_bin_zero_not_counted(self):
+        # disparities 0 and 1 count nowhere, at any confidence; the beats
+        # around them count as if they were not there
+        pixels = [pixel(2, 9), pixel(0, 255), pixel(3, 9), pixel(1, 9), pixel(1, 9), pixel(2, 9)] + [BLANK] * 1274
+        v_hist, u_hist, flags, _ = vm.count_frame(line(pixels, first=True), Config(conf_min=1))
+        self.assertEqual(v_hist[0][:2], [0, 3])
+        self.assertEqual(u_hist[0][:2], [0, 3])
+        self.assertEqual((hist_sum(v_hist), hist_sum(u_hist)), (3, 3))
+        self.assertEqual(flags, 0)
+
+    def test_bin_zero_takes_its_column(self):
+        # ten bin-0 beats move the bin-1 beat to column group 1
+        pixels = [pixel(0)] * 10 + [pixel(2)] + [BLANK] * 1269
+        _, u_hist, _, _ = vm.count_frame(line(pixels, first=True), Config())
+        self.assertEqual(u_hist[0][1], 0)
+        self.assertEqual(u_hist[1][1], 1)
+
+    def test_bin_zero_never_saturates(self):
+        # 300 bin-0 beats set no flag; 300 bin-1 beats between them do
+        pixels = [pixel(0), pixel(1)] * 150 + [BLANK] * 980
+        v_hist, u_hist, flags, _ = vm.count_frame(line(pixels, first=True), Config())
+        self.assertEqual(flags, 0)
+        self.assertEqual((hist_sum(v_hist), hist_sum(u_hist)), (0, 0))
+        pixels = [pixel(0), pixel(2)] * 300 + [BLANK] * 680
+        v_hist, u_hist, flags, _ = vm.count_frame(line(pixels, first=True), Config())
+        self.assertEqual(flags, vm.SATURATED)
+        self.assertEqual(v_hist[0][:2], [0, 255])
+        self.assertEqual((hist_sum(v_hist), hist_sum(u_hist)), (255, 300))
+
+    def test_bin_zero_ends_lines(self):
+        # every line is one bin-0 beat; the 960th end of line still completes
+        beats = []
+        for row in range(960):
+            beats += line([pixel(row % 2)], first=row == 0)
+        v_hist, u_hist, flags, complete = vm.count_frame(beats, Config())
+        self.assertTrue(complete)
+        self.assertEqual((hist_sum(v_hist), hist_sum(u_hist)), (0, 0))
+        self.assertEqual(flags, vm.SHORT_LINE)
+        words, _ = vm.process_frame(beats, Config(), 1)
+        self.assertEqual(words[1:4], [vm.SHORT_LINE | vm.NO_LINE, 0, 0])
+
+    def test_interface_version(self):
+        self.assertEqual(vm.INTERFACE_VERSION, 2)
+        self.assertEqual(vm.info(6), 0x0206)
 
     def test_disabled(self):
         beats = short_lines(960)
@@ -402,11 +447,12 @@ class Packet(unittest.TestCase):
 class WholeFrame(unittest.TestCase):
 
     def test_shallow_road_frame(self):
-        # Every pixel of row y has disparity 2 p(y / 8), so V holds 255 at
-        # (r, p(r)) and U is road_u. Slope 0 alone gives bin 0 61 x 255 =
+        # The shallow road one bin up, since bin 0 is never counted. Every
+        # pixel of row y has disparity 2 p(y / 8), so V holds 255 at
+        # (r, p(r)) and U is road_u. Slope 0 alone gives bin 1 61 x 255 =
         # 15555 votes, so the line is found. Leaving the road costs 255 a row
         # against a prior of at most 126, so the DP follows p exactly.
-        profile = shallow_profile()
+        profile = [d + 1 for d in shallow_profile()]
         beats = []
         for y in range(960):
             tdata = pixel(2 * profile[y // 8], 200)

@@ -13,6 +13,7 @@ SLOPES = 24
 COUNT_MAX = 255
 NONE_CODE = 255
 PACKET_WORDS = 355
+INTERFACE_VERSION = 0x02
 
 # ERROR bit positions
 COL_OVERFLOW = 1 << 0
@@ -52,11 +53,16 @@ class Config:
         )
 
 
+def info(vote_lanes):
+    return INTERFACE_VERSION << 8 | (vote_lanes & 0xF)
+
+
 def bin_table(conf_min):
     # Disparity bin of every tdata value, or -1 when the beat is not counted.
+    # Bin 0 (disparity 0 or 1) is never counted.
     table = [-1] * 65536
     for tdata in range(65536):
-        if not tdata & 0x80 and (tdata >> 8) >= conf_min:
+        if not tdata & 0x80 and (tdata >> 8) >= conf_min and (tdata & 0x7F) >= 2:
             table[tdata] = (tdata & 0x7F) >> 1
     return table
 

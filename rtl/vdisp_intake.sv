@@ -143,6 +143,7 @@ module vdisp_intake (
     end
 
     // Qualification and binning
+    // Bin 0 (disparities 0 and 1) is never counted, from interface version 2.
     // The start-of-frame beat is judged with the live threshold, which the frame's copy
     // takes on the same edge.
     assign conf_min = take ? conf_min_live : conf_min_frame;
@@ -166,7 +167,7 @@ module vdisp_intake (
             short_line <= 1'b0;
         end else begin
             out_active <= in_valid;
-            pix_valid <= counting_beat & ~beat_col_over & qualified;
+            pix_valid <= counting_beat & ~beat_col_over & qualified & (disparity_bin != 6'd0);
             pix_bank <= disparity_bin[3:2];
             pix_byte <= disparity_bin[1:0];
             pix_v_word <= {beat_row_group, disparity_bin[5:4]};

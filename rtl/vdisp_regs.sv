@@ -58,7 +58,7 @@ module vdisp_regs #(
     } register_t;
 
     localparam logic [3:0] LANES = 4'(VOTE_LANES);
-    localparam logic [31:0] INFO_VALUE = {16'd0, 8'h01, 4'd0, LANES};
+    localparam logic [31:0] INFO_VALUE = {16'd0, 8'h02, 4'd0, LANES};
 
     logic        address_held;
     logic [7:2]  held_address;

@@ -22,6 +22,7 @@ module vdisp_tb;
   localparam logic [7:0] A_PRIOR_WEIGHT = 8'h24;
   localparam logic [7:0] A_OBST_MIN     = 8'h28;
   localparam logic [7:0] A_INFO         = 8'h2C;
+  localparam logic [7:0] INFO_VERSION   = 8'h02;
 
   localparam logic [31:0] ST_IDLE     = 32'h01;
   localparam logic [31:0] ST_COUNTING = 32'h02;
@@ -157,13 +158,31 @@ module vdisp_tb;
   endtask
 
   // Reporting
+  //
+  // A directed check names itself in check_label, or passes its name to fail_in, and the
+  // names of the checks that failed close the run.
   string test_name = "workload";
+  string cases_dir = "tests/cases";
+  int    vote_lanes = 6;
   int    errors = 0;
+  string check_label = "";
+  string failed_checks [$];
 
-  function automatic void fail(input string message);
+  function automatic void fail_in(input string label, input string message);
+    bit known;
     errors++;
+    if (label != "") begin
+      known = 0;
+      foreach (failed_checks[n]) if (failed_checks[n] == label) known = 1;
+      if (!known) failed_checks.push_back(label);
+      message = {label, ": ", message};
+    end
     if (errors <= 60) $display("ERROR [edge %0d] %s", cycle, message);
     if (errors == 60) $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void fail(input string message);
+    fail_in(check_label, message);
   endfunction
 
   function automatic string reg_name(input logic [7:0] address);
@@ -223,17 +242,17 @@ module vdisp_tb;
   task automatic load_case(input string name, input bit with_stimulus);
     string file;
     if (with_stimulus) begin
-      file = {"tests/cases/", name, "_stim.hex"};
+      file = {cases_dir, "/", name, "_stim.hex"};
       $readmemh(file, stim);
       stim_count = header_count(stim[0], STIM_DEPTH - 2, file);
       if (stim[stim_count + 1] !== TRAILER) fail($sformatf("%s has no trailer", file));
       stim_index = 1;
     end
-    file = {"tests/cases/", name, "_pkt.hex"};
+    file = {cases_dir, "/", name, "_pkt.hex"};
     $readmemh(file, expected);
     expected_count = header_count(expected[0], (EXP_DEPTH - 2) / PACKET_WORDS, file);
     if (expected[expected_count * PACKET_WORDS + 1] !== TRAILER) fail($sformatf("%s has no trailer", file));
-    file = {"tests/cases/", name, "_cfg.hex"};
+    file = {cases_dir, "/", name, "_cfg.hex"};
     $readmemh(file, configs);
     config_count = header_count(configs[0], (CFG_DEPTH - 2) / 6, file);
     if (configs[config_count * 6 + 1] !== TRAILER) fail($sformatf("%s has no trailer", file));
@@ -391,6 +410,7 @@ module vdisp_tb;
 
   // Result sink
   int          pending[$];
+  string       pending_labels[$];
   int          word_index = 0;
   int          packets_received = 0;
   int          packet_errors = 0;
@@ -420,6 +440,7 @@ module vdisp_tb;
 
   function automatic void take_word();
     logic [31:0] want;
+    string       label;
     if (pending.size() == 0) begin
       stray_words++;
       fail($sformatf("result word with no packet expected: %08h tuser %0b tlast %0b",
@@ -427,16 +448,19 @@ module vdisp_tb;
       return;
     end
     received[word_index] = m_res_tdata;
+    label = pending_labels[0];
     if (m_res_tuser !== (word_index == 0))
-      fail($sformatf("packet %0d word %0d: m_res_tuser is %0b", packets_received + 1, word_index, m_res_tuser));
+      fail_in(label, $sformatf("packet %0d word %0d: m_res_tuser is %0b", packets_received + 1, word_index,
+                               m_res_tuser));
     if (m_res_tlast !== (word_index == PACKET_WORDS - 1))
-      fail($sformatf("packet %0d word %0d: m_res_tlast is %0b", packets_received + 1, word_index, m_res_tlast));
+      fail_in(label, $sformatf("packet %0d word %0d: m_res_tlast is %0b", packets_received + 1, word_index,
+                               m_res_tlast));
     want = expected[pending[0] + word_index];
     if (m_res_tdata !== want) begin
       packet_errors++;
       if (packet_errors <= 8)
-        fail($sformatf("packet %0d word %0d (%s): expected %08h, got %08h", packets_received + 1,
-                       word_index, word_name(word_index), want, m_res_tdata));
+        fail_in(label, $sformatf("packet %0d word %0d (%s): expected %08h, got %08h", packets_received + 1,
+                                 word_index, word_name(word_index), want, m_res_tdata));
       else
         errors++;
     end
@@ -447,11 +471,14 @@ module vdisp_tb;
       if (fit_cycles > fit_cycles_max) fit_cycles_max = fit_cycles;
       packets_received++;
       if (packet_errors > 0)
-        $display("ERROR packet %0d: %0d of %0d words differ", packets_received, packet_errors, PACKET_WORDS);
+        $display("ERROR packet %0d%s: %0d of %0d words differ", packets_received,
+                 label == "" ? "" : {" (", label, ")"}, packet_errors, PACKET_WORDS);
       else
-        $display("packet %0d (frame %0d) matches, last word on edge %0d, %0d cycles after the 960th end of line",
-                 packets_received, want_frame_number(), last_word_edge, fit_cycles);
+        $display("packet %0d (frame %0d%s) matches, last word on edge %0d, %0d cycles after the 960th end of line",
+                 packets_received, want_frame_number(), label == "" ? "" : {", ", label}, last_word_edge,
+                 fit_cycles);
       void'(pending.pop_front());
+      void'(pending_labels.pop_front());
       word_index = 0;
       packet_errors = 0;
     end
@@ -490,9 +517,13 @@ module vdisp_tb;
     sink_reset_sampled = reset_next;
   end
 
-  task automatic expect_packet(input int packet);
-    if (packet >= expected_count) fail($sformatf("packet %0d is not in the case file", packet));
-    else pending.push_back(1 + packet * PACKET_WORDS);
+  task automatic expect_packet(input int packet, input string label = "");
+    if (packet >= expected_count) begin
+      fail_in(label, $sformatf("packet %0d is not in the case file", packet));
+    end else begin
+      pending.push_back(1 + packet * PACKET_WORDS);
+      pending_labels.push_back(label);
+    end
   endtask
 
   // Drops the packet that a core reset cut
@@ -500,6 +531,7 @@ module vdisp_tb;
     if (word_index > 0) begin
       $display("packet cut by the core reset after %0d words", word_index);
       void'(pending.pop_front());
+      void'(pending_labels.pop_front());
       word_index = 0;
       packet_errors = 0;
     end
@@ -512,7 +544,8 @@ module vdisp_tb;
       waited++;
     end
     if (packets_received < count)
-      fail($sformatf("packet %0d did not complete within %0d cycles", packets_received + 1, limit));
+      fail_in(pending_labels.size() > 0 ? pending_labels[0] : "",
+              $sformatf("packet %0d did not complete within %0d cycles", packets_received + 1, limit));
   endtask
 
   task automatic wait_result_valid(input int limit = 80000);
@@ -769,6 +802,10 @@ module vdisp_tb;
     fail($sformatf("STATUS never read %08h (last %08h)", want, status));
   endtask
 
+  function automatic logic [31:0] info_value();
+    return {16'h0, INFO_VERSION, 4'h0, 4'(vote_lanes)};
+  endfunction
+
   task automatic write_config(input int set);
     reg_write(A_CONF_MIN, config_word(set, 0));
     reg_write(A_VOTE_MIN, config_word(set, 1));
@@ -840,6 +877,84 @@ module vdisp_tb;
     wait_packets(3);
     reg_expect(A_FRAME_COUNT, 4);
     reg_expect(A_ERROR, E_SHORT_FRAME | packet_status(0) | packet_status(1) | packet_status(2));
+
+    // bin-0 beats beside counted beats of their word, and over 255 of them on one bin
+    wait_status(ST_IDLE);
+    write_config(1);
+    reg_write(A_ERROR, 32'hFFFF_FFFF);
+    expect_packet(3, "bin0_forward");
+    play();
+    wait_packets(4);
+    check_bin0_forward();
+    check_label = "bin0_no_saturated";
+    reg_expect(A_ERROR, packet_status(3));
+    check_label = "";
+    wait_status(ST_IDLE);
+
+    // a counted bin saturates with a bin-0 beat beside every hit
+    expect_packet(4, "bin0_beside_saturated");
+    play();
+    wait_packets(5);
+    check_bin0_saturated();
+    reg_expect(A_FRAME_COUNT, 6);
+  endtask
+
+  // Stated outcome of the forward case's bin-0 frames. The profile stays off bins 0 to 3
+  // and OBST_MIN is 0, so the low four mask bits of a column group show which of these
+  // bins hold a count there.
+  localparam int BIN0_FORWARD_SUM = 980;
+  localparam int BIN0_SATURATED_V_SUM = 960 + 255;
+  localparam int BIN0_SATURATED_U_SUM = 960 + 300;
+
+  function automatic string bin0_pattern_name(input int group);
+    case (group)
+      1, 2: return "bin0_between_same_word";
+      3: return "bin0_then_bin1_distance1";
+      4: return "bin1_then_bin0_distance1";
+      5: return "bin0_then_bin1_distance2";
+      6: return "bin1_then_bin0_distance2";
+      7: return "bin0_then_bin1_over_idle";
+      8: return "bin1_then_bin0_over_idle";
+      9, 10: return "bin0_runs_beside_bin1";
+      11: return "bin0_between_bin1_bin2";
+      28, 29: return "bin0_column_advance";
+      default: return "bin0_byte_zero";
+    endcase
+  endfunction
+
+  function automatic logic [3:0] bin0_pattern_bins(input int group);
+    case (group)
+      1, 3, 4, 5, 6, 7, 8, 9, 10, 28: return 4'b0010;
+      2, 29: return 4'b1000;
+      11: return 4'b0110;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  task automatic check_bin0_forward();
+    logic [3:0] held;
+    if (received[1] & E_SATURATED)
+      fail_in("bin0_no_saturated", $sformatf("frame status %08h has SATURATED", received[1]));
+    if (received[2] != BIN0_FORWARD_SUM || received[3] != BIN0_FORWARD_SUM)
+      fail_in("bin0_sums", $sformatf("V sum %0d and U sum %0d, expected %0d", received[2], received[3],
+                                     BIN0_FORWARD_SUM));
+    for (int group = 0; group < 128; group++) begin
+      held = received[99 + 2 * group][3:0];
+      if (held !== bin0_pattern_bins(group))
+        fail_in(bin0_pattern_name(group), $sformatf("column group %0d holds bins %04b of 0 to 3, expected %04b",
+                                                    group, held, bin0_pattern_bins(group)));
+    end
+  endtask
+
+  task automatic check_bin0_saturated();
+    if (!(received[1] & E_SATURATED))
+      fail_in("bin0_beside_saturated", $sformatf("frame status %08h lacks SATURATED", received[1]));
+    if (received[2] != BIN0_SATURATED_V_SUM || received[3] != BIN0_SATURATED_U_SUM)
+      fail_in("bin0_beside_saturated", $sformatf("V sum %0d and U sum %0d, expected %0d and %0d", received[2],
+                                                 received[3], BIN0_SATURATED_V_SUM, BIN0_SATURATED_U_SUM));
+    for (int group = 0; group < 128; group++)
+      if (received[99 + 2 * group][0])
+        fail_in("bin0_beside_saturated", $sformatf("column group %0d holds a bin-0 count", group));
   endtask
 
   task automatic run_core_reset();
@@ -855,6 +970,9 @@ module vdisp_tb;
         reg_expect(A_FRAME_COUNT, 0);
         reg_expect(A_DROPPED, 0);
         reg_expect(A_ERROR, 0);
+        check_label = "info_in_core_reset";
+        reg_expect(A_INFO, info_value());
+        check_label = "";
         reg_expect(A_CTRL, 1);
         reg_expect(A_CONF_MIN, config_word(0, 0));
         reg_expect(A_MOVE_COST, config_word(0, 3));
@@ -1197,6 +1315,19 @@ module vdisp_tb;
     wait_packets(2);
     reg_expect(A_FRAME_COUNT, 3);
     reg_expect(A_ERROR, E_SHORT_FRAME | E_SHORT_LINE | packet_status(1));
+
+    // row 959 ends on a bin-0 beat, and a line past it follows at once
+    wait_status(ST_IDLE);
+    reg_write(A_ERROR, 32'hFFFF_FFFF);
+    expect_packet(2, "bin0_eol_row959");
+    play();
+    check_label = "bin0_eol_row959";
+    if (eol_count != 961) fail($sformatf("%0d ends of line played, expected 961", eol_count));
+    reg_expect(A_STATUS, ST_FITTING);
+    wait_packets(3);
+    reg_expect(A_ERROR, packet_status(2) | E_ROW_OVERFLOW);
+    reg_expect(A_FRAME_COUNT, 4);
+    check_label = "";
   endtask
 
   // Writes a register so that the write is accepted on a given axil_clk edge
@@ -1242,9 +1373,8 @@ module vdisp_tb;
     reg_expect(A_PRIOR_WEIGHT, 32'h2);
     reg_expect(A_OBST_MIN, 32'h20);
     reg_read(A_INFO, data);
-    $display("INFO reads %08h: %0d vote lanes", data, data[3:0]);
-    if (data[31:16] != 0 || data[15:8] != 8'h01 || data[7:4] != 0 || data[3:0] == 0)
-      fail($sformatf("INFO reads %08h", data));
+    $display("INFO reads %08h: interface version %0d, %0d vote lanes", data, data[15:8], data[3:0]);
+    if (data !== info_value()) fail_in("info_regs", $sformatf("INFO reads %08h, expected %08h", data, info_value()));
     old = data;
     rst_n = 1'b1;
     idle(2);
@@ -1502,11 +1632,14 @@ module vdisp_tb;
 
   // Run selection and end of run
   task automatic finish_run();
+    string names;
     if (pending.size() > 0) fail($sformatf("%0d expected packets did not arrive", pending.size()));
     if (stray_words > 0) fail($sformatf("%0d result words arrived with no packet expected", stray_words));
     $display("%0d packets checked in %0d cycles, %0d errors", packets_received, cycle, errors);
+    names = "";
+    foreach (failed_checks[n]) names = {names, n == 0 ? " in " : ", ", failed_checks[n]};
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
+    else $display("BENCH FAIL: %0d errors%s", errors, names);
     $finish;
   endtask
 
@@ -1523,8 +1656,10 @@ module vdisp_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("vote_lanes=%d", vote_lanes));
     @(posedge clk);
-    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    $display("run %s, clk period %0.3f ns, cases from %s", test_name, period_ns, cases_dir);
     if (!(test_name inside {"workload", "forward", "core_reset", "axil_reset", "phase", "tready", "framing",
                             "regs", "road", "fit", "random", "power_up"})) begin
       fail($sformatf("no run named %s", test_name));

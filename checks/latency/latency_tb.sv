@@ -109,6 +109,7 @@ module latency_tb;
   beat_t u_pending [$];
   bit    watching = 1'b0;
   int    errors = 0;
+  int    counted = 0;
   int    v_writes = 0;
   int    u_writes = 0;
   int    worst = 0;
@@ -149,7 +150,7 @@ module latency_tb;
     if (watching) begin
       if (s_disp_tvalid) begin
         if (s_disp_tuser) column = 0;
-        if (!s_disp_tdata[7]) begin
+        if (!s_disp_tdata[7] && s_disp_tdata[6:1] != 6'd0) begin
           beat_t beat;
           int bin;
           bin = s_disp_tdata[6:1];
@@ -160,6 +161,7 @@ module latency_tb;
           beat.u_word = 9'(4 * (column / 10) + bin / 16);
           v_pending.push_back(beat);
           u_pending.push_back(beat);
+          counted++;
         end
         column++;
       end
@@ -261,11 +263,11 @@ module latency_tb;
     if (v_pending.size() != 0 || u_pending.size() != 0) begin
       fail($sformatf("%0d V and %0d U beats never written", v_pending.size(), u_pending.size()));
     end
-    if (v_writes != BEATS || u_writes != BEATS) begin
-      fail($sformatf("%0d V and %0d U writes for %0d counted beats", v_writes, u_writes, BEATS));
+    if (v_writes != counted || u_writes != counted) begin
+      fail($sformatf("%0d V and %0d U writes for %0d counted beats", v_writes, u_writes, counted));
     end
     $display("LATENCY beats %0d, V writes %0d, U writes %0d, edges from port to write %0d to %0d",
-             BEATS, v_writes, u_writes, best, worst);
+             counted, v_writes, u_writes, best, worst);
     $display("FIGURE pixel_to_write_edges %0d", worst);
     if (errors == 0) begin
       $display("LATENCY PASS");

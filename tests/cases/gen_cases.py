@@ -243,7 +243,120 @@ def forward():
     frame_lines(s, [[pixel(4), pixel(5), pixel(4)]] + short_lines(959, road_pixel, start=1))
     s.pause()
     case.expect(4, cfg, 4)
-    case.write(case.packets())
+
+    # Bin-0 beats beside counted beats of their word, with OBST_MIN 0 so that the mask
+    # shows every U count of bins 0 to 3
+    near = case.config(Config(conf_min=1, obst_min=0))
+    bin0_forward(s)
+    s.pause()
+    case.expect(5, near, 5)
+    bin0_saturated(s)
+    s.pause()
+    case.expect(6, near, 6)
+    packets = case.packets()
+    check_bin0_forward(packets[3])
+    check_bin0_saturated(packets[4])
+    case.write(packets)
+
+
+# Bin-0 frames of the forward case. Row r holds an anchor beat in bin 4 + r / 32, which keeps
+# the profile off bins 0 to 3, so that these bins expect no road count.
+
+BIN0 = (pixel(0), pixel(1), pixel(0, 0xFF), pixel(1, 0x40))
+SKIP = pixel(2, invalid=True)
+OTHER_WORD = pixel(32)
+
+# One pattern a column group from group 1: (tdata, idle cycles after) pairs, and the bins of
+# 0 to 3 that it leaves nonzero
+BIN0_PATTERNS = [
+    ([(pixel(2), 0), (pixel(0), 0), (pixel(3), 0)], {1}),
+    ([(pixel(6), 0), (pixel(1), 0), (pixel(7), 0)], {3}),
+    ([(pixel(0), 0), (pixel(2), 0)], {1}),
+    ([(pixel(3), 0), (pixel(1), 0)], {1}),
+    ([(pixel(1), 0), (OTHER_WORD, 0), (pixel(2), 0)], {1}),
+    ([(pixel(2), 0), (OTHER_WORD, 0), (pixel(0), 0)], {1}),
+    ([(pixel(0), 1), (pixel(3), 0)], {1}),
+    ([(pixel(2), 1), (pixel(1), 0)], {1}),
+    ([(pixel(0), 0), (pixel(1), 0), (pixel(2), 0), (pixel(0), 0), (pixel(3), 0), (pixel(1), 0),
+      (pixel(0), 0)], {1}),
+    ([(pixel(3), 0), (pixel(0), 0), (pixel(1), 0), (pixel(2), 0)], {1}),
+    ([(pixel(2), 0), (pixel(0), 0), (pixel(4), 0)], {1, 2}),
+]
+BIN0_FORWARD_COUNT = 980
+BIN0_SATURATED_V = 960 + 255
+BIN0_SATURATED_U = 960 + 300
+
+
+def anchor(row):
+    return pixel(8 + 2 * (row // 32) + (row & 1))
+
+
+def bin0_forward(s):
+    for row in range(960):
+        s.beat(anchor(row), sof=row == 0)
+        if row % 8 == 1 and row // 8 in range(1, len(BIN0_PATTERNS) + 1):
+            # pattern g in row group g and column group g, between skipped beats and with three
+            # idle cycles after it, so that no other beat of bins 0 to 3 is in flight
+            group = row // 8
+            for column in range(1, 10 * group):
+                s.beat(SKIP)
+            pattern = BIN0_PATTERNS[group - 1][0]
+            for data, gap in pattern[:-1]:
+                s.beat(data, gap=gap)
+            s.beat(pattern[-1][0], gap=3)
+            s.beat(SKIP, eol=True)
+        elif row == 3:
+            # bin-0 beats take their columns: bin 1 lands in group 28, bin 3 in group 29
+            for column in range(1, 289):
+                s.beat(BIN0[column % 4])
+            s.beat(pixel(2))
+            s.beat(pixel(6), eol=True)
+        elif row == 300:
+            # over 255 bin-0 beats on one V bin
+            for column in range(1, 301):
+                s.beat(BIN0[column % 4], eol=column == 300)
+        elif 640 <= row < 680:
+            # over 255 bin-0 beats on U bin (0, 0)
+            for column in range(1, 10):
+                s.beat(BIN0[(column + row) % 4], eol=column == 9)
+        else:
+            s.beat(BIN0[row % 4], eol=True)
+
+
+def bin0_saturated(s):
+    for row in range(960):
+        s.beat(anchor(row), sof=row == 0)
+        if row == 2:
+            # V bin (0, 1) saturates with a bin-0 beat beside every hit
+            for column in range(1, 601):
+                s.beat(pixel(2 + (column > 300)) if column % 2 else BIN0[column % 4], eol=column == 600)
+        else:
+            s.beat(BIN0[row % 4], eol=True)
+
+
+def low_mask(packet, group):
+    return packet[99 + 2 * group] & 0xF
+
+
+def check_bin0_forward(packet):
+    # The stated outcome, also checked by the bench
+    assert not packet[1] & 0x10, "bin-0 beats set SATURATED"
+    assert packet[2] == packet[3] == BIN0_FORWARD_COUNT, f"sums {packet[2]} and {packet[3]}"
+    for group in range(128):
+        bins = set()
+        if 1 <= group <= len(BIN0_PATTERNS):
+            bins = BIN0_PATTERNS[group - 1][1]
+        elif group in (28, 29):
+            bins = {1} if group == 28 else {3}
+        want = sum(1 << b for b in bins)
+        assert low_mask(packet, group) == want, f"column group {group}: {low_mask(packet, group):x}"
+
+
+def check_bin0_saturated(packet):
+    assert packet[1] & 0x10, "no SATURATED from bin 1"
+    assert (packet[2], packet[3]) == (BIN0_SATURATED_V, BIN0_SATURATED_U), f"sums {packet[2]} and {packet[3]}"
+    for group in range(128):
+        assert not low_mask(packet, group) & 1, f"bin 0 of column group {group}"
 
 
 def core_reset():
@@ -366,8 +479,18 @@ def framing():
 
     frame_lines(s, [[pixel(26)] * 12] + short_lines(959, road_pixel, start=1))
     s.pause()
+
+    # Row 959 ends on a bin-0 beat, as do the even rows; a line past 959 follows at once
+    lines = []
+    for row in range(959):
+        lines.append([road_pixel(row)] + ([pixel(row & 1)] if row % 2 == 0 else []))
+    lines.append([pixel(40), pixel(1)])
+    lines.append([pixel(50)] * 3)
+    frame_lines(s, lines)
+    s.pause()
     case.expect(0, cfg, 1)
     case.expect(3, cfg, 3)
+    case.expect(4, cfg, 4)
     frames = s.frames()
     _, flags = process_frame(frames[1] + frames[2][:1], cfg, 2)
     assert flags & 0x08, "the early start of frame must end frame 2 as short"
