@@ -1,8 +1,10 @@
-# ECO 1 routes: the changed nets alone, in a session of their own from the held DEF, in which
-# every other net is special wiring that the router keeps as it is
+# ECO routes: the changed nets alone, in a session of their own from the held DEF that
+# flow/eco_held.py hold writes, in which every other net is special wiring that the router keeps
+# as it is. Reads ECO_DIR/held.def; writes ECO_DIR/routed.def and the router's markers in
+# ECO_DIR/drc_route.rpt, which flow/eco_held.py markers reads.
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-set out_dir $::env(ECO1_DIR)
+set out_dir $::env(ECO_DIR)
 read_def [file join $out_dir held.def]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -22,9 +24,9 @@ foreach name [long_nets $::env(LONG_NET_LENGTH)] {
   }
 }
 keep_layers $nets $::env(LONG_NET_LAYERS)
-puts "eco1: [llength $nets] changed nets over $::env(LONG_NET_LENGTH) um kept on $::env(LONG_NET_LAYERS)"
+puts "eco_route: [llength $nets] changed nets over $::env(LONG_NET_LENGTH) um kept on $::env(LONG_NET_LAYERS)"
 
 global_route -verbose
-detailed_route -output_drc [file join $out_dir drc_eco1.rpt] \
+detailed_route -output_drc [file join $out_dir drc_route.rpt] \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$route_options
 write_def [file join $out_dir routed.def]

@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Pictures of the ECO 1 layout from its DEF: the whole block with the new cells ringed, and a
-close view of each group of new cells with the nets that the ECO routed."""
+"""Pictures of an ECO layout from its DEF: the whole block with the ECO's new cells ringed and
+the nets that it routed in colour, and a close view of each group of new cells with every cell
+and wire around it. New cells are those whose names start with --new-prefix; --group NAME=PREFIX
+(repeated, first match wins) sorts them into close views, each written beside --out as
+OUT_NAME.png; without --group, all new cells make one close view, OUT_new.png. The DEF and the
+LEF sizes are read with flow/def_file.py."""
 
 import argparse
 import math
-import re
 import struct
 import sys
 import zlib
 from pathlib import Path
+
+from def_file import Def, DefError, read_lef_macros
 
 BACKGROUND = (0, 0, 0)
 CELL = (70, 70, 70)
@@ -21,57 +26,15 @@ RING = (255, 220, 0)
 
 
 def fail(message):
-    sys.exit(f"eco1_picture: {message}")
+    sys.exit(f"eco_picture: {message}")
 
 
-def master_sizes(lefs, units):
-    sizes = {}
-    for lef in lefs:
-        name = None
-        for line in Path(lef).read_text(errors="replace").splitlines():
-            words = line.split()
-            if words[:1] == ["MACRO"] and len(words) > 1:
-                name = words[1]
-            elif name and words[:1] == ["SIZE"]:
-                sizes[name] = (round(float(words[1]) * units), round(float(words[3]) * units))
-                name = None
-    return sizes
-
-
-def read_def(path):
-    text = Path(path).read_text()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    die = [int(value) for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \) ;", text, re.M).groups()]
-    start = text.index("\nCOMPONENTS ")
-    components = []
-    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
-                             text[start:text.index("\nEND COMPONENTS", start)], re.M):
-        name, master, x, y, orient = match.groups()
-        components.append((name.replace("\\", ""), master, int(x), int(y), orient))
-    start = text.index("\nNETS ")
-    nets = {}
-    for chunk in text[start:text.index("\nEND NETS", start)].split("\n    - ")[1:]:
-        nets[chunk.split(None, 1)[0].replace("\\", "")] = chunk
-    return units, die, components, nets
-
-
-def segments(routes):
+def segments(net):
     """Wire segments of a net's routes as (layer, x1, y1, x2, y2)."""
-    out = []
-    for statement in re.split(r"(?:\+ ROUTED|NEW)\s", routes)[1:]:
-        words = statement.split(None, 1)
-        if len(words) < 2:
-            continue
-        layer = words[0]
-        points = []
-        x = y = None
-        for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*[^)]*\)", words[1].split("RECT")[0]):
-            x = x if match.group(1) == "*" else int(match.group(1))
-            y = y if match.group(2) == "*" else int(match.group(2))
-            points.append((x, y))
-        for (x1, y1), (x2, y2) in zip(points, points[1:]):
-            out.append((layer, x1, y1, x2, y2))
-    return out
+    try:
+        return [(path.layer, *segment) for path in net.paths() for segment in path.segments()]
+    except DefError as error:
+        fail(f"net {net.name}: {error}")
 
 
 class Canvas:
@@ -121,32 +84,50 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--changed", required=True, help="the nets that the ECO routed")
+    parser.add_argument("--new-prefix", required=True, help="the name prefix of the ECO's new cells")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=PREFIX",
+                        help="a close view of the new cells whose names start with PREFIX")
     parser.add_argument("--out", required=True, help="the whole block's picture; close views beside it")
     args = parser.parse_args()
 
-    units, die, components, nets = read_def(args.def_path)
-    sizes = master_sizes(args.lef, units)
+    groups_by_prefix = []
+    for option in args.group:
+        group, separator, prefix = option.partition("=")
+        if not separator or not group or not prefix.startswith(args.new_prefix):
+            fail(f"--group {option} is not NAME=PREFIX with PREFIX starting {args.new_prefix}")
+        groups_by_prefix.append((group, prefix))
+    if not groups_by_prefix:
+        groups_by_prefix = [("new", args.new_prefix)]
+
+    try:
+        definition = Def(args.def_path)
+        units, die = definition.units, definition.die
+        components = [component for component in definition.components() if component.placed]
+        nets = {net.name: net for net in definition.nets()}
+        macros = read_lef_macros(args.lef)
+    except DefError as error:
+        fail(str(error))
     changed = [line.strip() for line in Path(args.changed).read_text().splitlines() if line.strip()]
     missing = [name for name in changed if name not in nets]
     if missing:
         fail(f"changed nets not in the DEF: {missing}")
-    new_cells = [component for component in components if component[0].startswith("eco1_")]
+    new_cells = [component for component in components if component.name.startswith(args.new_prefix)]
     if not new_cells:
-        fail("no new cell (eco1_*) in the DEF")
+        fail(f"no new cell ({args.new_prefix}*) in the DEF")
 
     def extent(component):
-        name, master, x, y, orient = component
-        if master not in sizes:
-            fail(f"no size for {master}")
-        width, height = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
+        macro = macros.get(component.master)
+        if macro is None:
+            fail(f"no size for {component.master}")
+        width, height = macro.size(units)
+        if component.orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        return x, y, x + width, y + height
+        return component.x, component.y, component.x + width, component.y + height
 
     # Whole block: macros, the new cells ringed, the ECO's nets
     whole = Canvas(die, 1600)
     for component in components:
-        if component[1].startswith("sky130_sram"):
+        if component.master.startswith("sky130_sram"):
             whole.box(*extent(component), MACRO)
     for name in changed:
         for layer, x1, y1, x2, y2 in segments(nets[name]):
@@ -160,8 +141,9 @@ def main():
     # Close views: every cell and wire, the new ones in colour
     groups = {}
     for component in new_cells:
-        group = "bin" if component[0].startswith("eco1_bin_") else \
-            "pixel" if component[0].startswith("eco1_pix") else "registers"
+        group = next((group for group, prefix in groups_by_prefix if component.name.startswith(prefix)), None)
+        if group is None:
+            fail(f"new cell {component.name} is in no --group")
         groups.setdefault(group, []).append(component)
     margin = 25 * units
     for group, members in sorted(groups.items()):
@@ -173,13 +155,13 @@ def main():
             x1, y1, x2, y2 = extent(component)
             if x2 < window[0] or x1 > window[2] or y2 < window[1] or y1 > window[3]:
                 continue
-            if "__fill" in component[1] or "__decap" in component[1] or "__tap" in component[1]:
+            if "__fill" in component.master or "__decap" in component.master or "__tap" in component.master:
                 continue
-            view.box(x1, y1, x2, y2, MACRO if component[1].startswith("sky130_sram") else CELL, outline=True)
-        for name, chunk in nets.items():
+            view.box(x1, y1, x2, y2, MACRO if component.master.startswith("sky130_sram") else CELL, outline=True)
+        for name, net in nets.items():
             if name in changed:
                 continue
-            for layer, x1, y1, x2, y2 in segments(chunk):
+            for layer, x1, y1, x2, y2 in segments(net):
                 if max(x1, x2) < window[0] or min(x1, x2) > window[2] or max(y1, y2) < window[1] \
                         or min(y1, y2) > window[3]:
                     continue
@@ -190,7 +172,7 @@ def main():
         for component in members:
             view.box(*extent(component), NEW_CELL)
         view.write(args.out.replace(".png", f"_{group}.png"))
-    print(f"eco1_picture: {len(new_cells)} new cells and {len(changed)} nets drawn, {args.out}")
+    print(f"eco_picture: {len(new_cells)} new cells and {len(changed)} nets drawn, {args.out}")
 
 
 if __name__ == "__main__":
