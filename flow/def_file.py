@@ -835,7 +835,7 @@ def read_def(path, check=False):
 # LEF macros
 
 class Macro:
-    __slots__ = ("name", "cls", "width", "height", "lef", "line")
+    __slots__ = ("name", "cls", "width", "height", "pins", "lef", "line")
 
     def __init__(self, name, lef, line):
         self.name = name
@@ -843,6 +843,7 @@ class Macro:
         self.line = line
         self.cls = None           # e.g. "CORE", "CORE WELLTAP", "BLOCK"
         self.width = self.height = None   # microns
+        self.pins = {}            # pin name: (DIRECTION, USE), None where the LEF gives none
 
     def size(self, units):
         """Width and height in DEF units."""
@@ -851,8 +852,9 @@ class Macro:
 
 @_without_gc
 def read_lef_macros(paths):
-    """Every MACRO of the LEFs by name, with its CLASS and SIZE. A macro defined again must be the
-    same; a macro without SIZE, an unclosed macro and an unread SIZE or CLASS fail."""
+    """Every MACRO of the LEFs by name, with its CLASS, SIZE and its pins' DIRECTION and USE. A
+    macro defined again must be the same; a macro without SIZE, an unclosed macro or pin, and an
+    unread SIZE, CLASS, DIRECTION or USE fail."""
     macros = {}
     for lef in paths:
         try:
@@ -861,6 +863,7 @@ def read_lef_macros(paths):
             raise DefError(f"{lef}: cannot read the file ({error})") from None
         macro = None
         skip_to = None
+        pin = None
         for number, line in enumerate(lines, 1):
             words = line.split("#", 1)[0].split()
             if not words:
@@ -868,6 +871,18 @@ def read_lef_macros(paths):
             if skip_to is not None:
                 if words == skip_to:
                     skip_to = None
+                continue
+            if pin is not None:
+                if words == ["END", pin]:
+                    pin = None
+                elif words[0] in ("DIRECTION", "USE"):
+                    if len(words) < 3 or words[-1] != ";":
+                        raise DefError(f"{lef}:{number}: {words[0]} of pin {pin} of {macro.name} is not read")
+                    value = " ".join(words[1:-1])
+                    direction, use = macro.pins[pin]
+                    macro.pins[pin] = (value, use) if words[0] == "DIRECTION" else (direction, value)
+                elif words[0] == "PORT":
+                    skip_to = ["END"]
                 continue
             if macro is None:
                 if words[0] == "MACRO":
@@ -879,12 +894,14 @@ def read_lef_macros(paths):
                 if macro.width is None:
                     raise DefError(f"{lef}:{macro.line}: macro {macro.name} has no SIZE")
                 known = macros.get(macro.name)
-                if known and (known.cls, known.width, known.height) != (macro.cls, macro.width, macro.height):
+                if known and (known.cls, known.width, known.height, known.pins) \
+                        != (macro.cls, macro.width, macro.height, macro.pins):
                     raise DefError(f"{lef}:{macro.line}: macro {macro.name} differs from {known.lef}")
                 macros.setdefault(macro.name, macro)
                 macro = None
             elif words[0] == "PIN" and len(words) == 2:
-                skip_to = ["END", words[1]]
+                pin = words[1]
+                macro.pins[pin] = (None, None)
             elif words[0] == "OBS":
                 skip_to = ["END"]
             elif words[0] == "CLASS":
@@ -900,10 +917,12 @@ def read_lef_macros(paths):
                     raise DefError(f"{lef}:{number}: SIZE of {macro.name} is not read") from None
             elif words[0] == "MACRO":
                 raise DefError(f"{lef}:{number}: MACRO {words[1:]} inside macro {macro.name}")
+        if pin is not None:
+            raise DefError(f"{lef}: pin {pin} of macro {macro.name} has no END")
         if macro is not None:
             raise DefError(f"{lef}:{macro.line}: macro {macro.name} has no END")
         if skip_to is not None:
-            raise DefError(f"{lef}: a PIN or OBS block has no {' '.join(skip_to)}")
+            raise DefError(f"{lef}: a PORT or OBS block has no {' '.join(skip_to)}")
     return macros
 
 

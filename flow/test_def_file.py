@@ -247,13 +247,16 @@ class Reader(unittest.TestCase):
         self.assertEqual((macros["sky130_fd_sc_hd__buf_1"].cls, macros["sky130_fd_sc_hd__buf_1"].size(1000)),
                          ("CORE", (1380, 2720)))
         self.assertEqual(macros["macro_a"].cls, "BLOCK")
+        self.assertEqual(macros["sky130_fd_sc_hd__buf_1"].pins, {"A": ("INPUT", None)})
         components = {component.name: component for component in self.read().components()}
         self.assertEqual(extent(components["u_m"], macros, 1000), (10000, 10000, 20000, 30000))
 
     def test_bad_lef(self):
         cases = [("  SIZE 20 BY 10 ;\n", "  SIZE 20 10 ;\n", "SIZE of macro_a is not read"),
                  ("  SIZE 20 BY 10 ;\n", "", "macro macro_a has no SIZE"),
-                 ("END macro_a\n", "", "has no END")]
+                 ("END macro_a\n", "", "has no END"),
+                 ("  END A\n", "", "pin A of macro sky130_fd_sc_hd__buf_1 has no END"),
+                 ("    DIRECTION INPUT ;\n", "    DIRECTION INPUT\n", "DIRECTION of pin A")]
         for old, new, words in cases:
             with self.subTest(new=new):
                 with self.assertRaises(DefError) as caught:
