@@ -1,2 +1,0 @@
-# ECO 1 of vdisp: the block's own limits, unchanged
-include = "signoff/vdisp.limits.toml"
