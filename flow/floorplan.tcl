@@ -76,14 +76,16 @@ if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
   set channel [expr {40.0 - $core_margin}]
   puts "floorplan: die given as $given_w x $given_h um, channels of $channel um"
 } else {
-  set rows [expr {int(floor(sqrt($instance_area / $target / $aspect) / $row_h))}]
+  # A given row count (FLOORPLAN_ROWS) keeps a released outline for a respin
+  set given_rows [expr {[info exists ::env(FLOORPLAN_ROWS)] ? $::env(FLOORPLAN_ROWS) : ""}]
+  set rows [expr {$given_rows ne "" ? $given_rows : int(floor(sqrt($instance_area / $target / $aspect) / $row_h))}]
   while 1 {
     set core_h [expr {$rows * $row_h}]
     set die_h [expr {$core_h + 2 * $core_margin}]
     set sites [expr {round(($aspect * $die_h - 2 * $core_margin) / $site_w)}]
     set core_w [expr {$sites * $site_w}]
     set utilisation [expr {$instance_area / ($core_w * $core_h)}]
-    if {$utilisation <= $target} break
+    if {$given_rows ne "" || $utilisation <= $target} break
     incr rows
   }
 }
@@ -179,23 +181,47 @@ foreach r $channels {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Ports about the middle column: stream, clock and scan south, results and registers north.
-# A side with more pins than the middle column holds spreads over the channels beside it.
-set pin_pitch [expr {2 * [microns [[[ord::get_db_tech] findLayer $::env(IO_PLACER_V)] getPitch]]}]
-set centre [expr {($v_east + $macro_w + $u_west) / 2.0}]
-foreach {side patterns} {
-  bottom {s_disp_* clk rst_n scan_en scan_in* scan_out*}
-  top {m_res_* s_axil_* axil_clk axil_rst_n}
-} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# Ports: a released footprint's pins where a pin file is given, else about the middle column
+# The released shapes are made as they stand, since place_pin centres a shape on a grid that
+# its odd-sized release shapes are not centred on.
+if {$::env(PIN_FILE) ne ""} {
+  source $::env(PIN_FILE)
+  if {$pin_units != [$block getDbUnitsPerMicron]} {
+    error "pin file in $pin_units units a micron"
   }
-  set span [expr {max($middle, 1.5 * $pin_pitch * [llength $names])}]
-  set x1 [expr {round($centre - $span / 2.0)}]
-  set x2 [expr {round($centre + $span / 2.0)}]
-  set_io_pin_constraint -region $side:$x1-$x2 -pin_names $names
+  foreach pin $released_pins {
+    lassign $pin name layer_name x1 y1 x2 y2 status
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || [llength [$bterm getBPins]] > 0} {
+      error "pin file: no port $name, no layer $layer_name, or the port has a pin already"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+  }
+  if {[llength $released_pins] != [llength [$block getBTerms]]} {
+    error "pin file: [llength $released_pins] pins for [llength [$block getBTerms]] ports"
+  }
+} else {
+  # Stream, clock and scan south, results and registers north. A side with more pins than
+  # the middle column holds spreads over the channels beside it.
+  set pin_pitch [expr {2 * [microns [[[ord::get_db_tech] findLayer $::env(IO_PLACER_V)] getPitch]]}]
+  set centre [expr {($v_east + $macro_w + $u_west) / 2.0}]
+  foreach {side patterns} {
+    bottom {s_disp_* clk rst_n scan_en scan_in* scan_out*}
+    top {m_res_* s_axil_* axil_clk axil_rst_n}
+  } {
+    set names {}
+    foreach port [get_ports $patterns] {
+      lappend names [get_full_name $port]
+    }
+    set span [expr {max($middle, 1.5 * $pin_pitch * [llength $names])}]
+    set x1 [expr {round($centre - $span / 2.0)}]
+    set x2 [expr {round($centre + $span / 2.0)}]
+    set_io_pin_constraint -region $side:$x1-$x2 -pin_names $names
+  }
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 save_stage 1_floorplan
