@@ -86,58 +86,57 @@ include flow/margins.mk
 # Own checks
 include checks/checks.mk
 
-# ECO 1 of release 1.3
-include flow/eco1.mk
+# Release 1.3's layout, the start of the frozen footprint
+include flow/footprint.mk
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
-# The long nets' bounded move, the path trace and the ECO's held routes, on small inputs and on
-# bad ones
+# The long nets' bounded move, the path trace, the ECO's held routes, the DEF reader and the spare
+# report, on small inputs and on bad ones
 flow-test:
-	$(PYTHON) -m unittest flow/test_held_routes.py flow/test_eco1_held.py
+	$(PYTHON) -m unittest flow/test_held_routes.py flow/test_eco_held.py flow/test_def_file.py \
+	    flow/test_spare_report.py
 
 # Sign-off, in parts while working; each part writes to its own folder
 SIGNOFF := signoff run signoff/vdisp.toml
 SIGNOFF_THREADS := 8
-PLACED_DEF := $(LAYOUT_DIR)/7_repair.def
+PLACED_DEF := $(LAYOUT_DIR)/7_1_spares.def
 
 .PHONY: signoff-function signoff-early signoff signoff-run signoff-own handoff
 
 signoff-function:
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-signoff-early: $(LAYOUT_DIR)/7_repair.odb
+signoff-early: $(LAYOUT_DIR)/7_1_spares.odb
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the released block,
-# the ECO 1 layout, read against each other and against the block's own port timing. Release
-# 1.3's views are made by layout-views-compare.
-handoff: eco1-views-compare
+# read against each other and against the block's own port timing
+handoff: layout-views-compare
 
-# Full sign-off from the committed files: the whole flow to GDS with its repair rounds, the
-# command, and the own checks on the routed layout of release 1.3; then ECO 1 on that database,
-# its command run and its own checks, beside the release's. Both layouts are built first, since
-# some own checks only read a layout and must not start before it. -k runs every part and fails
-# at the end if any part failed.
+# Full sign-off from the committed files: the whole flow to GDS with its repair rounds, and
+# release 1.3's layout beside it as the start of the frozen footprint; then the command and the
+# own checks on the routed layout. Both layouts are built first, since some own checks only read
+# a layout and must not start before it. -k runs every part and fails at the end if any part
+# failed.
 signoff:
-	$(MAKE) CHECK_LAYOUT_STAGE=final layout-final eco1-layout
-	$(MAKE) -k -j 2 CHECK_LAYOUT_STAGE=final signoff-run signoff-own check-reset-layout eco1-signoff eco1-own
+	$(MAKE) -j 2 CHECK_LAYOUT_STAGE=final layout-final footprint-layout
+	$(MAKE) -k -j 2 CHECK_LAYOUT_STAGE=final signoff-run signoff-own check-reset-layout
 
 signoff-run: layout-final
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --record
 
 signoff-own: check-reset check-latency check-scan check-equiv layout-check power-sources-check layout-clocks \
-    rc-correlate rc-substitute stage-margins-check held-routes-report
+    rc-correlate rc-substitute stage-margins-check held-routes-report spare-report
 
 # Continuous integration: function, the flow through placement, its proof and its checks
 .PHONY: ci ci-steps
 
 ci:
-	$(MAKE) CHECK_LAYOUT_STAGE=7_repair ci-steps
+	$(MAKE) CHECK_LAYOUT_STAGE=7_1_spares ci-steps
 
 ci-steps: model-test flow-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails power-sources-check \
-    signoff-early check-reset check-latency check-scan check-equiv check-own-fails \
-    eco1-model-test eco1-function eco1-bench-cross eco1-query-fails eco1-power-sources-check
+    signoff-early check-reset check-latency check-scan check-equiv check-own-fails spare-report
 
 FORCE:

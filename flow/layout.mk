@@ -29,6 +29,15 @@ STAGE_MARGINS ?= flow/stage_margins.tcl
 # An earlier outline, rebuilt with this flow: its die width and height in um
 FLOORPLAN_DIE ?=
 
+# Rows that size the die: release 1.3's 544 (543 fit inside the core's margin), whose outline
+# the chip holds for this block. Left empty, the floorplan takes the fewest rows that hold the
+# netlist at the target utilisation.
+FLOORPLAN_ROWS ?= 544
+
+# Port pins of that outline, placed as released (make pin-file writes them from its DEF). Left
+# empty, the pins are placed about the middle column.
+PIN_FILE ?= flow/pins_release13.tcl
+
 # Nets whose pins span more than this many um are held to met3 and met4 in routing
 LONG_NET_LENGTH ?= 200
 
@@ -42,6 +51,12 @@ HELD_ROUTE_BOUND ?= tracks
 # Global-route capacity kept back on each layer for the detailed router's pin access
 GRT_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
 
+# The tree builder's skew bound also holds its own reserve for later cells, legalization and
+# routing. At 0.25 ns that reserve (0.29 to 0.37 ns) took the whole bound, and the builder bought
+# skew with depth: 0.6 ns more insertion in release 1.3 (run 40). A bound of 0 builds no skew on
+# purpose and keeps no reserve.
+CTS_MAX_SKEW ?= 0
+
 # Settings, by stage of the flow
 LAYOUT_SETTINGS = \
     DESIGN_NAME=vdisp \
@@ -50,6 +65,8 @@ LAYOUT_SETTINGS = \
     CORE_UTILIZATION=45 \
     MACRO_PLACE_HALO="5 5" \
     FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
+    FLOORPLAN_ROWS=$(FLOORPLAN_ROWS) \
+    PIN_FILE=$(PIN_FILE) \
     IO_PLACER_H=met3 \
     IO_PLACER_V=met2 \
     MIN_ROUTING_LAYER=met1 \
@@ -60,7 +77,7 @@ LAYOUT_SETTINGS = \
     PLACE_DENSITY=$(PLACE_DENSITY) \
     BAND_DENSITY_MAX=0.80 \
     SRAM_PIN_BUFFER=sky130_fd_sc_hd__buf_4 \
-    CTS_MAX_SKEW=0.25 \
+    CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
     CLOCK_BALANCE_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
     GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
     LONG_NET_LENGTH=$(LONG_NET_LENGTH) \
@@ -110,6 +127,15 @@ stage_log = $(if $(filter eco,$(2)),eco_$(1),$(2)).log
 
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
 
+# Spare-cell groups: the mix, the bound from any logic cell to a complete group and the tighter
+# one for the hot units' registers (design specification, section Spare cells)
+SPARE_MIX := flow/spare_mix.txt
+SPARE_BOUND := 300
+SPARE_HOT_BOUND := 250
+SPARE_SETTINGS := SPARE_MIX=$(SPARE_MIX) SPARE_BOUND=$(SPARE_BOUND) SPARE_HOT_BOUND=$(SPARE_HOT_BOUND) \
+    SPARE_BIN=15 SPARE_MACRO_MARGIN=15 SPARE_CHANNEL_WIDTH=400 \
+    SPARE_HOT_UNITS="u_intake.* u_vhist.* u_uhist.* u_dp.cost* u_dp.moved* u_hough.count_* u_regs.*"
+
 # Repair rounds after routing, against a slew limit 10% under the SDC's 0.5 ns
 ECO_SETTINGS := ECO_ROUNDS=6 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
 
@@ -122,14 +148,15 @@ REPAIR_SPEFS := $(REPAIR_SPEF_DIR)/ss_100C_1v60.spef $(REPAIR_SPEF_DIR)/ff_n40C_
 layout_extract = env $(LAYOUT_FILES) EXTRACT_DEF=$(1) SPEF_DIR=$(2) EXTRACT_CORNERS="$(3)" \
     $(LAYOUT_OPENROAD) -no_init -threads 8 -exit flow/extract.tcl > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
 
-$(eval $(call layout_stage,1_floorplan,$(LAYOUT_INPUTS),floorplan))
+$(eval $(call layout_stage,1_floorplan,$(LAYOUT_INPUTS) $(PIN_FILE),floorplan))
 $(eval $(call layout_stage,2_taps,$(LAYOUT_DIR)/1_floorplan.odb,taps))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_taps.odb,pdn))
 $(eval $(call layout_stage,4_scan,$(LAYOUT_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,5_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_SDC),global_place))
 $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
-$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC) $(STAGE_MARGINS),place_timing))
+$(eval $(call layout_stage,7_1_spares,$(LAYOUT_DIR)/7_repair.odb $(SPARE_MIX),spares,$(SPARE_SETTINGS)))
+$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_1_spares.odb $(FLOW_SDC) $(STAGE_MARGINS),place_timing))
 $(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK) $(STAGE_MARGINS),clock_tree))
 $(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),global_route))
 $(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),detail_route))
@@ -151,15 +178,15 @@ $(REPAIR_SPEFS) &: $(LAYOUT_DIR)/12_repair.odb flow/extract.tcl flow/via_resista
 	@$(call layout_extract,$(LAYOUT_DIR)/12_repair.def,$(REPAIR_SPEF_DIR),ss_100C_1v60 ff_n40C_1v95,$(LAYOUT_DIR)/extract_repair.log)
 
 layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
-layout-place: $(LAYOUT_DIR)/7_repair.odb
+layout-place: $(LAYOUT_DIR)/7_1_spares.odb
 layout-route: $(LAYOUT_DIR)/final.odb
 layout: layout-place layout-picture layout-timing layout-check
 
 # Picture of the repaired placement
 LAYOUT_PICTURE := $(LAYOUT_DIR)/vdisp_placed.png
 
-$(LAYOUT_PICTURE): $(LAYOUT_DIR)/7_repair.odb flow/picture.tcl
-	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/7_repair.def PICTURE=$@ PICTURE_LAYERS=met5 \
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/7_1_spares.odb flow/picture.tcl
+	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/7_1_spares.def PICTURE=$@ PICTURE_LAYERS=met5 \
 	    PICTURE_SUPPLIES=1 PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
@@ -430,3 +457,14 @@ power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
 	$(call power_sources,$(LAYOUT_DIR)/power_config.toml)
 	cmp $(POWER_CONFIG) $(LAYOUT_DIR)/power_config.toml || \
 	    { echo "layout: the feed points in $(POWER_CONFIG) are not those of this grid: make power-sources"; exit 1; }
+
+# Spare report: every group complete, as many as the spare stage placed, and every logic cell
+# within the bound of one, on the placed layout or the final one (CHECK_LAYOUT_STAGE)
+.PHONY: spare-report
+SPARE_REPORT := $(LAYOUT_DIR)/spare_report_$(CHECK_LAYOUT_STAGE).csv
+
+spare-report: $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).odb $(LAYOUT_DIR)/7_1_spares.odb flow/spare_report.py flow/def_file.py
+	$(PYTHON) flow/spare_report.py --def $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).def \
+	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(TECH_SRAM_LEF),--lef $(lef)) \
+	    --mix $(SPARE_MIX) --groups $$(grep -vc '^#' $(LAYOUT_DIR)/spares.tsv) --bound $(SPARE_BOUND) \
+	    --out $(SPARE_REPORT)
