@@ -287,6 +287,26 @@ class Def:
         ys = [y for _, y in self.die_points]
         return min(xs), min(ys), max(xs), max(ys)
 
+    def row_boxes(self, sites):
+        """Each ROW's box (x1, y1, x2, y2) in DEF units, from its site's size in microns
+        ({site: (width, height)}), its site count and its step; a site missing from sites fails."""
+        boxes = []
+        for keyword, line, statement in self.header:
+            if keyword != "ROW":
+                continue
+            match = ROW.fullmatch(statement)
+            site = match.group(2)
+            if site not in sites:
+                self.fail(line, f"site {site} of row {match.group(1)} is in no LEF given")
+            width, height = (round(size * self.units) for size in sites[site])
+            if match.group(5) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(match.group(3)), int(match.group(4))
+            count_x, count_y = (int(match.group(6)), int(match.group(7))) if match.group(6) else (1, 1)
+            step_x, step_y = (int(match.group(8)), int(match.group(9))) if match.group(8) else (width, height)
+            boxes.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
+        return boxes
+
     def section(self, name):
         if name not in self.sections:
             raise DefError(f"{self.path}: no {name} section")
@@ -924,6 +944,52 @@ def read_lef_macros(paths):
         if skip_to is not None:
             raise DefError(f"{lef}: a PORT or OBS block has no {' '.join(skip_to)}")
     return macros
+
+
+def read_lef_sites(paths):
+    """Every SITE defined in the LEFs, {name: (width, height)} in microns. A site defined again
+    must be the same; a site without SIZE, an unclosed site and an unread SIZE fail."""
+    sites = {}
+    for lef in paths:
+        try:
+            lines = Path(lef).read_text(errors="replace").splitlines()
+        except OSError as error:
+            raise DefError(f"{lef}: cannot read the file ({error})") from None
+        macro = None
+        site = size = None
+        start = 0
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if macro is not None:
+                if words == ["END", macro]:
+                    macro = None
+                continue
+            if site is None:
+                if words[0] == "MACRO" and len(words) == 2:
+                    macro = words[1]
+                elif words[0] == "SITE" and len(words) == 2:
+                    site, size, start = words[1], None, number
+                continue
+            if words == ["END", site]:
+                if size is None:
+                    raise DefError(f"{lef}:{start}: site {site} has no SIZE")
+                if sites.setdefault(site, size) != size:
+                    raise DefError(f"{lef}:{start}: site {site} differs from an earlier LEF's")
+                site = None
+            elif words[0] == "SIZE":
+                if len(words) != 5 or words[2] != "BY" or words[4] != ";":
+                    raise DefError(f"{lef}:{number}: SIZE of site {site} is not read")
+                try:
+                    size = float(words[1]), float(words[3])
+                except ValueError:
+                    raise DefError(f"{lef}:{number}: SIZE of site {site} is not read") from None
+        if site is not None:
+            raise DefError(f"{lef}:{start}: site {site} has no END")
+        if macro is not None:
+            raise DefError(f"{lef}: macro {macro} has no END")
+    return sites
 
 
 def extent(component, macros, units):

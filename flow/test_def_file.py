@@ -8,7 +8,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from def_file import Def, DefError, extent, read_def, read_lef_macros  # noqa: E402
+from def_file import Def, DefError, extent, read_def, read_lef_macros, read_lef_sites  # noqa: E402
 
 DEF = """# generated-by: maker 1.0
 VERSION 5.8 ;
@@ -81,6 +81,19 @@ MACRO macro_a
   CLASS BLOCK ;
   SIZE 20 BY 10 ;
 END macro_a
+END LIBRARY
+"""
+
+SITES = """VERSION 5.7 ;
+SITE unithd
+  SYMMETRY Y ;
+  CLASS CORE ;
+  SIZE 0.46 BY 2.72 ;
+END unithd
+SITE unithddbl
+  CLASS CORE ;
+  SIZE 0.46 BY 5.44 ;
+END unithddbl
 END LIBRARY
 """
 
@@ -250,6 +263,28 @@ class Reader(unittest.TestCase):
         self.assertEqual(macros["sky130_fd_sc_hd__buf_1"].pins, {"A": ("INPUT", None)})
         components = {component.name: component for component in self.read().components()}
         self.assertEqual(extent(components["u_m"], macros, 1000), (10000, 10000, 20000, 30000))
+
+    def test_row_boxes_and_sites(self):
+        sites = read_lef_sites([self.write("tech.lef", SITES), self.write("cells.lef", LEF)])
+        self.assertEqual(sites, {"unithd": (0.46, 2.72), "unithddbl": (0.46, 5.44)})
+        text = DEF.replace("ROW ROW_0 unithd 5060 5440 N DO 10 BY 1 STEP 460 0 ;",
+                           "ROW ROW_0 unithd 5060 5440 N DO 10 BY 1 STEP 460 0 ;\n"
+                           "ROW ROW_1 unithddbl 5060 8160 FS ;\n"
+                           "ROW ROW_2 unithd 5060 13600 N DO 2 BY 3 STEP 460 2720 ;")
+        self.assertEqual(self.read(text).row_boxes(sites),
+                         [(5060, 5440, 9660, 8160), (5060, 8160, 5520, 13600), (5060, 13600, 5980, 21760)])
+        with self.assertRaises(DefError) as caught:
+            self.read().row_boxes({"unithddbl": (0.46, 5.44)})
+        self.assertIn("test.def:8: site unithd of row ROW_0 is in no LEF given", str(caught.exception))
+
+    def test_bad_sites(self):
+        for old, new, words in [("  SIZE 0.46 BY 2.72 ;\n", "", "site unithd has no SIZE"),
+                                ("SIZE 0.46 BY 2.72", "SIZE 0.46 2.72", "SIZE of site unithd is not read"),
+                                ("END unithddbl\n", "", "site unithddbl has no END")]:
+            with self.subTest(words=words):
+                with self.assertRaises(DefError) as caught:
+                    read_lef_sites([self.write("tech.lef", SITES.replace(old, new))])
+                self.assertIn(words, str(caught.exception))
 
     def test_bad_lef(self):
         cases = [("  SIZE 20 BY 10 ;\n", "  SIZE 20 10 ;\n", "SIZE of macro_a is not read"),
