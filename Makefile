@@ -101,14 +101,14 @@ flow-test:
 # Sign-off, in parts while working; each part writes to its own folder
 SIGNOFF := signoff run signoff/vdisp.toml
 SIGNOFF_THREADS := 8
-PLACED_DEF := $(LAYOUT_DIR)/7_1_spares.def
+PLACED_DEF := $(LAYOUT_DIR)/9_1_spares.def
 
 .PHONY: signoff-function signoff-early signoff signoff-run signoff-own handoff
 
 signoff-function:
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-signoff-early: $(LAYOUT_DIR)/7_1_spares.odb
+signoff-early: $(LAYOUT_DIR)/9_1_spares.odb
 	$(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # Hand-off views (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode) of the released block,
@@ -134,7 +134,7 @@ signoff-own: check-reset check-latency check-scan check-equiv layout-check power
 .PHONY: ci ci-steps
 
 ci:
-	$(MAKE) CHECK_LAYOUT_STAGE=7_1_spares ci-steps
+	$(MAKE) CHECK_LAYOUT_STAGE=9_1_spares ci-steps
 
 ci-steps: model-test flow-test tech flow-sdc synth signoff-function layout-place layout-check layout-check-fails power-sources-check \
     signoff-early check-reset check-latency check-scan check-equiv check-own-fails spare-report

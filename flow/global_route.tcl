@@ -2,7 +2,7 @@
 
 set lib_corners {ss_100C_1v60 ff_n40C_1v95}
 source [file join [file dirname [info script]] layout_setup.tcl]
-open_stage 9_cts
+open_stage 9_1_spares
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]

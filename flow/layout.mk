@@ -127,14 +127,17 @@ stage_log = $(if $(filter eco,$(2)),eco_$(1),$(2)).log
 
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
 
-# Spare-cell groups: the mix, the bound from any logic cell to a complete group and the tighter
-# one for the hot units' registers (design specification, section Spare cells)
+# Spare-cell groups, placed after the clock tree and its repairs, so that the cells that those
+# add are counted: the mix, the bound from any logic cell to a complete group and the tighter one
+# for the hot units' registers (design specification, section Spare cells)
 SPARE_MIX := flow/spare_mix.txt
 SPARE_BOUND := 300
 SPARE_HOT_BOUND := 250
+SPARE_HOT_PATTERNS := u_intake.* u_vhist.* u_uhist.* u_dp.cost* u_dp.moved* u_hough.count_* u_regs.*
 SPARE_SETTINGS := SPARE_MIX=$(SPARE_MIX) SPARE_BOUND=$(SPARE_BOUND) SPARE_HOT_BOUND=$(SPARE_HOT_BOUND) \
-    SPARE_BIN=15 SPARE_MACRO_MARGIN=15 SPARE_CHANNEL_WIDTH=400 \
-    SPARE_HOT_UNITS="u_intake.* u_vhist.* u_uhist.* u_dp.cost* u_dp.moved* u_hough.count_* u_regs.*"
+    SPARE_BIN=15 SPARE_MACRO_MARGIN=15 SPARE_GAP_WIDTH=400 SPARE_CHANNEL_WIDTH=100 \
+    SPARE_READ_MACRO=u_bp.u_macro SPARE_READ_STRIP=75 \
+    SPARE_HOT_UNITS="$(SPARE_HOT_PATTERNS)"
 
 # Repair rounds after routing, against a slew limit 10% under the SDC's 0.5 ns
 ECO_SETTINGS := ECO_ROUNDS=6 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
@@ -155,10 +158,10 @@ $(eval $(call layout_stage,4_scan,$(LAYOUT_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,5_place,$(LAYOUT_DIR)/4_scan.odb $(FLOW_SDC),global_place))
 $(eval $(call layout_stage,6_stitch,$(LAYOUT_DIR)/5_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_repair,$(LAYOUT_DIR)/6_stitch.odb $(FLOW_SDC),repair))
-$(eval $(call layout_stage,7_1_spares,$(LAYOUT_DIR)/7_repair.odb $(SPARE_MIX),spares,$(SPARE_SETTINGS)))
-$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_1_spares.odb $(FLOW_SDC) $(STAGE_MARGINS),place_timing))
+$(eval $(call layout_stage,8_place_timing,$(LAYOUT_DIR)/7_repair.odb $(FLOW_SDC) $(STAGE_MARGINS),place_timing))
 $(eval $(call layout_stage,9_cts,$(LAYOUT_DIR)/8_place_timing.odb $(FLOW_SDC) $(LAYOUT_CTS_HOOK) $(STAGE_MARGINS),clock_tree))
-$(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),global_route))
+$(eval $(call layout_stage,9_1_spares,$(LAYOUT_DIR)/9_cts.odb $(SPARE_MIX),spares,$(SPARE_SETTINGS)))
+$(eval $(call layout_stage,10_grt,$(LAYOUT_DIR)/9_1_spares.odb $(FLOW_SDC) $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),global_route))
 $(eval $(call layout_stage,11_route,$(LAYOUT_DIR)/10_grt.odb $(FLOW_SDC) $(LAYOUT_ROUTE_HOOK),detail_route))
 $(eval $(call layout_stage,12_repair,$(LAYOUT_DIR)/11_route.odb $(FLOW_SDC) $(ROUTE_SPEFS) \
     flow/via_resistance.tcl $(STAGE_MARGINS) $(LAYOUT_ROUTE_HOOK),eco,$(ECO_SETTINGS) ECO_FROM=11_route ECO_TO=12_repair ECO_SPEF_DIR=$(ROUTE_SPEF_DIR) ECO_BALANCE=1))
@@ -178,15 +181,15 @@ $(REPAIR_SPEFS) &: $(LAYOUT_DIR)/12_repair.odb flow/extract.tcl flow/via_resista
 	@$(call layout_extract,$(LAYOUT_DIR)/12_repair.def,$(REPAIR_SPEF_DIR),ss_100C_1v60 ff_n40C_1v95,$(LAYOUT_DIR)/extract_repair.log)
 
 layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
-layout-place: $(LAYOUT_DIR)/7_1_spares.odb
+layout-place: $(LAYOUT_DIR)/9_1_spares.odb
 layout-route: $(LAYOUT_DIR)/final.odb
 layout: layout-place layout-picture layout-timing layout-check
 
 # Picture of the repaired placement
 LAYOUT_PICTURE := $(LAYOUT_DIR)/vdisp_placed.png
 
-$(LAYOUT_PICTURE): $(LAYOUT_DIR)/7_1_spares.odb flow/picture.tcl
-	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/7_1_spares.def PICTURE=$@ PICTURE_LAYERS=met5 \
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/9_1_spares.odb flow/picture.tcl
+	env $(LAYOUT_FILES) PICTURE_DEF=$(LAYOUT_DIR)/9_1_spares.def PICTURE=$@ PICTURE_LAYERS=met5 \
 	    PICTURE_SUPPLIES=1 PICTURE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 	    $(LAYOUT_OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
@@ -463,8 +466,10 @@ power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
 .PHONY: spare-report
 SPARE_REPORT := $(LAYOUT_DIR)/spare_report_$(CHECK_LAYOUT_STAGE).csv
 
-spare-report: $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).odb $(LAYOUT_DIR)/7_1_spares.odb flow/spare_report.py flow/def_file.py
+spare-report: $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).odb $(LAYOUT_DIR)/9_1_spares.odb flow/spare_report.py flow/def_file.py
 	$(PYTHON) flow/spare_report.py --def $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).def \
-	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(TECH_SRAM_LEF),--lef $(lef)) \
+	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(TECH_SRAM_LEF),--lef $(lef)) \
 	    --mix $(SPARE_MIX) --groups $$(grep -vc '^#' $(LAYOUT_DIR)/spares.tsv) --bound $(SPARE_BOUND) \
+	    --channel-width 100 --macro-margin 15 --read-strip u_bp.u_macro --read-strip-width 75 \
+	    --hot-bound $(SPARE_HOT_BOUND) $(foreach unit,$(SPARE_HOT_PATTERNS),--hot '$(unit)') \
 	    --out $(SPARE_REPORT)

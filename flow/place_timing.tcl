@@ -1,7 +1,7 @@
 # Setup repair of the legal placement at the slow corner, ahead of the clock tree
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-open_stage 7_1_spares
+open_stage 7_repair
 load_timing
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -1,7 +1,7 @@
-# Spare-cell groups for metal-only ECOs, placed by the data flow on the legal placement
+# Spare-cell groups for metal-only ECOs, placed by the data flow after the clock tree
 
 source [file join [file dirname [info script]] layout_setup.tcl]
-open_stage 7_repair
+open_stage 9_cts
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,10 +31,13 @@ if {[$db findMaster sky130_fd_sc_hd__conb_1] ni $mix} {
 }
 
 # Keep-outs
-# Groups stay off the macros and their halo, and out of the channels between two macros of a
-# row, which the SRAM pins' nets and the read-data flops need.
+# Groups stay off the macros and their halo, out of the gaps between two macros of a row, out of
+# the channels between a macro and the core edge that it faces, and out of the rows beside BP's
+# read port. The SRAM pins' nets, their buffers and the read-data flops need all of these.
 set keep_margin [dbu $::env(SPARE_MACRO_MARGIN)]
+set gap_width [dbu $::env(SPARE_GAP_WIDTH)]
 set channel_width [dbu $::env(SPARE_CHANNEL_WIDTH)]
+set read_strip [dbu $::env(SPARE_READ_STRIP)]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,19 +49,58 @@ foreach box $macros {
   lappend keepouts [list [expr {[$box xMin] - $keep_margin}] [expr {[$box yMin] - $keep_margin}] \
                       [expr {[$box xMax] + $keep_margin}] [expr {[$box yMax] + $keep_margin}]]
 }
-set channels 0
+set gaps 0
 foreach west $macros {
   foreach east $macros {
     set gap [expr {[$east xMin] - [$west xMax]}]
     set y1 [expr {max([$west yMin], [$east yMin])}]
     set y2 [expr {min([$west yMax], [$east yMax])}]
-    if {$gap > 0 && $gap < $channel_width && $y2 > $y1} {
+    if {$gap > 0 && $gap < $gap_width && $y2 > $y1} {
       lappend keepouts [list [$west xMax] $y1 [$east xMin] $y2]
-      incr channels
+      incr gaps
     }
   }
 }
-puts "spares: [llength $macros] macros, $channels channels kept clear"
+
+# Channels hold only the SRAM pins' buffers, which no functional fix rewires, so their cells are
+# also left out of the cover
+set channels {}
+foreach box $macros {
+  set x1 [expr {[$box xMin] - $keep_margin}]
+  set x2 [expr {[$box xMax] + $keep_margin}]
+  set y1 [expr {[$box yMin] - $keep_margin}]
+  set y2 [expr {[$box yMax] + $keep_margin}]
+  if {[$box yMin] - [$core yMin] < $channel_width} {
+    lappend channels [list $x1 [$core yMin] $x2 [$box yMin]]
+  }
+  if {[$core yMax] - [$box yMax] < $channel_width} {
+    lappend channels [list $x1 [$box yMax] $x2 [$core yMax]]
+  }
+  if {[$box xMin] - [$core xMin] < $channel_width} {
+    lappend channels [list [$core xMin] $y1 [$box xMin] $y2]
+  }
+  if {[$core xMax] - [$box xMax] < $channel_width} {
+    lappend channels [list [$box xMax] $y1 [$core xMax] $y2]
+  }
+}
+set read_macro [$block findInst $::env(SPARE_READ_MACRO)]
+if {$read_macro eq "NULL"} {
+  error "spares: no macro $::env(SPARE_READ_MACRO)"
+}
+set box [$read_macro getBBox]
+lappend channels [list [$box xMax] [$box yMin] [expr {[$box xMax] + $read_strip}] [$box yMax]]
+lappend keepouts {*}$channels
+puts "spares: [llength $macros] macros, $gaps gaps, [llength $channels] channels and read rows kept clear"
+
+proc in_boxes {x y boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Logic cells and the hot registers, counted in bins
 # Hot registers are those of the units where a fix after silicon is most likely: the intake and
@@ -69,6 +111,7 @@ set hot_patterns $::env(SPARE_HOT_UNITS)
 array set logic_bins {}
 array set hot_bins {}
 set logic_cells 0
+set channel_cells 0
 foreach pattern $hot_patterns {
   set hot_count($pattern) 0
 }
@@ -76,9 +119,15 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master isBlock]} continue
   set box [$inst getBBox]
-  set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
-  incr logic_bins($key)
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   incr logic_cells
+  if {[in_boxes $x $y $channels]} {
+    incr channel_cells
+    continue
+  }
+  set key "[expr {$x / $bin}],[expr {$y / $bin}]"
+  incr logic_bins($key)
   if {![$master isSequential]} continue
   foreach pattern $hot_patterns {
     if {[string match $pattern [$inst getName]]} {
@@ -104,15 +153,7 @@ for {set x [expr {[$core xMin] / $bin}]} {$x * $bin <= [$core xMax]} {incr x} {
     set cy [expr {$y * $bin + $bin / 2}]
     if {$cx < [$core xMin] + $edge || $cx > [$core xMax] - $edge
         || $cy < [$core yMin] + $edge || $cy > [$core yMax] - $edge} continue
-    set clear 1
-    foreach box $keepouts {
-      lassign $box x1 y1 x2 y2
-      if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
+    if {![in_boxes $cx $cy $keepouts]} {
       lappend candidates "$x,$y"
     }
   }
@@ -179,8 +220,10 @@ set radius [expr {int($::env(SPARE_BOUND) / $::env(SPARE_BIN)) - 2}]
 cover logic_bins $radius
 set general_sites [llength $sites]
 cover hot_bins $hot_radius
-puts "spares: [llength $sites] groups, $general_sites for every cell within $::env(SPARE_BOUND) um,\
-  the rest for the hot registers within $::env(SPARE_HOT_BOUND) um"
+set hot_sites [expr {[llength $sites] - $general_sites}]
+
+puts "spares: [llength $sites] groups, $general_sites for every cell within $::env(SPARE_BOUND) um and\
+  $hot_sites more for the hot registers within $::env(SPARE_HOT_BOUND) um; $channel_cells channel cells left out"
 
 # Groups
 # Each group is laid out in three rows around its site and then legalized with the rest. Every
@@ -265,14 +308,15 @@ puts [format "spares: %d cells in %d groups of %d, %d logic cells (%.2f%%), fart
 
 # Group list for the spare report and the hand-off
 set out [open [file join $::results spares.tsv] w]
-puts $out "# written by flow/spares.tcl: group, site x and y in um, hot (1) or general (0)"
+puts $out "# written by flow/spares.tcl: group, site x and y in um, pass (cells or hot registers)"
 set group 0
 foreach site $sites {
   incr group
   lassign [split $site ,] bx by
-  puts $out [format "spare_g%02d\t%.2f\t%.2f\t%d" $group [microns [expr {$bx * $bin + $bin / 2}]] \
-               [microns [expr {$by * $bin + $bin / 2}]] [expr {$group > $general_sites}]]
+  puts $out [format "spare_g%02d\t%.2f\t%.2f\t%s" $group [microns [expr {$bx * $bin + $bin / 2}]] \
+               [microns [expr {$by * $bin + $bin / 2}]] \
+               [expr {$group <= $general_sites ? "cells" : "hot"}]]
 }
 close $out
 
-save_stage 7_1_spares 1
+save_stage 9_1_spares 1
