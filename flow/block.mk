@@ -1,5 +1,6 @@
-# The block's own values for the technology set-up, the RC fit and correlation, and the stage
-# margins. A new block sets its values here, and flow/setup_tech.py and flow/rc.mk stay as they are.
+# The block's own values for the technology set-up, the RC fit and correlation, the stage
+# margins and the spare-cell groups. A new block sets its values here, and flow/setup_tech.py,
+# flow/rc.mk and flow/spares.tcl stay as they are.
 
 # Kit and platform
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -62,3 +63,25 @@ RC_MARGIN_ENDPOINTS := 200
 # extraction rules (metal 1 there is li1), and the via layers
 RC_PROBE_METALS := met1=2 met2=3 met3=4 met4=5
 RC_PROBE_VIAS := mcon via via2 via3
+
+# Spare-cell groups, placed after the clock tree and its repairs, so that the cells that those
+# add are counted (design specification, section Spare cells): the group's mix; the bound from
+# any logic cell outside the channels to a complete group, and the tighter one for the hot units'
+# registers, found by these name patterns; the cover's bin; the groups' distance from the macros;
+# the channels that groups keep out of and whose cells the bound leaves out (gaps between two
+# macros of a row, strips between a macro and the core edge, and the read-data rows beside one
+# macro)
+SPARE_MIX := flow/spare_mix.txt
+SPARE_BOUND := 300
+SPARE_HOT_BOUND := 250
+SPARE_HOT_PATTERNS := u_intake.* u_vhist.* u_uhist.* u_dp.cost* u_dp.moved* u_hough.count_* u_regs.*
+SPARE_BIN := 15
+SPARE_MACRO_MARGIN := 15
+SPARE_GAP_WIDTH := 400
+SPARE_CHANNEL_WIDTH := 100
+SPARE_READ_MACRO := u_bp.u_macro
+SPARE_READ_STRIP := 75
+SPARE_SETTINGS := SPARE_MIX=$(SPARE_MIX) SPARE_BOUND=$(SPARE_BOUND) SPARE_HOT_BOUND=$(SPARE_HOT_BOUND) \
+    SPARE_BIN=$(SPARE_BIN) SPARE_MACRO_MARGIN=$(SPARE_MACRO_MARGIN) SPARE_GAP_WIDTH=$(SPARE_GAP_WIDTH) \
+    SPARE_CHANNEL_WIDTH=$(SPARE_CHANNEL_WIDTH) SPARE_READ_MACRO=$(SPARE_READ_MACRO) SPARE_READ_STRIP=$(SPARE_READ_STRIP) \
+    SPARE_HOT_UNITS="$(SPARE_HOT_PATTERNS)"

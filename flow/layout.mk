@@ -127,17 +127,7 @@ stage_log = $(if $(filter eco,$(2)),eco_$(1),$(2)).log
 
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(FLOW_SDC) $(TECH_DONE) $(TECH_SRAM_LEF) $(TECH_SRAM_LIB)
 
-# Spare-cell groups, placed after the clock tree and its repairs, so that the cells that those
-# add are counted: the mix, the bound from any logic cell to a complete group and the tighter one
-# for the hot units' registers (design specification, section Spare cells)
-SPARE_MIX := flow/spare_mix.txt
-SPARE_BOUND := 300
-SPARE_HOT_BOUND := 250
-SPARE_HOT_PATTERNS := u_intake.* u_vhist.* u_uhist.* u_dp.cost* u_dp.moved* u_hough.count_* u_regs.*
-SPARE_SETTINGS := SPARE_MIX=$(SPARE_MIX) SPARE_BOUND=$(SPARE_BOUND) SPARE_HOT_BOUND=$(SPARE_HOT_BOUND) \
-    SPARE_BIN=15 SPARE_MACRO_MARGIN=15 SPARE_GAP_WIDTH=400 SPARE_CHANNEL_WIDTH=100 \
-    SPARE_READ_MACRO=u_bp.u_macro SPARE_READ_STRIP=75 \
-    SPARE_HOT_UNITS="$(SPARE_HOT_PATTERNS)"
+# Spare-cell groups: SPARE_SETTINGS and the values behind it stand in flow/block.mk
 
 # Repair rounds after routing, against a slew limit 10% under the SDC's 0.5 ns
 ECO_SETTINGS := ECO_ROUNDS=6 ECO_MAX_SLEW=0.45 ECO_CAP_MARGIN=5
@@ -266,6 +256,20 @@ $(LAYOUT_ROUTED_PICTURE): $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	test -s $@
 
 layout-routed-picture: $(LAYOUT_ROUTED_PICTURE)
+
+# Picture of the routed layout with every spare group ringed, and a close view of one group
+.PHONY: layout-spare-picture
+SPARE_PICTURE_GROUP ?= g01
+SPARE_PICTURE := $(LAYOUT_DIR)/spare_picture/vdisp_spares.png
+
+layout-spare-picture: $(LAYOUT_DIR)/final.odb flow/eco_picture.py flow/def_file.py
+	@mkdir -p $(dir $(SPARE_PICTURE))
+	@: > $(dir $(SPARE_PICTURE))no_nets.txt
+	$(PYTHON) flow/eco_picture.py --def $(LAYOUT_DIR)/final.def \
+	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(TECH_SRAM_LEF),--lef $(lef)) \
+	    --changed $(dir $(SPARE_PICTURE))no_nets.txt --new-prefix spare_ \
+	    --group $(SPARE_PICTURE_GROUP)=spare_$(SPARE_PICTURE_GROUP)_ --group all=spare_ --out $(SPARE_PICTURE)
+	test -s $(SPARE_PICTURE)
 
 # Extraction by OpenRCX with the kit's min, nom and max rules
 SPEF_DIR := $(LAYOUT_DIR)/parasitics
@@ -464,12 +468,14 @@ power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
 # Spare report: every group complete, as many as the spare stage placed, and every logic cell
 # within the bound of one, on the placed layout or the final one (CHECK_LAYOUT_STAGE)
 .PHONY: spare-report
-SPARE_REPORT := $(LAYOUT_DIR)/spare_report_$(CHECK_LAYOUT_STAGE).csv
+# The final layout's report goes to runs/, where the integration notes read the group list
+SPARE_REPORT := $(if $(filter final,$(CHECK_LAYOUT_STAGE)),runs/spare_report.csv,$(LAYOUT_DIR)/spare_report_$(CHECK_LAYOUT_STAGE).csv)
 
 spare-report: $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).odb $(LAYOUT_DIR)/9_1_spares.odb flow/spare_report.py flow/def_file.py
 	$(PYTHON) flow/spare_report.py --def $(LAYOUT_DIR)/$(CHECK_LAYOUT_STAGE).def \
 	    $(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(TECH_SRAM_LEF),--lef $(lef)) \
 	    --mix $(SPARE_MIX) --groups $$(grep -vc '^#' $(LAYOUT_DIR)/spares.tsv) --bound $(SPARE_BOUND) \
-	    --channel-width 100 --macro-margin 15 --read-strip u_bp.u_macro --read-strip-width 75 \
+	    --channel-width $(SPARE_CHANNEL_WIDTH) --gap-width $(SPARE_GAP_WIDTH) --macro-margin $(SPARE_MACRO_MARGIN) \
+	    --read-strip $(SPARE_READ_MACRO) --read-strip-width $(SPARE_READ_STRIP) \
 	    --hot-bound $(SPARE_HOT_BOUND) $(foreach unit,$(SPARE_HOT_PATTERNS),--hot '$(unit)') \
 	    --out $(SPARE_REPORT)

@@ -84,11 +84,26 @@ def is_register(master):
     return master.startswith(LIBRARY_PREFIX) and "df" in master[len(LIBRARY_PREFIX):]
 
 
-def channel_boxes(core, blocks, width, margin):
+def channel_boxes(core, blocks, width, margin, gap_width=0):
     """Each strip narrower than width between a macro and the core edge that it faces, as
-    {macro, side, box} with the box in um."""
+    {macro, side, box} with the box in um, and each gap under gap_width between two macros of a
+    row over their common height ("gap", macro "west|east"); where the strip between both macros
+    and the south or the north edge is narrower than width, the gap runs on to that edge."""
     core_x1, core_y1, core_x2, core_y2 = core
     channels = []
+    blocks = list(blocks)
+    for west_name, west in blocks:
+        for east_name, east in blocks:
+            gap = east[0] - west[2]
+            low, high = max(west[1], east[1]), min(west[3], east[3])
+            if not 0 < gap < gap_width or high <= low:
+                continue
+            if low - core_y1 < width:
+                low = core_y1
+            if core_y2 - high < width:
+                high = core_y2
+            channels.append({"macro": f"{west_name}|{east_name}", "side": "gap",
+                             "box": (west[2], low, east[0], high), "cells": 0})
     for name, (x1, y1, x2, y2) in blocks:
         strips = {
             "south": (y1 - core_y1, (x1 - margin, core_y1, x2 + margin, y1)),
@@ -204,7 +219,7 @@ def report(args):
                  for function, index in ((min, 0), (min, 1), (max, 2), (max, 3)))
     block_boxes = {component.name: tuple(value / units for value in extent(component, macros, units))
                    for component in blocks}
-    channels = channel_boxes(core, block_boxes.items(), args.channel_width, args.macro_margin)
+    channels = channel_boxes(core, block_boxes.items(), args.channel_width, args.macro_margin, args.gap_width)
     if args.read_strip:
         box = block_boxes.get(args.read_strip)
         if box is None:
@@ -430,6 +445,8 @@ def main():
                         help="largest distance in um from a hot register to the nearest complete group")
     parser.add_argument("--channel-width", type=float, default=400,
                         help="a strip between a macro and the core edge narrower than this (um) is a channel")
+    parser.add_argument("--gap-width", type=float, default=0,
+                        help="a gap between two macros of a row narrower than this (um) is a channel")
     parser.add_argument("--macro-margin", type=float, default=15,
                         help="how far a channel reaches past the macro's sides (um)")
     parser.add_argument("--read-strip", metavar="NAME", help="the macro whose east side holds read-data rows")
@@ -455,7 +472,7 @@ def main():
     sides = Counter(channel["side"] for channel in result.channels)
     print(f"spare_report: {len(result.channels)} channel boxes, "
           f"{sum(area(channel['box']) for channel in result.channels) / 1e6:.3f} mm2 in all ("
-          + ", ".join(f"{sides[side]} {side}" for side in SIDES + ("read strip",) if sides[side])
+          + ", ".join(f"{sides[side]} {side}" for side in SIDES + ("gap", "read strip") if sides[side])
           + f"), holding {result.channel_cells} logic cells that the bound leaves out")
     if result.worst:
         print(f"spare_report: furthest logic cell {result.worst[1]}, {result.worst[0]:.1f} um from group "

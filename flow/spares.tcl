@@ -49,6 +49,11 @@ foreach box $macros {
   lappend keepouts [list [expr {[$box xMin] - $keep_margin}] [expr {[$box yMin] - $keep_margin}] \
                       [expr {[$box xMax] + $keep_margin}] [expr {[$box yMax] + $keep_margin}]]
 }
+# Channels hold only the SRAM pins' nets, the ports' nets that pass between the macros and their
+# buffers, which no functional fix rewires, so their cells are also left out of the cover. A gap
+# between two macros of a row is a channel; where both macros face the south or north edge
+# across a channel, the gap's channel runs on to that edge.
+set channels {}
 set gaps 0
 foreach west $macros {
   foreach east $macros {
@@ -56,15 +61,17 @@ foreach west $macros {
     set y1 [expr {max([$west yMin], [$east yMin])}]
     set y2 [expr {min([$west yMax], [$east yMax])}]
     if {$gap > 0 && $gap < $gap_width && $y2 > $y1} {
-      lappend keepouts [list [$west xMax] $y1 [$east xMin] $y2]
+      if {$y1 - [$core yMin] < $channel_width} {
+        set y1 [$core yMin]
+      }
+      if {[$core yMax] - $y2 < $channel_width} {
+        set y2 [$core yMax]
+      }
+      lappend channels [list [$west xMax] $y1 [$east xMin] $y2]
       incr gaps
     }
   }
 }
-
-# Channels hold only the SRAM pins' buffers, which no functional fix rewires, so their cells are
-# also left out of the cover
-set channels {}
 foreach box $macros {
   set x1 [expr {[$box xMin] - $keep_margin}]
   set x2 [expr {[$box xMax] + $keep_margin}]

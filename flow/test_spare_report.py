@@ -211,6 +211,15 @@ class SpareReport(unittest.TestCase):
         self.assertFails(result, "group g02's centre (686.5, 10.3) um lies in the south channel of u_mem")
         self.assertEqual(self.rows()[1][-1]["value"], "FAIL")
 
+    def test_bad_group_in_the_gap_between_two_macros(self):
+        # A second macro u_mem2 at (520, 20) to (620, 70) um leaves a 30 um gap west of u_mem; with
+        # 5 um margins a group at the gap's south end lies in neither macro's own south channel
+        extra = [("u_mem2", "sram_a", 520000, 20000)]
+        text = layout(groups={"01": (100000, 150000), "02": (632000, 8000)}, extra=extra)
+        self.assertPasses(self.run_report(text, bound=500, extra=["--macro-margin", "5"]))
+        result = self.run_report(text, bound=500, extra=["--macro-margin", "5", "--gap-width", "40"])
+        self.assertFails(result, "group g02's centre (638.5, 10.3) um lies in the gap channel of u_mem2|u_mem")
+
     def test_bad_group_in_the_read_strip(self):
         # Channels under 30 um leave only the south one, so the group lies in the read strip alone
         text = layout(groups={"01": (100000, 100000), "02": (755000, 40000)})
