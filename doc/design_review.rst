@@ -10,7 +10,11 @@ and its run records, U1 to U6 from the review of release 1.0's RC and margin tab
 V2 from the review of release 1.1's RC correlation, and W1 and W2 from the review of release
 1.2's margin row and long-net move. Rows E1 to E8 come from the review of the ECO 1 plan
 (interface version 2), made before the patch was written, and X1 from release 1.4's read-back
-of release 1.3. Their
+of release 1.3. Rows X2 and Y1 to Y4 come from the reading of release 1.4, and Z1 to Z7 from the
+review of release 1.5's spare-cell plan (design specification, section Spare cells), made on the
+plan, the interface specification and the floorplan picture. A first version of the spare stage
+had already run when the plan was reviewed (run 41), so the review did not come before the stage
+was written; its findings changed the mix, the stage and the report before the sign-off run. Their
 fixes are in the specification, the integration notes and the flow, and where no run has covered
 one yet, the row names the check or make target that will. A test name is a run of the top-level
 testbench (``+test=NAME``), and a check name is a sign-off check or one of the project's own
@@ -387,3 +391,107 @@ scripts.
        one run whose scripts are those of the commit.
      - clean-clone sign-off run of release 1.4 (run 38; run 37 before it failed on the order of
        two own checks, which db558f6 fixed)
+   * - X2
+     - clk's mean register arrival at ss_100C_1v60 grew by 0.6 ns to 4.42 ns, with 0.90 ns of
+       skew, between releases 1.2 and 1.3, and no run said why.
+     - moderate
+     - Traced by level, buffer master, wire by layer and clock-gate place on the three
+       layouts: the tree builder's skew bound of 0.25 ns was taken up entirely by its own
+       reserve for cells, legalizing and routing, which the refitted RC table of release 1.3
+       raised from 288 to 337 ps, so the builder bought skew with depth (one to two more
+       levels, 62 more buffers). The bound goes to 0 (CTS_MAX_SKEW in the flow), the builder's
+       setting for no intended skew. The design specification gives the tree's intended and
+       measured insertion and skew (section Clock tree).
+     - run 40 (trace and trials); clock figures of the sign-off run (run 42)
+   * - Y1
+     - Release 1.4's ECO layout drew 0.55 mW more than release 1.3's, put down to the workload,
+       but each layout ran its own bench, and no run separates layout from workload.
+     - minor
+     - Not separated. The README says so, and the release 1.5 record compares power with
+       release 1.4's ECO layout on the same version-2 workload.
+     - run 42 (power against run 38)
+   * - Y2
+     - ECO 1's goals spanned both readings of the counting (7 to 20 cells added for 8).
+     - note
+     - Fill cells are not counted and new nets are; a later ECO states its goals in cells
+       added, fill excluded, and in nets changed.
+     - the next ECO's plan
+   * - Y3
+     - The base had no spare cells, so any fix after silicon would change every mask.
+     - moderate
+     - Release 1.5 carries 67 spare groups from the spare stage (design specification, section
+       Spare cells); the spare report checks the groups and the distance bound on the placed and
+       on the final layout.
+     - spare report in CI and in the sign-off run (run 42); the metal-only ECO that follows
+   * - Y4
+     - The ECO scripts read the DEF three ways and are named after ECO 1.
+     - note
+     - One DEF reader (flow/def_file.py, with its own tests) serves the held-route session, the
+       wire report, the ECO picture and the spare report; the scripts carry general names.
+     - ``make flow-test``
+   * - Z1
+     - ECO 1 made again on the respin feeds spare inputs from existing x1 drivers. An
+       sdfxtp_1 reaches about 33 fF at the 0.5 ns slew limit at ss_100C_1v60, so a new wire of
+       more than about 75 um from it to a spare input misses the limit, and the plan bounded
+       only the spare's output side.
+     - serious
+     - Each group has two buf_2 receivers (1.7 fF). The specification states the input-side
+       reach (about 75 um from an sdfxtp_1, 45 um from a buf_1), and that an ECO takes a far
+       signal where its route or a load passes nearest the group, always into a receiver, or
+       through a receiver of a group near the driver; every ECO net is timed for slew before
+       it is accepted.
+     - the group mix in the spare report (run 42); not yet exercised by an ECO
+   * - Z2
+     - Hold on a new ECO net at ff_n40C_1v95: a spare gate between two neighbouring flops
+       arrives about 0.23 ns after the launching clock, against about 0.3 ns of clock skew and
+       0.05 ns of hold uncertainty, so it misses by about 0.08 ns, and the group had no delay
+       cell.
+     - serious
+     - Each group has a dlygate4sd3_1 (about 0.39 ns at ff_n40C_1v95). Every ECO net is timed
+       for hold at ff_n40C_1v95 with propagated clocks and the extracted skew.
+     - the group mix in the spare report (run 42); not yet exercised by an ECO
+   * - Z3
+     - A fix on the AXI4-Lite read path by the north pins found one group within reach of the
+       register block, so a fix needing more than one group's gates had to go far.
+     - moderate
+     - The register block is a hot unit, covered to 250 um. On the sign-off layout every
+       u_regs register lies within 250 um of two or more groups (spare report), but the report
+       requires one, so a later placement may give fewer.
+     - spare report of run 42; the two-group reach is not checked
+   * - Z4
+     - Groups were placed in the channels between the macros and the core edge and in the rows
+       beside BP's read port, where the SRAM pins' nets, their slew buffers and the read-data
+       flops need the room.
+     - moderate
+     - The stage keeps the groups out of the gaps under 400 um between two macros of a row
+       (run on to the core edge where both macros face an edge channel), the edge channels under
+       100 um and the 75 um beside BP's read port. The channels' cells are left out of the cover
+       and the bound and counted apart; the spare report fails on a group inside a channel, a
+       gap included. The gaps became channels after the review, on the second layout's figures
+       (run 41).
+     - spare report (CI on the placed design, run 42 on the final layout); ``make flow-test``
+   * - Z5
+     - A fix in the DP's add-compare-select adds a spare stage of 0.2 to 0.45 ns at
+       ss_100C_1v60 to the block's worst setup paths, which close near the sign-off margin.
+     - moderate
+     - Stated in the specification (section Spare cells, Timing reserve): such a fix needs a
+       base-layer change; the groups there serve fixes at its registers' loads and in the
+       traceback, and the read-modify-write loop keeps about 2 ns for a spare stage.
+     - not covered by a run
+   * - Z6
+     - A spare flop taken into use had no stated reset, clock or scan: its reset is tied active,
+       the fit units run on gated clocks, and it is on no chain.
+     - moderate
+     - The specification gives the procedure: cut the three ties, RESET_B to the tie cell's high
+       output, the clock from a leaf behind the clock gate of the registers that it joins, the
+       sink listed as an exception to the frozen tree, and the flop listed as unscanned.
+     - not covered by a run
+   * - Z7
+     - The plan gave the count but not the area (about 3%), gave one reach for all gates
+       although the nor2_4, xor2_4 and a21oi_4 drive only 40 to 47 fF at the limit, and the
+       report did not check the hot registers' bound.
+     - minor
+     - The specification gives the area and the weak gates' reach (90 to 115 um, farther
+       through the group's buf_4 or inv_4), and the spare report checks every hot register
+       against 250 um.
+     - spare report (run 42); ``make flow-test``

@@ -392,6 +392,47 @@ vdisp's configuration from ``3_pdn.def`` with vccd1 and vssd1 on met5, and
 are given in flow/layout.mk. Both targets depend on the grid stage and build it when it is
 missing.
 
+Spare cells
+===========
+
+The spare stage (flow/spares.tcl, stage 9_1_spares after the clock tree) and the spare report
+(flow/spare_report.py, ``make spare-report``) know nothing of vdisp but what flow/block.mk gives
+them in the SPARE_* values. A new block sets them in this order.
+
+1. Mix (SPARE_MIX, a file of master and count lines with one conb_1). Start from the cells that
+   the block's last functional ECOs needed, or from vdisp's group, and take each gate at the size
+   whose drive reaches the bound below: the x4 gates of sky130_fd_sc_hd drive 100 to 118 fF at the
+   0.5 ns slew limit at ss_100C_1v60, but nor2, xor2 and a21oi only 40 to 47 fF. Keep two small
+   buffers as receivers for signals from far, one buffer strong enough for the longest net that a
+   fix may add (buf_12, about 280 fF), a delay cell for hold at the fast corner, and flops with
+   reset if the block's fixes may add state. Every master must be in the kit and not barred by the
+   technology set-up's lists.
+2. Bound (SPARE_BOUND), the pitch's real setting: the distance in um from any logic cell to the
+   nearest complete group. Derive it from the weakest direct driver's load at the slew limit, less
+   the pins it drives, over the wire capacitance of the fitted RC table's max corner, with a
+   quarter of a group's width for the spare's place in its group and 15% for detours (design
+   specification, section Spare cells, Distance bound). The number of groups follows from the
+   bound and the floorplan; the stage prints it with the share of the logic cells, which should
+   come to about 1% to 2%. A tighter bound gives more groups; a weaker gate mix gives a tighter
+   bound.
+3. Hot units (SPARE_HOT_PATTERNS, SPARE_HOT_BOUND): register name patterns of the units where a
+   fix is most likely, and a tighter bound for them. The stage adds groups until each such
+   register is within it, and the report fails a pattern that matches nothing.
+4. Channels (SPARE_GAP_WIDTH, SPARE_CHANNEL_WIDTH, SPARE_MACRO_MARGIN, SPARE_READ_MACRO,
+   SPARE_READ_STRIP): the gaps between macros of a row, the strips between a macro and the core
+   edge, and the rows beside a macro's read port, which the SRAM and port nets need. Set the
+   widths from the floorplan; groups keep out of these, and their cells are left out of the
+   bound. A block without such a macro leaves SPARE_READ_MACRO as a macro that it has, with
+   SPARE_READ_STRIP at 0.
+5. Check with ``make layout-place spare-report CHECK_LAYOUT_STAGE=9_1_spares`` and look at
+   ``make layout-spare-picture``. ``make flow-test`` shows the report failing on a layout with one
+   group removed.
+
+The stage runs after the clock tree, because the tree builder stops on a dont_touch flop and the
+tree's and the repairs' buffers must be counted in the cover. The cells that the routing repairs
+add later are not covered when the groups are chosen, which is why the report runs again on the
+final layout.
+
 Make targets and command-line variables
 =======================================
 

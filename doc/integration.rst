@@ -7,18 +7,17 @@ fabric on its north edge. This page gives what the chip level must provide and w
 from the block. Port behaviour is in the interface specification, and the block's own floorplan,
 grid and corners are in the design specification.
 
-Every figure names the run that made it. Run 38 is ``make signoff`` from a clean checkout at
-commit db558f6 (release 1.4): it rebuilds release 1.3's layout, signs it off, applies ECO 1 and
-signs the ECO layout off; the released block is the ECO layout, whose pins, outline and clock
-trees are release 1.3's. Run 33 is ``make signoff`` from a clean checkout at
-commit bff6e2b (release 1.3), which runs the flow from the committed files to GDS on the 45%
-outline, the sign-off command on the routed block and the project's own checks on it. The
-sign-off command's verdict on run 33 is SIGNOFF PASS (see What was run). Runs 15, 20 and 24 made
-releases 1.0, 1.1 and 1.2 with the same floorplan, pin and grid scripts: the pin positions, which
-the tables below give from run 15, were those of run 20 to the last digit (the PINS sections of
-the two final DEFs are the same). The PINS section of run 33's final DEF is the same as that of
-the grid stage of release 1.2's flow, rebuilt in run 29 on the way to a clock-tree database that
-hashes as run 24's; run 24's own DEF was not kept.
+Every figure names the run that made it. Run 42 is ``make signoff`` from a clean checkout of
+release 1.5 (see the README for its commit): it builds release 1.3's layout from its commit as the
+frozen footprint's start, runs the flow from the committed files to GDS on the same footprint, the
+sign-off command on the routed block and the project's own checks on it, and its verdict is
+SIGNOFF PASS. Run 38 made release 1.4 (release 1.3's layout with ECO 1), and run 33 release 1.3.
+Runs 15, 20 and 24 made releases 1.0, 1.1 and 1.2 with the same floorplan, pin and grid scripts:
+the pin positions, which the tables below give from run 15, were those of run 20 to the last
+digit (the PINS sections of the two final DEFs are the same). Release 1.3's pins are those of
+release 1.2's flow (run 29), and release 1.5 places release 1.3's pins as released, which the
+sign-off command's frozen check confirms in run 42 (ports, pins, pin order and outline, 0
+changes).
 
 Outline and pins
 ================
@@ -122,15 +121,16 @@ between the clk and axil_clk ports must stay within 100 ps in either direction a
 corner. The block's constraints add those 100 ps to the setup and hold uncertainty of every
 path between the two clocks, so a chip that meets the limit needs no further margin for the
 crossing. The two trees inside the block are balanced against each other from the ports. In run
-33 the middle of the clk register spread lies 101 ps after that of axil_clk at ss_100C_1v60,
-104 ps at tt_025C_1v80 and 56 ps at ff_n40C_1v95; sign-off's mean register arrival is 4.422 ns
-for clk and 4.343 ns for axil_clk at ss_100C_1v60. The clock-tree stage of run 33 put 15 balance
-buffers (clkbuf_4) in a chain at the axil_clk root, and its first ECO stage found clk 0.080 ns
-after axil_clk at ss_100C_1v60 and added none.
+42 (release 1.5) the middle of the axil_clk register spread lies 59 ps after that of clk at
+ss_100C_1v60, and that of clk 50 ps after axil_clk's at tt_025C_1v80 and 47 ps at ff_n40C_1v95;
+sign-off's mean register arrival is 4.065 ns for clk and 4.158 ns for axil_clk at ss_100C_1v60.
+The routing repair found clk 0.121 ns after axil_clk at ss_100C_1v60 and added one balance buffer
+at the axil_clk root. The design specification (section Clock tree) gives the intended insertion
+and skew beside these.
 
 Insertion delay from the clock ports to the register clock pins, with the block's 5% derates,
-from the clock reports of run 33's layout (``make layout-clocks`` within ``make signoff``, which
-rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 33's figures.
+from the clock reports of run 42's layout (``make layout-clocks`` within ``make signoff``, which
+rewrites runs/clock_tree.csv).
 
 .. list-table::
    :header-rows: 1
@@ -140,27 +140,25 @@ rewrites runs/clock_tree.csv). The committed runs/clock_tree.csv holds run 33's 
      - axil_clk, earliest to latest register
      - clock tree path in the timing model, clk / axil_clk
    * - ss_100C_1v60
-     - 3.99 to 4.89 ns
-     - 4.09 to 4.59 ns
-     - 4.09 to 4.54 ns / 4.12 to 4.18 ns
+     - 3.66 to 4.55 ns
+     - 3.93 to 4.39 ns
+     - 3.78 to 4.26 ns / 3.92 to 3.97 ns
    * - tt_025C_1v80
-     - 2.22 to 2.69 ns
-     - 2.22 to 2.49 ns
-     - 2.27 to 2.50 ns / 2.23 to 2.27 ns
+     - 2.05 to 2.51 ns
+     - 2.10 to 2.36 ns
+     - 2.12 to 2.35 ns / 2.10 to 2.13 ns
    * - ff_n40C_1v95
-     - 1.47 to 1.76 ns
-     - 1.46 to 1.65 ns
-     - 1.50 to 1.64 ns / 1.48 to 1.51 ns
+     - 1.37 to 1.66 ns
+     - 1.38 to 1.56 ns
+     - 1.42 to 1.56 ns / 1.38 to 1.41 ns
 
 The last column is the models' min_clock_tree_path and max_clock_tree_path for a rising clock
-at a clock port slew of 0 (views of run 33's layout). They are not the register spread of the
-reports, and they were not compared with them. A chip that balances its clock tree against the
-block should take the latency of the models that it times with. The clk port presents 16.5 to
-17.9 fF and axil_clk 27.9 to 32.1 fF (run 33's models, by corner). The axil_clk port's net runs
-from its pin on the north edge (x = 2,078.4 um) to the first balance buffer at (2,074.7, 1,331.8)
-um, about 160 um, with 28.8 fF at ss_100C_1v60 in sign-off's extraction; release 1.2 presented
-32.5 to 38.0 fF with its balance buffer about 300 um from the pin, and release 1.1, which had no
-balance buffer, 5.9 to 6.7 fF.
+at a clock port slew of 0 (views of run 42's layout, ``make handoff``). They are not the register
+spread of the reports, and they were not compared with them. A chip that balances its clock tree
+against the block should take the latency of the models that it times with. The clk port
+presents 9.7 to 9.9 fF and axil_clk 32.4 to 37.3 fF (run 42's models, by corner; release 1.3's
+presented 16.5 to 17.9 fF and 27.9 to 32.1 fF). The route of the clock ports' nets to their
+first buffers was not measured on release 1.5.
 
 Port timing
 ===========
@@ -236,9 +234,10 @@ clock runs. They are timed as data, with the input budget of their interface.
 Either reset may be asserted alone at any time, and the two may be released in either order.
 At power-up both must be held low while both clocks run. The reset check from an unknown state
 held both low for 8 clk cycles, released them after an axil_clk edge and found no unknown
-control output in the 1,200 cycles after (``make check-reset`` within run 33, on the RTL and the
-synthesized netlist, at commit bff6e2b). A shorter reset was not simulated. Each reset alone is
-covered by the bench's core_reset and axil_reset cases, which passed in run 33's sign-off.
+control output in the 1,200 cycles after (``make check-reset`` and ``make check-reset-layout``
+within run 42, on the RTL, the synthesized netlist and the routed netlist). A shorter reset was
+not simulated. Each reset alone is covered by the bench's core_reset and axil_reset cases, which
+passed in run 42's sign-off.
 
 Supplies
 ========
@@ -248,7 +247,7 @@ Supplies
 
    * - net
      - pins
-     - straps (run 33)
+     - straps (run 42)
    * - vccd1
      - met5 horizontal straps, full die width
      - 54, 1.6 um wide, at a 27.145 um pitch, the first centred at y = 26.600 um
@@ -261,7 +260,7 @@ LEF each net has one pin made of its straps, with a 1.6 x 1.6 um square at eithe
 must feed both nets at the west and the east end of every met5 strap. Sign-off's IR check was
 fed the same way, at 216 points 1.0 um in from the die edge at both ends of every strap. These
 points are generated from the grid stage into sign-off's configuration, and the feed-point check
-of run 33 found them to be those of its grid. The block's static IR figure therefore is the
+of run 42 found them to be those of its grid. The block's static IR figure therefore is the
 block's share of the drop. The chip grid's drop to the strap ends comes on top and must be
 budgeted at the chip level against the chip's own limit.
 
@@ -273,13 +272,13 @@ budgeted at the chip level against the chip's own limit.
      - run
    * - static IR drop, vccd1, fed at both ends of its 54 straps
      - 0.51% (9.18 mV), worst at u_bp.u_macro, against the specification's 3%
-     - 20
+     - 42
    * - static IR drop, vssd1, fed at both ends of its 54 straps
      - 0.41% (7.45 mV), worst at u_vhist.u_bank1.u_macro, against the specification's 3%
-     - 20
-   * - power, func workload at tt_025C_1v80
-     - 93.2 mW, of which the nine SRAMs 84.9 mW
-     - 20
+     - 42
+   * - power, func workload at tt_025C_1v80 (interface version 2)
+     - 93.34 mW, of which the nine SRAMs 84.93 mW
+     - 42
 
 The drop is sign-off's static analysis with ideal supplies at the feed points, on the power
 above. Like the power, it is an estimate (see SRAM estimates).
@@ -298,7 +297,8 @@ Scan
 ====
 
 Eight chains run from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk flops and chain 7
-the axil_clk flops. In run 33 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129.
+the axil_clk flops. In run 42 chains 0 to 6 hold 1,054 or 1,055 flops and chain 7 holds 129;
+the spare flops are on no chain.
 Every clock gate is transparent while scan_en is high, and the SRAMs are deselected. In shift
 both clocks run at 50 ns with scan_en high.
 
@@ -325,12 +325,14 @@ that passes through them is an estimate:
 Interface version 2
 ===================
 
-Release 1.4 is release 1.3's routed block with ECO 1, which implements interface version 2
-(interface specification, section Interface versions). The ECO added eight cells on former fill
-sites and rerouted only the nets that it changed, so ports, pin shapes and order, the outline,
-the clock trees and the place of every released cell are those of release 1.3; the sign-off
-command's frozen check holds the ECO layout to that (run 38). The figures on this page are those
-of release 1.3 except where a row names a later run.
+Release 1.5 implements interface version 2 (interface specification, section Interface
+versions) in its own RTL and is laid out again on release 1.3's footprint. Release 1.4 made the
+same change as ECO 1 on release 1.3's routed block. Ports, pin shapes, layers and order and the
+outline are those of release 1.3 and 1.4 to the database unit: the sign-off command's frozen
+check holds the respin's final DEF against release 1.3's final DEF, rebuilt from its commit in
+the same run (run 42). A chip that integrated release 1.3 or 1.4 takes release 1.5 with no change
+to its floorplan, pins or routing to the block. The cells, the clock trees and the timing inside
+the block are new, so the chip times the block again with release 1.5's views.
 
 For software the change is in what is counted:
 
@@ -344,14 +346,33 @@ For software the change is in what is counted:
   960th end of line, the error flags other than SATURATED, the packet's layout and its timing
   are as in version 1.
 
+Spare cells
+===========
+
+Release 1.5 carries spare-cell groups for fixes in the metal and via layers alone (design
+specification, section Spare cells). Each group holds inv_4, two buf_2, buf_4, buf_12,
+dlygate4sd3_1, nand2_4, nor2_4, mux2_4, xor2_4, or3_4, o21a_4, a21oi_4 and two dfrtp_4, with every
+input tied low through one conb_1 and every output open. A chip ECO flow finds them by name:
+
+* cells ``spare_gNN_<master>_<k>``, for instance ``spare_g07_or3_4_0`` (group 7's or3_4), and the
+  group's tie net ``spare_gNN_lo``;
+* the gates and tie cells are dont_touch and all spares are FIRM in the block's database; the
+  flops are off the clock tree and off the scan chains, held in reset.
+
+The groups' places are the ``group`` rows of runs/spare_report.csv, which ``make signoff`` writes
+from the final layout (run 42): name, cell count, centre in um from the die's origin, whether it
+is complete and how many logic cells it is the nearest group to. Every logic cell outside the
+macros' channels lies within 300 um of a complete group, and every register of the intake, the
+histograms, the DP's add-compare-select, the voter's counters and the register block within
+250 um. The spares draw only leakage and are not in the power figures' activity.
+
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the released block, which from release 1.4 is the ECO 1
-layout (``build/eco1/layout``), writes them to ``build/eco1/views`` and reads them against each
-other (``make eco1-views-compare``). Release 1.3's views are made from its own layout under
-``build/views`` by ``make layout-views-compare``. The ECO changes no pin, so both sets have the
-same abstract pins; the netlists, models and SPEFs are the ECO layout's.
+``make handoff`` builds the views of the released block from its layout (``build/layout``),
+writes them to ``build/views`` and reads them against each other (``make
+layout-views-compare``). The respin keeps release 1.3's pins, so its abstract pins are those of
+releases 1.3 and 1.4; its netlists, models and SPEFs are new.
 
 .. list-table::
    :header-rows: 1
@@ -389,14 +410,14 @@ the chip must use vdisp_shift.sdc with the netlist and SPEF.
 Views compared
 --------------
 
-``make handoff`` ran in run 38's clone after ``make signoff`` and made the ECO layout's views
+``make handoff`` ran in run 42's clone after ``make signoff`` and made release 1.5's views
 from its database and extraction in about a minute, rebuilding nothing of the layout. The
 comparison (flow/compare_views.py) passed: 174 signal and 2 supply pins alike in the LEF, the
 netlists and the three models (38 on met2 south, 136 on met2 north, vccd1 and vssd1 as met5 pins
 on the east and west edges), and 1,776 port values of the models within 10 ps of the block's own
-port timing, the largest on output delays (7.4 ps early, m_res_tlast at ss_100C_1v60), with the
-models' output delays taken times the SDC's derates. Release 1.3's views passed the same
-comparison in run 33 (5.1 ps late, m_res_tdata[6]). The table below gives what the comparison reads and what it requires.
+port timing, the largest on output delays (7.4 ps early, m_res_tdata[22], and 7.1 ps late,
+m_res_tlast, at ss_100C_1v60), with the models' output delays taken times the SDC's derates.
+Release 1.3's views passed the same comparison in run 33 and release 1.4's in run 38. The table below gives what the comparison reads and what it requires.
 
 .. list-table::
    :header-rows: 1
@@ -436,47 +457,31 @@ What was run
    * - check
      - result
      - run
-   * - the sign-off command on the ECO layout (``signoff/vdisp_eco1.toml``) and on release 1.3's
-       layout, from a clean clone
-     - SIGNOFF PASS on both, 30 and 29 checks passed, frozen and the ECO's goals among them. Setup
-       +1.832 ns and hold +0.083 ns on both; 0 DRC markers, LVS clean
-     - 38
-   * - the sign-off command's release bars on both layouts, at the release commit 0d21e3a
-     - SIGNOFF PASS on both, 31 and 30 checks passed, the lock and all 17 recorded figures of
-       each compared; the mutants check counts each design's own bench alone, 29 of 30
-     - 39
-   * - the ECO's own checks: reset from an unknown state (copy's RTL, ECO netlist), latency, scan
-       flush, equivalence of the copy's netlist and of the ECO layout with the copy's RTL, wire
-       report
-     - pass
-     - 38
-   * - views of the ECO layout against each other and against its port timing
-     - pass, 174 signal and 2 supply pins, 1,776 port values within 10 ps
-     - 38
-   * - the sign-off command on the routed block
-     - SIGNOFF PASS, with 29 checks passed, the lock and LVS among them (10 of 10 items). Setup
-       +1.832 ns at ss_100C_1v60 and hold +0.083 ns at ff_n40C_1v95 (+0.480 ns at
+   * - the sign-off command on the routed block (``signoff/vdisp.toml``), from a clean clone
+     - SIGNOFF PASS, 29 checks passed, frozen (ports, pins, pin order and outline against
+       release 1.3's final DEF, rebuilt in the same run) and LVS (10 of 10 items) among them.
+       Setup +1.959 ns at ss_100C_1v60 and hold +0.084 ns at ff_n40C_1v95 (+0.450 ns at
        ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
-     - 33
-   * - the sign-off command's release bars on the same layout
-     - SIGNOFF PASS, 30 checks passed, the lock and the recorded figures compared; the mutants
-       check counts the design's own bench alone, 29 of 30
-     - 34
-   * - scan flush of all eight chains, equivalence of the final netlist with the RTL
-     - pass (the scan flush after the trace fix of b4755a4, on the same netlist)
-     - 33
-   * - reset from an unknown state, on the RTL and the synthesized netlist
+     - 42
+   * - the sign-off command's release bars on the same layout, beside the lock
+     - see the README and run 43
+     - 43
+   * - scan flush of all eight chains, equivalence of the synthesized, placed and final
+       netlists with the RTL
      - pass
-     - 33
-   * - floorplan checks, feed points against the grid
+     - 42
+   * - reset from an unknown state, on the RTL, the synthesized and the final netlist
      - pass
-     - 33
+     - 42
+   * - floorplan checks, feed points against the grid, spare report on the final layout
+     - pass
+     - 42
    * - clock insertion delay at every corner
      - the table above
-     - 33
+     - 42
    * - views against each other and against the block's port timing
      - pass, 174 signal and 2 supply pins, 1,776 port values within 10 ps
-     - 33
+     - 42
 
 The LVS extraction of the sign-off command needs HOME set, because the layout editor reads its
 start-up file from there. Without it the extraction stopped at start-up (run 14). DRC ran
@@ -489,9 +494,7 @@ Not run:
 * the drop of a chip grid to the strap ends, electromigration and dynamic drop,
 * any SRAM figure at a corner other than typical.
 
-Two of the project's own checks in run 33 failed at first, and neither touches the figures
-above. The RC correlation after global route found 14.2% of the 500 worst nets within 10% at
-ss_100C_1v60 and 14.0% at ff_n40C_1v95, against 95%; it compares the flow's estimate at global
-route with the extracted layout, which the sign-off figures come from. The scan flush's chain
-trace stopped at a delay buffer that it did not know; with the trace fixed it passed on the same
-netlist. The block's own open items stand in the README.
+One of the project's own checks in run 42 failed, and it does not touch the figures above. The
+RC correlation after global route found 23.8% of the 500 worst nets within 10% at
+ss_100C_1v60 and 20.2% at ff_n40C_1v95, against 95%; it compares the flow's estimate at global
+route with the extracted layout, which the sign-off figures come from. The block's own open items stand in the README.

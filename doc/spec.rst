@@ -281,8 +281,9 @@ Each domain has its own active-low synchronous reset. A core reset alone stops m
 beats, clears the histograms and leaves the registers readable; an AXI4-Lite reset alone never
 changes a frame in flight. The details are in the interface specification.
 
-Modes are func and shift. In shift both clocks run at 50 ns with scan_en high. Every flop is a
-scan flop, on eight chains stitched by placement: chains 0 to 6 hold the clk flops and chain 7
+Modes are func and shift. In shift both clocks run at 50 ns with scan_en high. Every functional
+flop is a scan flop, on eight chains stitched by placement (the spare flops of section Spare
+cells are not): chains 0 to 6 hold the clk flops and chain 7
 the axil_clk flops, so no chain crosses domains. The SRAM wrapper holds csb0 and csb1 high while
 scan_en is high.
 
@@ -291,6 +292,79 @@ scan_en: one for each fit unit (the voter, the DP, the scanner and the packer, w
 3% of the time) and one for the intake, plus the gates that synthesis infers on register
 groups. Resets are synchronous, so the reset of a gate's domain is ORed into every gate's
 enable; a unit whose gate is closed would otherwise never see its reset.
+
+Clock tree
+----------
+
+Each clock's tree is built from its port to the register, clock-gate and SRAM clock pins with no
+intended skew: the tree builder's skew bound is 0 (CTS_MAX_SKEW in the flow), which asks for no
+skew on purpose without a time limit that its own reserve for legalizing and routing would take
+up. With a bound of 0.25 ns that reserve took the whole limit, and the builder bought skew with
+depth: 0.6 ns more insertion at ss_100C_1v60 in release 1.3 than in release 1.2 (run 40). The
+instantiated clock gates stand at the middle of their loads. After routing, the repair stage
+compares the middles of the two clocks' register spreads at ss_100C_1v60 and adds balance buffers
+at the root of the earlier tree while the gap exceeds half a buffer's step.
+
+Intended, for the chip that balances its own tree against the block: a mean register arrival no
+later than release 1.2's routed tree plus 5% (3.82, 2.13 and 1.42 ns for clk at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, so 4.0, 2.24 and 1.49 ns), for both clocks; a register spread
+(skew) no wider than release 1.2's plus 5%; and the middles of the two clocks' spreads within
+0.12 ns of each other, half the step of one balance buffer at ss_100C_1v60, since the block's
+constraints carry only the 100 ps between the clock ports for the crossing. Measured on the
+sign-off layout of release 1.5 (run 42): means from the sign-off command's clock figures,
+earliest and latest register and skew from runs/clock_tree.csv (the timer's clock reports of
+``make layout-clocks``, derates included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean arrival, intended
+     - mean arrival, measured
+     - skew, intended
+     - earliest to latest, skew, measured
+   * - clk, ss_100C_1v60
+     - at most 4.0 ns
+     - 4.065 ns, over by 0.065 ns
+     - at most 0.94 ns
+     - 3.657 to 4.547 ns, 0.890 ns
+   * - axil_clk, ss_100C_1v60
+     - at most 4.0 ns
+     - 4.158 ns, over by 0.158 ns
+     - at most 0.52 ns
+     - 3.929 to 4.394 ns, 0.465 ns
+   * - clk, tt_025C_1v80
+     - at most 2.24 ns
+     - 2.261 ns, over by 0.021 ns
+     - at most 0.51 ns
+     - 2.053 to 2.506 ns, 0.452 ns
+   * - axil_clk, tt_025C_1v80
+     - at most 2.24 ns
+     - 2.229 ns
+     - at most 0.28 ns
+     - 2.103 to 2.357 ns, 0.253 ns
+   * - clk, ff_n40C_1v95
+     - at most 1.49 ns
+     - 1.505 ns, over by 0.015 ns
+     - at most 0.32 ns
+     - 1.369 to 1.662 ns, 0.293 ns
+   * - axil_clk, ff_n40C_1v95
+     - at most 1.49 ns
+     - 1.468 ns
+     - at most 0.19 ns
+     - 1.383 to 1.555 ns, 0.172 ns
+
+Every skew is within its intent, and the middles of the spreads lie 0.059 ns (axil_clk later) at
+ss_100C_1v60, 0.050 ns and 0.047 ns (clk later) at tt_025C_1v80 and ff_n40C_1v95 apart. The
+insertion misses its intent at ss_100C_1v60 by 0.065 ns for clk and 0.158 ns for axil_clk, and
+by about 0.02 ns for clk at the other corners; it is 0.36 ns (clk) and 0.19 ns (axil_clk) under
+release 1.3's at ss_100C_1v60. For axil_clk, the repair stage found clk 0.121 ns after axil_clk
+and added one balance buffer (0.226 ns at ss_100C_1v60) at the axil_clk root. The clk tree is
+0.15 ns deeper at ss_100C_1v60 than the same flow setting gave on the interface-version-2 netlist
+before the spare stage (run 40, 3.914 ns); that difference was not traced. The miss costs the
+block no timing (setup +1.959 ns, hold +0.084 ns in run 42); a chip that balances its tree
+against the block takes the latency of the block's timing models (integration notes, section
+Clocks).
 
 Units
 =====
@@ -609,202 +683,228 @@ global-route setup statistic spreads from 0.112 to 0.149 ns, and the traced grou
 0.10 ns. The release 1.3 sign-off layout, built with that table and none of its sources,
 confirms all eight rows (run 33): global-route setup 0.109 ns against 0.17 ns.
 
-ECO 1: interface version 2
-==========================
+Interface version 2 (ECO 1)
+===========================
 
 Interface version 2 stops counting beats of disparity bin 0 and sets INFO[15:8] to 0x02
-(interface specification, sections Pixel stream and Interface versions). Release 1.3 is frozen,
-so the change is made as a functional ECO on its routed database. The RTL change is two lines:
-the intake's counted-beat flag pix_valid gains the term ``disparity_bin != 0``, and the INFO
-constant changes. Because pix_valid is the only way a beat reaches the two histograms, a
+(interface specification, sections Pixel stream and Interface versions). The RTL change is two
+lines: the intake's counted-beat flag pix_valid gains the term ``disparity_bin != 0``, and the
+INFO constant changes. Because pix_valid is the only way a beat reaches the two histograms, a
 bin-0 beat then starts no read, write, forward, sum or flag, while the row and column counters
-and the end-of-frame logic, which never read pix_valid, are untouched. No port, register,
-flop, clock or reset changes.
+and the end-of-frame logic, which never read pix_valid, are untouched. No port, register, flop,
+clock or reset changes.
 
-Where the change lands
-----------------------
+Release 1.4 made the change as a functional ECO on release 1.3's routed database: eight cells on
+fill sites, 23 nets routed alone with every other net held, signed off in run 38. Its plan, cell
+table and predictions are in that release's design specification (section ECO 1), and its
+review in rows E1 to E8 of the design review. Release 1.5 has the change in its own RTL and is
+laid out again. The cells that ECO 1 needed set the least mix of a spare group (section Spare
+cells): two or3, a buf_12, an o21a, an and4bb, an and2b, an a21boi and an a31o.
 
-The ECO stage (flow/eco1.tcl) finds every object by query on the release database and stops
-when a query matches no object or more than one. A register is found by its RTL name, which
-synthesis keeps ahead of its own suffix, and must be a flip-flop. A port is found by name and
-must drive exactly one pin, of a plain buffer (sky130_fd_sc_hd__buf_*), whose output net is the
-tap. ``make eco1-query-fails`` runs the plan with the pix_valid register's name changed and must
-see it stop.
+Spare cells
+===========
+
+Release 1.5 carries groups of spare cells, so that a fix after silicon can be made in the metal
+and via layers alone. Each group is a small cluster of unused gates, buffers and flops with its
+inputs tied low. An ECO finds a group near the logic that it changes, cuts the tie of the pins
+that it needs and wires them in. The base layers, fill included, stay as released.
+
+Group mix
+---------
+
+A group covers at least what ECO 1 needed (a three-input OR, an o21a, an a21oi-type gate and a
+buffer for a long net) and the usual inverters, buffers, nand2, nor2, mux2, xor2 and flops with
+reset. The gates that drive an ECO net out of the group are the x4 size. Drive is the load that
+brings the output to the SDC's 0.5 ns slew at ss_100C_1v60 with a 0.3 ns input slew, and input
+is the pin capacitance, both from the kit's Liberty.
 
 .. list-table::
    :header-rows: 1
 
-   * - object
-     - query
+   * - master
+     - count
+     - drive at 0.5 ns
+     - input
      - use
-   * - pix_valid
-     - register u_intake.pix_valid
-     - its D net is the old next state; D moves to the new one
-   * - disparity bin
-     - registers u_intake.in_data[1] to [6]
-     - Q nets, the registered disparity bits 1 to 6 (the bin)
-   * - INFO read data
-     - registers u_regs.s_axil_rdata[8] and [9]
-     - D nets are the old next states; both D pins move
-   * - read address
-     - ports s_axil_araddr[7:2]
-     - the buffered nets; INFO is word 11 (address 0x2C)
+   * - buf_2
+     - 2
+     - 64 fF
+     - 1.7 fF
+     - receivers: the first stage for a signal that comes from far
+   * - inv_4
+     - 1
+     - 118 fF
+     - 9.0 fF
+     - inverter, and the output stage of a weak gate that inverts
+   * - buf_4
+     - 1
+     - 114 fF
+     - 2.4 fF
+     - buffer, and the output stage of a weak gate
+   * - buf_12
+     - 1
+     - 284 fF
+     - 9.0 fF
+     - long nets (release 1.3's ECO 1 needed one for 640 um, about 150 fF)
+   * - dlygate4sd3_1
+     - 1
+     - 32 fF
+     - 1.6 fF
+     - hold: about 0.39 ns at ff_n40C_1v95
+   * - nand2_4
+     - 1
+     - 106 fF
+     - 8.6 fF
+     -
+   * - nor2_4
+     - 1
+     - 47 fF
+     - 8.8 fF
+     - weak output
+   * - mux2_4
+     - 1
+     - 108 fF
+     - 2.3 to 5.2 fF
+     -
+   * - xor2_4
+     - 1
+     - 40 fF
+     - 17.6 fF
+     - weak output
+   * - or3_4
+     - 1
+     - 107 fF
+     - 2.4 fF
+     - ECO 1's bin OR
+   * - o21a_4
+     - 1
+     - 104 fF
+     - 4.9 fF
+     - ECO 1's pix_valid term
+   * - a21oi_4
+     - 1
+     - 40 fF
+     - 8.6 fF
+     - weak output; ECO 1's rdata terms are a21oi-type
+   * - dfrtp_4
+     - 2
+     - 106 fF
+     - 1.8 fF
+     - flops with an active-low reset
+   * - conb_1
+     - 1
+     - tie
+     -
+     - ties every input of the group low
 
-Cells and nets
+A group has 15 spares and a tie cell, about 223 um2. ECO 1's and4bb and and2b terms are made from
+the nand2, nor2 and inverters of two groups.
+
+Distance bound
 --------------
 
-Eight cells are added and three D pins are moved. No cell is removed or resized. Bits 1 to 4
-and 6 of the bin are registered about 640 um south of pix_valid and bit 5 beside it, so the OR
-of the five far bits is made next to their registers and sent north on one net by a buf_12.
+An ECO net runs from a spare's output to a logic cell, or from a logic cell to a spare's input.
+The first depends on the spare, so the bound is set by what the group's direct drivers can
+drive. The placement estimate prices signal wire at 0.227 fF/um at ss_100C_1v60 (the fitted
+table's max corner). A net to a cell whose centre lies d um from its group's centre is taken as
+1.15 (d + 25) um long: 25 um for the spare's place in its group and 15% for detours. At
+d = 300 um that is 374 um of wire, 85 fF, and 5 fF more for two x1 inputs. The weakest direct
+driver is the o21a_4 at 104 fF (93 fF at the 0.45 ns that the ECO rounds repair to), so 300 um
+keeps the slew under 0.45 ns. The wire's own resistance adds about 16 ps of delay at that
+length, which does not change the slew.
 
-.. list-table::
-   :header-rows: 1
+The nor2_4, xor2_4 and a21oi_4 reach only 40 to 47 fF, 90 to 115 um by the same rule. Farther than
+that they drive through the group's buf_4 or inv_4, which lie within 25 um. That second stage
+costs about 0.2 ns at ss_100C_1v60.
 
-   * - cell
-     - type
-     - function
-   * - eco1_bin_low
-     - or3_1
-     - in_data[1] | in_data[2] | in_data[3]
-   * - eco1_bin_far
-     - or3_1
-     - bin_low | in_data[4] | in_data[6]
-   * - eco1_bin_drive
-     - buf_12
-     - bin_far, sent about 640 um north
-   * - eco1_pix_valid
-     - o21a_1
-     - (bin_drive | in_data[5]) & old pix_valid D, to pix_valid D
-   * - eco1_info_address
-     - and4bb_1
-     - ~araddr[7] & ~araddr[6] & araddr[5] & araddr[3]
-   * - eco1_info_read
-     - and2b_1
-     - ~araddr[4] & araddr[2]
-   * - eco1_rdata8
-     - a21boi_1
-     - ~(info_address & info_read) & old rdata[8] D, to rdata[8] D
-   * - eco1_rdata9
-     - a31o_1
-     - (info_address & info_read & old rdata[8] D) | old rdata[9] D, to rdata[9] D
+The bound is therefore 300 um, Manhattan, from every logic cell's centre to the centre of the
+nearest complete group. Logic cells are all standard cells but spares, well taps, fill, decap and
+antenna diodes. Cells in the macros' channels are counted apart and are not held to it (see
+below).
 
-The rdata registers sit behind synthesis's clock gate, which opens on a taken read and in
-reset, so their D pins only matter then and the INFO term needs the read address alone
-(araddr[7:2] = 11, address 0x2C). On a taken INFO read, release 1.3's rdata[8] next state is 1
-out of reset and 0 in reset, since its INFO bit 8 was 1 and the register resets to 0. Bit 9
-therefore takes the old bit 8 in place of axil_rst_n, which keeps the patch off the reset tree,
-and in reset both new terms are 0. Both bits then have exactly the new RTL's next state whenever
-the gate is open. The new gates lie in the D cones only: each patched register keeps its scan
-data and enable pins, so the chains and the shift are unchanged.
+The other direction is set by the logic's own drivers, most of which are x1. An sdfxtp_1 reaches
+33 fF at 0.5 ns, so with its own loads it can take about 75 um of new wire into a 1.7 fF receiver,
+and a buf_1 about 45 um. That is far less than the bound, and only a quarter of the logic cells
+lie within 75 um of a group. An ECO therefore takes a far signal where its existing route passes
+nearest the group, or at the existing load nearest the group, and always into a receiver; where
+neither is within reach, it goes through a receiver of a group near the driver first. Every ECO
+net is timed for slew at ss_100C_1v60 before the ECO is accepted.
 
-Where the cells go
-------------------
+Hold
+----
 
-A new cell takes the run of fill cells nearest the centre of the cells that it connects to (its
-registers and port buffers), within 60 um in x and in y, on the site grid of its row and in the
-row's orientation, where no signal wire crosses its footprint on met1. A cell under such a wire
-would leave the router no way to its pins without moving a held net. The fill cells that it
-covers are removed and the rest of their width is filled again with fill and decap cells, so no
-released cell moves. The fill_1 cells that keep a tie cell's npc spacing are never taken. The
-plan below is the stage's own search with ECO1_PLAN set (``make eco1-plan``) on the release 1.3
-database.
+Spare gates are fast at ff_n40C_1v95. A gate between two neighbouring flops arrives about 0.23 ns
+after the launching clock, while the clock tree's skew at ff is about 0.3 ns and the SDC's hold
+uncertainty 0.05 ns, so such a path can miss hold by about 0.08 ns. Each group therefore has a
+dlygate4sd3_1, which adds about 0.39 ns at ff. Every ECO net is timed for hold at ff_n40C_1v95
+with propagated clocks and the extracted skew, not the SDC's uncertainty alone.
 
-.. list-table::
-   :header-rows: 1
+Count and placement
+-------------------
 
-   * - cell
-     - origin (um)
-     - orientation
-     - from the centre
-     - fill taken
-     - new fill
-   * - eco1_bin_low
-     - 2087.02, 427.04
-     - MX
-     - 2.2 um
-     - 1 released
-     - 2
-   * - eco1_bin_far
-     - 2097.14, 435.20
-     - R0
-     - 7.2 um
-     - 1 released
-     - 2
-   * - eco1_bin_drive
-     - 2093.00, 440.64
-     - R0
-     - 11.1 um
-     - 2 released
-     - 1
-   * - eco1_pix_valid
-     - 2149.58, 1071.68
-     - R0
-     - 5.4 um
-     - 1 released
-     - 1
-   * - eco1_info_address
-     - 2034.58, 1455.20
-     - MX
-     - 2.0 um
-     - 2 released
-     - 4
-   * - eco1_info_read
-     - 2050.68, 1449.76
-     - MX
-     - 0.9 um
-     - 1 released
-     - 1
-   * - eco1_rdata8
-     - 2093.46, 1422.56
-     - MX
-     - 5.2 um
-     - 1 released
-     - 1
-   * - eco1_rdata9
-     - 2097.14, 1422.56
-     - MX
-     - 2.7 um
-     - 1 released, 1 new
-     - 3
+Groups go where a fix is most likely, denser by the units whose logic is most often changed:
+the intake, the histograms' read-modify-write, the DP's add-compare-select, the voter's counters
+and the register block. The spare stage runs after the clock tree and its repairs, so that the
+cells that those add are counted, and finds each hot unit by its registers (u_intake.*,
+u_vhist.*, u_uhist.*, u_dp.cost*, u_dp.moved*, u_hough.count_* and u_regs.*). It counts the logic
+cells and these hot registers in 15 um bins and places groups by a greedy cover: each new group
+goes to the bin centre that reaches the most cells not yet within the radius of a group. The
+first pass covers every logic cell within 300 um. The second adds groups until every hot
+register lies within 250 um. Radii are taken two bins short of the bounds, one for where a cell
+lies in its bin and one for the group's move in legalization.
 
-The changed nets are routed alone. Every other routed net is written as special wiring with the
-same shapes (flow/eco1_held.py), the router routes the changed nets around it in a session of its
-own (flow/eco1_route.tcl), and their routes are spliced back into the patched database
-(flow/eco1_finish.tcl). Routed in place, the detailed router had moved 165 neighbouring nets and
-a clock net (run 35).
+Groups keep 15 um from the macros and from the core's edge. They stay clear of the macros'
+channels: the south, north and west channels between a macro and the core edge (those under
+100 um), the gaps under 400 um between two macros of a row (the cluster gaps, and BP's sides
+where a bank overlaps it), which run on to the edge where both macros face an edge channel, and
+the 75 um of rows beside BP's read port over its whole length. The SRAM pins' nets, the ports'
+nets that pass between the macros, their buffers and the read-data flops need all of these. The
+channels' own cells are pin, port and slew buffers, which a functional fix does not rewire, so
+they are left out of the cover and of the bound. A fix that needs one is made with the nearest
+group's buf_12.
 
-Predicted figures
------------------
+On the placement of release 1.5 this gives 67 groups: 49 for the bound and 18 more for the hot
+registers. That is 1,005 spares and 67 tie cells, 1.9% of the 55,788 logic cells by count and
+about 2.7% by area (14,900 um2); 871 logic cells lie in the channels. The figures of the final
+layout are in the run record of the sign-off run.
 
-The goals in signoff/vdisp_eco1.toml were set from the first plan (seven cells, 24 nets) before
-the ECO was first run, and they stay. The first run (run 35) showed 0.71 ns of slew on the far
-bits' net from an or3_4, against 0.5 ns, and the router moved neighbouring nets. The plan was
-then revised as above and predicts, within the same goals:
+Tie-off, naming and test
+------------------------
 
-* Cells added: 8 logic cells and 14 fill cells (FILLER_eco1_*). Cells removed: 10 fill cells
-  (FILLER_155_4519, FILLER_158_4548, FILLER_160_4539, FILLER_160_4551, FILLER_392_4662,
-  FILLER_533_4405, FILLER_533_4417, FILLER_531_4441, FILLER_521_4540, FILLER_521_4552). Cells
-  moved or resized: none.
-* Nets rerouted: the 15 existing nets whose pins change (in_data[1] to [6], the three old D nets
-  and the six buffered araddr nets) and the 8 new nets, 23 in all. No other net is rerouted.
-* Timing: the new paths are one or two gates. The nearest existing hold path, s_axil_araddr[5]
-  into the rdata registers through the same input buffer and three gates, has 0.22 ns of slack
-  at ff_n40C_1v95 on the release; the new paths are a gate shorter, so about 0.1 ns of hold slack
-  is expected and no hold cell is predicted. eco1_bin_drive drives about 150 fF with about
-  0.4 ns of slew at ss_100C_1v60. Setup on these paths has several nanoseconds to spare. The
-  stage times the patched endpoints on its own extraction and stops on a miss, or on any slew or
-  capacitance violation in the design.
-* Antenna: the 640 um net is held to met3 and met4 as every net over 200 um is, and is driven by
-  a buf_12. No diode is predicted; the stage stops on an antenna violation.
+Each group's conb_1 ties every input of the group low through one net, and every output is left
+open. The flops have D, CLK and RESET_B low, so they sit in reset at 0 with no clock, off the
+clock tree, and draw only leakage. The stage sets the gates and the tie cell dont_touch and all
+spares FIRM, so that no repair sizes, buffers or moves them. The flops are FIRM only, since the
+tree builder stops on a dont_touch flop.
 
-Whether the sign-off figures count fill cells and new nets was not stated when the goals were
-set, so each bound spans both readings. The first run showed that fill cells are not counted and
-new nets are. The sign-off run (run 38) measured 8 cells added, none removed, moved or resized,
-and 23 nets rerouted, with no other net's routes changed; the patched endpoints had 0.13 to
-0.30 ns of hold slack and no slew, capacitance or antenna violation was left.
+Every spare is named spare_gNN_<master>_<k> (spare_g07_or3_4_0 is group 7's or3_4), and the
+group's tie net is spare_gNN_lo. An ECO finds a group by query on that pattern, and the stage
+writes the groups' sites to spares.tsv beside the layout.
 
-The plan was reviewed before the patch was written, by working six cases through it: a bin-0
-beat between two counted beats of one word, bin 0 beside bin 1 at one and two beats, a bin-0
-end of line in row 959, the sums and SATURATED, scan shift, and an INFO read in core reset. The
-logic passed all six, since a bin-0 beat now goes through the histogram pipeline as an invalid
-beat does. The faults found are rows E1 to E8 of the design review.
+Spare flops stay off the scan chains. The chains are stitched before the stage, and a flop with
+a tied clock cannot shift. An ECO that takes a spare flop into use cuts its three ties, ties
+RESET_B to the conb_1's HI output, and clocks it from a leaf net behind the same clock gate as
+the registers it joins, since the fit units and the intake run on gated clocks. The new sink is
+listed as an exception to the frozen clock tree, and the flop is listed as unscanned, since
+stitching it in would rewire a chain.
+
+Timing reserve
+--------------
+
+A spare stage costs 0.2 to 0.45 ns at ss_100C_1v60 near its group and about 1 ns when an x1
+driver must carry 40 fF of new wire. The read-modify-write loop's din0 paths keep about 2 ns at
+placement, so a fix there fits. The DP's add-compare-select has the block's worst setup paths,
+which close near the sign-off margin, so a fix inside it does not meet 12.5 ns at ss with a spare
+stage added, and needs a base-layer change. Its groups still serve fixes around it, at its
+registers' loads and in the traceback.
+
+Spare report
+------------
+
+``make spare-report`` reads a placed or final DEF. It counts cells by master, with logic, channel
+and spare cells apart, and fails when a group is incomplete or holds extra cells, when the
+number of complete groups differs from the stage's list, when a spare input is off its group's
+tie net, when a group sits in a channel, when any logic cell outside the channels lies beyond
+300 um of a complete group, or when a hot register lies beyond 250 um. CI runs it on the placed
+design and ``make signoff`` on the final layout. ``make flow-test`` shows it failing on a layout
+with one group's cells removed.

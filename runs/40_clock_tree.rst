@@ -14,7 +14,7 @@ Why clk's mean register arrival at ss_100C_1v60 rose from 3.82 ns (release 1.2, 
 * **trials**: the clock-tree stage alone (flow/clock_tree.tcl of aa2fd9e) run on a copy of a
   layout's 8_place_timing.odb, with a setting or the RC table changed.
 
-Clock figures are the timer's (OpenSTA in laypnr, the functional SDC, propagated clocks,
+Clock figures are the timer's (the place-and-route tool's timer, the functional SDC, propagated clocks,
 early/late derates 0.95/1.05): at the clock-tree stage on the placement estimate, after routing
 on the flow's OpenRCX SPEFs at each corner. The tree's shape comes from ``flow/clock_tree_walk.py``
 on the DEFs (runs/40_clock_tree.csv): nets counted by level from the port, the masters that drive
@@ -34,16 +34,15 @@ The whole rise comes from the clock-tree stage: 3.656 to 4.250 ns there (+0.59),
   8.8 to 8.9 um from the middle of the registers below it.
 * Buffer masters by kind: clkbuf_2 to clkbuf_16 and clkinv in both, sdlclkp_1/2/4 at the gates.
 
-What differs (the clock-tree stage's database; CTS lines from clock_tree.log):
+What differs (the clock-tree stage's database, and its log; the builder's own lines are quoted
+in the tools' log excerpts, tools/logs/layout.txt):
 
-.. code-block:: text
-
-   1.2  [INFO CTS-0911] ... 288 ps are kept back for what cells, legalizing and routing may add ..., which takes up the limit of 250 ps. A limit of about 369 ps leaves room.
-   1.2  [INFO CTS-0901]  Latency 3561.2 - 3783.7 ps, skew 222.5 ps, ..., wire 183309 um   (945 buffers, path depth 12 - 14)
-   1.3  [INFO CTS-0911] ... 337 ps are kept back ..., which takes up the limit of 250 ps. A limit of about 414 ps leaves room.
-   1.3  [INFO CTS-0901]  Latency 4164.2 - 4341.2 ps, skew 177.0 ps, ..., wire 193079 um   (1,061 buffers, path depth 13 - 16)
-   1.3  [INFO CTS-0995] The tree is deep. Paths lose less if cells that lie far apart are joined in twos to fours, so it is built that way.
-
+* The builder's reserve for what cells, legalizing and routing may add: 288 ps in 1.2 and
+  337 ps in 1.3, which in both takes up the whole skew bound of 250 ps (about 369 ps and 414 ps
+  would leave room). Its summary: latency 3,561 to 3,784 ps, skew 222.5 ps, 183.3 mm of wire,
+  945 buffers, path depth 12 to 14 in 1.2; latency 4,164 to 4,341 ps, skew 177.0 ps, 193.1 mm,
+  1,061 buffers, depth 13 to 16 in 1.3, where it also reports that the tree is deep and joins
+  far-apart cells in twos to fours.
 * Levels: clk's registers sit at nets 13 to 15 from the port in 1.2 (136 at 15) and at 14 to 17
   in 1.3 (2,945 at 15 to 17); 1,872 tree nets against 1,756.
 * Top of the tree: 1.2 has the root clkbuf_16 and then clkinv_16 at the next three levels (nets
@@ -65,7 +64,7 @@ Trials of the clock-tree stage (clk's mean register arrival at ss as the stage p
    * - placement (8_place_timing)
      - RC table
      - CTS_MAX_SKEW
-     - CTS-0911 reserve
+     - builder's reserve
      - depth, buffers, wire
      - clk mean at ss
    * - 1.2
@@ -121,8 +120,8 @@ placement, worse than the limit change and a netlist change, so it was not taken
 Cause
 =====
 
-``-max_skew`` of laypnr's tree builder is a limit on all skew, its reserve for cells,
-legalizing and routing included (``help clock_tree_synthesis``). At CTS_MAX_SKEW 0.25 ns the
+The tree builder's skew bound (``-max_skew``) is a limit on all skew, its reserve for cells,
+legalizing and routing included (the tree builder's help). At CTS_MAX_SKEW 0.25 ns the
 reserve took the whole limit in both releases, and the refitted RC table of release 1.3 raised it
 from 288 ps to 337 ps (369 ps on 1.2's placement). With no room left the builder buys skew with
 depth: on 1.3's placement its own skew was 177 ps against 277 ps with room, for 0.71 ns more
