@@ -380,3 +380,30 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - as run 38
      - 0
      - as run 38
+   * - 40 clock insertion of releases 1.2 and 1.3 traced; tree builder's skew bound 0 tried
+     - a6ee96e
+     - clock-tree stage trials; routed layouts of HEAD and the fix
+     - +1.138 ns fix, +1.491 ns HEAD (flow, routed)
+     - 0
+     - +0.087 ns fix (flow, routed)
+     - not read
+     - not run
+     - not read
+   * - 41 spare stage's first layouts: 81, 74 and 67 groups
+     - 2bec09d, 620f177, 73d31bd
+     - full sign-off of the first layout (all pass but record); the later two routed
+     - +1.315 ns (sign-off, first); +1.552 and +1.499 ns (flow, second and third)
+     - 0
+     - +0.081 and +0.096 ns (flow, second and third)
+     - not read
+     - 0 (first, sign-off)
+     - 1,134, 1,184 and 1,072 spare cells
+   * - 42 sign-off of release 1.5, clean clone
+     - fb2ac09
+     - sign-off PASS with the frozen footprint; own checks: all pass but the RC correlation share
+     - +1.959 ns (sign-off)
+     - 0
+     - +0.084 ns (sign-off)
+     - grt setup margin row 0.147 ns of 0.17
+     - 0
+     - 0.581 mm2 placed (565,663 um2 logic, 14,922 um2 spare), 48.7% with macros (sign-off)
