@@ -8,7 +8,7 @@ from the block. Port behaviour is in the interface specification, and the block'
 grid and corners are in the design specification.
 
 Every figure names the run that made it. Run 42 is ``make signoff`` from a clean checkout of
-release 1.5 (see the README for its commit): it builds release 1.3's layout from its commit as the
+release 1.5's run commit fb2ac09 (release commit ed7c6d2): it builds release 1.3's layout from its commit as the
 frozen footprint's start, runs the flow from the committed files to GDS on the same footprint, the
 sign-off command on the routed block and the project's own checks on it, and its verdict is
 SIGNOFF PASS. Run 38 made release 1.4 (release 1.3's layout with ECO 1), and run 33 release 1.3.
@@ -463,8 +463,10 @@ What was run
        Setup +1.959 ns at ss_100C_1v60 and hold +0.084 ns at ff_n40C_1v95 (+0.450 ns at
        ss_100C_1v60), both func, and 0 DRC markers. The record was written, not compared
      - 42
-   * - the sign-off command's release bars on the same layout, beside the lock
-     - see the README and run 43
+   * - the sign-off command's release bars on the same layout, beside the lock, at the release
+       commit ed7c6d2
+     - SIGNOFF PASS, 31 checks passed, the lock and the recorded figures compared; the mutants
+       check counts the design's own bench alone, 29 of 30
      - 43
    * - scan flush of all eight chains, equivalence of the synthesized, placed and final
        netlists with the RTL

@@ -407,3 +407,12 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - grt setup margin row 0.147 ns of 0.17
      - 0
      - 0.581 mm2 placed (565,663 um2 logic, 14,922 um2 spare), 48.7% with macros (sign-off)
+   * - 43 release 1.5, ``--release`` on run 42's layout
+     - ed7c6d2
+     - sign-off PASS (release bars), 31 checks, the lock and the record compared
+     - +1.959 ns (sign-off)
+     - 0
+     - +0.084 ns (sign-off)
+     - as run 42
+     - 0
+     - as run 42
