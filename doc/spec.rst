@@ -301,15 +301,17 @@ intended skew: the tree builder's skew bound is 0 (CTS_MAX_SKEW in the flow), wh
 skew on purpose without a time limit that its own reserve for legalizing and routing would take
 up. With a bound of 0.25 ns that reserve took the whole limit, and the builder bought skew with
 depth: 0.6 ns more insertion at ss_100C_1v60 in release 1.3 than in release 1.2 (run 40). The
-instantiated clock gates stand at the middle of their loads. After routing, the repair stage
-compares the middles of the two clocks' register spreads at ss_100C_1v60 and adds balance buffers
-at the root of the earlier tree while the gap exceeds half a buffer's step.
+instantiated clock gates stand at the middle of their loads. The clock-tree stage balances the
+two clocks' mean register arrivals on the placement estimate; after routing, the repair stage
+compares them again at ss_100C_1v60 on the extraction and adds balance buffers at the earlier
+tree's root, or takes them off the later one's, one buffer's extracted delay at a time, as many
+as the gap rounds to.
 
 Intended, for the chip that balances its own tree against the block: a mean register arrival no
 later than release 1.2's routed tree plus 5% (3.82, 2.13 and 1.42 ns for clk at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, so 4.0, 2.24 and 1.49 ns), for both clocks; a register spread
-(skew) no wider than release 1.2's plus 5%; and the middles of the two clocks' spreads within
-0.12 ns of each other, half the step of one balance buffer at ss_100C_1v60, since the block's
+(skew) no wider than release 1.2's plus 5%; and the two clocks' mean arrivals within 0.12 ns of
+each other, about half the step of one balance buffer at ss_100C_1v60, since the block's
 constraints carry only the 100 ps between the clock ports for the crossing. Measured on the
 sign-off layout of release 1.5 (run 42): means from the sign-off command's clock figures,
 earliest and latest register and skew from runs/clock_tree.csv (the timer's clock reports of
@@ -354,8 +356,9 @@ earliest and latest register and skew from runs/clock_tree.csv (the timer's cloc
      - at most 0.19 ns
      - 1.383 to 1.555 ns, 0.172 ns
 
-Every skew is within its intent, and the middles of the spreads lie 0.059 ns (axil_clk later) at
-ss_100C_1v60, 0.050 ns and 0.047 ns (clk later) at tt_025C_1v80 and ff_n40C_1v95 apart. The
+Every skew is within its intent, and the mean arrivals lie 0.093 ns (axil_clk later) at
+ss_100C_1v60, 0.032 ns and 0.037 ns (clk later) at tt_025C_1v80 and ff_n40C_1v95 apart, within
+0.12 ns; the middles of the spreads lie 0.059, 0.050 and 0.047 ns apart. The
 insertion misses its intent at ss_100C_1v60 by 0.065 ns for clk and 0.158 ns for axil_clk, and
 by about 0.02 ns for clk at the other corners; it is 0.36 ns (clk) and 0.19 ns (axil_clk) under
 release 1.3's at ss_100C_1v60. For axil_clk, the repair stage found clk 0.121 ns after axil_clk
