@@ -169,10 +169,14 @@ s_disp_tlast high starts the next row at column 0. A normal frame has 960 lines 
 on 1,344-cycle lines and 992 lines, so vertical blanking lasts 32 lines (43,008 cycles).
 
 A frame is *taken* when its start-of-frame beat arrives while CTRL.ENABLE is 1 and the block is
-idle (STATUS.IDLE). Otherwise the frame is *dropped*: DROPPED_FRAMES counts it and every beat
-up to the next start of frame is ignored. The block is not idle while it counts a frame, fits
-it, sends its packet, or clears the histograms after a core reset or a short frame. Beats that
-arrive before the first start of frame after a reset are ignored.
+idle (STATUS.IDLE). A start-of-frame beat sampled on clk edge n finds the block idle when a read
+of STATUS on edge n + 1 returns IDLE. The first one taken after a packet is sampled on the edge
+after the one that takes its last word, and after a short frame whose early start of frame is
+sampled on edge E, STATUS reads CLEARING on edges E + 3 to E + 514. Otherwise the frame is
+*dropped*: DROPPED_FRAMES counts it and every beat up to the next start of frame is ignored. The
+block is not idle while it counts a frame, fits it, sends its packet, or clears the histograms
+after a core reset or a short frame. Beats that arrive before the first start of frame after a
+reset are ignored.
 
 In a taken frame a beat is *counted* into both histograms when all of these hold:
 
@@ -182,10 +186,11 @@ In a taken frame a beat is *counted* into both histograms when all of these hold
 * its disparity bin D / 2 is not 0, that is its disparity D (s_disp_tdata[6:0]) is 2 or more.
 
 A beat of bin 0 (D = 0 or D = 1) holds the far field, the sky and the matcher's weakest matches
-in textureless regions. It is never counted: it updates no bin, sets no flag (SATURATED
-included), adds nothing to the V or U sum, and does not delay or change the counting of the
-beats after it. It still takes its place in the row and the column, so its end of line ends its
-row, and the end of line of row 959 ends counting, as for any other beat.
+in textureless regions. It is never counted: it updates no bin, never sets SATURATED, adds
+nothing to the V or U sum, and does not delay or change the counting of the beats after it. It
+still takes its place in the row and the column and sets the framing flags as any beat does, so
+its end of line ends its row, and the end of line of row 959 ends counting, as for any other
+beat.
 
 A counted beat with disparity D, row Y and column X adds one to bin (Y / 8, D / 2) of the V
 histogram and to bin (X / 10, D / 2) of the U histogram (integer division). Bins count to 255
@@ -264,7 +269,7 @@ Registers
 =========
 
 Byte addresses, 32-bit registers; address bits [1:0] are ignored. Reserved bits read 0 and
-ignore writes. WSTRB enables each byte of a write. Reading or writing an address above 0x2C
+ignore writes. WSTRB enables each byte of a write. Reading or writing an address above 0x2F
 gives SLVERR; reads then return 0 and writes change nothing. A write to a read-only register
 is ignored with OKAY.
 
@@ -342,12 +347,15 @@ is ignored with OKAY.
 CTRL and the five thresholds and costs (CONF_MIN to OBST_MIN) live in the AXI4-Lite domain and
 are reset by axil_rst_n. STATUS, FRAME_COUNT, DROPPED_FRAMES and ERROR live in the core domain
 and are reset by rst_n; they are read as levels, so a read returns the value at the edge on
-which the read is taken.
+which the read is taken. Each changes at most 8 clk cycles after the beat, write or step of the
+fit that causes it, in the order of the causes; the exact latency is free.
 
 The thresholds and costs are copied into the core when a frame is taken and hold for that
 frame's counting, fit and packet. A write whose handshake completes at or before the clk edge
 at which the start-of-frame beat is sampled applies to that frame; a later one applies from
-the next taken frame. CTRL.ENABLE is sampled by each start of frame.
+the next taken frame. CTRL.ENABLE is sampled by each start of frame under the same rule, and an
+AXI4-Lite reset first sampled on the sampling edge counts as a write of the reset values that
+completes on it.
 
 Where requests meet
 ===================
@@ -364,7 +372,7 @@ Where requests meet
        edge at which the second is accepted, and BVALID rises within the next two cycles.
        Responses come in the order of the writes. The slave can take a write on every edge
        while BREADY is high, and holds at most two responses; ARREADY stays low while a read
-       response waits for RREADY.
+       response waits for RREADY. Reads are served while one half of a write is held.
    * - two writes to ERROR on consecutive axil_clk edges
      - each clears its own bits; the core applies every write once, in order
    * - an ERROR flag set and cleared on the same clk edge
@@ -391,9 +399,9 @@ Core reset (rst_n low, sampled on clk):
 * Beats are ignored. The frame in progress is abandoned without a packet and without flags.
 * STATUS, FRAME_COUNT, DROPPED_FRAMES and ERROR read 0. AXI4-Lite keeps working, and
   configuration registers keep their values.
-* After rst_n is sampled high, the block clears all eight histogram banks (512 cycles,
-  STATUS.CLEARING) and then becomes idle. A start of frame in the first cycle after the reset
-  ends, or at any time during the clear, is dropped and counted.
+* When rst_n is first sampled high, on clk edge H, the block clears all eight histogram banks
+  for 512 cycles; STATUS reads CLEARING on edges H + 1 to H + 511 and IDLE from H + 512. A start
+  of frame sampled on edges H to H + 510 is dropped and counted.
 
 AXI4-Lite reset (axil_rst_n low, sampled on axil_clk):
 

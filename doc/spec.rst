@@ -693,9 +693,9 @@ Interface version 2 stops counting beats of disparity bin 0 and sets INFO[15:8] 
 (interface specification, sections Pixel stream and Interface versions). The RTL change is two
 lines: the intake's counted-beat flag pix_valid gains the term ``disparity_bin != 0``, and the
 INFO constant changes. Because pix_valid is the only way a beat reaches the two histograms, a
-bin-0 beat then starts no read, write, forward, sum or flag, while the row and column counters
-and the end-of-frame logic, which never read pix_valid, are untouched. No port, register, flop,
-clock or reset changes.
+bin-0 beat then starts no read, write, forward, sum or SATURATED flag, while the row and column
+counters and the end-of-frame logic, which never read pix_valid, are untouched. No port,
+register, flop, clock or reset changes.
 
 Release 1.4 made the change as a functional ECO on release 1.3's routed database: eight cells on
 fill sites, 23 nets routed alone with every other net held, signed off in run 38. Its plan, cell
