@@ -16,6 +16,24 @@ NETLIST_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY=#0.1"]
 RTL_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
 
 
+# Bad input of the clock check in the reset and latency benches: both clocks made by two
+# independent lines from 0, so that axil_clk rises on the falling edges of clk
+CLOCK_GENERATOR = """  initial begin : clocks
+    forever begin
+      #(CLK_PERIOD / 2);
+      clk_rises++;
+      axil_clk = ~clk_rises[0];
+      clk = 1'b1;
+      #(CLK_PERIOD / 2);
+      clk = 1'b0;
+    end
+  end
+"""
+SPLIT_CLOCKS = [(CLOCK_GENERATOR, """  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(CLK_PERIOD) axil_clk = ~axil_clk;
+""", 1)]
+
+
 class CheckError(Exception):
     pass
 

@@ -7,6 +7,7 @@ module latency_tb;
   localparam int LIMIT = 6;
   localparam int BEATS = 48;
   localparam logic [31:0] STATUS_IDLE = 32'h1;
+  localparam string CLOCK_TAG = "LATENCY";
 
   logic        clk = 1'b0;
   logic        axil_clk = 1'b0;
@@ -72,8 +73,49 @@ module latency_tb;
     .scan_out       (scan_out)
   );
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
-  always #(CLK_PERIOD) axil_clk = ~axil_clk;
+  // Clocks: one process makes both, so that axil_clk rises together with clk on every even
+  // rising edge of clk and never between, as outside the block
+  int clk_rises = 0;
+
+  initial begin : clocks
+    forever begin
+      #(CLK_PERIOD / 2);
+      clk_rises++;
+      axil_clk = ~clk_rises[0];
+      clk = 1'b1;
+      #(CLK_PERIOD / 2);
+      clk = 1'b0;
+    end
+  end
+
+  // Clock check: each axil_clk rising edge lies on a clk rising edge, with two clk rising edges
+  // from one axil_clk rising edge to the next. It looks a quarter period after the edge, when
+  // both clocks' processes of that time step have run.
+  realtime last_clk_rise = -1.0;
+  realtime axil_rise = 0.0;
+  int clk_rises_seen = 0;
+  int axil_rises = 0;
+  int clock_errors = 0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+    clk_rises_seen++;
+  end
+
+  always @(posedge axil_clk) begin
+    axil_rise = $realtime;
+    #(CLK_PERIOD / 4);
+    axil_rises++;
+    if (last_clk_rise != axil_rise || (axil_rises > 1 && clk_rises_seen != 2)) begin
+      clock_errors++;
+      if (clock_errors <= 5) begin
+        $display("%s clock error: axil_clk rose at %0.3f ns, ", CLOCK_TAG, axil_rise,
+                 "the last clk rising edge was at %0.3f ns, ", last_clk_rise,
+                 "%0d clk rising edges since the previous axil_clk edge", clk_rises_seen);
+      end
+    end
+    clk_rises_seen = 0;
+  end
 
   // Edge count: signals seen at a falling edge are sampled at rising edge number edge + 1
   int edge_count = 0;
@@ -216,6 +258,7 @@ module latency_tb;
   logic [31:0] status;
 
   initial begin
+    // Both resets released at a clk drive point, 1 ns after a rising edge that both clocks share
     repeat (8) @(posedge clk);
     @(posedge axil_clk);
     #1;
@@ -269,6 +312,10 @@ module latency_tb;
     $display("LATENCY beats %0d, V writes %0d, U writes %0d, edges from port to write %0d to %0d",
              counted, v_writes, u_writes, best, worst);
     $display("FIGURE pixel_to_write_edges %0d", worst);
+    $display("LATENCY clocks: axil_clk rose %0d times, %0d of them off a shared edge",
+             axil_rises, clock_errors);
+    if (axil_rises == 0) fail("axil_clk never rose");
+    if (clock_errors != 0) fail($sformatf("axil_clk rose %0d times off a clk rising edge", clock_errors));
     if (errors == 0) begin
       $display("LATENCY PASS");
     end else begin

@@ -15,6 +15,7 @@ TAG = "LATENCY"
 LIMIT = 6
 SUMMARY = re.compile(r"^LATENCY beats (\d+), V writes (\d+), U writes (\d+), "
                      r"edges from port to write (\d+) to (\d+)$")
+CLOCKS = re.compile(r"^LATENCY clocks: axil_clk rose (\d+) times, (\d+) of them off a shared edge$")
 
 # Bad input for the own-fails target: two more register stages between the intake and both
 # histogram pipelines, which makes the write land seven edges after the beat
@@ -36,6 +37,8 @@ BAD_INPUTS = {
         (".pix_word    (pix_v_word),", ".pix_word    (pix_late[1][17:9]),", 1),
         (".pix_word    (pix_u_word),", ".pix_word    (pix_late[1][8:0]),", 1),
     ]),
+    # the bench's clocks from two independent lines, axil_clk rising on clk's falling edges
+    "split_clocks": ("checks/latency/latency_tb.sv", simcheck.SPLIT_CLOCKS),
 }
 
 
@@ -54,8 +57,12 @@ def main(argv=None):
         if args.bad:
             name, edits = BAD_INPUTS[args.bad]
             patched = simcheck.patch_copy(simcheck.ROOT / name, out / "bad" / Path(name).name, edits)
-            design = [patched if path.name == patched.name else path for path in design]
-            what = f"RTL with bad input {args.bad} ({patched})"
+            if patched.name == bench.name:
+                bench = patched
+                what = f"{what} with bad bench {args.bad} ({patched})"
+            else:
+                design = [patched if path.name == patched.name else path for path in design]
+                what = f"RTL with bad input {args.bad} ({patched})"
         print(f"latency: {what}, counted beats against the V and U port-0 writes, limit {LIMIT} edges")
         code, lines = simcheck.simulate("latency_tb", simcheck.kit_models() + design + [bench],
                                         simcheck.RTL_DEFINES, out)
@@ -67,10 +74,14 @@ def main(argv=None):
             print(line)
     passed, detail = simcheck.bench_result(code, lines, TAG)
     summaries = [SUMMARY.match(line.strip()) for line in lines if line.startswith(f"{TAG} beats")]
-    if len(summaries) != 1 or summaries[0] is None:
-        return simcheck.report("latency", False, "no readable summary line", start)
+    clocks = [CLOCKS.match(line.strip()) for line in lines if line.startswith(f"{TAG} clocks:")]
+    if len(summaries) != 1 or summaries[0] is None or len(clocks) != 1 or clocks[0] is None:
+        return simcheck.report("latency", False, "no readable summary or clock line", start)
     beats, v_writes, u_writes, best, worst = (int(value) for value in summaries[0].groups())
-    if beats == 0 or v_writes != beats or u_writes != beats:
+    axil_rises, off_edge = (int(value) for value in clocks[0].groups())
+    if axil_rises == 0 or off_edge != 0:
+        passed, detail = False, f"axil_clk rose {axil_rises} times, {off_edge} of them off a rising edge of clk"
+    elif beats == 0 or v_writes != beats or u_writes != beats:
         passed, detail = False, f"{beats} beats but {v_writes} V and {u_writes} U writes"
     elif worst > LIMIT:
         passed, detail = False, f"pixel to histogram write takes {worst} edges, above {LIMIT}"

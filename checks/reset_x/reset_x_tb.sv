@@ -7,6 +7,7 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 8;
   localparam int WATCH_CYCLES = 1200;
   localparam int REPORT_LIMIT = 20;
+  localparam string CLOCK_TAG = "RESET-X";
 
   logic        clk = 1'b0;
   logic        axil_clk = 1'b0;
@@ -64,10 +65,49 @@ module reset_x_tb;
     .scan_out       (scan_out)
   );
 
-  // Clocks
-  // axil_clk rises on every other rising edge of clk, as outside the block
-  always #(CLK_PERIOD / 2) clk = ~clk;
-  always #(CLK_PERIOD) axil_clk = ~axil_clk;
+  // Clocks: one process makes both, so that axil_clk rises together with clk on every even
+  // rising edge of clk and never between, as outside the block
+  int clk_rises = 0;
+
+  initial begin : clocks
+    forever begin
+      #(CLK_PERIOD / 2);
+      clk_rises++;
+      axil_clk = ~clk_rises[0];
+      clk = 1'b1;
+      #(CLK_PERIOD / 2);
+      clk = 1'b0;
+    end
+  end
+
+  // Clock check: each axil_clk rising edge lies on a clk rising edge, with two clk rising edges
+  // from one axil_clk rising edge to the next. It looks a quarter period after the edge, when
+  // both clocks' processes of that time step have run.
+  realtime last_clk_rise = -1.0;
+  realtime axil_rise = 0.0;
+  int clk_rises_seen = 0;
+  int axil_rises = 0;
+  int clock_errors = 0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+    clk_rises_seen++;
+  end
+
+  always @(posedge axil_clk) begin
+    axil_rise = $realtime;
+    #(CLK_PERIOD / 4);
+    axil_rises++;
+    if (last_clk_rise != axil_rise || (axil_rises > 1 && clk_rises_seen != 2)) begin
+      clock_errors++;
+      if (clock_errors <= 5) begin
+        $display("%s clock error: axil_clk rose at %0.3f ns, ", CLOCK_TAG, axil_rise,
+                 "the last clk rising edge was at %0.3f ns, ", last_clk_rise,
+                 "%0d clk rising edges since the previous axil_clk edge", clk_rises_seen);
+      end
+    end
+    clk_rises_seen = 0;
+  end
 
   int unknown_count = 0;
   int checked_cycles = 0;
@@ -82,7 +122,8 @@ module reset_x_tb;
   endtask
 
   initial begin
-    // Both resets low from time 0 while the clocks run, released after an axil_clk edge
+    // Both resets low from time 0 while the clocks run, released at a clk drive point, 1 ns
+    // after the next rising edge that both clocks share
     repeat (RESET_CYCLES) @(posedge clk);
     @(posedge axil_clk);
     #1;
@@ -107,11 +148,13 @@ module reset_x_tb;
 
     $display("RESET-X checked %0d cycles after %0d reset cycles: %0d unknown samples",
              checked_cycles, RESET_CYCLES, unknown_count);
-    if (unknown_count == 0 && checked_cycles == WATCH_CYCLES) begin
+    $display("RESET-X clocks: axil_clk rose %0d times, %0d of them off a shared edge",
+             axil_rises, clock_errors);
+    if (unknown_count == 0 && checked_cycles == WATCH_CYCLES && axil_rises > 0 && clock_errors == 0) begin
       $display("RESET-X PASS");
     end else begin
       $display("RESET-X FAIL");
-      $error("control outputs unknown after reset");
+      $error("control outputs unknown after reset, or the clocks not in their relation");
     end
     $finish;
   end

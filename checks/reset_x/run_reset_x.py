@@ -13,6 +13,7 @@ import simcheck  # noqa: E402
 HERE = Path(__file__).resolve().parent
 TAG = "RESET-X"
 SUMMARY = re.compile(r"^RESET-X checked (\d+) cycles after (\d+) reset cycles: (\d+) unknown samples$")
+CLOCKS = re.compile(r"^RESET-X clocks: axil_clk rose (\d+) times, (\d+) of them off a shared edge$")
 WATCH_CYCLES = 1200
 
 # Bad input for the own-fails target: the packer's TVALID register without its reset.
@@ -22,6 +23,8 @@ BAD_INPUTS = {
     "packer_reset": ("rtl/vdisp_packer.sv", [(
         "            m_res_tvalid <= 1'b0;\n            m_res_tdata <= 32'd0;\n",
         "            m_res_tdata <= 32'd0;\n", 1)]),
+    # the bench's clocks from two independent lines, axil_clk rising on clk's falling edges
+    "split_clocks": ("checks/reset_x/reset_x_tb.sv", simcheck.SPLIT_CLOCKS),
 }
 
 
@@ -51,8 +54,12 @@ def main(argv=None):
         if args.bad:
             name, edits = BAD_INPUTS[args.bad]
             patched = simcheck.patch_copy(simcheck.ROOT / name, out / "bad" / Path(name).name, edits)
-            design = [patched if path.name == patched.name else path for path in design]
-            what = f"RTL with bad input {args.bad} ({patched})"
+            if patched.name == bench.name:
+                bench = patched
+                what = f"{what} with bad bench {args.bad} ({patched})"
+            else:
+                design = [patched if path.name == patched.name else path for path in design]
+                what = f"RTL with bad input {args.bad} ({patched})"
         print(f"reset_x: {what}, both resets low for 8 clk cycles, then {WATCH_CYCLES} cycles watched"
               f"{', scan_out not watched' if args.stitched else ''}")
 
@@ -65,11 +72,15 @@ def main(argv=None):
         if line.startswith(TAG):
             print(line)
     summaries = [SUMMARY.match(line.strip()) for line in lines if line.startswith(f"{TAG} checked")]
+    clocks = [CLOCKS.match(line.strip()) for line in lines if line.startswith(f"{TAG} clocks:")]
     passed, detail = simcheck.bench_result(code, lines, TAG)
-    if len(summaries) != 1 or summaries[0] is None:
-        passed, detail = False, "no readable summary line"
+    if len(summaries) != 1 or summaries[0] is None or len(clocks) != 1 or clocks[0] is None:
+        passed, detail = False, "no readable summary or clock line"
     elif int(summaries[0].group(1)) != WATCH_CYCLES:
         passed, detail = False, f"only {summaries[0].group(1)} cycles watched"
+    elif int(clocks[0].group(1)) == 0 or int(clocks[0].group(2)) != 0:
+        passed, detail = False, (f"axil_clk rose {clocks[0].group(1)} times, {clocks[0].group(2)} of them "
+                                 "off a rising edge of clk")
     elif passed:
         detail = f"{what}: no unknown control output in {WATCH_CYCLES} cycles"
     return simcheck.report("reset_x", passed, detail, start)
