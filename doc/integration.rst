@@ -235,7 +235,7 @@ Either reset may be asserted alone at any time, and the two may be released in e
 At power-up both must be held low while both clocks run. The reset check from an unknown state
 held both low for 8 clk cycles, released them after an axil_clk edge and found no unknown
 control output in the 1,200 cycles after (``make check-reset`` and ``make check-reset-layout``
-within run 42, on the RTL, the synthesized netlist and the routed netlist). A shorter reset was
+in run 44, on the RTL, the synthesized netlist and the routed netlist). A shorter reset was
 not simulated. Each reset alone is covered by the bench's core_reset and axil_reset cases, which
 passed in run 42's sign-off.
 

@@ -416,3 +416,14 @@ logs of run 23's layouts were not kept, so its overflow after the move is not kn
      - as run 42
      - 0
      - as run 42
+   * - 44 reset and latency checks with axil_clk on the shared rising edges of clk
+     - f4423ed
+     - own checks: reset from an unknown state on the RTL, the synthesized and release 1.5's
+       final netlist (final DEF as run 42's) and latency on the RTL, all pass; the former clock
+       generator fails the new clock check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 42
