@@ -210,7 +210,7 @@ class Counting(unittest.TestCase):
         self.assertEqual(u_hist[1][1], 1)
 
     def test_bin_zero_never_saturates(self):
-        # 300 bin-0 beats set no flag; 300 bin-1 beats between them do
+        # 300 bin-0 beats never set SATURATED; 300 bin-1 beats between them do
         pixels = [pixel(0), pixel(1)] * 150 + [BLANK] * 980
         v_hist, u_hist, flags, _ = vm.count_frame(line(pixels, first=True), Config())
         self.assertEqual(flags, 0)
