@@ -16,22 +16,22 @@ NETLIST_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY=#0.1"]
 RTL_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
 
 
-# Bad input of the clock check in the reset and latency benches: both clocks made by two
+# Bad input of the benches' clock check (checks/clock_pair.sv): both clocks made by two
 # independent lines from 0, so that axil_clk rises on the falling edges of clk
-CLOCK_GENERATOR = """  initial begin : clocks
+CLOCK_PAIR = ROOT / "checks" / "clock_pair.sv"
+SPLIT_CLOCKS = ("checks/clock_pair.sv", [("""  initial begin : generator
     forever begin
-      #(CLK_PERIOD / 2);
+      #(PERIOD / 2);
       clk_rises++;
       axil_clk = ~clk_rises[0];
       clk = 1'b1;
-      #(CLK_PERIOD / 2);
+      #(PERIOD / 2);
       clk = 1'b0;
     end
   end
-"""
-SPLIT_CLOCKS = [(CLOCK_GENERATOR, """  always #(CLK_PERIOD / 2) clk = ~clk;
-  always #(CLK_PERIOD) axil_clk = ~axil_clk;
-""", 1)]
+""", """  always #(PERIOD / 2) clk = ~clk;
+  always #(PERIOD) axil_clk = ~axil_clk;
+""", 1)])
 
 
 class CheckError(Exception):
@@ -80,6 +80,16 @@ def patch_copy(source, target, edits):
     Path(target).parent.mkdir(parents=True, exist_ok=True)
     Path(target).write_text(text)
     return Path(target)
+
+
+def with_bad_input(sources, bad, out):
+    """Returns sources with the file that bad = (name, edits) names replaced by its patched copy."""
+    name, edits = bad
+    patched = patch_copy(ROOT / name, Path(out) / "bad" / Path(name).name, edits)
+    replaced = [patched if Path(path).name == patched.name else path for path in sources]
+    if patched not in replaced:
+        raise CheckError(f"bad input {name} is not among the simulated sources")
+    return replaced, patched
 
 
 def simulate(top, sources, defines, out, plusargs=(), name="sim"):

@@ -7,10 +7,11 @@ module latency_tb;
   localparam int LIMIT = 6;
   localparam int BEATS = 48;
   localparam logic [31:0] STATUS_IDLE = 32'h1;
-  localparam string CLOCK_TAG = "LATENCY";
 
-  logic        clk = 1'b0;
-  logic        axil_clk = 1'b0;
+  wire         clk;
+  wire         axil_clk;
+  int          axil_rises;
+  int          clock_errors;
   logic        rst_n = 1'b0;
   logic        axil_rst_n = 1'b0;
   logic [15:0] s_disp_tdata = '0;
@@ -73,49 +74,13 @@ module latency_tb;
     .scan_out       (scan_out)
   );
 
-  // Clocks: one process makes both, so that axil_clk rises together with clk on every even
-  // rising edge of clk and never between, as outside the block
-  int clk_rises = 0;
-
-  initial begin : clocks
-    forever begin
-      #(CLK_PERIOD / 2);
-      clk_rises++;
-      axil_clk = ~clk_rises[0];
-      clk = 1'b1;
-      #(CLK_PERIOD / 2);
-      clk = 1'b0;
-    end
-  end
-
-  // Clock check: each axil_clk rising edge lies on a clk rising edge, with two clk rising edges
-  // from one axil_clk rising edge to the next. It looks a quarter period after the edge, when
-  // both clocks' processes of that time step have run.
-  realtime last_clk_rise = -1.0;
-  realtime axil_rise = 0.0;
-  int clk_rises_seen = 0;
-  int axil_rises = 0;
-  int clock_errors = 0;
-
-  always @(posedge clk) begin
-    last_clk_rise = $realtime;
-    clk_rises_seen++;
-  end
-
-  always @(posedge axil_clk) begin
-    axil_rise = $realtime;
-    #(CLK_PERIOD / 4);
-    axil_rises++;
-    if (last_clk_rise != axil_rise || (axil_rises > 1 && clk_rises_seen != 2)) begin
-      clock_errors++;
-      if (clock_errors <= 5) begin
-        $display("%s clock error: axil_clk rose at %0.3f ns, ", CLOCK_TAG, axil_rise,
-                 "the last clk rising edge was at %0.3f ns, ", last_clk_rise,
-                 "%0d clk rising edges since the previous axil_clk edge", clk_rises_seen);
-      end
-    end
-    clk_rises_seen = 0;
-  end
+  // Clocks from one process, axil_clk on the even rising edges of clk, and their check
+  clock_pair #(.PERIOD(CLK_PERIOD), .TAG("LATENCY")) u_clocks (
+    .clk          (clk),
+    .axil_clk     (axil_clk),
+    .axil_rises   (axil_rises),
+    .clock_errors (clock_errors)
+  );
 
   // Edge count: signals seen at a falling edge are sampled at rising edge number edge + 1
   int edge_count = 0;

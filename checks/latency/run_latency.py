@@ -37,8 +37,8 @@ BAD_INPUTS = {
         (".pix_word    (pix_v_word),", ".pix_word    (pix_late[1][17:9]),", 1),
         (".pix_word    (pix_u_word),", ".pix_word    (pix_late[1][8:0]),", 1),
     ]),
-    # the bench's clocks from two independent lines, axil_clk rising on clk's falling edges
-    "split_clocks": ("checks/latency/latency_tb.sv", simcheck.SPLIT_CLOCKS),
+    # the clock pair from two independent lines, axil_clk rising on clk's falling edges
+    "split_clocks": simcheck.SPLIT_CLOCKS,
 }
 
 
@@ -54,18 +54,13 @@ def main(argv=None):
         bench = simcheck.need_file(HERE / "latency_tb.sv")
         design = simcheck.rtl_files()
         what = "RTL"
+        sources = (simcheck.kit_models() + design
+                   + [simcheck.need_file(simcheck.CLOCK_PAIR), bench])
         if args.bad:
-            name, edits = BAD_INPUTS[args.bad]
-            patched = simcheck.patch_copy(simcheck.ROOT / name, out / "bad" / Path(name).name, edits)
-            if patched.name == bench.name:
-                bench = patched
-                what = f"{what} with bad bench {args.bad} ({patched})"
-            else:
-                design = [patched if path.name == patched.name else path for path in design]
-                what = f"RTL with bad input {args.bad} ({patched})"
+            sources, patched = simcheck.with_bad_input(sources, BAD_INPUTS[args.bad], out)
+            what = f"{what} with bad input {args.bad} ({patched})"
         print(f"latency: {what}, counted beats against the V and U port-0 writes, limit {LIMIT} edges")
-        code, lines = simcheck.simulate("latency_tb", simcheck.kit_models() + design + [bench],
-                                        simcheck.RTL_DEFINES, out)
+        code, lines = simcheck.simulate("latency_tb", sources, simcheck.RTL_DEFINES, out)
     except simcheck.CheckError as error:
         return simcheck.report("latency", False, str(error), start)
 

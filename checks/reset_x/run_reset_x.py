@@ -23,8 +23,8 @@ BAD_INPUTS = {
     "packer_reset": ("rtl/vdisp_packer.sv", [(
         "            m_res_tvalid <= 1'b0;\n            m_res_tdata <= 32'd0;\n",
         "            m_res_tdata <= 32'd0;\n", 1)]),
-    # the bench's clocks from two independent lines, axil_clk rising on clk's falling edges
-    "split_clocks": ("checks/reset_x/reset_x_tb.sv", simcheck.SPLIT_CLOCKS),
+    # the clock pair from two independent lines, axil_clk rising on clk's falling edges
+    "split_clocks": simcheck.SPLIT_CLOCKS,
 }
 
 
@@ -51,20 +51,15 @@ def main(argv=None):
             models = simcheck.kit_models()
             defines = simcheck.RTL_DEFINES
             what = "RTL"
+        sources = models + design + [simcheck.need_file(simcheck.CLOCK_PAIR), bench]
         if args.bad:
-            name, edits = BAD_INPUTS[args.bad]
-            patched = simcheck.patch_copy(simcheck.ROOT / name, out / "bad" / Path(name).name, edits)
-            if patched.name == bench.name:
-                bench = patched
-                what = f"{what} with bad bench {args.bad} ({patched})"
-            else:
-                design = [patched if path.name == patched.name else path for path in design]
-                what = f"RTL with bad input {args.bad} ({patched})"
+            sources, patched = simcheck.with_bad_input(sources, BAD_INPUTS[args.bad], out)
+            what = f"{what} with bad input {args.bad} ({patched})"
         print(f"reset_x: {what}, both resets low for 8 clk cycles, then {WATCH_CYCLES} cycles watched"
               f"{', scan_out not watched' if args.stitched else ''}")
 
         plusargs = ["+stitched"] if args.stitched else []
-        code, lines = simcheck.simulate("reset_x_tb", models + design + [bench], defines, out, plusargs)
+        code, lines = simcheck.simulate("reset_x_tb", sources, defines, out, plusargs)
     except simcheck.CheckError as error:
         return simcheck.report("reset_x", False, str(error), start)
 
