@@ -348,7 +348,8 @@ CTRL and the five thresholds and costs (CONF_MIN to OBST_MIN) live in the AXI4-L
 are reset by axil_rst_n. STATUS, FRAME_COUNT, DROPPED_FRAMES and ERROR live in the core domain
 and are reset by rst_n; they are read as levels, so a read returns the value at the edge on
 which the read is taken. Each changes at most 8 clk cycles after the beat, write or step of the
-fit that causes it, in the order of the causes; the exact latency is free.
+fit that causes it; the exact latency is free and differs between the flags of ERROR. STATUS,
+FRAME_COUNT and DROPPED_FRAMES change in the order of their causes.
 
 The thresholds and costs are copied into the core when a frame is taken and hold for that
 frame's counting, fit and packet. A write whose handshake completes at or before the clk edge
@@ -375,8 +376,10 @@ Where requests meet
        response waits for RREADY. Reads are served while one half of a write is held.
    * - two writes to ERROR on consecutive axil_clk edges
      - each clears its own bits; the core applies every write once, in order
-   * - an ERROR flag set and cleared on the same clk edge
-     - the flag stays set
+   * - a W1C write of an ERROR flag and a beat that sets it
+     - the flag stays set when the beat is sampled on or after the clk edge on which the write
+       takes effect, and is cleared when the beat came 8 or more clk cycles before it; in
+       between the outcome is free
    * - a configuration write whose handshake completes on the copy edge, the clk edge after
        the one that samples the start-of-frame beat
      - the frame keeps the old value; a write completing on the sampling edge or earlier
