@@ -40,6 +40,17 @@ include tools/equiv/equiv.mk
 
 check-equiv: equiv-synth equiv-layout
 
+# The clock check of a bench that uses checks/clock_pair.sv fails on split_clocks: $(1) is the
+# check's folder and runner name, $(2) the tag of its log lines
+define split_clocks_fails
+	! $(PYTHON) checks/$(1)/run_$(1).py --bad split_clocks --out $(CHECK_DIR)/$(1)/bad_clocks \
+	    > $(CHECK_DIR)/$(1)/bad_clocks.log 2>&1
+	grep '^$(2) clock error: axil_clk rose at 12.500 ns, the last clk rising edge was at 6.250 ns' \
+	    $(CHECK_DIR)/$(1)/bad_clocks.log
+	grep '^$(1): FAIL (axil_clk rose [0-9]* times, [1-9][0-9]* of them off a rising edge of clk' \
+	    $(CHECK_DIR)/$(1)/bad_clocks.log
+endef
+
 # Each check must fail on its bad input, and for the reason that it was made to show
 check-own-fails: $(CHECK_LAYOUT_NETLIST) equiv-own-fails
 	mkdir -p $(CHECK_DIR)/reset_x $(CHECK_DIR)/scan_flush $(CHECK_DIR)/latency
@@ -47,12 +58,7 @@ check-own-fails: $(CHECK_LAYOUT_NETLIST) equiv-own-fails
 	    > $(CHECK_DIR)/reset_x/bad.log 2>&1
 	grep '^RESET-X unknown: m_res_tvalid' $(CHECK_DIR)/reset_x/bad.log | head -n 3
 	grep '^reset_x: FAIL' $(CHECK_DIR)/reset_x/bad.log
-	! $(PYTHON) checks/reset_x/run_reset_x.py --bad split_clocks --out $(CHECK_DIR)/reset_x/bad_clocks \
-	    > $(CHECK_DIR)/reset_x/bad_clocks.log 2>&1
-	grep '^RESET-X clock error: axil_clk rose at 12.500 ns, the last clk rising edge was at 6.250 ns' \
-	    $(CHECK_DIR)/reset_x/bad_clocks.log
-	grep '^reset_x: FAIL (axil_clk rose [0-9]* times, [1-9][0-9]* of them off a rising edge of clk' \
-	    $(CHECK_DIR)/reset_x/bad_clocks.log
+	$(call split_clocks_fails,reset_x,RESET-X)
 	! $(PYTHON) checks/scan_flush/run_scan_flush.py --netlist $(CHECK_LAYOUT_NETLIST) --cut 3 \
 	    --out $(CHECK_DIR)/scan_flush/bad > $(CHECK_DIR)/scan_flush/bad.log 2>&1
 	grep '^trace: FAIL (chain 3 ' $(CHECK_DIR)/scan_flush/bad.log
@@ -61,9 +67,4 @@ check-own-fails: $(CHECK_LAYOUT_NETLIST) equiv-own-fails
 	! $(PYTHON) checks/latency/run_latency.py --bad two_stages --out $(CHECK_DIR)/latency/bad \
 	    > $(CHECK_DIR)/latency/bad.log 2>&1
 	grep '^latency: FAIL (pixel to histogram write takes 7 edges' $(CHECK_DIR)/latency/bad.log
-	! $(PYTHON) checks/latency/run_latency.py --bad split_clocks --out $(CHECK_DIR)/latency/bad_clocks \
-	    > $(CHECK_DIR)/latency/bad_clocks.log 2>&1
-	grep '^LATENCY clock error: axil_clk rose at 12.500 ns, the last clk rising edge was at 6.250 ns' \
-	    $(CHECK_DIR)/latency/bad_clocks.log
-	grep '^latency: FAIL (axil_clk rose [0-9]* times, [1-9][0-9]* of them off a rising edge of clk' \
-	    $(CHECK_DIR)/latency/bad_clocks.log
+	$(call split_clocks_fails,latency,LATENCY)
